@@ -247,12 +247,12 @@ word, so a write never changes a symbol already in the engine.
    * - 0x002
      - ``LOOP_GAIN``
      - RW
-     - 0x262
+     - 0x280
      - [3:0] ``KP``, [7:4] ``KI``, [11:8] ``KT``
    * - 0x003
      - ``SMOOTH``
      - RW
-     - 0x32
+     - 0x31
      - [3:0] ``EST_SHIFT``, [7:4] ``VAR_SHIFT``
    * - 0x004
      - ``ACQ_THRESH``

@@ -308,8 +308,11 @@ Acquisition
 ~~~~~~~~~~~
 
 For each trial pass ``q`` and each integer shift ``m`` in -4..3 TRACK
-forms ``E(q, m) = sum over r of (|Y.I| + |Y.Q|)`` at bin
-``(k_r + m) mod 256``. After the fourth pass it takes the largest ``E``,
+forms ``E(q, m) = sum over r of rnd(Y.I**2 + Y.Q**2, 10)`` at bin
+``(k_r + m) mod 256``. The power is used rather than ``|I| + |Q|``,
+because the latter varies by up to 41% with a bin's phase, more than the
+loss of a quarter-bin error, and picked the wrong trial for about one
+stream in five in the model. After the fourth pass it takes the largest ``E``,
 scanning ``q`` from 0 to 3 and ``m`` from -4 to 3 and replacing only on a
 strictly larger value. If ``E_best >= ACQ_THRESH`` the stream is found:
 its loop-state word becomes ``mode`` = 2, ``f = (4*m + q) * 64``, and
@@ -351,8 +354,15 @@ tracking pass:
 
 - ``theta' = (theta + 270*f + (a >>> KP)) mod 2**16``
 - ``f' = sat16(f + (a >>> KI))``
-- ``t' = t - (b >>> KT)``, clamped to -1536..1535; a clamp sets
-  ``tlim`` and increments the timing-limit counter
+- ``t' = t - (b >>> KT)``, computed at full width and clamped to
+  -1536..1535; a clamp sets ``tlim`` and increments the timing-limit
+  counter, and ``tlim`` stays set until the host writes the word
+
+``a`` and ``b`` are taken as signed 16-bit values. Note that the
+integral step reaches the next ``theta`` multiplied by 270, so the loop is
+stable only when ``2**KI`` is well above ``135 * 2**KP``. The reset gains
+(``KP`` 0, ``KI`` 8, ``KT`` 2) keep the residual phase at about 200 phase
+units RMS in the model's workload.
 
 The timing clamp keeps the window inside the burst. A stream whose timing
 reaches the clamp needs its burst start moved by the channelizer: the
@@ -375,7 +385,8 @@ Training-word sync
   ``c`` of the block. ``sync`` becomes 1 and this symbol is processed as
   symbol ``c``. ``TRAIN`` = 0x17 makes that ``c`` unique.
 - Synchronized: the symbol is symbol ``cnt`` of the block.
-- In both cases a processed symbol leaves ``cnt' = (c + 1) mod 8``.
+- In both cases a processed symbol leaves ``cnt' = (c + 1) mod 8``. An
+  unsynchronized symbol with no match leaves ``cnt`` unchanged.
 
 Only a synchronized symbol goes on to CHEST and DEMAP. Sync is not lost
 by the engine; the host restarts a stream by writing its loop-state word.
@@ -395,7 +406,11 @@ training index ``c``:
 - else the training subcarrier gets ``T_d = H_d + ((M - H_d) >>> EST_SHIFT)``
   on I and Q, and the others ``T_d = H_d``
 
-``T`` is written back to the bank and ``est_valid`` becomes 1. The
+``T`` is written back to the bank. After an emitted symbol ``est_valid``
+becomes 1 and ``var_valid`` becomes the ``est_valid`` that the symbol
+started with. The first symbol's estimate is its own measurement, so a
+variance measured against it would be 0; the variances are therefore
+initialized one symbol later. The
 estimate passed to DEMAP is the three-tap average across neighbours,
 with ``T_-1 = T_0`` and ``T_64 = T_63``:
 ``G_d = rnd(T_(d-1) + 2*T_d + T_(d+1), 2)`` on I and Q.
@@ -450,8 +465,9 @@ For each data subcarrier:
 
 The weight comes from ``U' = max(U_d, 1)``: ``e = floor(log2(U'))``,
 ``m = (U' << (15 - e)) >> 10`` (32..63), ``w = round(2**18 / m)`` (Python
-``round``). Each LLR is ``sat8(rnd(sat20(l) * w, e + 10))``. A positive
-LLR favours bit 0.
+``round``). Each LLR is ``sat8(rnd(sat20(l) * w, e + 12))``. A positive
+LLR favours bit 0. With the model's workload about a fifth of the LLRs
+saturate and a quarter lie below 16.
 
 The six LLRs of a subcarrier are I l0, I l1, I l2, Q l0, Q l1, Q l2, the
 three bits of the I level then of the Q level. A symbol gives 336 LLRs

@@ -72,10 +72,10 @@ package demod_pkg;
     logic [19:0] acq_thresh;
   } settings_t;
 
-  localparam logic [3:0] KP_RESET = 4'd2;
-  localparam logic [3:0] KI_RESET = 4'd6;
+  localparam logic [3:0] KP_RESET = 4'd0;
+  localparam logic [3:0] KI_RESET = 4'd8;
   localparam logic [3:0] KT_RESET = 4'd2;
-  localparam logic [3:0] EST_SHIFT_RESET = 4'd2;
+  localparam logic [3:0] EST_SHIFT_RESET = 4'd1;
   localparam logic [3:0] VAR_SHIFT_RESET = 4'd3;
   localparam logic [19:0] ACQ_THRESH_RESET = 20'h02000;
 

@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+"""Writes every case in tests/cases from the transmitter and the bit-exact model."""
+
+import os
+import shutil
+
+import numpy as np
+
+import demod
+from demod import LoopState
+from transmit import Stream
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+RING_WRITE = 0
+RING_READ = 1
+
+# loop gains that keep the phase loop stable (KP 0, KI 8, KT 2 and KP 1, KI 9, KT 2)
+GAIN_FAST = 0x280
+GAIN_SLOW = 0x291
+
+
+def random_stream(rng, tag, seed, **fields):
+    settings = {
+        "frequency": rng.uniform(-300, 300),
+        "gain": rng.uniform(0.85, 1.15),
+        "phase": rng.uniform(-np.pi, np.pi),
+        "tilt": rng.uniform(-0.15, 0.15),
+        "curve": rng.uniform(-0.1, 0.1),
+        "start": 7 + rng.uniform(-0.6, 0.6),
+        "drift": rng.uniform(-0.015, 0.015),
+        "first_index": int(rng.integers(8)),
+    }
+    settings.update(fields)
+    return Stream(tag, seed, **settings)
+
+
+def llr_values(word):
+    return [demod.signed(word >> (8 * n), 8) for n in range(16)]
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.summary = summary
+        self.engine = demod.Engine()
+        self.ring = []
+        self.final = []
+        self.words = []
+        self.streams = {}
+        self.next_symbol = {}
+        self.notes = []
+        self.errors = 0
+        self.first_errors = 0
+        self.checked_bits = 0
+        self.llrs = []
+
+    # ring accesses
+
+    def write(self, address, data, final=False):
+        (self.final if final else self.ring).append((RING_WRITE, address, data))
+        self.engine.ring_write(address, data)
+
+    def read(self, address):
+        self.final.append((RING_READ, address, self.engine.ring_read(address)))
+
+    def preload(self, tag, state):
+        word = state.word()
+        self.write(demod.REG_LS_DATA_LO, word & 0xFFFFFFFF)
+        self.write(demod.REG_LS_DATA_HI, word >> 32)
+        self.write(demod.REG_LS_CMD, 0x100 | tag)
+
+    def check_state(self, tag):
+        self.write(demod.REG_LS_CMD, tag, final=True)
+        self.read(demod.REG_LS_DATA_LO)
+        self.read(demod.REG_LS_DATA_HI)
+
+    def check_counters(self, *addresses):
+        for address in addresses:
+            self.read(address)
+
+    # streams and bursts
+
+    def add(self, stream, state=None):
+        self.streams[stream.tag] = stream
+        self.next_symbol[stream.tag] = 0
+        if state is not None:
+            self.preload(stream.tag, state)
+        self.notes.append(stream.parameters())
+        if state is not None:
+            self.notes.append(f"  preloaded loop-state word {state.word():016x}")
+
+    def send_words(self, tag, samples, length=None, tags=None):
+        length = len(samples) if length is None else length
+        for j in range(length):
+            word_tag = tag if tags is None else tags[j]
+            data = samples[j % len(samples)]
+            last = j == length - 1
+            self.words.append((last, word_tag, data))
+            self.engine.sample(data, word_tag, last)
+
+    def send(self, tag):
+        stream = self.streams[tag]
+        k = self.next_symbol[tag]
+        self.next_symbol[tag] = k + 1
+        before = len(self.engine.outputs)
+        passes = len(self.engine.trace)
+        self.send_words(tag, stream.burst(k))
+        for entry in self.engine.trace[passes:]:
+            entry["index"] = k
+
+        emitted = self.engine.outputs[before:]
+        if not emitted:
+            return
+        llrs = [value for _, _, word in emitted for value in llr_values(word)]
+        errors = int(np.sum((np.array(llrs) < 0) != stream.bits(k)))
+        if getattr(stream, "emitted", False):
+            self.errors += errors
+            self.checked_bits += len(llrs)
+            self.llrs.extend(llrs)
+        else:
+            self.first_errors += errors
+            stream.emitted = True
+
+    # files
+
+    def save(self):
+        folder = os.path.join(CASES, self.name)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        os.makedirs(folder)
+
+        ring_lines = [f"{kind:x}{address:03x}{data:08x}" for kind, address, data in self.ring]
+        final_lines = [f"{kind:x}{address:03x}{data:08x}" for kind, address, data in self.final]
+        burst_lines = [f"{(last << 39) | (tag << 32) | data:010x}" for last, tag, data in self.words]
+        expect_lines = [f"{(last << 135) | (tag << 128) | data:034x}" for last, tag, data in self.engine.outputs]
+        write_hex(os.path.join(folder, "ring.hex"), ring_lines, 12)
+        write_hex(os.path.join(folder, "bursts.hex"), burst_lines, 10)
+        write_hex(os.path.join(folder, "expect.hex"), expect_lines, 34)
+        write_hex(os.path.join(folder, "final.hex"), final_lines, 12)
+
+        settings = self.engine.settings()
+        with open(os.path.join(folder, "params.txt"), "w") as out:
+            out.write("Generated by model/make_cases.py from the bit-exact model; do not edit.\n\n")
+            out.write(self.summary.strip() + "\n\n")
+            out.write(f"case seed {self.seed}, {len(self.words)} sample words, "
+                      f"{len(self.engine.outputs) // demod.WORDS_PER_SYMBOL} output symbols\n")
+            out.write(f"settings at the end: KP {settings['kp']}, KI {settings['ki']}, KT {settings['kt']}, "
+                      f"EST_SHIFT {settings['est_shift']}, VAR_SHIFT {settings['var_shift']}, "
+                      f"ACQ_THRESH 0x{settings['acq_thresh']:05x}\n\n")
+            for note in self.notes:
+                out.write(note + "\n")
+        return self.statistics()
+
+    def statistics(self):
+        symbols = len(self.engine.outputs) // demod.WORDS_PER_SYMBOL
+        line = f"{self.name}: {len(self.words) // demod.BURST_LEN} bursts, {symbols} symbols"
+        if symbols:
+            line += f", bit errors {self.first_errors} in first symbols"
+        if self.checked_bits:
+            llrs = np.abs(np.array(self.llrs))
+            shares = [np.mean((llrs >= low) & (llrs < high)) for low, high in ((0, 16), (16, 64), (64, 127), (127, 129))]
+            line += (f", {self.errors} of {self.checked_bits} after them, |LLR| 0-15 {shares[0]:.0%}, "
+                     f"16-63 {shares[1]:.0%}, 64-126 {shares[2]:.0%}, saturated {shares[3]:.0%}")
+        last = {}
+        for entry in self.engine.trace:
+            if entry["mode"] == demod.MODE_TRACK:
+                last[entry["tag"]] = entry
+        if last:
+            phase = [abs(entry["a"]) for entry in last.values()]
+            timing = []
+            for tag, entry in last.items():
+                k = entry["index"] + 1
+                target = (self.streams[tag].symbol_start(k) - k * demod.BURST_LEN - 7) * 256
+                timing.append(abs(entry["after"].t - target))
+            line += (f", last pass of each stream |a| {np.mean(phase):.0f} mean {max(phase)} largest,"
+                     f" timing error {max(timing):.0f}/256 sample largest")
+        return line
+
+
+def write_hex(path, lines, width):
+    with open(path, "w") as out:
+        out.write(f"{len(lines):0{width}x}\n")
+        for line in lines:
+            out.write(line + "\n")
+
+
+def tracked(case, tag, inverted=False, **fields):
+    stream = random_stream(case.rng, tag, case.seed * 1000 + tag, **fields)
+    state = stream.tracked_state(phase_error=int(case.rng.integers(-300, 300)),
+                                 timing_error=int(case.rng.integers(-25, 25)), inverted=inverted)
+    case.add(stream, state)
+    return stream
+
+
+def workload():
+    case = Case("workload", 1, """
+Sustained tracking load: eight streams preloaded in track mode and synchronized,
+four symbols each, 32 bursts back to back. Tags 0, 2 and 4 share an estimate
+pair and follow each other. Every soft-bit word is expected. The final checks
+read every loop-state word and the counters.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_FAST)
+    tags = (0, 2, 4, 127, 1, 64, 33, 90)
+    for tag in tags:
+        tracked(case, tag)
+    order = (0, 2, 4, 0, 2, 4, 127, 1, 64, 33, 90, 1, 127, 64, 0, 2,
+             4, 33, 90, 1, 127, 64, 33, 90, 0, 2, 4, 1, 127, 64, 33, 90)
+    for tag in order:
+        case.send(tag)
+    for tag in tags:
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_ACCEPTED, demod.REG_CNT_DROPPED, demod.REG_CNT_SYMBOLS)
+    return case
+
+
+def scan():
+    case = Case("scan", 2, """
+Acquisition: eight streams left in acquisition by the clear after reset, with
+carrier offsets of whole and quarter bins, and one stream (tag 50) carrying
+noise only, which must not be found. Streams 17 and 50 get a second burst; for
+17 it is the first tracking pass. No soft bits are expected. The final checks
+read the loop-state words and CNT_FOUND.""")
+    offsets = {5: 2.25, 6: -3.5, 17: 1.75, 40: -1.0, 77: 3.0, 100: -2.75, 101: 0.5, 126: -0.25}
+    for tag, bins in offsets.items():
+        residual = case.rng.uniform(-0.03, 0.03)
+        stream = random_stream(case.rng, tag, case.seed * 1000 + tag, frequency=(bins + residual) * 256)
+        case.add(stream)
+    case.add(Stream(50, case.seed * 1000 + 50, signal=False))
+    for tag in (5, 6, 17, 50, 40, 77, 100, 101, 126, 17, 50):
+        case.send(tag)
+    for tag in (5, 6, 17, 40, 50, 77, 100, 101, 126):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_FOUND, demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+    for entry in case.engine.trace:
+        if entry["mode"] == demod.MODE_ACQUIRE:
+            case.notes.append(f"tag {entry['tag']} acquisition: best E {entry['energy']} at q {entry['q']}, "
+                              f"m {entry['m']}, {'found' if entry['found'] else 'not found'}")
+    return case
+
+
+def tags():
+    case = Case("tags", 3, """
+Every tag once: 128 streams preloaded in track mode and synchronized, one burst
+each in a fixed shuffled order, with the loop gains at their reset values.
+Every soft-bit word is expected.""")
+    order = [int(tag) for tag in case.rng.permutation(128)]
+    for tag in range(128):
+        tracked(case, tag)
+    for tag in order:
+        case.send(tag)
+    for tag in (0, 1, 63, 64, 126, 127):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+    case.notes.append("burst order: " + " ".join(str(tag) for tag in order))
+    return case
+
+
+def malformed():
+    case = Case("malformed", 4, """
+Framing: three tracked streams (10, 11, 12) with a short burst (200 words, tag
+10), a long burst (300 words, tag 11) and a burst whose tag changes from 12 to
+10 at word 135, all dropped. Stream 20 is preloaded in mode 0 and stream 21 in
+mode 3, so their bursts are accepted and discarded. The good bursts of 10, 11
+and 12 are consecutive symbols of their streams, so a drop must leave the loop
+state untouched.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_FAST)
+    for tag in (10, 11, 12):
+        tracked(case, tag)
+    idle = {20: LoopState(mode=demod.MODE_OFF, f=123, theta=0x4321),
+            21: LoopState(mode=3, t=-200, theta=0x1234)}
+    for tag, state in idle.items():
+        case.add(random_stream(case.rng, tag, case.seed * 1000 + tag), state)
+
+    junk = random_stream(case.rng, 99, case.seed * 1000 + 99).burst(7)
+    case.send(10)
+    case.send(11)
+    case.send_words(10, junk, 200)
+    case.send(12)
+    case.send(10)
+    case.send_words(11, junk, 300)
+    case.send(11)
+    case.send_words(12, junk, demod.BURST_LEN, tags=[12] * 135 + [10] * 135)
+    case.send(12)
+    case.send(10)
+    case.send(20)
+    case.send(11)
+    case.send(21)
+    case.send(12)
+    case.send(10)
+
+    for tag in (10, 11, 12, 20, 21):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_DROPPED, demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+    return case
+
+
+def reset_pre():
+    case = Case("reset_pre", 5, """
+First half of a reset run: streams 100, 101 and 102 tracked, three symbols
+each. The final checks hold only when no reset falls inside the run; streams
+100 to 102 are not used after the reset.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_FAST)
+    for tag in (100, 101, 102):
+        tracked(case, tag)
+    for tag in (100, 101, 102) * 3:
+        case.send(tag)
+    for tag in (100, 101, 102):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+    return case
+
+
+def reset_post():
+    case = Case("reset_post", 6, """
+Second half of a reset run: streams 110 to 113, preloaded by this case's own
+ring accesses, which also write every setting the case uses, so the
+expectations hold after a reset of any domain. The final checks read loop-state
+words only, because the counters depend on which domain was reset.""")
+    case.write(demod.REG_CTRL, 1)
+    case.write(demod.REG_LOOP_GAIN, GAIN_SLOW)
+    case.write(demod.REG_SMOOTH, 0x32)
+    case.write(demod.REG_ACQ_THRESH, 0x02000)
+    for tag in (110, 111, 112, 113):
+        tracked(case, tag)
+    for tag in (110, 111, 112, 113) * 2:
+        case.send(tag)
+    for tag in (110, 111, 112, 113):
+        case.check_state(tag)
+    return case
+
+
+def sync_start(inverted):
+    """First training index for which a stream with an empty history first matches on its eighth symbol."""
+    for c in range(8):
+        history = 0
+        for n in range(8):
+            bit = (demod.TRAIN >> ((c + n) % 8)) & 1
+            history = ((history << 1) | (bit ^ inverted)) & 0xFF
+            patterns = [demod.history_pattern(j) for j in range(8)]
+            if history in patterns or history ^ 0xFF in patterns:
+                break
+        if n == 7:
+            return c
+    raise ValueError("no start index gives a match on the eighth symbol")
+
+
+def sync():
+    case = Case("sync", 7, """
+Training-word sync: streams 30 and 31 preloaded in track mode with sync 0 and
+an empty history, twelve symbols each. Stream 30 is locked with the normal
+polarity and stream 31 half a turn away, so its decisions are inverted. Both
+match the training word on their eighth symbol and emit from there on. Loop
+gains KP 0, KI 8, KT 2 and EST_SHIFT 1 are written first.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_FAST)
+    case.write(demod.REG_SMOOTH, 0x31)
+    for tag, inverted in ((30, False), (31, True)):
+        stream = random_stream(case.rng, tag, case.seed * 1000 + tag, first_index=sync_start(inverted))
+        state = stream.tracked_state(phase_error=int(case.rng.integers(-300, 300)),
+                                     timing_error=int(case.rng.integers(-25, 25)), inverted=inverted)
+        state.sync = 0
+        state.cnt = 0
+        state.hist = 0
+        case.add(stream, state)
+    for _ in range(12):
+        case.send(30)
+        case.send(31)
+    for tag in (30, 31):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_SYMBOLS)
+    return case
+
+
+def busy():
+    case = Case("busy", 8, """
+Back-to-back symbols of one stream: streams 40, 41 and 42 (40 and 42 share an
+estimate pair), each sent as two consecutive bursts, so the second burst must
+wait for the first one's loop-state write-back.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_SLOW)
+    for tag in (40, 41, 42):
+        tracked(case, tag)
+    for tag in (40, 41, 42, 40, 42, 41, 40, 42):
+        case.send(tag)
+        case.send(tag)
+    for tag in (40, 41, 42):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+    return case
+
+
+def main():
+    for make in (workload, scan, tags, malformed, reset_pre, reset_post, sync, busy):
+        print(make().save())
+
+
+if __name__ == "__main__":
+    main()
