@@ -1,8 +1,10 @@
 Aisle-DEMOD interface
 =====================
 
-This is what the block shows at its ports and registers. Arithmetic and
-formats are in the specification (``doc/spec.rst``).
+Aisle-DEMOD is seen through four interfaces: the sample input from the
+channelizer, the soft-bit output to the deinterleaver, the register ring
+and the scan ports. The arithmetic behind them is in the Aisle-DEMOD
+specification.
 
 Ports
 -----
@@ -203,8 +205,15 @@ Header word:
 The data word carries the write data (requests) or the read data (read
 responses; 0 otherwise).
 
-The node forwards every packet that is not a request to node 1, two
-cycles later and unchanged. A request to node 1 is taken off the ring.
+The node forwards every packet that is not a request to node 1, unchanged,
+normally two cycles later. A response is inserted into the first two idle
+output slots that are followed by an idle slot, and the words that arrive
+meanwhile are held back by up to four cycles, so forwarding takes up to
+six cycles just after a response; the node returns to two cycles once its
+delay line holds only idle words. A request to node 1 is taken off the
+ring. A response has node 1, the request's op plus 8, and the request's
+seq and address. Where several refusals apply, busy is given before in
+reset, and in reset before no such register.
 
 - If the node holds an access in progress, or the clk_dsp side is in reset
   or not yet reopened, or the address is not in the map, the request is
@@ -397,5 +406,5 @@ Clock gating
 The five regions' gates close when their region is quiet and open on
 their own demand, on an offer from upstream and on another region's
 request for one of their SRAMs. Gating never changes the function:
-``GATE_CFG`` only moves power. All gates are open from reset until every
-region has seen two clock edges in reset.
+``GATE_CFG`` only moves power. All gates are open while ``rst_dsp_n`` is
+synchronized low and for two cycles after, so every region sees its reset.

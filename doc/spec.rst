@@ -12,8 +12,7 @@ Pilot phase tracking follows "Design and Implementation of an All-CMOS
 802.11a Wireless LAN Chipset" (section Baseband Transceiver), and the
 gated clock plan follows the closing section of the same paper on the
 baseband and MAC chip. The ports, registers and their rules are in
-the interface document (``doc/interface.rst``). This document gives the
-arithmetic, the data flow, the clocking, the floorplan and the budgets.
+the Aisle-DEMOD interface document.
 
 Data flow
 ---------
@@ -582,3 +581,606 @@ synchronizer pass its input straight through, so that the resets are
 controlled from the pins in test. There are 16 scan chains, each inside
 one clock domain (clk_fe and clk_ring one each, clk_dsp fourteen grouped
 by region). No chain ends on a synchronizer's first stage.
+
+Clock structure
+---------------
+
+``clk_dsp`` enters at mid-south, 123 um from the die's west edge, in
+the channel between ``u_est_bank2`` and ``u_est_bank3``. A trunk built by
+script runs north up that channel to the centre band and then east and
+west along the band, on M6 and M7 at double width and spacing. The trunk feeds five regional clock
+gates and two free-running taps. Each gate is an ICG cell behind the
+``clock_gate`` wrapper, placed at the centroid of its region's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - region
+     - clocks
+   * - ``u_cg_front``
+     - FRONT
+     - ``front_end`` except the FIFO read side, ``u_sym_buf0..1``
+   * - ``u_cg_fft``
+     - FFT
+     - ``fft256``, ``u_fft_bank0..1``
+   * - ``u_cg_track``
+     - TRACK
+     - ``acq_track``, ``u_loop_state``
+   * - ``u_cg_chest``
+     - CHEST
+     - ``chan_est``, ``u_est_bank0..3``
+   * - ``u_cg_demap``
+     - DEMAP
+     - ``demapper``, ``u_var_table0..1``
+
+The west free tap clocks the FIFO read side and the east tap clocks the
+packer. Each free tap carries a delay matched to one ICG, so that its
+leaves do not run a gate delay early. At least 85% of the clk_dsp flops
+sit behind the five gates, and at most 5% are clocked on every cycle.
+The rest of the free branch sits behind local gates on load enables.
+
+CTS builds the tree below each gate, with the gated net as its root. The
+subtrees differ in reach. CHEST and DEMAP leaves lie up to about 97 um
+from their gates and the west regions' within about 40 um, which costs
+one more buffer stage. After CTS we therefore measure the mean leaf
+latency of each of the seven subtrees and pad each trunk tap until the
+means agree within 20 ps.
+
+The SRAM clock pins are detached before CTS and hung on their region's
+tree one level above the leaf buffers, so that they see the clock 20 to
+30 ps before the flops. A macro clock pin is 25 fF in the kit view, as
+much as about 55 flop clock pins, so it needs a buffer of its own in any
+case. The advance lends time to the SRAM read paths and saves hold repair
+on the SRAM inputs (see SRAM timing). It counts against the skew limit
+like any other spread.
+
+.. list-table:: clk_dsp budget, slow corner
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - trunk, pin to gate input
+     - 150
+   * - gate
+     - 40
+   * - region subtree to the leaves
+     - 130
+   * - insertion delay, limit
+     - 350
+   * - skew inside a region
+     - 30
+   * - leaf arrival between regions, after padding
+     - 20
+   * - SRAM clock advance
+     - 20 to 30
+   * - skew across all flops and macro clock pins, limit
+     - 80
+
+Insertion comes to 150 + 40 + 130 = 320 ps, which leaves 30 ps under the
+limit for the tap padding. Skew adds up to 30 + 20 + 30 = 80 ps with the
+largest advance, exactly the limit, so no term can grow unless another
+shrinks.
+
+Regional enables
+~~~~~~~~~~~~~~~~
+
+Each regional enable comes from a flop in ``gate_ctrl`` and must reach its
+ICG within one cycle. The flop is clocked at a leaf (320 ps), while the
+ICG latches the enable on its trunk clock (150 ps), so the path starts
+170 ps behind. We place each enable flop beside its gate, which keeps
+the path to one clock-to-Q and a few microns of wire. Worked at the slow
+corner with 5% derate and 27 ps uncertainty, and without credit for the
+common part of the tree:
+
+- launch: 320 x 1.05 = 336 ps, plus 63 ps clock-to-Q and 5 ps of wire,
+  arrives at 404 ps
+- capture: 909 + 150 x 0.95 = 1,052 ps, less 27 ps uncertainty and 45 ps
+  ICG setup, required at 980 ps
+- slack: about 570 ps
+
+The demand that decides the enable comes from busy flags, offers and SRAM
+requests all over the block. If it were gathered in the same cycle as the
+gate uses it, those paths would also start 170 ps behind and would cross
+the die. ``gate_ctrl`` therefore decides one cycle ahead. The demand seen
+in cycle k sets the flop beside the gate, and the flop opens the gate for
+cycle k + 1, so a request raised in cycle k clocks its region at the end
+of cycle k + 1. The gathering logic ends at that flop as an ordinary
+leaf-to-leaf path.
+
+clk_fe and clk_ring
+~~~~~~~~~~~~~~~~~~~
+
+``clk_fe`` enters on the west edge with the sample pins and clocks the
+FIFO write side and the sample port registers. The FIFO's 64 storage
+words (2,560 flops) are gated by their write enables, so between bursts
+only the pointers and synchronizers are clocked. ``clk_ring`` enters on
+the north edge and clocks the ring node. Each gets a plain CTS tree within
+350 ps of insertion delay and 80 ps of skew.
+
+In shift the three clock ports carry ``clk_test`` in phase. No scan chain
+crosses from one tree to another, so shift timing never compares leaves of
+two trees.
+
+Floorplan
+---------
+
+The core is 1.2 times as wide as it is tall and is sized for a starting
+utilization of 56%. Utilization here counts the macros plus the
+standard-cell area after scan replacement, before buffering, clock tree
+and repair. The floorplan script takes the cell area from the
+synthesized netlist, counting each plain flop as its scan twin, so the
+outline follows the design until it is fixed at RTL freeze. With an
+estimated 7,000 um2 of cells:
+
+.. list-table:: macro area
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_256x256``
+     - 6
+     - 33.25 x 84.0
+     - 16,758.0
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - 702.2
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 561.8
+   * - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - 361.2
+   * - total
+     - 11
+     -
+     - 18,383.2
+
+- core area: (7,000 + 18,383) / 0.56 = 45,327 um2
+- core height: sqrt(45,327 / 1.2) = 194.35 um, rounded to 720 rows of
+  0.27 um, 194.40 um
+- core width: 1.2 x 194.40 = 233.28 um, 4,320 sites of 0.054 um
+- die: a 2.16 um margin on every side, 237.60 x 198.72 um
+
+The macros take 41% of the core. Most of that is the six 256x256 macros,
+so the floorplan starts from where their buses go.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow runs west to east. Samples enter on the west edge and soft
+bits leave on the east edge, and each unit sits between the macros it
+reads and the macros it writes.
+
+.. list-table:: macro positions, core coordinates of the lower-left corner at the estimated outline
+   :header-rows: 1
+
+   * - instance
+     - x, y (um)
+     - orientation
+     - pins face
+   * - ``u_est_bank0``
+     - 75.1, 110.4
+     - MY
+     - east, into the north channel
+   * - ``u_est_bank1``
+     - 133.4, 110.4
+     - R0
+     - west, into the north channel
+   * - ``u_est_bank2``
+     - 75.1, 0
+     - MY
+     - east, into the south channel
+   * - ``u_est_bank3``
+     - 133.4, 0
+     - R0
+     - west, into the south channel
+   * - ``u_var_table0``
+     - 190.0, 110.4
+     - R0
+     - west, into the DEMAP column
+   * - ``u_var_table1``
+     - 190.0, 0
+     - R0
+     - west, into the DEMAP column
+   * - ``u_sym_buf0``
+     - 24.0, 98.8
+     - MY
+     - east, towards the FFT
+   * - ``u_sym_buf1``
+     - 24.0, 53.7
+     - MY
+     - east, towards the FFT
+   * - ``u_fft_bank0``
+     - 61.1, 98.8
+     - R0
+     - west, towards the FFT
+   * - ``u_fft_bank1``
+     - 61.1, 62.1
+     - R0
+     - west, towards the FFT
+   * - ``u_loop_state``
+     - 0, 150.9
+     - MY
+     - east, towards TRACK
+
+Every kit macro has its pins on one edge, the west edge in R0, so MY
+turns them east. The estimate banks form two pairs between x = 75 and
+167 um, the pair of banks 0 and 1 flush with the north edge and the pair
+of banks 2 and 3 flush with the south edge. The two banks of a pair face
+each other across a 25 um channel. The channel holds the pair's address
+and write registers, the read-data capture flops and the 2:1 read mux, so
+only one 256-bit read bus and one 256-bit write bus leave each channel,
+through its mouth, for the centre band between the pairs, where the
+smoother sits. The variance tables stand flush north and south near the
+east edge, with their pins facing west into the DEMAP column and a 10 um
+strip left east of them for the packer and the soft-bit pins. FRONT, FFT
+and TRACK share the west third with the five small macros. The symbol
+buffers face the FFT from the west and the FFT banks face it from the
+east, so the FFT logic sits in the column between them. The loop-state
+macro sits in the north-west corner, 22 um below the north edge to keep
+the ring pins' nets clear, with its pins towards TRACK.
+
+.. list-table:: channels and columns
+   :header-rows: 1
+
+   * - space
+     - width (um)
+     - holds
+   * - estimate channels, north and south
+     - 25 between pin edges, 22 inside the halos
+     - pin registers of a bank pair (about 1,050) and the pair's read mux
+   * - centre band
+     - 194.40 - 2 x 84 = 26.4
+     - CHEST smoother, the clk_dsp trunk
+   * - DEMAP column
+     - 190.0 - 166.6 = 23.4
+     - DEMAP, variance-table pin registers
+   * - east strip
+     - 10
+     - packer, soft-bit port registers
+   * - FFT column
+     - 61.1 - 32.4 = 28.7
+     - FFT datapath
+
+Every macro has a 1.5 um halo. The estimate channels and the DEMAP column
+hold pin-edge registers and muxes, so they carry no blockage. Soft
+blockages go only where the placer would pack logic that global routing
+cannot reach: the 3 um slots between the two symbol buffers and between
+the two FFT banks, the 5.6 um slots between each FFT bank and the
+estimate bank beside it, and the channel mouths. Macros sit on the
+placement grid (0.054 um sites, 0.27 um rows).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - span
+     - pitch (um)
+   * - east
+     - ``sb_*``
+     - 138
+     - 5% to 95% of the die height, M4
+     - 1.3
+   * - west
+     - ``smp_*``, ``clk_fe``, ``rst_fe_n``
+     - 44
+     - 30% to 70% of the die height, M4
+     - 1.8
+   * - north
+     - ``ring_*``, ``clk_ring``, ``rst_ring_n``
+     - 68
+     - x = 5 to 70 um, M5
+     - 1.0
+   * - south
+     - ``rst_dsp_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 35
+     - x = 5 to 70 um, M5
+     - 1.9
+   * - south
+     - ``clk_dsp``
+     - 1
+     - x = 123 um, in the south estimate channel, M5
+     -
+
+Power
+-----
+
+The standard-cell rails run on M1 and M2 and the mesh on M8 and M9, with
+1.6 um straps at a 24 um pitch on both layers. Signals route on M1 to M7.
+The SRAM supply pins are M4 bars, crossed by M5 straps at a 4.8 um pitch
+that reach M8. The kit's RC table has no entry for M8 and M9, so the flow
+sets their resistance before any drop report.
+
+The limit is 3% of 0.7 V, 21 mV, on each rail. The block is hardened
+flat, so the whole 21 mV belongs to this level. Every macro is counted as
+active, at 4 mW (5.7 mA) for each 256x256 macro and 1.5 mW (2.1 mA) for
+each smaller one, 31.5 mW or 45 mA in all.
+
+The M9 pitch is set by the via stack. A single-cut stack from M2 to M9 is
+about 80 ohm (V2 to V8 in the flow's RC table). Each stack feeds the rail
+segment between two straps, and the furthest cell sits halfway along it.
+A VDD rail every 0.54 um carries 0.77 uA per um of length for each
+uW/um2 of local power density. Per uW/um2 that gives:
+
+.. list-table:: drop per uW/um2 of local density
+   :header-rows: 1
+
+   * - strap pitch
+     - via stack
+     - M1 and M2 rails to the midpoint
+     - total
+   * - 24 um
+     - 1.5 mV
+     - 1.5 mV
+     - 3.0 mV
+   * - 30 um
+     - 1.9 mV
+     - 2.4 mV
+     - 4.3 mV
+
+The stack term grows with the pitch and the rail term with its square.
+At 24 um the rails and stacks alone would reach 21 mV at about 7 uW/um2,
+and at 30 um at about 5 uW/um2. A 256x256 macro draws 1.4 uW/um2 over
+its area. Beyond about 30 um the margin left for the mesh goes quickly,
+so the pitch stays at or below that. These figures are estimates until
+the sign-off drop analysis.
+
+Idle power
+~~~~~~~~~~
+
+Idle power is the standard-cell power with all five gates closed and all
+clocks running, taken from the idle window at the end of the workload
+run. It must be at most 15% of the standard-cell power of the sustained
+workload. The workload is link-bound, with one stream-symbol every 806
+cycles, so most regions are closed for much of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cycles open a stream-symbol
+     - share of 806
+   * - FFT
+     - 640, one pass
+     - 79%
+   * - DEMAP
+     - about 72, 64 subcarriers at one a cycle plus its pipeline
+     - 9%
+   * - CHEST
+     - about 24, its read-update-write chain (eight reads, eight writes)
+     - 3%
+
+FRONT is open for most of every burst, because a sample arrives every
+three cycles. CHEST is also open while it stages the 64 data bins during
+the FFT's last stage and while DEMAP takes its eight words, each about 64
+cycles. That raises the full-load figure, so counting the chain alone
+keeps the estimate on the safe side.
+
+The denominator is therefore much smaller than the block's size suggests,
+and what runs in idle must be kept small. The FIFO storage words are
+gated by their write enables, the packer's registers by their load
+enables, and at most 5% of the clk_dsp flops run free. Leakage counts in
+both figures. Flops and clock buffers are LVT and logic is LVT and RVT at
+synthesis. SLVT enters only through timing repair, at most 32% of the
+placed cells (fill and taps aside). The ratio is estimated at first
+placement from the workload's activity and measured at sign-off.
+
+Port budgets
+------------
+
+Every port budget is counted from the mean clock arrival of the port's
+clock (the constraints reference the register nearest that mean), so
+insertion delay cancels and only the port register's offset from the
+mean counts. What is left inside the block is the period less the budget
+and the 27 ps setup uncertainty. The last column divides that by 1.05 for
+the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - left inside
+     - at 5% derate
+   * - ``smp_valid``, ``smp_data``, ``smp_tag``, ``smp_last``
+     - clk_fe, 2,712 ps
+     - 1,200 ps in
+     - 1,485 ps
+     - 1,414 ps
+   * - ``smp_ready``
+     - clk_fe, 2,712 ps
+     - 1,200 ps out
+     - 1,485 ps
+     - 1,414 ps
+   * - ``sb_valid``, ``sb_data``, ``sb_tag``, ``sb_last``
+     - clk_dsp, 909 ps
+     - 450 ps out
+     - 432 ps
+     - 411 ps
+   * - ``sb_ready``
+     - clk_dsp, 909 ps
+     - 450 ps in
+     - 432 ps
+     - 411 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - clk_ring, 10 ns
+     - 4,500 ps each way
+     - 5,473 ps
+     - 5,212 ps
+   * - ``scan_in``, ``scan_out`` and every other port, shift
+     - clk_test, 10 ns
+     - 3,000 ps each way
+     - 6,973 ps
+     - 6,641 ps
+
+Every port is registered at the boundary except ``sb_ready``, so only the
+soft-bit side is tight. Each soft-bit output leaves a flop in the east
+strip, and 411 ps covers its clock-to-Q of about 63 ps and the wire to
+the pin with room to spare.
+
+``sb_ready`` drives the load enable of the output registers directly,
+through ``sb_ready OR NOT sb_valid``. A registered copy would act on the
+previous cycle's ready and would either repeat a word that was taken or
+drop one that was not. The enable fans out to 137 output registers and
+the two-word skid buffer's select. At the slow corner the OR gate, a
+three-level buffer tree, the enable mux and the flop setup take about
+150 ps, which leaves about 260 ps for the wire from the east pin.
+
+The minimum delays are 0 ps, so a port register's input path must be
+longer than its hold time plus 8 ps plus any lateness against the mean.
+Only the registers beside the pins are at risk.
+
+SRAM timing
+-----------
+
+The kit's SRAM views are typical only and are read unchanged at every
+corner. The constraints therefore derate the macros' own delays by 10%
+each way. Every figure in this section rests on those views and is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock to output
+     - 218 ps, 240 ps with the late derate
+   * - setup, every input
+     - 50 ps
+   * - hold, every input
+     - 50 ps
+   * - clock pin
+     - 25 fF
+
+The read path goes from the macro into a capture flop at its pin edge.
+With a 25 ps clock advance the data arrives at -25 + 240 = 215 ps,
+against 909 - 27 = 882 ps less the flop's setup, so more than 600 ps
+remain for the wire after derate on the tree. The input path from a leaf
+flop has 909 - 25 - 27 - 50 = 807 ps less the 63 ps clock-to-Q, about 700
+ps after derate. Neither is a concern, and the advance costs the input
+side only what it lends the read side.
+
+Hold on the SRAM inputs is the real cost. At the fast corner a flop's
+clock-to-Q is about 30 ps (28.5 ps with the early derate), while the
+macro asks for 50 ps of hold plus 8 ps of uncertainty. The advance of 20
+to 30 ps at the slow corner shrinks to about 14 ps at the fast corner, as
+it is one buffer stage. That leaves about 58 - 14 - 28.5 = 15 ps to pad,
+about one delay cell (11 to 17 ps at the fast corner) on each of the
+2,041 SRAM inputs. Without the advance it would be about 29 ps, two cells
+an input. The roughly 2,000 delay cells are counted in the placed total.
+
+Verification
+------------
+
+The bit-exact Python model under ``model/`` follows this specification
+unit by unit and writes the test cases into ``tests/cases/``. The cases
+and the model's own results are described in the "Reference model" and
+"Test cases" notes. The self-checking top-level testbench reads a case
+with ``$readmemh``, drives the sample port and the ring at their own clock
+rates, and compares every soft-bit word bit for bit, in order. After the
+last word it reads back the loop-state words and counters that the case
+lists. It is written from this specification and the interface document,
+not from the RTL. One run is selected with ``+test=NAME``. The twelve
+runs together must finish in under 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it shows
+   * - ``workload``
+     - workload
+     - sustained tracking at full clock rates, with back-to-back streams on
+       one estimate pair. It prints ``FIGURE symbol_cycles N``, the mean
+       clk_dsp cycles between the last words of consecutive stream-symbols
+       in steady state (at most 996), and ends with an idle window of
+       2,200 cycles for the idle-power figure. Its activity is the
+       workload for power.
+   * - ``scan``
+     - scan
+     - acquisition of eight streams and rejection of a noise-only one. It
+       prints ``FIGURE scan_symbol_cycles N``, the mean clk_dsp cycles
+       between the first accepted samples of consecutive bursts (at most
+       2,560).
+   * - ``backpressure``
+     - workload
+     - ``sb_ready`` driven low in varying patterns, with no word lost or
+       repeated
+   * - ``tags``
+     - tags
+     - all 128 tags, in shuffled order
+   * - ``malformed``
+     - malformed
+     - short, long and tag-changing bursts dropped whole and counted, and
+       bursts of streams in modes 0 and 3
+   * - ``reset_fe``
+     - reset_pre, reset_post
+     - clk_fe reset in mid-burst with a word offered throughout, output
+       stopping at a symbol boundary, and a word in the first cycle after
+       the reset
+   * - ``reset_dsp``
+     - reset_pre, reset_post
+     - clk_dsp reset in mid-burst with a ring write in flight (answered
+       aborted or done), a request during the reset (answered in reset)
+       and in the first cycle after it, settings and counters back to
+       reset, the loop-state clear, and the tail of the cut burst dropped
+   * - ``reset_ring``
+     - reset_pre, reset_post
+     - clk_ring reset in the middle of an output symbol with an access in
+       flight, abandoned without a response, a request in the first cycle
+       after, and every setting and the first case's output unchanged bit
+       for bit
+   * - ``ring``
+     - none
+     - reset values, reads and writes, read-only registers, unknown
+       addresses, loop-state words, a second request during an access,
+       forwarding of other nodes' packets, and 5 ns clk_dsp resets during
+       a ring write
+   * - ``gates``
+     - workload
+     - forced gate patterns during traffic (DEMAP left to close while
+       CHEST offers, TRACK closed at a burst start, all open, gating off),
+       every gate closing when idle, and a clk_dsp reset with every region
+       closed
+   * - ``sync``
+     - sync
+     - training-word sync from ``sync`` = 0, one stream locked half a turn
+       away
+   * - ``busy``
+     - busy
+     - two bursts of one stream back to back, the second waiting for the
+       first one's loop-state write-back
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/`` for this block with the locked limits. It runs the testbench
+on the RTL and the netlists, coverage and mutants, equivalence,
+clock-domain crossings, timing in both modes at both corners, the port
+budgets and skew at the port registers, and the physical checks including
+static IR drop. Our own scripts cover the rest:
+
+- a scan shift simulation through all 16 chains
+- a short four-state Icarus run in which no control output is unknown
+  after reset
+- per-region gate latency, leaf insertion and skew for every clock
+- the gated share of clk_dsp flops (at least 85%) and the free share (at
+  most 5%)
+- the idle-power ratio, the SLVT share and the starting utilization
+- in CI, the placed design and the flow's settings against this
+  floorplan: utilization, keep-outs, pin sides, macro orientation, scan
+  chains and routing layers
+
+The block is flat, so no timing across a hierarchy is needed. A target
+that is not met yet stands in ``signoff/pending`` with its figure.

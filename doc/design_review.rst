@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and
+the plan alone, by engineers who had no part in writing it. The review
+worked concrete cases through the design and recomputed its budgets, and
+it reports only faults that a failing case shows. After the fixes the
+plan was reviewed a second time in the same way. The bit-exact model then
+found three more faults in the arithmetic before any RTL existed. Every
+fix is now in the specification or the interface document. A run marked
+planned does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1. With all eight words of a stream in one single-port estimate
+       bank and the write five cycles behind the read, cycles 5 to 7 need
+       a read and a write on the one port. Eight reads and eight writes
+       take 16 port cycles, so only four subcarriers a cycle get through.
+     - serious
+     - Pair = stream[0], bank within the pair = word[0], address =
+       stream[6:1] x 4 + word[2:1]. One bank of the pair reads word c while
+       the other writes word c - 5. CHEST stages the stream's 64
+       measurements before the chain starts.
+     - the bank-port assertion in ``chan_est`` (no bank reads and writes
+       in one cycle), and the workload case's back-to-back streams on one
+       pair
+   * - R2. Choosing ``FFT_BUTTERFLIES`` by cell count alone can pick 3,
+       whose third butterfly the two working banks can never feed, or 4,
+       whose single stages need eight samples a cycle.
+     - moderate
+     - Only 2 or 4. At 4 the engine fuses pairs of stages, 384 cycles a
+       pass plus turnarounds. 1 misses the throughput bounds.
+     - synthesis counts at 2 and 4 butterflies recorded in ``runs/``
+       (planned), and the scan run's ``scan_symbol_cycles`` at the chosen
+       value
+   * - R3. The clk_fe FIFO storage (2,560 flops) and 15% of free clk_dsp
+       flops clock in idle, about 1,500 flop-GHz, against about 5,400 at
+       the link-bound full load, where CHEST and DEMAP are mostly closed.
+       Clock power alone gives 28%.
+     - serious
+     - FIFO words gated by their write enables, packer registers by their
+       load enables, at most 5% of clk_dsp flops free, SLVT kept to repair.
+     - the idle-power estimate at first placement (planned), and the
+       idle-power figure at sign-off
+   * - R4. A clk_ring reset clears the request toggle after an odd number
+       of accesses, and clk_dsp performs a phantom access with default
+       address and data. A clk_dsp reset clears the acknowledge with the
+       request still set, and the last access repeats. A clk_fe reset moves
+       the FIFO write pointer from 45 to 0 in one edge.
+     - serious
+     - Each reset is synchronized into the other side of every crossing it
+       touches, both halves are cleared, and the crossing reopens only
+       after each side has seen the other leave reset.
+     - the ``reset_fe``, ``reset_dsp`` and ``reset_ring`` runs
+   * - R5. Settings held in clk_ring flops: a ring reset changes a
+       smoothing weight from 101 to 000 at an edge unrelated to clk_dsp, a
+       capturing flop can see 100 or 001, and the recursive smoother
+       carries the wrong value on.
+     - serious
+     - Every setting the datapath uses is a clk_dsp flop, written only
+       through the handshake, and takes effect at a symbol boundary. A ring
+       reset leaves the settings alone.
+     - the ``reset_ring`` run, with the output compared bit for bit
+   * - R6. DEMAP, closed while idle, shows a frozen ready and CHEST's first
+       two words are handed over and lost. FRONT reads ``u_loop_state`` on
+       TRACK's stopped tree and gets the previous stream's word. A region
+       closed at reset is never reset.
+     - serious
+     - A region's enable is its occupancy OR an offer from upstream OR
+       another region's request for its SRAM OR reset. The ready it shows
+       upstream is qualified by its open state. Enables reset open and stay
+       open until every region has seen two edges in reset.
+     - the ``gates`` run
+   * - R7. With ``smp_ready`` cleared by the same synchronized reset as the
+       clk_fe logic, a word offered in that cycle is taken and lost. After a
+       clk_dsp reset, clk_fe learns of it three to four cycles late and
+       accepts samples into a FIFO that is then emptied.
+     - moderate
+     - ``smp_ready`` is cleared from an earlier synchronizer stage. A
+       clk_dsp reset empties the FIFO's clk_fe side only once
+       ``smp_ready`` is seen low in clk_fe.
+     - the ``reset_fe``, ``reset_dsp`` and ``reset_ring`` runs, with a word
+       offered around each reset edge and an access in the first cycle
+       after it
+   * - R8. No rule for malformed bursts. A 200-word burst either swallows
+       70 words of the next stream or loads 70 stale positions into the
+       FFT, a 300-word burst overruns its slot, and a tag change inside a
+       burst corrupts the first stream's state.
+     - moderate
+     - Framing on ``smp_last``. A burst that is not 270 words of one tag is
+       dropped whole, nothing is written for it, the drop is counted, and
+       framing restarts after ``smp_last``.
+     - the ``malformed`` run
+   * - R9. Free taps run a gate delay early, and CHEST and DEMAP subtrees
+       need one more buffer stage than the west regions. A packer leaf at
+       265 ps against a CHEST leaf at 330 ps is 65 ps apart before in-tree
+       skew and the SRAM advance, against an 80 ps limit.
+     - serious
+     - Free taps carry a delay matched to a gate, and after CTS each trunk
+       tap is padded until the seven subtrees' mean leaf latencies agree.
+       The skew limit is split into 30 ps in a region, 20 ps between
+       regions and 20 to 30 ps of SRAM advance.
+     - the per-region clock report at the first clock tree (planned)
+   * - R10. Soft blockages over the estimate channels push their 1,044 pin
+       registers and the pair mux into the centre band, already 72% full
+       before repair, and every pin net then crosses the channel mouth.
+     - moderate
+     - No blockage in the estimate channels or the DEMAP column. Soft
+       blockages only on the narrow gaps between small macros and at the
+       channel mouths.
+     - the floorplan check in CI (planned), and the density and
+       congestion maps of the first placement (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1. A stream whose timing drifts out of the 14-sample prefix can never
+       be brought back. The channelizer cuts the bursts, so the
+       interpolator has no samples outside them.
+     - serious
+     - The timing loop clamps ``t``, sets ``tlim`` and counts the clamp.
+       The host then moves the stream's bursts by ``t_int`` whole samples
+       and writes the loop-state word back (specification, Loop filter).
+     - a directed run with a stream drifting into the clamp (planned)
+   * - 2. Registering ``sb_ready`` before using it makes the block act on
+       the previous cycle's ready, so a word is repeated or lost.
+     - serious
+     - ``sb_ready`` drives the output registers' load enable directly, with
+       a two-word skid buffer behind them (interface, Soft-bit output).
+     - the ``backpressure`` run
+   * - 3. A clk_dsp reset shorter than one clk_ring period is missed on the
+       ring side, which then replays an old access.
+     - serious
+     - The reset request is held in clk_dsp until clk_ring acknowledges it
+       (interface, Resets).
+     - the ``ring`` run's 5 ns clk_dsp reset during a write
+   * - 4. The loop-state write-back overwrites a ring command to the same
+       word, and a following burst of the same stream reads the state
+       from before the write-back.
+     - serious
+     - A stream is busy from FRONT's read to TRACK's write-back. A
+       following burst of it and a ring loop-state access both wait
+       (interface, Loop-state access).
+     - the ``busy`` case and run
+   * - 5. A ring access that arrives during a clk_dsp reset can be neither
+       refused nor answered, and a second access has nowhere to wait.
+     - serious
+     - Every ring reply carries a status: busy, in reset, aborted or no
+       such register (interface, Register ring).
+     - the ``ring`` and ``reset_dsp`` runs
+
+Faults found by the model
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - With the first reset gains (KP 2, KI 6) the phase loop diverged,
+       ``|a|`` growing from 47 to 4,975 over 12 symbols, because the
+       integral step reaches the next phase multiplied by 270.
+     - serious
+     - Reset gains KP 0, KI 8 (KT 2 unchanged), and the stability rule is
+       stated in the specification (Loop filter).
+     - the ``workload`` and ``sync`` runs
+   * - The ``|I| + |Q|`` acquisition metric varies by up to 41% with a
+       bin's phase and picked the wrong quarter bin for about one stream in
+       five.
+     - serious
+     - Bin power is used instead (specification, Acquisition).
+     - the ``scan`` run
+   * - Estimates and variances both initialized from a stream's first
+       symbol gave every variance 0, because the variance was measured
+       against an estimate made from the same measurement. Nearly every
+       LLR saturated.
+     - serious
+     - The variances are initialized one symbol after the estimates
+       (specification, CHEST).
+     - the ``workload`` run, where every stream starts with both valid
+       flags 0

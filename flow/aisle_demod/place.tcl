@@ -1,0 +1,30 @@
+# Placement: global placement, scan stitching, electrical repair, legalization
+source flow/aisle_demod/setup.tcl
+source flow/lib/stage.tcl
+
+read_views $repair_flavours
+load_stage 2_floorplan
+read_sdc constraints/func.sdc
+set_layer_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SLVT only for timing repair after the clock tree
+set_dont_use [get_lib_cells $dont_use_cells]
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+
+source flow/aisle_demod/scan.tcl
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,48 @@
+# Synthesis: flat, flops and clock gates as the RTL instantiates them
+yosys -import
+
+source flow/aisle_demod/setup.tcl
+source flow/lib/kit.tcl
+
+set out $build_dir/1_synth.v
+set logic_libs [kit_corner_libs SS $synth_flavours]
+set flop_lib [lindex [glob $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib] 0]
+
+foreach lib $logic_libs {
+  read_liberty -lib $lib
+}
+foreach lib [kit_macro_libs] {
+  read_liberty -lib $lib
+}
+
+# read_slang takes the package first
+read_slang {*}$rtl_files --top $design
+hierarchy -check -top $design
+
+synth -top $design -flatten -noabc -booth
+
+# Flops keep their RTL names, so equivalence checks line up.
+splitnets
+yosys rename -wire t:*DFF*
+
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt -purge
+
+set liberty_args {}
+foreach lib $logic_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -D $clock_period {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+setundef -zero
+opt_clean -purge
+
+tee -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args -liberty $flop_lib
+check -assert
+write_verilog -noattr -noexpr -nohex -nodec $out
