@@ -406,8 +406,8 @@ training index ``c``:
   on I and Q, and the others ``T_d = H_d``
 
 ``T`` is written back to the bank. After an emitted symbol ``est_valid``
-becomes 1 and ``var_valid`` becomes the ``est_valid`` that the symbol
-started with. The first symbol's estimate is its own measurement, so a
+becomes 1, and ``var_valid`` becomes 1 if it was 1 or if the symbol
+started with ``est_valid`` 1. The first symbol's estimate is its own measurement, so a
 variance measured against it would be 0; the variances are therefore
 initialized one symbol later. The
 estimate passed to DEMAP is the three-tap average across neighbours,

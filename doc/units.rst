@@ -121,6 +121,10 @@ Handshakes
      - ``llr_valid`` and ``llr_ready``, 56 per symbol in ascending ``d``,
        ``llr_last`` on the last
 
+The order of the bins is the FFT's, with one rule that TRACK relies on to
+share its squarers: in every cycle lanes 0 and 1 carry bins ``k`` and
+``k + 1`` (``k`` even), and lanes 2 and 3 carry the bins 128 away from them.
+
 ``down_ready`` is ``pass_ready`` of TRACK AND (``pass_ready`` of CHEST OR
 NOT ``out_tracking``), each ``pass_ready`` already ANDed with its own
 ``open``.

@@ -1,0 +1,157 @@
+// Loop filter and training-word sync for one tracking pass. One shifter
+// serves the three gains in turn (a by KP, a by KI, b by KT), so the new
+// phase, frequency and timing follow on consecutive cycles. The updated
+// loop-state word is held in flops until the next pass.
+module track_loop
+  import demod_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_dsp_n,
+
+  input  logic               start,
+  input  logic [63:0]        state,
+  input  logic [3:0]         kp,
+  input  logic [3:0]         ki,
+  input  logic [3:0]         kt,
+  input  logic [15:0]        phase,
+  input  logic signed [10:0] slope,
+  input  logic               bit_negative,
+
+  output logic               done,
+  output logic [63:0]        next_state,
+  output logic               emit,
+  output logic [2:0]         symbol,
+  output logic               clamp
+);
+
+  localparam logic signed [16:0] T_MIN = -17'sd1536;
+  localparam logic signed [16:0] T_MAX = 17'sd1535;
+
+  function automatic logic [7:0] train_window(input int c);
+    for (int j = 0; j < 8; j++)
+      train_window[j] = TRAIN[(c - j + 8) % 8];
+  endfunction
+
+  logic               step_ki;
+  logic               step_kt;
+  logic               step_t;
+  logic signed [15:0] shift_in;
+  logic [3:0]         shift_amount;
+  logic signed [15:0] shifted;
+
+  logic [15:0]        theta;
+  logic signed [15:0] frequency;
+  logic signed [11:0] timing;
+  logic [7:0]         history;
+  logic [15:0]        theta_next;
+  logic signed [15:0] frequency_next;
+  logic signed [11:0] timing_next;
+  logic               tlim_next;
+  logic [7:0]         history_next;
+  logic               sync_next;
+  logic [2:0]         count_next;
+  logic               est_valid_next;
+  logic               var_valid_next;
+
+  logic signed [16:0] frequency_sum;
+  logic signed [16:0] timing_sum;
+  logic [7:0]         history_new;
+  logic               matched;
+  logic [2:0]         matched_symbol;
+
+  assign theta = state[LS_THETA_HI:LS_THETA_LO];
+  assign frequency = state[LS_F_HI:LS_F_LO];
+  assign timing = state[LS_T_HI:LS_T_LO];
+  assign history = state[LS_HIST_HI:LS_HIST_LO];
+
+  always_ff @(posedge clk) begin
+    if (!rst_dsp_n) begin
+      step_ki <= 1'b0;
+      step_kt <= 1'b0;
+      step_t <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      step_ki <= start;
+      step_kt <= step_ki;
+      step_t <= step_kt;
+      done <= step_t;
+    end
+  end
+
+  // shared gain shifter
+  assign shift_in = step_kt ? 16'(slope) : signed'(phase);
+  assign shift_amount = start ? kp : (step_ki ? ki : kt);
+
+  always_ff @(posedge clk) begin
+    shifted <= shift_in >>> shift_amount;
+  end
+
+  // 270 * f is 256 f + 16 f - 2 f
+  always_ff @(posedge clk) begin
+    if (step_ki)
+      theta_next <= theta + (frequency <<< 8) + (frequency <<< 4) - (frequency <<< 1) + shifted;
+  end
+
+  assign frequency_sum = 17'(frequency) + 17'(shifted);
+
+  always_ff @(posedge clk) begin
+    if (step_kt) begin
+      if (frequency_sum > 17'sd32767)
+        frequency_next <= 16'sh7fff;
+      else if (frequency_sum < -17'sd32768)
+        frequency_next <= 16'sh8000;
+      else
+        frequency_next <= 16'(frequency_sum);
+    end
+  end
+
+  // t is 12 bits and b >>> KT 16, so the difference needs 17 before the clamp
+  assign timing_sum = 17'(timing) - 17'(shifted);
+
+  always_ff @(posedge clk) begin
+    if (step_t) begin
+      if (timing_sum > T_MAX)
+        timing_next <= 12'(T_MAX);
+      else if (timing_sum < T_MIN)
+        timing_next <= 12'(T_MIN);
+      else
+        timing_next <= 12'(timing_sum);
+      clamp <= timing_sum > T_MAX || timing_sum < T_MIN;
+    end
+  end
+
+  // training-word sync
+  assign history_new = {history[6:0], bit_negative};
+
+  always_comb begin
+    matched = 1'b0;
+    matched_symbol = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (history_new == train_window(c) || history_new == ~train_window(c)) begin
+        matched = 1'b1;
+        matched_symbol = 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_t) begin
+      logic synchronized;
+      logic [2:0] current;
+      synchronized = state[LS_SYNC] || matched;
+      current = state[LS_SYNC] ? state[LS_CNT_HI:LS_CNT_LO] : matched_symbol;
+      history_next <= history_new;
+      tlim_next <= state[LS_TLIM] || timing_sum > T_MAX || timing_sum < T_MIN;
+      sync_next <= synchronized;
+      count_next <= synchronized ? current + 3'd1 : state[LS_CNT_HI:LS_CNT_LO];
+      est_valid_next <= state[LS_EST_VALID] || synchronized;
+      var_valid_next <= state[LS_VAR_VALID] || (synchronized && state[LS_EST_VALID]);
+      emit <= synchronized;
+      symbol <= synchronized ? current : 3'd0;
+    end
+  end
+
+  assign next_state = {state[LS_MODE_HI:LS_MODE_LO], est_valid_next, var_valid_next, sync_next, count_next,
+                       history_next, tlim_next, 3'b000, timing_next, frequency_next, theta_next};
+
+endmodule

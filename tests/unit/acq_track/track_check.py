@@ -1,0 +1,420 @@
+#!/usr/bin/env python3
+"""TRACK arithmetic from the specification, and the acq_track unit test vectors."""
+import argparse
+import math
+import os
+import random
+
+REF_SIGN = 0x5A
+TRAIN = 0x17
+REF_FREQ = [-57, -49, -41, -33, 33, 41, 49, 57]
+CORDIC_ANGLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
+MODE_ACQUIRE = 1
+MODE_TRACK = 2
+LS_CLEAR_WORD = MODE_ACQUIRE << 62
+T_MIN = -1536
+T_MAX = 1535
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return min(max(value, low), high)
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def ref_sign(r):
+    return -1 if (REF_SIGN >> r) & 1 else 1
+
+
+def train_window(c):
+    return sum(((TRAIN >> ((c - j) % 8)) & 1) << j for j in range(8))
+
+
+def cordic(x, y):
+    z = 0
+    if x < 0:
+        x = -x
+        y = -y
+        z = 0x8000
+    for i, angle in enumerate(CORDIC_ANGLE):
+        if y >= 0:
+            x, y = x + (y >> i), y - (x >> i)
+            z += angle
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+            z -= angle
+    return z & 0xFFFF
+
+
+# loop-state word
+
+def unpack(word):
+    return {
+        "mode": (word >> 62) & 3,
+        "est_valid": (word >> 61) & 1,
+        "var_valid": (word >> 60) & 1,
+        "sync": (word >> 59) & 1,
+        "cnt": (word >> 56) & 7,
+        "hist": (word >> 48) & 0xFF,
+        "tlim": (word >> 47) & 1,
+        "t": signed(word >> 32, 12),
+        "f": signed(word >> 16, 16),
+        "theta": word & 0xFFFF,
+    }
+
+
+def pack(fields):
+    word = fields["mode"] << 62
+    word |= fields["est_valid"] << 61
+    word |= fields["var_valid"] << 60
+    word |= fields["sync"] << 59
+    word |= fields["cnt"] << 56
+    word |= fields["hist"] << 48
+    word |= fields["tlim"] << 47
+    word |= (fields["t"] & 0xFFF) << 32
+    word |= (fields["f"] & 0xFFFF) << 16
+    word |= fields["theta"] & 0xFFFF
+    return word
+
+
+def settings_value(kp, ki, kt, est_shift, var_shift, thresh):
+    return (kp << 36) | (ki << 32) | (kt << 28) | (est_shift << 24) | (var_shift << 20) | thresh
+
+
+# TRACK steps
+
+def acquire(trial_bins, thresh, word):
+    """trial_bins[q][k] is bin k of trial pass q. Returns (word, found, E)."""
+    best = None
+    table = {}
+    for q in range(4):
+        for m in range(-4, 4):
+            energy = 0
+            for k in REF_FREQ:
+                value = trial_bins[q][(k + m) % 256]
+                energy += rnd(value[0] ** 2 + value[1] ** 2, 10)
+            table[(q, m)] = energy
+            if best is None or energy > best[0]:
+                best = (energy, q, m)
+    energy, q, m = best
+    if energy >= thresh:
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["f"] = (4 * m + q) * 64
+        return pack(fields), True, table
+    return word, False, table
+
+
+def track(word, kp, ki, kt, bins):
+    """One tracking pass. bins[k] is bin k. Returns a dict of results."""
+    ls = unpack(word)
+    ref = [bins[k % 256] for k in REF_FREQ]
+
+    d = sum(ref_sign(r) * ref[r][0] for r in range(8))
+    dbit = 1 if d >= 0 else -1
+    rotated = [(ref_sign(r) * dbit * ref[r][0], ref_sign(r) * dbit * ref[r][1]) for r in range(8)]
+    s_i = sum(v[0] for v in rotated)
+    s_q = sum(v[1] for v in rotated)
+    a = cordic(s_i, s_q)
+    phi = [signed(cordic(*rotated[r]) - a, 16) for r in range(8)]
+    bsum = sum(REF_FREQ[r] * phi[r] for r in range(8))
+    b = sat(rnd(bsum * 249, 22), 16)
+
+    a_signed = signed(a, 16)
+    theta = (ls["theta"] + 270 * ls["f"] + (a_signed >> kp)) & 0xFFFF
+    f = sat(ls["f"] + (a_signed >> ki), 16)
+    t = ls["t"] - (b >> kt)
+    clamp = t < T_MIN or t > T_MAX
+    t = min(max(t, T_MIN), T_MAX)
+
+    hist = ((ls["hist"] << 1) | (dbit < 0)) & 0xFF
+    if ls["sync"]:
+        emit = True
+        c = ls["cnt"]
+    else:
+        matches = [c for c in range(8) if hist in (train_window(c), train_window(c) ^ 0xFF)]
+        emit = bool(matches)
+        c = matches[0] if matches else 0
+
+    new = dict(ls)
+    new["theta"] = theta
+    new["f"] = f
+    new["t"] = t
+    new["tlim"] = ls["tlim"] | int(clamp)
+    new["hist"] = hist
+    new["sync"] = int(emit)
+    if emit:
+        new["cnt"] = (c + 1) % 8
+        new["est_valid"] = 1
+        new["var_valid"] = ls["var_valid"] | ls["est_valid"]
+    return {
+        "word": pack(new),
+        "a": a,
+        "b": b & 0xFFFF,
+        "dbit": dbit,
+        "emit": emit,
+        "cnt": c if emit else 0,
+        "est_valid": ls["est_valid"],
+        "var_valid": ls["var_valid"],
+        "clamp": clamp,
+    }
+
+
+# test vectors
+
+class Vectors:
+    def __init__(self, rng):
+        self.rng = rng
+        self.headers = []
+        self.bins = []
+        self.expects = []
+
+    def add_pass(self, tag, word, settings, trial, bins, expect, together=()):
+        # any order in which lanes n and n + 2 carry bins 128 apart, with the
+        # low halves of the bins in together sent in one cycle
+        order = list(range(128))
+        self.rng.shuffle(order)
+        for position, k in enumerate(together):
+            where = order.index(k % 128)
+            order[where], order[position] = order[position], order[where]
+        for cycle in range(64):
+            lanes = []
+            for k in order[2 * cycle:2 * cycle + 2]:
+                lanes.append(k + self.rng.choice([0, 128]))
+            lanes += [k ^ 128 for k in lanes]
+            line = 0
+            for lane, k in enumerate(lanes):
+                value_i, value_q = bins[k]
+                data = ((value_i & 0xFFFF) << 16) | (value_q & 0xFFFF)
+                line |= k << (128 + 8 * lane)
+                line |= data << (32 * lane)
+            self.bins.append(line)
+        info = (tag << 104) | (word << 40) | settings
+        self.headers.append((trial << 111) | info)
+        self.expects.append(expect)
+
+    def write(self, folder):
+        def dump(name, entries, digits):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(f"{len(entries):0{digits}x}\n")
+                for entry in entries:
+                    handle.write(f"{entry:0{digits}x}\n")
+        dump("headers.hex", self.headers, 29)
+        dump("bins.hex", self.bins, 40)
+        dump("expect.hex", self.expects, 27)
+
+
+def expect_word(word=0, write=False, go=False, emit=False, cnt=0, est_valid=0, var_valid=0,
+                found=False, clamp=False, a=0, b=0, check_phase=False):
+    value = word
+    value |= int(write) << 64
+    value |= int(go) << 65
+    value |= int(emit) << 66
+    value |= cnt << 67
+    value |= est_valid << 70
+    value |= var_valid << 71
+    value |= int(found) << 72
+    value |= int(clamp) << 73
+    value |= a << 74
+    value |= b << 90
+    value |= int(check_phase) << 106
+    return value
+
+
+def noise_bins(rng, level):
+    return [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(256)]
+
+
+def clip(value):
+    return sat(int(round(value)), 16)
+
+
+def reference_bins(rng, amplitude, offset, slope, bit, noise):
+    """Bins with the reference carriers at a phase offset and slope (phase units)."""
+    bins = noise_bins(rng, noise)
+    for r, k in enumerate(REF_FREQ):
+        angle = 2 * math.pi * (offset + slope * k) / 65536
+        gain = amplitude * ref_sign(r) * bit
+        bins[k % 256] = (clip(gain * math.cos(angle) + rng.randint(-noise, noise)),
+                         clip(gain * math.sin(angle) + rng.randint(-noise, noise)))
+    return bins
+
+
+def slope_bins(rng, sign):
+    """Reference bins that give nearly the largest slope b (about 530) of the given sign."""
+    bins = noise_bins(rng, 0)
+    for r, k in enumerate(REF_FREQ):
+        if abs(k) > 45:
+            amplitude, phase = 2000, 32768 - 900
+        else:
+            amplitude, phase = 20000, 14500
+        angle = 2 * math.pi * sign * (phase if k > 0 else -phase) / 65536
+        gain = amplitude * ref_sign(r)
+        bins[k % 256] = (clip(gain * math.cos(angle)), clip(gain * math.sin(angle)))
+    return bins
+
+
+def add_acquisition(vectors, rng, tag, word, thresh, energy_at, level, tie=False, full_scale=False):
+    settings = settings_value(2, 6, 2, 2, 3, thresh)
+    trial_bins = []
+    for q in range(4):
+        bins = noise_bins(rng, 40)
+        if energy_at is not None and q == energy_at[0]:
+            for k in REF_FREQ:
+                bins[(k + energy_at[1]) % 256] = (rng.choice([-1, 1]) * level, rng.randint(-level, level))
+                if full_scale:
+                    bins[(k + energy_at[1]) % 256] = (-32768, -32768)
+        trial_bins.append(bins)
+    if tie:
+        # the same energy at (0, m) and (3, 2): the earlier trial must win
+        for k in REF_FREQ:
+            trial_bins[3][(k + 2) % 256] = trial_bins[0][(k + energy_at[1]) % 256]
+    result, found, table = acquire(trial_bins, thresh, word)
+    if tie:
+        assert table[(0, energy_at[1])] == table[(3, 2)]
+    for q in range(4):
+        last = q == 3
+        expect = expect_word(result if last else 0, write=last, found=last and found)
+        vectors.add_pass(tag, word, settings, q, trial_bins[q], expect)
+    return result, found
+
+
+def add_tracking(vectors, rng, tag, word, gains, bins, check_phase=True):
+    kp, ki, kt = gains
+    settings = settings_value(kp, ki, kt, rng.randint(0, 15), rng.randint(0, 15), 0x2000)
+    result = track(word, kp, ki, kt, bins)
+    expect = expect_word(result["word"], write=True, go=True, emit=result["emit"], cnt=result["cnt"],
+                         est_valid=result["est_valid"], var_valid=result["var_valid"],
+                         clamp=result["clamp"], a=result["a"], b=result["b"], check_phase=check_phase)
+    vectors.add_pass(tag, word, settings, 0, bins, expect)
+    return result
+
+
+def check_fit(rng):
+    """The fit recovers a known offset and slope from clean reference bins."""
+    for _ in range(200):
+        offset = rng.randint(-12000, 12000)
+        slope = rng.uniform(-60, 60)
+        bins = reference_bins(rng, 20000, offset, slope, rng.choice([-1, 1]), 0)
+        result = track(LS_CLEAR_WORD | (2 << 62), 2, 6, 2, bins)
+        assert abs(signed(result["a"] - offset, 16)) <= 16, (offset, result["a"])
+        assert abs(signed(result["b"], 16) - slope) <= 1.5, (slope, signed(result["b"], 16))
+
+
+def build(rng):
+    vectors = Vectors(rng)
+
+    # acquisition: found at a chosen (q, m), not found, and a tie
+    for tag, q, m in [(3, 2, -3), (4, 0, 3), (5, 3, -4), (6, 1, 0)]:
+        assert add_acquisition(vectors, rng, tag, LS_CLEAR_WORD, 0x2000, (q, m), 9000)[1]
+    assert not add_acquisition(vectors, rng, 7, LS_CLEAR_WORD | 0x1234, 0xFFFFF, (1, 1), 5000)[1]
+    add_acquisition(vectors, rng, 8, LS_CLEAR_WORD, 0x2000, (0, -1), 9000, tie=True)
+    assert not add_acquisition(vectors, rng, 9, LS_CLEAR_WORD, 0x100, None, 0)[1]
+
+    # threshold equal to the best energy and one above it, with every bin near a reference carrier
+    # large, so that rounding and every term of the winning sum decide the outcome
+    for tag in range(49, 57):
+        trial_bins = []
+        for q in range(4):
+            bins = noise_bins(rng, 40)
+            for k in REF_FREQ:
+                for m in range(-4, 4):
+                    bins[(k + m) % 256] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+            trial_bins.append(bins)
+        best = max(acquire(trial_bins, 0, 0)[2].values())
+        thresh = best + tag % 2
+        result, found, _ = acquire(trial_bins, thresh, LS_CLEAR_WORD)
+        assert found == (tag % 2 == 0)
+        settings = settings_value(2, 6, 2, 2, 3, thresh)
+        for q in range(4):
+            expect = expect_word(result if q == 3 else 0, write=q == 3, found=q == 3 and found)
+            # two bins of one shift m in one cycle
+            pair = rng.choice([(29, 37), (45, 53), (195, 203), (210, 218)])
+            vectors.add_pass(tag, LS_CLEAR_WORD, settings, q, trial_bins[q], expect, together=pair)
+
+    # energies beyond 20 bits, up to 2**24 at full scale
+    add_acquisition(vectors, rng, 40, LS_CLEAR_WORD, 0xFFFFF, (2, 1), 32767)
+    add_acquisition(vectors, rng, 41, LS_CLEAR_WORD, 0xFFFFF, (3, -2), 0, full_scale=True)
+    add_acquisition(vectors, rng, 42, LS_CLEAR_WORD, 0xFFFFF, (0, 3), 30000, tie=True)
+
+    # tracking: a stream of symbols per tag, training bits from TRAIN, both polarities
+    streams = []
+    for tag in range(10, 16):
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["f"] = rng.randint(-1024, 960)
+        fields["theta"] = rng.randint(0, 0xFFFF)
+        fields["t"] = rng.randint(-300, 300)
+        streams.append({"tag": tag, "word": pack(fields), "start": rng.randint(0, 7),
+                        "polarity": 1 if tag % 2 else -1, "symbol": 0})
+    for _ in range(20):
+        for stream in streams:
+            c = (stream["start"] + stream["symbol"]) % 8
+            bit = -1 if (TRAIN >> c) & 1 else 1
+            bins = reference_bins(rng, rng.randint(3000, 20000), rng.randint(-3000, 3000),
+                                  rng.uniform(-20, 20), bit * stream["polarity"], 200)
+            gains = (rng.randint(0, 6), rng.randint(2, 10), rng.randint(0, 4))
+            result = add_tracking(vectors, rng, stream["tag"], stream["word"], gains, bins)
+            stream["word"] = result["word"]
+            stream["symbol"] += 1
+    for stream in streams:
+        ls = unpack(stream["word"])
+        assert ls["sync"] and ls["cnt"] == (stream["start"] + stream["symbol"]) % 8, stream
+
+    # timing clamp at both ends, and a clamp on a word that already has tlim
+    for tag, t, slope, tlim in [(20, 1500, -60, 0), (21, -1500, 60, 0), (22, 1535, -30, 1), (23, 0, 40, 0)]:
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["t"] = t
+        fields["tlim"] = tlim
+        bins = reference_bins(rng, 15000, 1000, slope, 1, 0)
+        add_tracking(vectors, rng, tag, pack(fields), (2, 6, 0), bins)
+
+    # KT 0 with large slopes, from either end of the t field and of the clamp
+    for tag, t, sign in [(43, -2048, 1), (44, 2047, -1), (45, -1536, 1), (46, 1535, -1), (47, 0, 1), (48, 0, -1)]:
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["sync"] = 1
+        fields["est_valid"] = tag % 2
+        fields["t"] = t
+        result = add_tracking(vectors, rng, tag, pack(fields), (0, 8, 0), slope_bins(rng, sign))
+        assert signed(result["b"], 16) * sign > 500, result["b"]
+
+    # extremes: full-scale bins, all-zero bins, random words
+    extreme = [(-32768, -32768)] * 256
+    add_tracking(vectors, rng, 24, (2 << 62) | rng.getrandbits(62), (15, 15, 15), extreme)
+    add_tracking(vectors, rng, 25, (2 << 62) | rng.getrandbits(62), (0, 0, 0), [(0, 0)] * 256)
+    mixed = [(rng.choice([-32768, 32767]), rng.choice([-32768, 32767])) for _ in range(256)]
+    add_tracking(vectors, rng, 26, (2 << 62) | rng.getrandbits(62), (0, 1, 0), mixed)
+    for tag in range(27, 40):
+        add_tracking(vectors, rng, tag, (2 << 62) | rng.getrandbits(62),
+                     (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15)), noise_bins(rng, 32767))
+    return vectors
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    check_fit(rng)
+    vectors = build(rng)
+    os.makedirs(args.folder, exist_ok=True)
+    vectors.write(args.folder)
+    print(f"{len(vectors.headers)} passes written to {args.folder}")
+
+
+if __name__ == "__main__":
+    main()
