@@ -22,7 +22,8 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 
-# mode
+# Mode func holds scan_en and test_mode low, so every scan flop takes its
+# functional input and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

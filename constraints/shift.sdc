@@ -14,7 +14,8 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_name =~ fake*"]
 
-# mode
+# The tester holds scan_en and test_mode high and the resets inactive for
+# the whole shift, so every gate is open and every flop shifts.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_dsp_n rst_fe_n rst_ring_n}]

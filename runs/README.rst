@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps uncertainty, from
+the stage's own report with estimated parasitics unless a column says
+otherwise. Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
