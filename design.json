@@ -9,7 +9,9 @@
     "rtl/chest_staging.sv",
     "rtl/chest_update.sv",
     "rtl/clock_gate.sv",
+    "rtl/demap_csa.sv",
     "rtl/demap_noise.sv",
+    "rtl/demap_rows.sv",
     "rtl/demap_soft.sv",
     "rtl/demapper.sv",
     "rtl/fft256.sv",
@@ -83,9 +85,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scan",
+      "+test=backpressure +seed=1",
+      "+test=tags",
+      "+test=malformed",
+      "+test=sync",
+      "+test=busy",
+      "+test=gates +seed=1",
+      "+test=ring +seed=1",
+      "+test=reset_fe +seed=1",
+      "+test=reset_dsp +seed=1",
+      "+test=reset_ring +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
@@ -100,8 +113,7 @@
   "flow": {
     "config": "flow/aisle_demod/setup.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -93,3 +93,5 @@ reason = "asynchronous reset pins, each into its domain's two-flop synchronizer"
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

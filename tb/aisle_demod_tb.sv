@@ -1,0 +1,1486 @@
+`timescale 1ns/1ps
+
+module aisle_demod_tb;
+  import demod_pkg::*;
+
+  localparam int BURST_MEM_WORDS = 1 << 17;
+  localparam int EXPECT_MEM_WORDS = 1 << 15;
+  localparam int SCRIPT_MEM_WORDS = 1 << 13;
+  localparam int MAX_SYMBOLS = 8192;
+  localparam int MAX_BURSTS = 8192;
+  localparam real FE_PERIOD = 2.712;
+  localparam real RING_PERIOD = 10.0;
+  localparam int FORWARD_DELAY = 2;
+  localparam int FORWARD_DELAY_MAX = 6;
+  localparam int RING_TIMEOUT_CYCLES = 8000;
+  localparam int MAX_REPORTED_ERRORS = 40;
+  localparam logic [31:0] LOOP_GAIN_DEFAULT = {20'd0, KT_RESET, KI_RESET, KP_RESET};
+  localparam logic [31:0] SMOOTH_DEFAULT = {24'd0, VAR_SHIFT_RESET, EST_SHIFT_RESET};
+  localparam logic [31:0] ACQ_THRESH_DEFAULT = {12'd0, ACQ_THRESH_RESET};
+  localparam logic [31:0] GATE_CFG_DEFAULT = 32'h100;
+
+  // smp_ready is cleared from the first reset synchronizer stage, which
+  // sees the pin at the first edge, and leaves through a port register.
+  localparam int FE_READY_CLOSED_EDGE = 3;
+
+  typedef struct packed {
+    int burst_base;
+    int burst_count;
+    int expect_base;
+    int expect_count;
+    int ring_base;
+    int ring_count;
+    int final_base;
+    int final_count;
+  } case_t;
+
+  // ports
+  logic clk_dsp = 1'b0;
+  logic clk_fe = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_dsp_n = 1'b0;
+  logic rst_fe_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+
+  logic smp_valid = 1'b0;
+  logic smp_ready;
+  logic [31:0] smp_data = '0;
+  logic [TAG_W-1:0] smp_tag = '0;
+  logic smp_last = 1'b0;
+
+  logic sb_valid;
+  logic sb_ready = 1'b1;
+  logic [127:0] sb_data;
+  logic [TAG_W-1:0] sb_tag;
+  logic sb_last;
+
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  aisle_demod dut (
+    .clk_dsp        (clk_dsp),
+    .clk_fe         (clk_fe),
+    .clk_ring       (clk_ring),
+    .rst_dsp_n      (rst_dsp_n),
+    .rst_fe_n       (rst_fe_n),
+    .rst_ring_n     (rst_ring_n),
+    .smp_valid      (smp_valid),
+    .smp_ready      (smp_ready),
+    .smp_data       (smp_data),
+    .smp_tag        (smp_tag),
+    .smp_last       (smp_last),
+    .sb_valid       (sb_valid),
+    .sb_ready       (sb_ready),
+    .sb_data        (sb_data),
+    .sb_tag         (sb_tag),
+    .sb_last        (sb_last),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // error reporting
+  int errors = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_REPORTED_ERRORS)
+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  // random numbers
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  // clocks
+  real dsp_period = 0.909;
+
+  initial begin : dsp_clock
+    real high_time;
+    void'($value$plusargs("period_ns=%f", dsp_period));
+    high_time = $floor(dsp_period * 500.0 + 0.5) / 1000.0;
+    #0.137;
+    forever begin
+      clk_dsp = 1'b1;
+      #(high_time);
+      clk_dsp = 1'b0;
+      #(dsp_period - high_time);
+    end
+  end
+
+  initial begin : fe_clock
+    #0.611;
+    forever begin
+      clk_fe = 1'b1;
+      #1.356;
+      clk_fe = 1'b0;
+      #1.356;
+    end
+  end
+
+  initial begin : ring_clock
+    #3.419;
+    forever begin
+      clk_ring = 1'b1;
+      #5.0;
+      clk_ring = 1'b0;
+      #5.0;
+    end
+  end
+
+  // case files
+  logic [39:0] burst_mem [BURST_MEM_WORDS];
+  logic [135:0] expect_mem [EXPECT_MEM_WORDS];
+  logic [47:0] script_mem [SCRIPT_MEM_WORDS];
+  int burst_fill = 0;
+  int expect_fill = 0;
+  int script_fill = 0;
+  string case_root = "tests/cases";
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  typedef enum int {BURST_FILE, EXPECT_FILE, SCRIPT_FILE} file_kind_t;
+
+  // The first entry of a case file is its entry count.
+  task automatic load_file(input string path, input file_kind_t kind, output int base, output int count);
+    int fill;
+    int limit;
+    count = 0;
+    case (kind)
+      BURST_FILE: begin
+        fill = burst_fill;
+        limit = BURST_MEM_WORDS;
+      end
+      EXPECT_FILE: begin
+        fill = expect_fill;
+        limit = EXPECT_MEM_WORDS;
+      end
+      default: begin
+        fill = script_fill;
+        limit = SCRIPT_MEM_WORDS;
+      end
+    endcase
+    base = fill + 1;
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    case (kind)
+      BURST_FILE: begin
+        $readmemh(path, burst_mem, fill);
+        count = int'(burst_mem[fill]);
+      end
+      EXPECT_FILE: begin
+        $readmemh(path, expect_mem, fill);
+        count = int'(expect_mem[fill]);
+      end
+      default: begin
+        $readmemh(path, script_mem, fill);
+        count = int'(script_mem[fill]);
+      end
+    endcase
+    if (base + count > limit) begin
+      fail($sformatf("%s holds more entries than the bench stores", path));
+      count = 0;
+    end
+    case (kind)
+      BURST_FILE: burst_fill = base + count;
+      EXPECT_FILE: expect_fill = base + count;
+      default: script_fill = base + count;
+    endcase
+  endtask
+
+  task automatic load_case(input string name, output case_t loaded);
+    string folder;
+    int base;
+    int count;
+    folder = {case_root, "/", name};
+    load_file({folder, "/bursts.hex"}, BURST_FILE, base, count);
+    loaded.burst_base = base;
+    loaded.burst_count = count;
+    load_file({folder, "/expect.hex"}, EXPECT_FILE, base, count);
+    loaded.expect_base = base;
+    loaded.expect_count = count;
+    load_file({folder, "/ring.hex"}, SCRIPT_FILE, base, count);
+    loaded.ring_base = base;
+    loaded.ring_count = count;
+    load_file({folder, "/final.hex"}, SCRIPT_FILE, base, count);
+    loaded.final_base = base;
+    loaded.final_count = count;
+    $display("case %s: %0d sample words, %0d soft-bit words, %0d ring and %0d final accesses",
+             name, loaded.burst_count, loaded.expect_count, loaded.ring_count, loaded.final_count);
+  endtask
+
+  // reset edges
+  realtime dsp_fall_time = 0.0;
+  realtime dsp_rise_time = -1.0;
+
+  always @(negedge rst_dsp_n) begin
+    dsp_fall_time = $realtime;
+    dsp_rise_time = -1.0;
+  end
+
+  always @(posedge rst_dsp_n)
+    dsp_rise_time = $realtime;
+
+  // Reset pins move between clock edges, so a domain sees a new level at
+  // its next edge. The synchronizers add two edges and a port register one.
+  int fe_low_run = 0;
+  int fe_high_run = 0;
+  int dsp_low_run = 0;
+  int dsp_high_run = 0;
+  int ring_low_run = 0;
+  int ring_high_run = 0;
+
+  // sample driver
+  int drive_base = 0;
+  int drive_count = 0;
+  int drive_next = 0;
+  int drive_generation = 0;
+  int offered_index = 0;
+  int offered_generation = -1;
+  bit drive_enable = 1'b0;
+  bit drive_stop_at_last = 1'b0;
+  bit burst_open = 1'b0;
+  int bursts_taken = 0;
+  int words_taken = 0;
+  realtime burst_first_time [MAX_BURSTS];
+
+  function automatic bit sample_port_closed();
+    realtime now;
+    bit fe_closed;
+    bit dsp_closed;
+    now = $realtime;
+    fe_closed = (fe_low_run >= FE_READY_CLOSED_EDGE) || (rst_fe_n && fe_high_run <= 2);
+    dsp_closed = (now >= dsp_fall_time + 2.0 * dsp_period + 5.0 * FE_PERIOD)
+                 && (dsp_rise_time < 0.0 || now <= dsp_rise_time + 130.0 * dsp_period);
+    return fe_closed || dsp_closed;
+  endfunction
+
+  always @(posedge clk_fe) begin
+    if (rst_fe_n) begin
+      fe_low_run = 0;
+      fe_high_run++;
+    end else begin
+      fe_low_run++;
+      fe_high_run = 0;
+    end
+
+    // port rules
+    if (smp_ready && sample_port_closed())
+      fail($sformatf("smp_ready is 1 while a reset must hold the sample port closed (rst_fe_n %0b for %0d clk_fe edges)",
+                     rst_fe_n, rst_fe_n ? fe_high_run : fe_low_run));
+
+    // word taken at this edge
+    if (smp_valid && smp_ready && offered_generation == drive_generation) begin
+      if (!burst_open && bursts_taken < MAX_BURSTS)
+        burst_first_time[bursts_taken] = $realtime;
+      burst_open = !smp_last;
+      words_taken++;
+      drive_next = offered_index + 1;
+      if (smp_last) begin
+        bursts_taken++;
+        if (drive_stop_at_last)
+          drive_enable = 1'b0;
+      end
+    end
+
+    // next offer
+    if (drive_enable && drive_next < drive_count) begin
+      offered_index = drive_next;
+      offered_generation = drive_generation;
+      smp_valid <= 1'b1;
+      {smp_last, smp_tag, smp_data} <= burst_mem[drive_base + drive_next];
+    end else begin
+      smp_valid <= 1'b0;
+    end
+  end
+
+  task automatic start_driver(input case_t source);
+    drive_generation++;
+    drive_base = source.burst_base;
+    drive_count = source.burst_count;
+    drive_next = 0;
+    burst_open = 1'b0;
+    drive_stop_at_last = 1'b0;
+    drive_enable = 1'b1;
+  endtask
+
+  task automatic wait_driver_done();
+    wait (drive_next >= drive_count || !drive_enable);
+  endtask
+
+  // soft-bit receiver
+  int expect_base = 0;
+  int expect_count = 0;
+  int expect_index = 0;
+  int symbols_received = 0;
+  realtime symbol_last_time [MAX_SYMBOLS];
+  realtime last_valid_time = 0.0;
+  bit last_taken_was_last = 1'b1;
+  bit hold_pending = 1'b0;
+  bit dsp_reset_acted = 1'b0;
+  logic [135:0] held_word;
+  int ready_mode = 0;
+  int ready_segment = 0;
+  int ready_segment_kind = 0;
+
+  function automatic logic next_ready();
+    if (ready_mode == 0)
+      return 1'b1;
+    if (ready_segment == 0) begin
+      ready_segment_kind = random_below(8);
+      case (ready_segment_kind)
+        0: ready_segment = 1000 + random_below(3000);
+        1, 2: ready_segment = 1 + random_below(60);
+        default: ready_segment = 50 + random_below(400);
+      endcase
+    end
+    ready_segment--;
+    case (ready_segment_kind)
+      0: return 1'b0;
+      1, 2: return random_below(4) == 0;
+      3, 4: return 1'b1;
+      default: return random_below(2) == 0;
+    endcase
+  endfunction
+
+  always @(posedge clk_dsp) begin
+    logic [135:0] word;
+    logic [135:0] wanted;
+
+    if (rst_dsp_n) begin
+      dsp_low_run = 0;
+      dsp_high_run++;
+    end else begin
+      dsp_low_run++;
+      dsp_high_run = 0;
+    end
+    word = {sb_last, sb_tag, sb_data};
+
+    // port rules
+    if (sb_valid && dsp_low_run >= 4)
+      fail("sb_valid is 1 during a clk_dsp reset");
+    if (hold_pending && rst_dsp_n && dsp_high_run > 4) begin
+      if (!sb_valid)
+        fail("sb_valid withdrawn before the word was taken");
+      else if (word != held_word)
+        fail("offered soft-bit word changed before it was taken");
+    end
+    if (sb_valid)
+      last_valid_time = $realtime;
+
+    // word taken at this edge
+    if (dsp_low_run >= 4)
+      dsp_reset_acted = 1'b1;
+    if (sb_valid && sb_ready && dsp_reset_acted) begin
+      if (expect_index >= expect_count) begin
+        fail($sformatf("unexpected soft-bit word: tag %0d last %0b data %h",
+                       sb_tag, sb_last, sb_data));
+      end else begin
+        wanted = expect_mem[expect_base + expect_index];
+        if (word != wanted)
+          fail($sformatf("soft-bit word %0d (symbol %0d): got tag %0d last %0b data %h, expected tag %0d last %0b data %h",
+                         expect_index, expect_index / WORDS_PER_SYMBOL, sb_tag, sb_last, sb_data,
+                         wanted[134:128], wanted[135], wanted[127:0]));
+        expect_index++;
+      end
+      last_taken_was_last = sb_last;
+      if (sb_last) begin
+        if (symbols_received < MAX_SYMBOLS)
+          symbol_last_time[symbols_received] = $realtime;
+        symbols_received++;
+      end
+    end
+
+    hold_pending = sb_valid && !sb_ready && rst_dsp_n;
+    held_word = word;
+    sb_ready <= next_ready();
+  end
+
+  task automatic start_receiver(input case_t source);
+    expect_base = source.expect_base;
+    expect_count = source.expect_count;
+    expect_index = 0;
+    symbols_received = 0;
+    last_taken_was_last = 1'b1;
+  endtask
+
+  task automatic wait_all_expected();
+    wait (expect_index >= expect_count);
+  endtask
+
+  // ring monitor
+  longint ring_cycle = 0;
+  bit in_header_seen = 1'b0;
+  logic [31:0] in_header;
+  longint in_header_cycle;
+  bit out_header_seen = 1'b0;
+  logic [31:0] out_header;
+  longint out_header_cycle;
+  bit out_is_forward = 1'b0;
+
+  // packets on their way through the node, oldest first
+  logic [31:0] forward_header [$];
+  logic [31:0] forward_data [$];
+  longint forward_arrival [$];
+  bit forward_line_empty [$];
+  int forwards_checked = 0;
+  int forward_delay_last = FORWARD_DELAY;
+  bit response_since_forward = 1'b0;
+  longint response_word_cycle = -100;
+  longint response_word_cycle_before = -100;
+  longint line_word_cycle = -100;
+  longint request_arrival_last = -100;
+  logic [7:0] request_seq_last = 8'd0;
+
+  bit request_pending [256] = '{default: 1'b0};
+  bit response_seen [256] = '{default: 1'b0};
+  logic [3:0] request_op [256];
+  logic [11:0] request_addr [256];
+  longint request_cycle [256];
+  bit request_line_empty [256];
+  logic [3:0] response_status [256];
+  logic [31:0] response_data [256];
+  longint response_cycle [256];
+  int abandoned_requests = 0;
+  bit ring_reset_acted = 1'b0;
+
+  // The node's delay line is taken as empty at an arrival when its last
+  // word left two cycles before and no recent request may still take its
+  // own slots.
+  function automatic bit delay_line_empty(input longint cycle);
+    return forward_header.size() == 0 && line_word_cycle <= cycle - 2
+           && !(request_pending[request_seq_last] && cycle - request_arrival_last <= FORWARD_DELAY_MAX);
+  endfunction
+
+  task automatic ring_input_packet(input logic [31:0] header, input logic [31:0] data,
+                                   input longint cycle);
+    logic [7:0] seq;
+    bit line_empty;
+    seq = header[23:16];
+    line_empty = delay_line_empty(cycle);
+    if (header[31:28] == NODE_ID && (header[27:24] == OP_READ || header[27:24] == OP_WRITE)) begin
+      request_cycle[seq] = cycle;
+      request_line_empty[seq] = line_empty;
+      request_arrival_last = cycle;
+      request_seq_last = seq;
+    end else begin
+      forward_header.push_back(header);
+      forward_data.push_back(data);
+      forward_arrival.push_back(cycle);
+      forward_line_empty.push_back(line_empty);
+    end
+  endtask
+
+  task automatic ring_response(input logic [31:0] header, input logic [31:0] data,
+                               input longint cycle);
+    logic [3:0] op;
+    logic [7:0] seq;
+    logic [3:0] status;
+    longint delay;
+    op = header[27:24];
+    seq = header[23:16];
+    status = header[15:12];
+    if (op != OP_READ_RESP && op != OP_WRITE_RESP) begin
+      fail($sformatf("ring output packet %h %h is neither a forward nor a response", header, data));
+      return;
+    end
+    if (!request_pending[seq]) begin
+      fail($sformatf("ring response %h %h matches no request in progress", header, data));
+      return;
+    end
+    if (header[31:28] != NODE_ID || op != request_op[seq] + 4'd8 || header[11:0] != request_addr[seq])
+      fail($sformatf("ring response header %h does not match its request (op %0d, addr %03h)",
+                     header, request_op[seq], request_addr[seq]));
+    delay = cycle - request_cycle[seq];
+    if (status == ST_BUSY || status == ST_RESET || status == ST_BADADDR) begin
+      if (delay < FORWARD_DELAY || delay > FORWARD_DELAY_MAX)
+        fail($sformatf("ring response %h (status %0d) not in its request's own slots: %0d cycles after the request",
+                       header, status, delay));
+      else if (delay != FORWARD_DELAY && request_line_empty[seq]
+               && response_word_cycle_before <= request_cycle[seq] - 3)
+        fail($sformatf("ring response %h (status %0d) came %0d cycles after its request through an empty delay line",
+                       header, status, delay));
+    end
+    if (status == ST_BUSY || status == ST_RESET || status == ST_BADADDR)
+      line_word_cycle = cycle + 1;
+    if (op == OP_WRITE_RESP && data != 32'd0)
+      fail($sformatf("ring write response %h carries data %h", header, data));
+    request_pending[seq] = 1'b0;
+    response_seen[seq] = 1'b1;
+    response_status[seq] = status;
+    response_data[seq] = data;
+    response_cycle[seq] = cycle;
+  endtask
+
+  task automatic forward_header_out(input longint cycle);
+    longint delay;
+    delay = cycle - forward_arrival[0];
+    if (forward_line_empty[0] && response_word_cycle <= forward_arrival[0] - 3 && delay != FORWARD_DELAY)
+      fail($sformatf("packet %h forwarded %0d cycles later through an empty delay line",
+                     forward_header[0], delay));
+    if (!response_since_forward && delay > forward_delay_last)
+      fail($sformatf("forwarding delay grew from %0d to %0d cycles with no response inserted",
+                     forward_delay_last, delay));
+    forward_delay_last = int'(delay);
+    response_since_forward = 1'b0;
+  endtask
+
+  task automatic drop_forward();
+    void'(forward_header.pop_front());
+    void'(forward_data.pop_front());
+    void'(forward_arrival.pop_front());
+    void'(forward_line_empty.pop_front());
+  endtask
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (rst_ring_n) begin
+      ring_low_run = 0;
+      ring_high_run++;
+    end else begin
+      ring_low_run++;
+      ring_high_run = 0;
+    end
+
+    if (ring_out_valid && (ring_low_run >= 4 || (rst_ring_n && ring_high_run <= 3)))
+      fail("ring output valid during a clk_ring reset");
+
+    // The node may still send for three edges after the pin falls.
+    if (ring_low_run >= 4)
+      ring_reset_acted = 1'b1;
+    if (ring_low_run >= 4 || !ring_reset_acted) begin
+      in_header_seen = 1'b0;
+      out_header_seen = 1'b0;
+      out_is_forward = 1'b0;
+      forward_header.delete();
+      forward_data.delete();
+      forward_arrival.delete();
+      forward_line_empty.delete();
+      forward_delay_last = FORWARD_DELAY;
+      for (int seq = 0; seq < 256; seq++) begin
+        if (request_pending[seq])
+          abandoned_requests++;
+        request_pending[seq] = 1'b0;
+      end
+    end else begin
+      // input packets
+      if (ring_in_valid) begin
+        if (!in_header_seen) begin
+          in_header = ring_in_data;
+          in_header_cycle = ring_cycle;
+          in_header_seen = 1'b1;
+        end else begin
+          ring_input_packet(in_header, ring_in_data, in_header_cycle);
+          in_header_seen = 1'b0;
+        end
+      end else begin
+        in_header_seen = 1'b0;
+      end
+
+      // output packets
+      if (ring_out_valid && !out_header_seen) begin
+        out_header = ring_out_data;
+        out_header_cycle = ring_cycle;
+        out_header_seen = 1'b1;
+        out_is_forward = forward_header.size() > 0 && ring_out_data == forward_header[0]
+                         && ring_cycle >= forward_arrival[0] + FORWARD_DELAY;
+        if (out_is_forward) begin
+          forward_header_out(ring_cycle);
+          line_word_cycle = ring_cycle;
+        end else begin
+          response_word_cycle_before = response_word_cycle;
+          response_word_cycle = ring_cycle;
+        end
+      end else if (ring_out_valid) begin
+        if (out_is_forward) begin
+          if (ring_out_data != forward_data[0])
+            fail($sformatf("forwarded packet %h data %h came out as %h",
+                           out_header, forward_data[0], ring_out_data));
+          forwards_checked++;
+          line_word_cycle = ring_cycle;
+          drop_forward();
+        end else begin
+          response_word_cycle = ring_cycle;
+          response_since_forward = 1'b1;
+          ring_response(out_header, ring_out_data, out_header_cycle);
+        end
+        out_header_seen = 1'b0;
+        out_is_forward = 1'b0;
+      end else if (out_header_seen) begin
+        fail($sformatf("ring output header %h without its data word", out_header));
+        if (out_is_forward)
+          drop_forward();
+        out_header_seen = 1'b0;
+        out_is_forward = 1'b0;
+      end
+
+      // forwards overdue
+      if (forward_header.size() > 0 && !(out_header_seen && out_is_forward)
+          && ring_cycle > forward_arrival[0] + FORWARD_DELAY_MAX) begin
+        fail($sformatf("packet %h not forwarded within %0d cycles", forward_header[0], FORWARD_DELAY_MAX));
+        drop_forward();
+      end
+    end
+  end
+
+  // ring master
+  bit ring_in_lock = 1'b0;
+  bit ring_master_lock = 1'b0;
+  realtime ring_in_end_time = -100.0;
+  logic [7:0] next_seq = 8'd0;
+
+  // Ring inputs change on the falling edge, half a cycle clear of the
+  // node's capture edge. A lone header is legal and must be discarded.
+  task automatic ring_put(input logic [31:0] header, input logic [31:0] data, input bit lone = 1'b0);
+    while (ring_in_lock)
+      @(posedge clk_ring);
+    ring_in_lock = 1'b1;
+    @(negedge clk_ring);
+    while ($realtime < ring_in_end_time + 1.5 * RING_PERIOD)
+      @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    if (!lone) begin
+      @(negedge clk_ring);
+      ring_in_data = data;
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_in_end_time = $realtime;
+    ring_in_lock = 1'b0;
+  endtask
+
+  task automatic ring_send(input logic [3:0] op, input logic [11:0] addr, input logic [31:0] wdata,
+                           output logic [7:0] seq);
+    seq = next_seq;
+    next_seq++;
+    request_pending[seq] = 1'b1;
+    response_seen[seq] = 1'b0;
+    request_op[seq] = op;
+    request_addr[seq] = addr;
+    ring_put({NODE_ID, op, seq, 4'd0, addr}, op == OP_WRITE ? wdata : 32'd0);
+  endtask
+
+  task automatic ring_wait(input logic [7:0] seq, output logic [3:0] status, output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    while (!response_seen[seq] && request_pending[seq] && waited < RING_TIMEOUT_CYCLES) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (!response_seen[seq]) begin
+      if (request_pending[seq])
+        fail($sformatf("no ring response to request %0d", seq));
+      request_pending[seq] = 1'b0;
+      status = 4'hF;
+      rdata = '0;
+      return;
+    end
+    status = response_status[seq];
+    rdata = response_data[seq];
+  endtask
+
+  task automatic ring_access(input logic [3:0] op, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [3:0] status, output logic [31:0] rdata);
+    logic [7:0] seq;
+    ring_send(op, addr, wdata, seq);
+    ring_wait(seq, status, rdata);
+  endtask
+
+  // Busy and in-reset answers are retried, as the host would.
+  task automatic ring_do(input logic [3:0] op, input logic [11:0] addr, input logic [31:0] wdata,
+                         output logic [3:0] status, output logic [31:0] rdata);
+    while (ring_master_lock)
+      @(posedge clk_ring);
+    ring_master_lock = 1'b1;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ring_access(op, addr, wdata, status, rdata);
+      if (status != ST_BUSY && status != ST_RESET)
+        break;
+      repeat (2 + random_below(4))
+        @(posedge clk_ring);
+    end
+    ring_master_lock = 1'b0;
+  endtask
+
+  task automatic ring_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [3:0] status;
+    logic [31:0] rdata;
+    ring_do(OP_WRITE, addr, data, status, rdata);
+    if (status != ST_DONE)
+      fail($sformatf("ring write of %h to %03h answered status %0d", data, addr, status));
+  endtask
+
+  task automatic ring_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [3:0] status;
+    ring_do(OP_READ, addr, 32'd0, status, data);
+    if (status != ST_DONE)
+      fail($sformatf("ring read of %03h answered status %0d", addr, status));
+  endtask
+
+  task automatic ring_check(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] data;
+    ring_read(addr, data);
+    if (data != expected)
+      fail($sformatf("register %03h reads %h, expected %h", addr, data, expected));
+  endtask
+
+  // ring scripts
+  task automatic run_script(input int base, input int count);
+    logic [47:0] entry;
+    logic [31:0] value;
+    for (int index = 0; index < count; index++) begin
+      entry = script_mem[base + index];
+      value = entry[31:0];
+      case (entry[47:44])
+        4'd0: ring_write(entry[43:32], value);
+        4'd1: ring_check(entry[43:32], value);
+        4'd2: repeat (value) @(posedge clk_dsp);
+        default: fail($sformatf("ring script entry %h has an unknown kind", entry));
+      endcase
+    end
+  endtask
+
+  // loop-state access
+  task automatic write_loop_state(input int stream, input logic [63:0] word);
+    ring_write(REG_LS_DATA_LO, word[31:0]);
+    ring_write(REG_LS_DATA_HI, word[63:32]);
+    ring_write(REG_LS_CMD, 32'h100 | 32'(stream));
+  endtask
+
+  task automatic check_loop_state(input int stream, input logic [63:0] word);
+    ring_write(REG_LS_CMD, 32'(stream));
+    ring_check(REG_LS_DATA_LO, word[31:0]);
+    ring_check(REG_LS_DATA_HI, word[63:32]);
+  endtask
+
+  // resets
+  task automatic reset_all();
+    rst_dsp_n = 1'b0;
+    rst_fe_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #40.3;
+    rst_ring_n = 1'b1;
+    #3.1;
+    rst_fe_n = 1'b1;
+    #2.7;
+    rst_dsp_n = 1'b1;
+  endtask
+
+  task automatic wait_dsp_cycles(input int count);
+    repeat (count) @(posedge clk_dsp);
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] status_word;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      ring_read(REG_STATUS, status_word);
+      if (status_word[0])
+        return;
+      wait_dsp_cycles(100);
+    end
+    fail("STATUS never showed the loop-state clear done");
+  endtask
+
+  // Waits for the engine to finish what it holds: at least a tracking pass
+  // after the last sample, no output for a while, and either every region
+  // gate closed or time for three acquisitions.
+  task automatic settle();
+    logic [31:0] status_word;
+    realtime start;
+    start = $realtime;
+    wait_dsp_cycles(1500);
+    while ($realtime < start + 10000.0 * dsp_period) begin
+      if ($realtime > last_valid_time + 300.0 * dsp_period) begin
+        ring_read(REG_STATUS, status_word);
+        if (status_word[5:1] == 5'd0)
+          break;
+      end
+      wait_dsp_cycles(300);
+    end
+    while ($realtime < last_valid_time + 300.0 * dsp_period)
+      wait_dsp_cycles(50);
+  endtask
+
+  // burst starts inside a case, for choosing a cut point
+  function automatic int burst_start(input case_t source, input int burst);
+    int found;
+    found = 0;
+    for (int index = 0; index < source.burst_count; index++) begin
+      if (found == burst)
+        return index;
+      if (burst_mem[source.burst_base + index][39])
+        found++;
+    end
+    return source.burst_count;
+  endfunction
+
+  function automatic int burst_total(input case_t source);
+    int found;
+    found = 0;
+    for (int index = 0; index < source.burst_count; index++)
+      if (burst_mem[source.burst_base + index][39])
+        found++;
+    return found;
+  endfunction
+
+  // watchdog
+  task automatic arm_watchdog(input realtime limit);
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog expired after %0.0f ns", limit));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  function automatic realtime case_time(input case_t source);
+    return 20000.0 + source.burst_count * FE_PERIOD * 4.0
+           + (source.ring_count + source.final_count) * 400.0;
+  endfunction
+
+  // figures
+  task automatic print_symbol_figures();
+    int first;
+    int last;
+    real cycles;
+    last = symbols_received - 1;
+    first = last > 8 ? 4 : last / 2;
+    if (last - first < 1) begin
+      fail("too few symbols for the symbol_cycles figure");
+      return;
+    end
+    cycles = (symbol_last_time[last] - symbol_last_time[first]) / (last - first) / dsp_period;
+    $display("FIGURE symbol_cycles %0d", int'(cycles));
+    $display("FIGURE workload_start_ns %0d", int'(symbol_last_time[first]));
+    $display("FIGURE workload_end_ns %0d", int'(symbol_last_time[last]));
+  endtask
+
+  // Only the leading bursts of streams not seen before are in acquisition
+  // for sure, so the figure is taken over those.
+  task automatic print_scan_figure(input case_t source);
+    bit seen [N_STREAMS];
+    logic [39:0] entry;
+    int acquiring;
+    int first;
+    int last;
+    real cycles;
+    for (int stream = 0; stream < N_STREAMS; stream++)
+      seen[stream] = 1'b0;
+    acquiring = 0;
+    for (int burst = 0; burst < burst_total(source); burst++) begin
+      entry = burst_mem[source.burst_base + burst_start(source, burst)];
+      if (seen[entry[38:32]])
+        break;
+      seen[entry[38:32]] = 1'b1;
+      acquiring++;
+    end
+    last = acquiring - 1;
+    first = last > 6 ? 3 : last / 2;
+    if (last - first < 1 || last >= bursts_taken) begin
+      fail("too few bursts for the scan_symbol_cycles figure");
+      return;
+    end
+    cycles = (burst_first_time[last] - burst_first_time[first]) / (last - first) / dsp_period;
+    $display("FIGURE scan_symbol_cycles %0d", int'(cycles));
+  endtask
+
+  // plain case run
+  task automatic run_case(input case_t source);
+    run_script(source.ring_base, source.ring_count);
+    start_receiver(source);
+    start_driver(source);
+    wait_all_expected();
+    wait_driver_done();
+    settle();
+    run_script(source.final_base, source.final_count);
+  endtask
+
+  task automatic test_workload();
+    case_t work;
+    load_case("workload", work);
+    arm_watchdog(case_time(work) + 20000.0);
+    reset_all();
+    run_case(work);
+    print_symbol_figures();
+
+    // idle window for power
+    wait_dsp_cycles(300);
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    wait_dsp_cycles(2200);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    if ($realtime < last_valid_time + 2200.0 * dsp_period)
+      fail("soft-bit output active in the idle window");
+  endtask
+
+  task automatic test_scan();
+    case_t scan;
+    load_case("scan", scan);
+    arm_watchdog(case_time(scan) * 2.0);
+    reset_all();
+    run_case(scan);
+    print_scan_figure(scan);
+  endtask
+
+  task automatic test_backpressure();
+    case_t work;
+    load_case("workload", work);
+    arm_watchdog(case_time(work) * 4.0);
+    reset_all();
+    ready_mode = 1;
+    run_case(work);
+  endtask
+
+  task automatic test_plain(input string name);
+    case_t source;
+    load_case(name, source);
+    arm_watchdog(case_time(source));
+    reset_all();
+    run_case(source);
+  endtask
+
+  // gate patterns
+  localparam int GATE_PATTERNS = 6;
+  localparam logic [31:0] GATE_PATTERN [GATE_PATTERNS] = '{
+    32'h10F,  // DEMAP left to close while CHEST offers
+    32'h11B,  // TRACK closed at a burst start
+    32'h11F,  // all forced open
+    32'h000,  // automatic gating off
+    32'h100,  // all automatic
+    32'h117   // CHEST automatic
+  };
+  bit patterns_running = 1'b0;
+
+  task automatic gate_pattern_loop();
+    int seen_symbols;
+    int seen_bursts;
+    int pattern;
+    seen_symbols = 0;
+    seen_bursts = 0;
+    pattern = 0;
+    while (patterns_running) begin
+      wait (symbols_received != seen_symbols || bursts_taken != seen_bursts || !patterns_running);
+      if (!patterns_running)
+        break;
+      seen_symbols = symbols_received;
+      seen_bursts = bursts_taken;
+      ring_write(REG_GATE_CFG, GATE_PATTERN[pattern]);
+      pattern = (pattern + 1) % GATE_PATTERNS;
+      wait_dsp_cycles(200 + random_below(400));
+    end
+  endtask
+
+  task automatic test_gates();
+    case_t work;
+    logic [31:0] gate_setting;
+    logic [31:0] status_word;
+    int target;
+    int closed_polls;
+
+    load_case("workload", work);
+    arm_watchdog(case_time(work) * 2.5);
+    reset_all();
+    run_script(work.ring_base, work.ring_count);
+    ring_read(REG_GATE_CFG, gate_setting);
+    start_receiver(work);
+    start_driver(work);
+    patterns_running = 1'b1;
+    fork
+      gate_pattern_loop();
+    join_none
+    wait_all_expected();
+    wait_driver_done();
+    patterns_running = 1'b0;
+    ring_write(REG_GATE_CFG, gate_setting);
+    settle();
+    run_script(work.final_base, work.final_count);
+
+    // clk_dsp reset with every region closed
+    ring_write(REG_GATE_CFG, GATE_CFG_DEFAULT);
+    closed_polls = 0;
+    do begin
+      wait_dsp_cycles(200);
+      ring_read(REG_STATUS, status_word);
+      closed_polls++;
+    end while (status_word[5:1] != 5'd0 && closed_polls < 50);
+    if (status_word[5:1] != 5'd0)
+      fail($sformatf("region gates still open when idle: STATUS %h", status_word));
+    #(3.3 + random_below(1000) / 100.0);
+    rst_dsp_n = 1'b0;
+    #(12.7 + random_below(1000) / 100.0);
+    rst_dsp_n = 1'b1;
+    ring_check(REG_GATE_CFG, GATE_CFG_DEFAULT);
+    wait_clear_done();
+
+    // the workload again from its start, stopped at a burst boundary
+    start_receiver(work);
+    run_script(work.ring_base, work.ring_count);
+    start_driver(work);
+    target = work.expect_count / WORDS_PER_SYMBOL / 3;
+    if (target < 1)
+      target = 1;
+    wait (symbols_received >= target || drive_next >= drive_count);
+    drive_stop_at_last = 1'b1;
+    wait_driver_done();
+    settle();
+    if (symbols_received < target)
+      fail($sformatf("only %0d symbols after the reset with regions closed", symbols_received));
+    $display("after the reset with regions closed: %0d symbols matched", symbols_received);
+  endtask
+
+  // reset runs
+  task automatic cut_in_mid_burst(input case_t source);
+    int cut;
+    cut = burst_start(source, burst_total(source) / 2) + 100 + random_below(70);
+    wait (drive_next >= cut);
+    #(0.3 + random_below(2100) / 1000.0);
+  endtask
+
+  task automatic check_symbol_boundary(input string when);
+    if (!last_taken_was_last)
+      fail($sformatf("soft-bit output stopped inside a symbol %s", when));
+  endtask
+
+  task automatic finish_post(input case_t post);
+    wait_all_expected();
+    wait_driver_done();
+    settle();
+    run_script(post.final_base, post.final_count);
+  endtask
+
+  task automatic test_reset_fe();
+    case_t pre;
+    case_t post;
+    load_case("reset_pre", pre);
+    load_case("reset_post", post);
+    arm_watchdog(case_time(pre) + case_time(post) + 40000.0);
+    reset_all();
+    run_script(pre.ring_base, pre.ring_count);
+    start_receiver(pre);
+    start_driver(pre);
+
+    // clk_fe reset mid-burst, word offered throughout
+    cut_in_mid_burst(pre);
+    rst_fe_n = 1'b0;
+    $display("clk_fe reset at %0.3f ns, %0d bursts sent, %0d soft-bit words received",
+             $realtime, bursts_taken, expect_index);
+    settle();
+    check_symbol_boundary("by a clk_fe reset");
+    $display("%0d of %0d words of reset_pre came out", expect_index, expect_count);
+
+    // prepare the second case while clk_fe is still in reset
+    run_script(post.ring_base, post.ring_count);
+    start_receiver(post);
+    start_driver(post);
+    @(posedge clk_fe);
+    #(0.3 + random_below(2100) / 1000.0);
+    rst_fe_n = 1'b1;
+    finish_post(post);
+  endtask
+
+  task automatic test_reset_dsp();
+    case_t pre;
+    case_t post;
+    logic [7:0] seq;
+    logic [3:0] status;
+    logic [31:0] data;
+    logic [31:0] dropped;
+    int tail_stream;
+    load_case("reset_pre", pre);
+    load_case("reset_post", post);
+    arm_watchdog(case_time(pre) + case_time(post) + 40000.0);
+    reset_all();
+    run_script(pre.ring_base, pre.ring_count);
+    start_receiver(pre);
+    start_driver(pre);
+
+    // clk_dsp reset mid-burst with a ring write in flight
+    cut_in_mid_burst(pre);
+    ring_send(OP_WRITE, REG_LOOP_GAIN, 32'h517, seq);
+    #(0.2 + random_below(300) / 100.0);
+    rst_dsp_n = 1'b0;
+    drive_stop_at_last = 1'b1;
+    tail_stream = int'(smp_tag);
+    $display("clk_dsp reset at %0.3f ns, %0d bursts sent, %0d soft-bit words received",
+             $realtime, bursts_taken, expect_index);
+    ring_wait(seq, status, data);
+    if (status != ST_ABORT && status != ST_DONE)
+      fail($sformatf("ring write in flight at a clk_dsp reset answered status %0d", status));
+
+    // requests during the reset
+    repeat (3) @(posedge clk_ring);
+    ring_access(OP_READ, REG_LOOP_GAIN, 32'd0, status, data);
+    if (status != ST_RESET)
+      fail($sformatf("ring read during a clk_dsp reset answered status %0d", status));
+    ring_access(OP_WRITE, 12'h0FF, 32'd0, status, data);
+    if (status != ST_RESET)
+      fail($sformatf("ring write to an unknown address during a clk_dsp reset answered status %0d", status));
+    #(0.3 + random_below(1000) / 100.0);
+    rst_dsp_n = 1'b1;
+    start_receiver(post);
+
+    // a request in the first cycle after the reset
+    @(posedge clk_ring);
+    ring_access(OP_READ, REG_ID, 32'd0, status, data);
+    if (status != ST_RESET && !(status == ST_DONE && data == ID_VALUE))
+      fail($sformatf("ring read of ID just after a clk_dsp reset answered status %0d data %h", status, data));
+
+    // settings and counters back to reset values, aborted write not repeated
+    ring_check(REG_LOOP_GAIN, LOOP_GAIN_DEFAULT);
+    ring_check(REG_CTRL, 32'h1);
+    ring_check(REG_SMOOTH, SMOOTH_DEFAULT);
+    ring_check(REG_ACQ_THRESH, ACQ_THRESH_DEFAULT);
+    ring_check(REG_GATE_CFG, GATE_CFG_DEFAULT);
+    ring_check(REG_CNT_ACCEPTED, 32'd0);
+    ring_check(REG_CNT_SYMBOLS, 32'd0);
+    ring_check(REG_CNT_FOUND, 32'd0);
+    ring_check(REG_CNT_TLIM, 32'd0);
+    wait_clear_done();
+    check_loop_state(tail_stream, LS_CLEAR_WORD);
+
+    // the rest of the cut burst is framed as a short burst and dropped
+    wait_driver_done();
+    wait_dsp_cycles(600);
+    ring_read(REG_CNT_DROPPED, dropped);
+    if (dropped != 32'd1)
+      fail($sformatf("CNT_DROPPED is %0d after the tail of the cut burst, expected 1", dropped));
+    ring_check(REG_LOOP_GAIN, LOOP_GAIN_DEFAULT);
+    run_script(post.ring_base, post.ring_count);
+    start_driver(post);
+    finish_post(post);
+  endtask
+
+  task automatic test_reset_ring();
+    case_t pre;
+    case_t post;
+    logic [7:0] seq;
+    logic [3:0] status;
+    logic [31:0] data;
+    logic [31:0] saved [5];
+    logic [11:0] saved_addr [5];
+    int target;
+    int abandoned_before;
+    load_case("reset_pre", pre);
+    load_case("reset_post", post);
+    arm_watchdog(case_time(pre) + case_time(post) + 40000.0);
+    reset_all();
+    run_script(pre.ring_base, pre.ring_count);
+    start_receiver(pre);
+    start_driver(pre);
+
+    saved_addr = '{REG_CTRL, REG_LOOP_GAIN, REG_SMOOTH, REG_ACQ_THRESH, REG_GATE_CFG};
+    for (int index = 0; index < 5; index++)
+      ring_read(saved_addr[index], saved[index]);
+
+    // clk_ring reset in the middle of an output symbol, access in flight
+    target = (pre.expect_count / WORDS_PER_SYMBOL / 3) * WORDS_PER_SYMBOL + 10;
+    wait (expect_index >= target);
+    abandoned_before = abandoned_requests;
+    ring_send(OP_WRITE, REG_GATE_CFG, 32'h11F, seq);
+    #(0.2 + random_below(150) / 100.0);
+    rst_ring_n = 1'b0;
+    $display("clk_ring reset at %0.3f ns, soft-bit word %0d", $realtime, expect_index);
+    #(40.0 + random_below(3000) / 100.0);
+    rst_ring_n = 1'b1;
+    if (abandoned_requests - abandoned_before + response_seen[seq] != 1)
+      fail($sformatf("%0d ring requests abandoned at the clk_ring reset, expected the one in flight",
+                     abandoned_requests - abandoned_before));
+    if (response_seen[seq])
+      $display("the ring write finished before the clk_ring reset took effect");
+
+    // a request in the first cycle after the reset
+    @(posedge clk_ring);
+    ring_access(OP_READ, REG_ID, 32'd0, status, data);
+    if (status != ST_RESET && !(status == ST_DONE && data == ID_VALUE))
+      fail($sformatf("ring read of ID just after a clk_ring reset answered status %0d data %h", status, data));
+
+    // settings kept
+    for (int index = 0; index < 5; index++) begin
+      ring_read(saved_addr[index], data);
+      if (data != saved[index] && !(saved_addr[index] == REG_GATE_CFG && data == 32'h11F))
+        fail($sformatf("register %03h changed from %h to %h across a clk_ring reset",
+                       saved_addr[index], saved[index], data));
+    end
+
+    // the first case must finish whole
+    wait_all_expected();
+    wait_driver_done();
+    settle();
+    run_script(post.ring_base, post.ring_count);
+    start_receiver(post);
+    start_driver(post);
+    finish_post(post);
+  endtask
+
+  // register ring
+  task automatic check_immediate(input logic [3:0] op, input logic [11:0] addr, input logic [3:0] wanted);
+    logic [3:0] status;
+    logic [31:0] data;
+    ring_access(op, addr, 32'h5A5A_0F0F, status, data);
+    if (status != wanted)
+      fail($sformatf("ring %s of %03h answered status %0d, expected %0d",
+                     op == OP_READ ? "read" : "write", addr, status, wanted));
+  endtask
+
+  task automatic check_busy_pair(input logic [3:0] first_op, input logic [11:0] first_addr,
+                                 input logic [31:0] first_data, input logic [11:0] second_addr,
+                                 input logic [3:0] second_idle_status, output bit saw_busy);
+    logic [7:0] first_seq;
+    logic [7:0] second_seq;
+    logic [3:0] first_status;
+    logic [3:0] second_status;
+    logic [31:0] data;
+    ring_send(first_op, first_addr, first_data, first_seq);
+    ring_send(OP_READ, second_addr, 32'd0, second_seq);
+    ring_wait(first_seq, first_status, data);
+    ring_wait(second_seq, second_status, data);
+    saw_busy = second_status == ST_BUSY;
+    if (first_status != ST_DONE)
+      fail($sformatf("first of two requests answered status %0d", first_status));
+    if (response_cycle[first_seq] > request_cycle[second_seq] + 1 && second_status != ST_BUSY)
+      fail($sformatf("request to %03h during an access answered status %0d, expected busy",
+                     second_addr, second_status));
+    if (response_cycle[first_seq] < request_cycle[second_seq] && second_status != second_idle_status)
+      fail($sformatf("request to %03h after an access ended answered status %0d", second_addr, second_status));
+  endtask
+
+  task automatic foreign_traffic(input int packets);
+    logic [3:0] node;
+    logic [3:0] op;
+    for (int index = 0; index < packets; index++) begin
+      repeat (random_below(6))
+        @(posedge clk_ring);
+      case (random_below(4))
+        0: begin
+          node = NODE_ID;
+          op = random_below(2) == 0 ? OP_READ_RESP : OP_WRITE_RESP;
+        end
+        1: begin
+          node = 4'(2 + random_below(14));
+          op = random_below(2) == 0 ? OP_READ_RESP : OP_WRITE_RESP;
+        end
+        default: begin
+          node = random_below(8) == 0 ? 4'd0 : 4'(2 + random_below(14));
+          op = random_below(2) == 0 ? OP_READ : OP_WRITE;
+        end
+      endcase
+      ring_put({node, op, 8'(random_next()), 4'(random_next()), 12'(random_next())}, random_next());
+      if (random_below(10) == 0)
+        ring_put({4'd3, OP_WRITE, 8'(random_next()), 4'd0, 12'(random_next())}, 32'd0, 1'b1);
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] seq;
+    logic [3:0] status;
+    logic [31:0] data;
+    bit saw_busy;
+    int busy_count;
+    logic [11:0] unknown [9];
+    logic [63:0] word;
+
+    arm_watchdog(400000.0);
+    reset_all();
+    wait_clear_done();
+
+    // reset values
+    ring_check(REG_ID, ID_VALUE);
+    ring_check(REG_CTRL, 32'h1);
+    ring_check(REG_LOOP_GAIN, LOOP_GAIN_DEFAULT);
+    ring_check(REG_SMOOTH, SMOOTH_DEFAULT);
+    ring_check(REG_ACQ_THRESH, ACQ_THRESH_DEFAULT);
+    ring_check(REG_GATE_CFG, GATE_CFG_DEFAULT);
+    ring_check(REG_LS_CMD, 32'h0);
+    ring_check(REG_LS_DATA_LO, 32'h0);
+    ring_check(REG_LS_DATA_HI, 32'h0);
+    for (int index = 0; index < 5; index++)
+      ring_check(REG_CNT_ACCEPTED + 12'(index), 32'h0);
+
+    // read and write
+    ring_write(REG_CTRL, 32'h0);
+    ring_check(REG_CTRL, 32'h0);
+    ring_write(REG_CTRL, 32'h1);
+    ring_check(REG_CTRL, 32'h1);
+    ring_write(REG_LOOP_GAIN, 32'hA5C);
+    ring_check(REG_LOOP_GAIN, 32'hA5C);
+    ring_write(REG_SMOOTH, 32'h74);
+    ring_check(REG_SMOOTH, 32'h74);
+    ring_write(REG_ACQ_THRESH, 32'hABCDE);
+    ring_check(REG_ACQ_THRESH, 32'hABCDE);
+    ring_write(REG_GATE_CFG, 32'h115);
+    ring_check(REG_GATE_CFG, 32'h115);
+    ring_write(REG_GATE_CFG, 32'h0);
+    ring_check(REG_GATE_CFG, 32'h0);
+    ring_write(REG_LS_DATA_LO, 32'hDEAD_BEEF);
+    ring_check(REG_LS_DATA_LO, 32'hDEAD_BEEF);
+    ring_write(REG_LS_DATA_HI, 32'h1357_0246);
+    ring_check(REG_LS_DATA_HI, 32'h1357_0246);
+
+    // read-only registers ignore writes
+    ring_write(REG_ID, 32'h0);
+    ring_check(REG_ID, ID_VALUE);
+    for (int index = 0; index < 5; index++) begin
+      ring_write(REG_CNT_ACCEPTED + 12'(index), 32'h55);
+      ring_check(REG_CNT_ACCEPTED + 12'(index), 32'h0);
+    end
+    ring_write(REG_STATUS, 32'h0);
+    ring_read(REG_STATUS, data);
+    if (!data[0])
+      fail("a write to STATUS cleared its clear-done bit");
+
+    // unknown addresses
+    unknown = '{12'h006, 12'h007, 12'h00B, 12'h00F, 12'h016, 12'h01F, 12'h100, 12'h805, 12'hFFF};
+    foreach (unknown[index]) begin
+      check_immediate(OP_READ, unknown[index], ST_BADADDR);
+      check_immediate(OP_WRITE, unknown[index], ST_BADADDR);
+    end
+
+    // loop-state words
+    word = 64'h8ABC_0123_1234_5678;
+    write_loop_state(37, word);
+    ring_check(REG_LS_CMD, 32'h125);
+    ring_write(REG_LS_DATA_LO, 32'h0);
+    ring_write(REG_LS_DATA_HI, 32'h0);
+    check_loop_state(37, word);
+    ring_check(REG_LS_CMD, 32'd37);
+    check_loop_state(90, LS_CLEAR_WORD);
+    write_loop_state(127, 64'h0000_0ABC_FFFF_0001);
+    write_loop_state(0, 64'h4000_0000_0000_0000);
+    check_loop_state(127, 64'h0000_0ABC_FFFF_0001);
+    check_loop_state(0, LS_CLEAR_WORD);
+    check_loop_state(37, word);
+
+    // a second request during an access
+    busy_count = 0;
+    check_busy_pair(OP_WRITE, REG_LOOP_GAIN, 32'h333, REG_ID, ST_DONE, saw_busy);
+    busy_count += saw_busy;
+    check_busy_pair(OP_READ, REG_SMOOTH, 32'h0, REG_ID, ST_DONE, saw_busy);
+    busy_count += saw_busy;
+    check_busy_pair(OP_WRITE, REG_LS_CMD, 32'd37, REG_ID, ST_DONE, saw_busy);
+    busy_count += saw_busy;
+    check_busy_pair(OP_READ, REG_CNT_SYMBOLS, 32'h0, 12'h0FF, ST_BADADDR, saw_busy);
+    busy_count += saw_busy;
+    $display("%0d of 4 requests during an access answered busy", busy_count);
+    if (busy_count == 0)
+      fail("no request was ever answered busy during an access");
+    ring_check(REG_LOOP_GAIN, 32'h333);
+
+    // forwarding, with and without own accesses
+    foreign_traffic(30);
+    fork
+      foreign_traffic(60);
+      begin
+        for (int index = 0; index < 12; index++) begin
+          ring_write(REG_LOOP_GAIN, 32'(index * 17 + 3));
+          ring_check(REG_LOOP_GAIN, 32'(index * 17 + 3));
+        end
+      end
+    join
+    repeat (6) @(posedge clk_ring);
+    $display("%0d forwarded packets checked", forwards_checked);
+    if (forwards_checked < 80)
+      fail($sformatf("only %0d forwarded packets checked", forwards_checked));
+
+    // short clk_dsp reset during a ring write
+    for (int trial = 0; trial < 4; trial++) begin
+      ring_write(REG_SMOOTH, 32'h74);
+      ring_send(OP_WRITE, REG_LOOP_GAIN, 32'h345 + 32'(trial), seq);
+      #(0.4 + trial * 3.7 + random_below(200) / 100.0);
+      rst_dsp_n = 1'b0;
+      #5.0;
+      rst_dsp_n = 1'b1;
+      ring_wait(seq, status, data);
+      if (status != ST_ABORT && status != ST_DONE && status != ST_RESET)
+        fail($sformatf("ring write cut by a short clk_dsp reset answered status %0d", status));
+      $display("write cut by a %0.1f ns clk_dsp reset answered status %0d", 5.0, status);
+      ring_read(REG_LOOP_GAIN, data);
+      if (data != LOOP_GAIN_DEFAULT && data != 32'h345 + 32'(trial))
+        fail($sformatf("LOOP_GAIN reads %h after a write cut by a reset", data));
+      ring_check(REG_SMOOTH, SMOOTH_DEFAULT);
+      ring_write(REG_LOOP_GAIN, 32'h456 + 32'(trial));
+      ring_check(REG_LOOP_GAIN, 32'h456 + 32'(trial));
+      repeat (40) @(posedge clk_ring);
+      ring_check(REG_LOOP_GAIN, 32'h456 + 32'(trial));
+      wait_clear_done();
+    end
+  endtask
+
+  // run selection
+  initial begin : main
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9E37_79B9);
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("period_ns=%f", dsp_period));
+    $display("run %s, clk_dsp period %0.3f ns", test, dsp_period);
+
+    case (test)
+      "workload": test_workload();
+      "scan": test_scan();
+      "backpressure": test_backpressure();
+      "tags": test_plain("tags");
+      "malformed": test_plain("malformed");
+      "sync": test_plain("sync");
+      "busy": test_plain("busy");
+      "gates": test_gates();
+      "reset_fe": test_reset_fe();
+      "reset_dsp": test_reset_dsp();
+      "reset_ring": test_reset_ring();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("%0d sample words and %0d bursts taken, %0d symbols received",
+             words_taken, bursts_taken, symbols_received);
+    finish_run();
+  end
+
+endmodule
