@@ -134,8 +134,10 @@ Ports
      - scan chains, inserted after synthesis (``scan_out`` is 0 in RTL)
 
 Every port with a budget is registered at the boundary: the inputs land
-in a flop, the outputs come from a flop. ``sb_ready`` drives the enable of
-the output registers directly (see below) and nothing else.
+in a flop, the outputs come from a flop. ``sb_ready`` drives the load
+enable of the output registers directly (see below), and the same enable
+term steps the skid buffer's read pointer and the symbol count, because
+each must know in that cycle whether the word was taken.
 
 Sample input
 ------------
@@ -175,7 +177,9 @@ Register ring
 The ring carries 32-bit words on ``clk_ring``. A packet is two words on
 consecutive cycles, a header and then a data word, and packets are
 separated by at least two idle cycles. A valid word after an idle cycle
-is a header; a header without its data word is discarded.
+is a header. A request to node 1 whose data word is missing is discarded
+without a response; any other lone header is forwarded as it came, for the
+node it addresses to discard.
 
 Header word:
 
@@ -379,8 +383,11 @@ the other leave reset, so no access is invented or repeated.
      - what it does
    * - ``rst_fe_n``
      - empties the FIFO and drops the burst in flight; the clk_dsp side
-       discards its partial symbol. ``smp_ready`` is 0 from the first
-       synchronizer stage of the reset until the FIFO has reopened.
+       discards its partial symbol. ``smp_ready`` is taken from the
+       synchronizer's output, one flop ahead of the logic's own reset, so
+       it is 0 from the fourth ``clk_fe`` edge that sees ``rst_fe_n`` low
+       until the FIFO has reopened. A word taken on the edges before that
+       belongs to the burst that the reset drops.
    * - ``rst_dsp_n``
      - empties the FIFO, resets settings and counters, drops every symbol
        in the engine, aborts a ring access, and clears every loop-state

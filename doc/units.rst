@@ -121,9 +121,12 @@ Handshakes
      - ``llr_valid`` and ``llr_ready``, 56 per symbol in ascending ``d``,
        ``llr_last`` on the last
 
-The order of the bins is the FFT's, with one rule that TRACK relies on to
-share its squarers: in every cycle lanes 0 and 1 carry bins ``k`` and
-``k + 1`` (``k`` even), and lanes 2 and 3 carry the bins 128 away from them.
+The order of the cycles is the FFT's, but every bin has a fixed lane:
+bin ``k`` always travels on lane ``2*k[7] + k[0]``. In every cycle lanes 0
+and 1 carry bins ``k`` and ``k + 1`` (``k`` even, below 128), and lanes 2
+and 3 carry ``k + 128`` and ``k + 129``. CHEST's staging and TRACK's
+capture take each bin from its one lane, with no lane select, and TRACK
+shares a squarer between lanes 0 and 2 and another between lanes 1 and 3.
 
 ``down_ready`` is ``pass_ready`` of TRACK AND (``pass_ready`` of CHEST OR
 NOT ``out_tracking``), each ``pass_ready`` already ANDed with its own
