@@ -9,13 +9,17 @@
     "rtl/chest_staging.sv",
     "rtl/chest_update.sv",
     "rtl/clock_gate.sv",
+    "rtl/demap_booth.sv",
     "rtl/demap_csa.sv",
     "rtl/demap_noise.sv",
-    "rtl/demap_rows.sv",
     "rtl/demap_soft.sv",
+    "rtl/demap_square.sv",
     "rtl/demapper.sv",
     "rtl/fft256.sv",
     "rtl/fft_cmul.sv",
+    "rtl/fft_csa_tree.sv",
+    "rtl/fft_multiplier.sv",
+    "rtl/fft_sincos.sv",
     "rtl/front_adder_tree.sv",
     "rtl/front_control.sv",
     "rtl/front_end.sv",
@@ -26,6 +30,7 @@
     "rtl/gate_ctrl.sv",
     "rtl/gate_ctrl_reg.sv",
     "rtl/out_packer.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_dsp_port.sv",
     "rtl/ring_node.sv",

@@ -71,8 +71,7 @@ module chan_est
   logic              shift_chain;
   logic              first_word;
   logic              last_word;
-  logic [2:0]        train_word;
-  logic [3:0]        update_bank;
+  logic [31:0]       update_select;
   logic [3:0]        pass_bank;
   logic              read_request;
   logic              write_request;
@@ -191,8 +190,9 @@ module chan_est
     end
     first_word <= step == 4'd6;
     last_word <= step == 4'd13;
-    train_word <= 3'(step - 4'd1);
-    update_bank <= 4'b0001 << {cw_tag[0], step[0]};
+    update_select <= '0;
+    if (est_valid)
+      update_select[{cw_tag[0], step[0], cw_cnt}] <= 1'b1;
     pass_bank <= 4'b0001 << {cw_tag[0], !step[0]};
   end
 
@@ -280,16 +280,16 @@ module chan_est
 
   // update
   chest_update u_update (
-    .clk         (clk_gated),
-    .bank_rdata  (bank_rdata),
-    .row0        (staged_row0),
-    .column      (cw_cnt),
-    .est_valid   (est_valid),
-    .est_shift   (est_shift),
-    .train_word  (train_word),
-    .update_bank (update_bank),
-    .pass_bank   (pass_bank),
-    .wdata       (wdata)
+    .clk           (clk_gated),
+    .bank_rdata    (bank_rdata),
+    .row0          (staged_row0),
+    .column        (cw_cnt),
+    .est_valid     (est_valid),
+    .est_shift     (est_shift),
+    .train_word    (step[2:0]),
+    .update_select (update_select),
+    .pass_bank     (pass_bank),
+    .wdata         (wdata)
   );
 
   // frequency average

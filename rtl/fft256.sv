@@ -17,20 +17,34 @@
 // i = a and i = a + 128, so one twiddle serves the pair:
 // e = (k << s) mod 128. Stage 0 uses e = n for load cycle n.
 //
+// In stage 7 word a = 2k holds bins {0, bitrev6(k), 0} and {0, bitrev6(k), 1}
+// after the butterfly, and word b the same bins plus 128. The output
+// registers put word a on lanes 0 and 1 and word b on lanes 2 and 3,
+// whichever bank each came from, so every bin n leaves on lane
+// 2*n[7] + n[0].
+//
 // Schedule
 //
-// A word read in cycle c is written back at the end of cycle c + 7 and can
-// be read again from cycle c + 8. Between stages s and s + 1 with pairs in
-// ascending k, a word is read at most 2**(m-1) = 32 cycles earlier in the
-// new stage than in the old one, so a new stage may follow the last with no
-// gap (32 + 8 < 64). A load item reaches its word 11 cycles after its read,
-// and the load shares butterfly 0 and the second multiplier with the stages,
-// so stage 1 starts 4 cycles after the last load read. A pass therefore
-// takes 128 load cycles, 4 turnaround cycles, 6 x 64 stage cycles, one cycle
-// for the request and 64 streaming cycles: 581 cycles when TRACK and CHEST
-// are ready, and 2,324 for the four passes of acquisition. The next load
-// reuses the second multiplier, so it starts in the cycle after the last
-// stage-7 read and not during streaming.
+// The complex multipliers take six cycles (operands, pre-sums, partial
+// products, merge, add, saturate). A word read in cycle c is captured in
+// c + 1, enters the butterfly in c + 2, is written back at the end of cycle
+// c + 9 and can be read again from cycle c + 10. Between stages s and s + 1
+// with pairs in ascending k, the pair index of a word differs only in bit
+// m - 1, so the word is read at most 2**(m-1) = 32 cycles earlier in the
+// new stage than in the old one, and a new stage may follow the last with
+// no gap (32 + 10 < 64). A load item reaches its word 15 cycles after its
+// read. The load shares butterfly 0 and the second multiplier with the
+// stages, and its last item uses them 2 + 6 cycles after its read, so the
+// first stage-1 read must come 7 cycles after the last load read (6
+// turnaround cycles). The last load write then comes one cycle before the
+// first stage-1 write, and word k + 64, the later word of stage-1 pair k,
+// is written 54 cycles before that pair is read. A pass therefore takes 128
+// load cycles, 6 turnaround cycles, 6 x 64 stage cycles, one cycle for the
+// request and 64 streaming cycles: 583 cycles when TRACK and CHEST are
+// ready, and 2,332 for the four passes of acquisition. The next load reuses
+// the second multiplier, so it starts in the cycle after the last stage-7
+// read and not during streaming. It loads the output registers 14 cycles
+// after its first read, when the last bins have long left.
 //
 // Only BUTTERFLIES = 2 is implemented.
 module fft256
@@ -67,13 +81,13 @@ module fft256
 );
 
   // pipeline offsets, in cycles after the read
-  localparam int CMUL_STAGES = 4;
+  localparam int CMUL_STAGES = 6;
   localparam int LOAD_ROTATE = 2;
   localparam int LOAD_BUTTERFLY = LOAD_ROTATE + CMUL_STAGES;
   localparam int LOAD_WRITE = LOAD_BUTTERFLY + CMUL_STAGES;
   localparam int BANK_BUTTERFLY = 2;
   localparam int BANK_WRITE = BANK_BUTTERFLY + CMUL_STAGES;
-  localparam int TURN_CYCLES = 4;
+  localparam int TURN_CYCLES = CMUL_STAGES;
 
   localparam logic [1:0] SHIFT_14 = 2'd0;
   localparam logic [1:0] SHIFT_15 = 2'd1;
@@ -114,6 +128,7 @@ module fft256
   logic [6:0] load_twiddle_count;
   logic [6:0] load_write_count;
   logic [9:0] rotation_phase [0:1];
+  logic [7:0] rotation_reflected [0:1];
 
   // working banks
   logic [6:0]  read_word;
@@ -140,6 +155,7 @@ module fft256
   logic [31:0]        sum_delay [0:1][0:CMUL_STAGES-1];
   logic [31:0]        cmul_result [0:2];
   logic [9:0]         twiddle_index;
+  logic [7:0]         twiddle_reflected;
   logic signed [15:0] twiddle_sin;
   logic signed [15:0] twiddle_cos;
   logic signed [15:0] rotation_sin [0:1];
@@ -157,12 +173,12 @@ module fft256
   logic [1:0]         operand_shift_1;
   logic               butterfly_0_load;
   logic [5:0]         out_pair;
-  logic               out_parity;
   logic [5:0]         out_pair_reversed;
-  logic               write_parity;
+  logic               write_swap;
   logic [6:0]         write_word;
   logic [6:0]         write_partner;
   logic [6:0]         twiddle_exponent;
+  logic [5:0]         twiddle_exponent_negated;
 
   // word a of stage pair k, with a 0 inserted at bit 7 - s
   function automatic logic [6:0] pair_word(input logic [2:0] s, input logic [5:0] k);
@@ -330,21 +346,29 @@ module fft256
       load_write_count <= '0;
       rotation_phase[0] <= '0;
       rotation_phase[1] <= '0;
+      rotation_reflected[0] <= '0;
+      rotation_reflected[1] <= '0;
     end else begin
       bank_valid <= {bank_valid[BANK_WRITE-1:1], bank_read};
       load_valid <= {load_valid[LOAD_WRITE-1:1], symbuf_rd_en};
-      if (load_valid[LOAD_BUTTERFLY-2]) begin
+      if (load_valid[LOAD_BUTTERFLY-3]) begin
         load_twiddle_count <= load_twiddle_count + 7'd1;
       end
       if (load_valid[LOAD_WRITE]) begin
         load_write_count <= load_write_count + 7'd1;
       end
-      if (load_valid[1]) begin
+
+      // phase of the item being read, and its reflection -phase mod 256
+      if (symbuf_rd_en) begin
         rotation_phase[0] <= rotation_phase[0] + 10'(trial);
         rotation_phase[1] <= rotation_phase[1] + 10'(trial);
+        rotation_reflected[0] <= rotation_reflected[0] - 8'(trial);
+        rotation_reflected[1] <= rotation_reflected[1] - 8'(trial);
       end else begin
         rotation_phase[0] <= '0;
         rotation_phase[1] <= {1'b0, trial, 7'd0};
+        rotation_reflected[0] <= '0;
+        rotation_reflected[1] <= {trial[0], 7'd0};
       end
     end
   end
@@ -401,15 +425,21 @@ module fft256
     end
   end
 
-  // trial rotation tables
-  sincos_rom u_rotation_rom0 (
+  // trial rotation tables, looked up in the read cycle
+  fft_sincos u_rotation_table0 (
+    .clk       (clk_gated),
+    .enable    (symbuf_rd_en),
     .index     (rotation_phase[0]),
+    .reflected (rotation_reflected[0]),
     .sin_value (rotation_sin[0]),
     .cos_value (rotation_cos[0])
   );
 
-  sincos_rom u_rotation_rom1 (
+  fft_sincos u_rotation_table1 (
+    .clk       (clk_gated),
+    .enable    (symbuf_rd_en),
     .index     (rotation_phase[1]),
+    .reflected (rotation_reflected[1]),
     .sin_value (rotation_sin[1]),
     .cos_value (rotation_cos[1])
   );
@@ -457,23 +487,29 @@ module fft256
   assign butterfly_0_load = load_valid[LOAD_BUTTERFLY] || bank_valid[BANK_BUTTERFLY];
 
   // twiddles
-  // The table has a cycle of its own, so its index is set from the
-  // load item two cycles ahead of its butterfly or the pair just issued, and its outputs are
-  // registered before the multiplier operands.
-  assign twiddle_exponent = {1'b0, bank_pair[0]} << bank_stage[0];
+  // The index, the table lookup and the sign each take a cycle, so the
+  // index is set from the load item three cycles ahead of its butterfly, or
+  // from the pair about to be issued in the cycle before its read.
+  assign twiddle_exponent = {1'b0, count[5:0]} << stage;
+  assign twiddle_exponent_negated = -twiddle_exponent[5:0];
 
   always_ff @(posedge clk_gated) begin
-    if (load_valid[LOAD_BUTTERFLY-2]) begin
+    if (load_valid[LOAD_BUTTERFLY-3]) begin
       twiddle_index <= {1'b0, load_twiddle_count, 2'b00};
+      twiddle_reflected <= {-load_twiddle_count[5:0], 2'b00};
     end else begin
       twiddle_index <= {1'b0, twiddle_exponent, 2'b00};
+      twiddle_reflected <= {twiddle_exponent_negated, 2'b00};
     end
     twiddle_c <= twiddle_cos;
     twiddle_s <= twiddle_sin;
   end
 
-  sincos_rom u_twiddle_rom (
+  fft_sincos u_twiddle_table (
+    .clk       (clk_gated),
+    .enable    (1'b1),
     .index     (twiddle_index),
+    .reflected (twiddle_reflected),
     .sin_value (twiddle_sin),
     .cos_value (twiddle_cos)
   );
@@ -553,11 +589,16 @@ module fft256
   );
 
   // write back, and stage 7 to the bin outputs
-  assign write_parity = ^bank_pair[BANK_WRITE];
+  // Word a goes to bank 1 when its parity is odd, except in stage 7, where
+  // it always takes lanes 0 and 1. The select is registered a cycle ahead
+  // to keep the parity tree off the 128-bit mux.
+  always_ff @(posedge clk_gated) begin
+    write_swap <= (^bank_pair[BANK_WRITE-1]) && (bank_stage[BANK_WRITE-1] != 3'd7);
+  end
+
   assign write_word = pair_word(bank_stage[BANK_WRITE], bank_pair[BANK_WRITE]);
   assign write_partner = write_word | pair_span(bank_stage[BANK_WRITE]);
   assign out_pair = bank_pair[BANK_WRITE];
-  assign out_parity = ^out_pair;
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
@@ -588,7 +629,7 @@ module fft256
       end
     end else if (bank_valid[BANK_WRITE]) begin
       for (int i = 0; i < 2; i++) begin
-        if (write_parity == i[0]) begin
+        if (write_swap == i[0]) begin
           write_addr[i] <= {1'b0, write_word[6:1]};
           write_data[i] <= {sum_delay[1][CMUL_STAGES-1], sum_delay[0][CMUL_STAGES-1]};
         end else begin
@@ -610,10 +651,10 @@ module fft256
       bin_first <= bank_valid[BANK_WRITE] && (bank_stage[BANK_WRITE] == 3'd7) && (out_pair == 6'd0);
       bin_last <= bank_valid[BANK_WRITE] && (bank_stage[BANK_WRITE] == 3'd7) && (out_pair == 6'd63);
       if (bank_valid[BANK_WRITE]) begin
-        bin_index[0] <= {out_parity, out_pair_reversed, 1'b0};
-        bin_index[1] <= {out_parity, out_pair_reversed, 1'b1};
-        bin_index[2] <= {!out_parity, out_pair_reversed, 1'b0};
-        bin_index[3] <= {!out_parity, out_pair_reversed, 1'b1};
+        bin_index[0] <= {1'b0, out_pair_reversed, 1'b0};
+        bin_index[1] <= {1'b0, out_pair_reversed, 1'b1};
+        bin_index[2] <= {1'b1, out_pair_reversed, 1'b0};
+        bin_index[3] <= {1'b1, out_pair_reversed, 1'b1};
       end
     end
   end

@@ -1,4 +1,4 @@
-// Complex multiply by (c, s) with rounding and saturation, four register stages.
+// Complex multiply by (c, s) with rounding and saturation, six register stages.
 module fft_cmul #(
   parameter int D_WIDTH = 17
 ) (
@@ -16,13 +16,17 @@ module fft_cmul #(
   // Three products instead of four: with k = c (dI + dQ),
   // I = k + dQ (s - c) and Q = k - dI (c + s). The sums are exact, so the
   // result matches the four-product form bit for bit.
-  localparam int P_WIDTH = D_WIDTH + 18;
+  // Each product stays in carry-save form until I and Q have been combined,
+  // so one stage reduces the partial products, one merges the three products
+  // and the rounding constant, and one does the only carry-propagate add.
+  // Everything is modulo 2**WIDTH, which holds every I and Q exactly.
+  localparam int WIDTH = D_WIDTH + 17;
 
   // shift codes
   localparam logic [1:0] SHIFT_14 = 2'd0;
   localparam logic [1:0] SHIFT_15 = 2'd1;
 
-  logic [3:1] valid;
+  logic [5:1] valid;
 
   logic signed [D_WIDTH-1:0] operand_i;
   logic signed [D_WIDTH-1:0] operand_q;
@@ -38,16 +42,38 @@ module fft_cmul #(
   logic signed [16:0]        pre_c_plus_s;
   logic [1:0]                pre_shift;
 
-  logic signed [P_WIDTH-1:0] product_common;
-  logic signed [P_WIDTH-1:0] product_i;
-  logic signed [P_WIDTH-1:0] product_q;
-  logic [1:0]                product_shift;
+  logic [WIDTH-1:0] common_sum;
+  logic [WIDTH-1:0] common_carry;
+  logic [WIDTH-1:0] product_i_sum;
+  logic [WIDTH-1:0] product_i_carry;
+  logic [WIDTH-1:0] product_q_sum;
+  logic [WIDTH-1:0] product_q_carry;
+  logic [WIDTH-1:0] rows_common_sum;
+  logic [WIDTH-1:0] rows_common_carry;
+  logic [WIDTH-1:0] rows_i_sum;
+  logic [WIDTH-1:0] rows_i_carry;
+  logic [WIDTH-1:0] rows_q_sum;
+  logic [WIDTH-1:0] rows_q_carry;
+  logic [1:0]       rows_shift;
 
-  logic signed [P_WIDTH-1:0] round_bias;
-  logic signed [P_WIDTH-1:0] sum_i;
-  logic signed [P_WIDTH-1:0] sum_q;
-  logic signed [P_WIDTH-1:0] scaled_i;
-  logic signed [P_WIDTH-1:0] scaled_q;
+  logic [WIDTH-1:0]          round_bias;
+  logic [4:0][WIDTH-1:0]     merge_i;
+  logic [4:0][WIDTH-1:0]     merge_q;
+  logic [WIDTH-1:0]          merged_i_sum;
+  logic [WIDTH-1:0]          merged_i_carry;
+  logic [WIDTH-1:0]          merged_q_sum;
+  logic [WIDTH-1:0]          merged_q_carry;
+  logic [WIDTH-1:0]          pair_i_sum;
+  logic [WIDTH-1:0]          pair_i_carry;
+  logic [WIDTH-1:0]          pair_q_sum;
+  logic [WIDTH-1:0]          pair_q_carry;
+  logic [1:0]                pair_shift;
+
+  logic signed [WIDTH-1:0]   total_i;
+  logic signed [WIDTH-1:0]   total_q;
+  logic [1:0]                total_shift;
+  logic signed [WIDTH-1:0]   scaled_i;
+  logic signed [WIDTH-1:0]   scaled_q;
   logic signed [15:0]        result_i;
   logic signed [15:0]        result_q;
 
@@ -55,7 +81,7 @@ module fft_cmul #(
     if (!rst_dsp_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:1], load};
+      valid <= {valid[4:1], load};
     end
   end
 
@@ -83,39 +109,108 @@ module fft_cmul #(
     end
   end
 
-  // products
+  // partial products, reduced to two rows each
+  fft_multiplier #(.A_WIDTH(D_WIDTH + 1), .B_WIDTH(16), .WIDTH(WIDTH)) u_common (
+    .a         (pre_sum),
+    .b         (pre_c),
+    .sum_row   (common_sum),
+    .carry_row (common_carry)
+  );
+
+  fft_multiplier #(.A_WIDTH(D_WIDTH), .B_WIDTH(17), .WIDTH(WIDTH)) u_product_i (
+    .a         (pre_q),
+    .b         (pre_s_minus_c),
+    .sum_row   (product_i_sum),
+    .carry_row (product_i_carry)
+  );
+
+  fft_multiplier #(.A_WIDTH(D_WIDTH), .B_WIDTH(17), .WIDTH(WIDTH)) u_product_q (
+    .a         (pre_i),
+    .b         (pre_c_plus_s),
+    .sum_row   (product_q_sum),
+    .carry_row (product_q_carry)
+  );
+
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      product_common <= pre_sum * pre_c;
-      product_i <= pre_q * pre_s_minus_c;
-      product_q <= pre_i * pre_c_plus_s;
-      product_shift <= pre_shift;
+      rows_common_sum <= common_sum;
+      rows_common_carry <= common_carry;
+      rows_i_sum <= product_i_sum;
+      rows_i_carry <= product_i_carry;
+      rows_q_sum <= product_q_sum;
+      rows_q_carry <= product_q_carry;
+      rows_shift <= pre_shift;
     end
   end
 
-  // sums, rounding and saturation
+  // merge the products with the rounding constant
+  // Q subtracts its product as the complement of both rows, so its
+  // constant carries the two extra ones.
   always_comb begin
-    case (product_shift)
-      SHIFT_14: round_bias = P_WIDTH'(1) <<< 13;
-      SHIFT_15: round_bias = P_WIDTH'(1) <<< 14;
-      default:  round_bias = P_WIDTH'(1) <<< 15;
+    case (rows_shift)
+      SHIFT_14: round_bias = WIDTH'(1) << 13;
+      SHIFT_15: round_bias = WIDTH'(1) << 14;
+      default:  round_bias = WIDTH'(1) << 15;
     endcase
 
-    sum_i = product_common + product_i + round_bias;
-    sum_q = product_common - product_q + round_bias;
+    merge_i[0] = rows_common_sum;
+    merge_i[1] = rows_common_carry;
+    merge_i[2] = rows_i_sum;
+    merge_i[3] = rows_i_carry;
+    merge_i[4] = round_bias;
 
-    case (product_shift)
+    merge_q[0] = rows_common_sum;
+    merge_q[1] = rows_common_carry;
+    merge_q[2] = ~rows_q_sum;
+    merge_q[3] = ~rows_q_carry;
+    merge_q[4] = round_bias + WIDTH'(2);
+  end
+
+  fft_csa_tree #(.ROWS(5), .WIDTH(WIDTH)) u_merge_i (
+    .rows      (merge_i),
+    .sum_row   (merged_i_sum),
+    .carry_row (merged_i_carry)
+  );
+
+  fft_csa_tree #(.ROWS(5), .WIDTH(WIDTH)) u_merge_q (
+    .rows      (merge_q),
+    .sum_row   (merged_q_sum),
+    .carry_row (merged_q_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    if (valid[3]) begin
+      pair_i_sum <= merged_i_sum;
+      pair_i_carry <= merged_i_carry;
+      pair_q_sum <= merged_q_sum;
+      pair_q_carry <= merged_q_carry;
+      pair_shift <= rows_shift;
+    end
+  end
+
+  // carry-propagate add
+  always_ff @(posedge clk) begin
+    if (valid[4]) begin
+      total_i <= pair_i_sum + pair_i_carry;
+      total_q <= pair_q_sum + pair_q_carry;
+      total_shift <= pair_shift;
+    end
+  end
+
+  // scale and saturate
+  always_comb begin
+    case (total_shift)
       SHIFT_14: begin
-        scaled_i = sum_i >>> 14;
-        scaled_q = sum_q >>> 14;
+        scaled_i = total_i >>> 14;
+        scaled_q = total_q >>> 14;
       end
       SHIFT_15: begin
-        scaled_i = sum_i >>> 15;
-        scaled_q = sum_q >>> 15;
+        scaled_i = total_i >>> 15;
+        scaled_q = total_q >>> 15;
       end
       default: begin
-        scaled_i = sum_i >>> 16;
-        scaled_q = sum_q >>> 16;
+        scaled_i = total_i >>> 16;
+        scaled_q = total_q >>> 16;
       end
     endcase
 
@@ -124,15 +219,15 @@ module fft_cmul #(
   end
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
+    if (valid[5]) begin
       result <= {result_i, result_q};
     end
   end
 
-  function automatic logic signed [15:0] saturate(input logic signed [P_WIDTH-1:0] value);
-    if (value > P_WIDTH'(32767))
+  function automatic logic signed [15:0] saturate(input logic signed [WIDTH-1:0] value);
+    if (value > WIDTH'(32767))
       saturate = 16'sd32767;
-    else if (value < -P_WIDTH'(32768))
+    else if (value < -WIDTH'(32768))
       saturate = -16'sd32768;
     else
       saturate = value[15:0];

@@ -1,10 +1,12 @@
 // Acquisition energy search over the four trial passes of a stream. Each
 // bin near a reference carrier adds rnd(I**2 + Q**2, 10) to the energy of
 // its shift m. Lanes 0 and 2 share one squarer and lanes 1 and 3 the other,
-// which works because the FFT sends bins 128 apart in lanes n and n + 2 and
-// no two such bins are both near a reference carrier. After each pass the
-// eight energies are compared in turn with the best so far, strictly larger
-// replacing it, so the first of equal energies in trial and shift order wins.
+// because bins 128 apart are never both near a reference carrier. Every
+// reference carrier is odd, so the even lanes feed only the odd shifts and
+// the odd lanes only the even ones, and each energy has a single source.
+// After each pass the eight energies are compared in turn with the best so
+// far, strictly larger replacing it, so the first of equal energies in trial
+// and shift order wins.
 module track_acquire
   import demod_pkg::*;
 (
@@ -44,21 +46,29 @@ module track_acquire
   logic [1:0]             power_hit;
   logic [1:0][2:0]        power_shift;
   logic [1:0][21:0]       power;
-  logic [1:0]             term_hit;
-  logic [1:0][7:0]        term_select;
-  logic [1:0][22:0]       term;
-  logic [3:0]             stage_valid;
-  logic [3:0]             stage_first;
-  logic [3:0]             stage_last;
+  logic [2:0]             stage_valid;
+  logic [2:0]             stage_first;
+  logic [2:0]             stage_last;
 
   logic [7:0]             touched;
-  logic [7:0][ENERGY_W-1:0] energy;
-  logic [1:0][ENERGY_W-1:0] energy_sum;
+  logic [7:0][8:0]        energy_low;
+  logic [7:0][7:0]        energy_middle;
+  logic [7:0][7:0]        energy_high;
+  logic [7:0]             carry_low;
+  logic [7:0]             carry_middle;
 
   logic                   reading;
   logic [2:0]             read_shift;
-  logic                   scanning;
-  logic [2:0]             scan_shift;
+  logic [2:0]             scan_valid;
+  logic [2:0][2:0]        scan_shifts;
+  logic [8:0]             read_low;
+  logic [7:0]             read_middle;
+  logic                   read_carry_low;
+  logic [7:0]             read_high;
+  logic                   read_carry_middle;
+  logic [8:0]             resolved_low;
+  logic [8:0]             resolved_middle;
+  logic [7:0]             resolved_high;
   logic [ENERGY_W-1:0]    scan_energy;
   logic                   scan_better;
 
@@ -112,104 +122,117 @@ module track_acquire
     end
   end
 
-  // Two powers of one shift are added here, so that each energy takes at
-  // most one term a cycle.
-  always_ff @(posedge clk) begin
-    logic same;
-    same = power_hit[0] && power_hit[1] && power_shift[0] == power_shift[1];
-    term_hit[0] <= power_hit[0] || power_hit[1];
-    term_hit[1] <= power_hit[0] && power_hit[1] && !same;
-    term_select[0] <= 8'b1 << (power_hit[0] ? power_shift[0] : power_shift[1]);
-    term_select[1] <= 8'b1 << power_shift[1];
-    if (same)
-      term[0] <= 23'(power[0]) + 23'(power[1]);
-    else
-      term[0] <= power_hit[0] ? 23'(power[0]) : 23'(power[1]);
-    term[1] <= 23'(power[1]);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
       stage_valid <= '0;
       stage_first <= '0;
       stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], enable && bin_valid};
-      stage_first <= {stage_first[2:0], enable && bin_valid && bin_first};
-      stage_last <= {stage_last[2:0], enable && bin_valid && bin_last};
+      stage_valid <= {stage_valid[1:0], enable && bin_valid};
+      stage_first <= {stage_first[1:0], enable && bin_valid && bin_first};
+      stage_last <= {stage_last[1:0], enable && bin_valid && bin_last};
     end
   end
 
-  // Each term is added to its energy in place. An energy that has not been
-  // touched in this pass reads as zero.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [ENERGY_W-1:0] current;
-      current = '0;
-      for (int shift = 0; shift < 8; shift++) begin
-        if (term_select[lane][shift] && touched[shift] && !stage_first[3])
-          current = current | energy[shift];
-      end
-      energy_sum[lane] = current + ENERGY_W'(term[lane]);
-    end
-  end
-
+  // Every energy is kept in three pieces, each carry going into the next
+  // piece at the following update, so no carry chain is longer than ten
+  // bits. An energy that has not been touched in this pass reads as zero.
   always_ff @(posedge clk) begin
-    for (int shift = 0; shift < 8; shift++) begin
-      if (term_hit[0] && term_select[0][shift])
-        energy[shift] <= energy_sum[0];
-      else if (term_hit[1] && term_select[1][shift])
-        energy[shift] <= energy_sum[1];
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [2:0] shift;
+      logic       start;
+      logic [9:0] low;
+      logic [8:0] middle;
+      logic [7:0] high;
+      shift = {power_shift[pair][2:1], 1'(1 - pair)};
+      start = stage_first[2] || !touched[shift];
+      low = 10'(start ? 9'd0 : energy_low[shift]) + 10'(power[pair][8:0]);
+      middle = 9'(start ? 8'd0 : energy_middle[shift]) + 9'(power[pair][16:9]) + 9'(!start && carry_low[shift]);
+      high = (start ? 8'd0 : energy_high[shift]) + 8'(power[pair][21:17]) + 8'(!start && carry_middle[shift]);
+      if (power_hit[pair]) begin
+        energy_low[shift] <= low[8:0];
+        carry_low[shift] <= low[9];
+        energy_middle[shift] <= middle[7:0];
+        carry_middle[shift] <= middle[8];
+        energy_high[shift] <= high;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
       touched <= '0;
-    end else if (stage_valid[3]) begin
+    end else if (stage_valid[2]) begin
       for (int shift = 0; shift < 8; shift++) begin
         logic hit;
-        hit = (term_hit[0] && term_select[0][shift]) || (term_hit[1] && term_select[1][shift]);
-        touched[shift] <= hit || (touched[shift] && !stage_first[3]);
+        hit = power_hit[!shift[0]] && power_shift[!shift[0]] == 3'(shift);
+        touched[shift] <= hit || (touched[shift] && !stage_first[2]);
       end
     end
   end
 
-  // compare with the best so far
-  assign scan_better = scan_energy > best_energy;
-
+  // read out, resolving the carries in two steps
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
       reading <= 1'b0;
       read_shift <= '0;
-      scanning <= 1'b0;
+      scan_valid <= '0;
       done <= 1'b0;
     end else begin
-      if (stage_last[3])
+      if (stage_last[2])
         reading <= 1'b1;
       else if (read_shift == 3'd7)
         reading <= 1'b0;
       if (reading)
         read_shift <= read_shift + 3'd1;
-      scanning <= reading;
-      done <= scanning && scan_shift == 3'd7;
+      scan_valid <= {scan_valid[1:0], reading};
+      done <= scan_valid[2] && scan_shifts[2] == 3'd7;
     end
   end
 
   always_ff @(posedge clk) begin
-    scan_energy <= touched[read_shift] ? energy[read_shift] : '0;
-    scan_shift <= read_shift;
+    logic used;
+    used = touched[read_shift];
+    read_low <= used ? energy_low[read_shift] : '0;
+    read_middle <= used ? energy_middle[read_shift] : '0;
+    read_high <= used ? energy_high[read_shift] : '0;
+    read_carry_low <= used && carry_low[read_shift];
+    read_carry_middle <= used && carry_middle[read_shift];
+    scan_shifts[0] <= read_shift;
+
+    resolved_low <= read_low;
+    resolved_middle <= {1'b0, read_middle[7:0]} + 9'(read_carry_low);
+    resolved_high <= read_high + 8'(read_carry_middle);
+    scan_shifts[1] <= scan_shifts[0];
+
+    scan_energy <= {resolved_high + 8'(resolved_middle[8]), resolved_middle[7:0], resolved_low};
+    scan_shifts[2] <= scan_shifts[1];
+  end
+
+  // compare with the best so far, in pieces
+  always_comb begin
+    logic high_greater;
+    logic high_equal;
+    logic middle_greater;
+    logic middle_equal;
+    logic low_greater;
+    high_greater = scan_energy[24:17] > best_energy[24:17];
+    high_equal = scan_energy[24:17] == best_energy[24:17];
+    middle_greater = scan_energy[16:9] > best_energy[16:9];
+    middle_equal = scan_energy[16:9] == best_energy[16:9];
+    low_greater = scan_energy[8:0] > best_energy[8:0];
+    scan_better = high_greater || (high_equal && (middle_greater || (middle_equal && low_greater)));
   end
 
   always_ff @(posedge clk) begin
-    if (stage_first[3] && trial == 2'd0) begin
+    if (stage_first[2] && trial == 2'd0) begin
       best_energy <= '0;
       best_trial <= '0;
       best_shift <= '0;
-    end else if (scanning && scan_better) begin
+    end else if (scan_valid[2] && scan_better) begin
       best_energy <= scan_energy;
       best_trial <= trial;
-      best_shift <= scan_shift;
+      best_shift <= scan_shifts[2];
     end
   end
 
@@ -224,6 +247,9 @@ module track_acquire
         assert (!(near_reference(bin_index[pair]) && near_reference(bin_index[pair+2])))
           else $error("lanes %0d and %0d both carry a bin near a reference carrier", pair, pair + 2);
     end
+    for (int pair = 0; pair < 2; pair++)
+      assert (!(rst_dsp_n && power_hit[pair] && power_shift[pair][0] == 1'(pair)))
+        else $error("shift %0d on the squarer of lanes %0d and %0d", power_shift[pair], pair, pair + 2);
   end
 `endif
 

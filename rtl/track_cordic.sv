@@ -1,14 +1,14 @@
-// Vectoring CORDIC for the nine phases of a tracking pass. The vectors
-// circulate in a ring of nine registers, and the first STAGES of them each
-// apply one iteration, so a vector takes 12 / STAGES trips round the ring.
-// Each entry carries its trip as a one-hot field, which picks the shift and
-// the angle without a decoder in the adder path.
-// Vectors enter at the last register, one a cycle, and leave in that order.
+// Vectoring CORDIC for the nine phases of a tracking pass. The nine vectors
+// circulate in a ring of nine registers and one iteration is applied per
+// trip, so a vector takes twelve trips. The iteration is spread over three
+// ring positions: shift select, then the low and high halves of the adds,
+// which keeps every carry chain near ten bits.
+// The nine loads must come on consecutive cycles. The ring is then exactly
+// full, so one trip counter serves every vector and no entry carries its
+// own iteration number.
 module track_cordic
   import demod_pkg::*;
-#(
-  parameter int STAGES = 2
-) (
+(
   input  logic               clk,
   input  logic               rst_dsp_n,
 
@@ -22,108 +22,123 @@ module track_cordic
 );
 
   localparam int RING = 9;
-  localparam int TRIPS = 12 / STAGES;
+  localparam int ITERATIONS = 12;
 
   typedef struct packed {
-    logic [TRIPS-1:0]   trip;
-    logic [19:0]        x;
-    logic signed [20:0] y;
-    logic [15:0]        z;
+    logic [19:0] x;
+    logic [20:0] y;
+    logic [15:0] z;
   } entry_t;
 
-  entry_t ring [RING];
-  logic   ring_valid [RING];
-  entry_t stage_in [STAGES];
-  logic   stage_in_valid [STAGES];
-  entry_t stage_out [STAGES];
-  logic   stage_out_valid [STAGES];
-  logic   finished;
+  // positions 2..8 of the ring; 0 and 1 are the add stages below
+  entry_t ring [2:RING-1];
 
-  assign stage_in[0] = ring[RING-1];
-  assign stage_in_valid[0] = ring_valid[RING-1];
+  logic                  active;
+  logic [3:0]            slot;
+  logic [ITERATIONS-1:0] trip;
+  logic [1:0]            finishing;
 
-  for (genvar s = 1; s < STAGES; s++) begin : g_link
-    assign stage_in[s] = ring[s-1];
-    assign stage_in_valid[s] = ring_valid[s-1];
-  end
+  logic [19:0]           x_shift;
+  logic [20:0]           y_shift;
+  logic [15:0]           angle;
+  logic                  clockwise;
 
-  // one iteration per stage; the shift is STAGES * trip + s
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [19:0]        x_shift;
-    logic signed [20:0] y_shift;
-    logic [15:0]        angle_minus;
-    logic [15:0]        angle_plus;
-    logic               y_nonnegative;
-    logic [21:0]        x_sum;
-    logic [21:0]        y_sum;
+  entry_t                term_entry;
+  logic [19:0]           term_x;
+  logic [20:0]           term_y;
+  logic [15:0]           term_z;
+  logic                  term_clockwise;
 
-    always_comb begin
-      x_shift = stage_in[s].x >> s;
-      y_shift = stage_in[s].y >>> s;
-      angle_plus = cordic_angle(s);
-      angle_minus = -cordic_angle(s);
-      for (int k = 1; k < TRIPS; k++) begin
-        if (stage_in[s].trip[k]) begin
-          x_shift = stage_in[s].x >> (STAGES * k + s);
-          y_shift = stage_in[s].y >>> (STAGES * k + s);
-          angle_plus = cordic_angle(STAGES * k + s);
-          angle_minus = -cordic_angle(STAGES * k + s);
-        end
-      end
-    end
+  logic [10:0]           low_x;
+  logic [10:0]           low_y;
+  logic [8:0]            low_z;
+  logic [9:0]            high_x;
+  logic [10:0]           high_y;
+  logic [7:0]            high_z;
+  logic [9:0]            high_term_x;
+  logic [10:0]           high_term_y;
+  logic [7:0]            high_term_z;
 
-    // y >= 0 turns the vector clockwise and adds the angle
-    assign y_nonnegative = !stage_in[s].y[20];
-
-    // Carry-in rides on an extra low bit to keep one adder per sum. x stays
-    // below 2**20 and never goes negative, so its sign bit is dropped.
-    assign x_sum = {1'b0, stage_in[s].x, 1'b1} + {y_nonnegative ? y_shift : ~y_shift, !y_nonnegative};
-    assign y_sum = {stage_in[s].y, 1'b1} + {y_nonnegative ? ~{1'b0, x_shift} : {1'b0, x_shift}, y_nonnegative};
-
-    always_comb begin
-      stage_out[s] = stage_in[s];
-      stage_out[s].x = x_sum[20:1];
-      stage_out[s].y = y_sum[21:1];
-      stage_out[s].z = stage_in[s].z + (y_nonnegative ? angle_plus : angle_minus);
-      stage_out_valid[s] = stage_in_valid[s];
-      if (s == STAGES - 1) begin
-        stage_out[s].trip = TRIPS'(stage_in[s].trip << 1);
-        stage_out_valid[s] = stage_in_valid[s] && !stage_in[s].trip[TRIPS-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RING; i++) begin
-      if (i < STAGES)
-        ring[i] <= stage_out[i];
-      else if (i == RING - 1 && load)
-        ring[i] <= '{trip: TRIPS'(1), x: load_x, y: load_y, z: load_z};
-      else
-        ring[i] <= ring[i-1];
-    end
-  end
-
-  // Only the valid bits need a reset.
+  // trip schedule
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
-      finished <= 1'b0;
-      for (int i = 0; i < RING; i++)
-        ring_valid[i] <= 1'b0;
+      active <= 1'b0;
+      slot <= '0;
+      trip <= '0;
+      finishing <= '0;
+      result_valid <= 1'b0;
     end else begin
-      finished <= stage_in_valid[STAGES-1] && stage_in[STAGES-1].trip[TRIPS-1];
-      for (int i = 0; i < RING; i++) begin
-        if (i < STAGES)
-          ring_valid[i] <= stage_out_valid[i];
-        else if (i == RING - 1 && load)
-          ring_valid[i] <= 1'b1;
-        else
-          ring_valid[i] <= ring_valid[i-1];
+      if (load && !active) begin
+        active <= 1'b1;
+        slot <= '0;
+        trip <= ITERATIONS'(1);
+      end else if (active) begin
+        if (slot == 4'd8) begin
+          slot <= '0;
+          trip <= trip << 1;
+          if (trip[ITERATIONS-1])
+            active <= 1'b0;
+        end else begin
+          slot <= slot + 4'd1;
+        end
+      end
+      finishing <= {finishing[0], active && trip[ITERATIONS-1]};
+      result_valid <= finishing[1];
+    end
+  end
+
+  // shift and angle of this trip
+  always_comb begin
+    x_shift = '0;
+    y_shift = '0;
+    angle = '0;
+    for (int i = 0; i < ITERATIONS; i++) begin
+      if (trip[i]) begin
+        x_shift = x_shift | (ring[RING-1].x >> i);
+        y_shift = y_shift | 21'(signed'(ring[RING-1].y) >>> i);
+        angle = angle | cordic_angle(i);
+      end
+    end
+    clockwise = !ring[RING-1].y[20];
+  end
+
+  // y >= 0 turns the vector clockwise and adds the angle
+  always_ff @(posedge clk) begin
+    term_entry <= ring[RING-1];
+    term_x <= clockwise ? y_shift[19:0] : ~y_shift[19:0];
+    term_y <= clockwise ? ~{1'b0, x_shift} : {1'b0, x_shift};
+    term_z <= clockwise ? angle : ~angle;
+    term_clockwise <= clockwise;
+  end
+
+  // Low halves first, carries into the next position. x stays below 2**20
+  // and never goes negative, so its sign bit is dropped.
+  always_ff @(posedge clk) begin
+    low_x <= 11'(term_entry.x[9:0]) + 11'(term_x[9:0]) + 11'(!term_clockwise);
+    low_y <= 11'(term_entry.y[9:0]) + 11'(term_y[9:0]) + 11'(term_clockwise);
+    low_z <= 9'(term_entry.z[7:0]) + 9'(term_z[7:0]) + 9'(!term_clockwise);
+    high_x <= term_entry.x[19:10];
+    high_y <= term_entry.y[20:10];
+    high_z <= term_entry.z[15:8];
+    high_term_x <= term_x[19:10];
+    high_term_y <= term_y[20:10];
+    high_term_z <= term_z[15:8];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 2; i < RING; i++) begin
+      if (i == 2) begin
+        ring[i].x <= {high_x + high_term_x + 10'(low_x[10]), low_x[9:0]};
+        ring[i].y <= {high_y + high_term_y + 11'(low_y[10]), low_y[9:0]};
+        ring[i].z <= {high_z + high_term_z + 8'(low_z[8]), low_z[7:0]};
+      end else if (i == RING - 1 && load) begin
+        ring[i] <= '{x: load_x, y: load_y, z: load_z};
+      end else begin
+        ring[i] <= ring[i-1];
       end
     end
   end
 
-  assign result_valid = finished;
-  assign result = ring[STAGES-1].z;
+  assign result = ring[2].z;
 
 endmodule

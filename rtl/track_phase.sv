@@ -1,8 +1,9 @@
 // Phase fit of a tracking pass. The eight reference bins are caught from
-// whatever lanes they arrive in, then summed with their signs to give the
-// training-bit decision and the common vector S. S and the eight
-// sign-corrected bins go through the CORDIC, and the slope b is the
-// least-squares fit of the carrier phases about the common phase a.
+// their own lanes, then summed with their signs to give the training-bit
+// decision and the common vector S. S and the eight sign-corrected bins go
+// through the CORDIC, and the slope b is the least-squares fit of the
+// carrier phases about the common phase a. Wide sums are kept as split or
+// carry-save values and resolved over a few extra cycles.
 module track_phase
   import demod_pkg::*;
 (
@@ -21,6 +22,8 @@ module track_phase
   output logic             bit_negative
 );
 
+  localparam int SLOPE_W = 26;
+
   logic [7:0][31:0]   reference;
   logic               summing;
   logic               feeding;
@@ -30,17 +33,27 @@ module track_phase
   logic               pick_sum;
   logic               pick_feed;
   logic               pick_first;
+  logic               pick_resolve;
   logic               pick_common;
   logic               pick_sign;
-  logic signed [19:0] sum_i;
-  logic signed [19:0] sum_q;
 
-  logic signed [20:0] raw_i;
-  logic signed [20:0] raw_q;
-  logic signed [20:0] turned_i;
+  logic [9:0]         sum_low_i;
+  logic [9:0]         sum_low_q;
+  logic [9:0]         sum_high_i;
+  logic [9:0]         sum_high_q;
+  logic               sum_carry_i;
+  logic               sum_carry_q;
+  logic [19:0]        sum_i;
+  logic [19:0]        sum_q;
+
+  logic [20:0]        raw_i;
+  logic [20:0]        raw_q;
   logic               flip;
-  logic               turn;
-  logic               negate;
+  logic               orient_valid;
+  logic               orient_turn;
+  logic               orient_negate;
+  logic [20:0]        orient_i;
+  logic [20:0]        orient_q;
   logic               load;
   logic [19:0]        load_x;
   logic signed [20:0] load_y;
@@ -49,38 +62,67 @@ module track_phase
   logic               result_valid;
   logic [15:0]        result;
   logic [3:0]         result_count;
+  logic               difference_valid;
+  logic [2:0]         difference_carrier;
+  logic               difference_negative;
+  logic [8:0]         difference_low;
+  logic               difference_low_zero;
+  logic [7:0]         difference_high_a;
+  logic [7:0]         difference_high_b;
   logic               deviation_valid;
   logic [2:0]         deviation_carrier;
-  logic signed [15:0] deviation;
-  logic               weighted_valid;
-  logic               weighted_first;
-  logic               weighted_last;
-  logic               weighted_negative;
-  logic signed [22:0] weighted;
-  logic signed [24:0] slope_sum;
-  logic               scale;
-  logic signed [34:0] scaled;
+  logic signed [16:0] deviation;
+
+  logic [SLOPE_W-1:0] slope_save;
+  logic [SLOPE_W-1:0] slope_carry;
+  logic [5:0]         finish;
+  logic [13:0]        resolve_low;
+  logic [12:0]        resolve_high_save;
+  logic [12:0]        resolve_high_carry;
+  logic [SLOPE_W-1:0] slope_sum;
+  logic [34:0]        scaled_save;
+  logic [34:0]        scaled_carry;
+  logic               scaled_carry_12;
+  logic [22:0]        scaled_high_save;
+  logic [22:0]        scaled_high_carry;
+  logic [12:0]        scaled_middle;
+  logic [10:0]        scaled_top_save;
+  logic [10:0]        scaled_top_carry;
+  logic [1:0]         scaled_low_bits;
 
   function automatic logic [7:0] reference_bin(input int r);
     reference_bin = 8'(ref_freq(r));
   endfunction
 
-  // reference bins, from any lane
+  // three-to-two carry-save step
+  function automatic logic [2*SLOPE_W-1:0] compress(input logic [SLOPE_W-1:0] a, input logic [SLOPE_W-1:0] b,
+                                                   input logic [SLOPE_W-1:0] c);
+    logic [SLOPE_W-1:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    compress = {a ^ b ^ c, majority[SLOPE_W-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [69:0] compress_wide(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);
+    logic [34:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    compress_wide = {a ^ b ^ c, majority[33:0], 1'b0};
+  endfunction
+
+  // Reference bins are odd, so they come on lane 1 (below 128) or lane 3.
+  // Each lane's index is decoded once, and the lane fixes bits 7 and 0.
   for (genvar r = 0; r < 8; r++) begin : g_reference
-    logic [3:0] hit;
-    always_comb begin
-      for (int lane = 0; lane < 4; lane++)
-        hit[lane] = enable && bin_valid && bin_index[lane] == reference_bin(r);
-    end
+    localparam int LANE = r < 4 ? 3 : 1;
+    localparam logic [7:0] BIN = reference_bin(r);
+    logic hit;
+    assign hit = enable && bin_valid && bin_index[LANE][6:1] == BIN[6:1];
     always_ff @(posedge clk) begin
-      if (|hit) begin
-        reference[r] <= ({32{hit[0]}} & bin_data[0]) | ({32{hit[1]}} & bin_data[1])
-                      | ({32{hit[2]}} & bin_data[2]) | ({32{hit[3]}} & bin_data[3]);
-      end
+      if (hit)
+        reference[r] <= bin_data[LANE];
     end
   end
 
-  // Steps 0..7 sum p_r * R_r, step 8 loads S, steps 9..16 load R'_0..R'_7.
+  // Steps 0..7 sum p_r * R_r, step 8 resolves the sums, step 9 loads S and
+  // steps 10..17 load R'_0..R'_7.
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
       summing <= 1'b0;
@@ -92,17 +134,17 @@ module track_phase
         summing <= 1'b1;
       else if (step == 5'd7)
         summing <= 1'b0;
-      if (summing && step == 5'd7)
+      if (step == 5'd8)
         feeding <= 1'b1;
-      else if (step == 5'd16)
+      else if (step == 5'd17)
         feeding <= 1'b0;
-      if (feeding && step == 5'd16)
+      if (step == 5'd17)
         step <= '0;
-      else if (summing || feeding)
+      else if (summing || step == 5'd8 || feeding)
         step <= step + 5'd1;
       if (enable && bin_valid && bin_last)
         carrier <= '0;
-      else if (summing || (feeding && step != 5'd8))
+      else if (summing || (feeding && step != 5'd9))
         carrier <= carrier + 3'd1;
     end
   end
@@ -112,65 +154,98 @@ module track_phase
     if (!rst_dsp_n) begin
       pick_sum <= 1'b0;
       pick_feed <= 1'b0;
+      pick_resolve <= 1'b0;
     end else begin
       pick_sum <= summing;
       pick_feed <= feeding;
+      pick_resolve <= step == 5'd8;
     end
   end
 
   always_ff @(posedge clk) begin
     selected <= reference[carrier];
     pick_first <= step == 5'd0;
-    pick_common <= step == 5'd8;
+    pick_common <= step == 5'd9;
     pick_sign <= REF_SIGN[carrier];
   end
 
+  // Signed sums in two halves. The carry out of the low half is added to
+  // the high half with the next term, and once more after the last.
   always_ff @(posedge clk) begin
     if (pick_sum) begin
-      logic signed [19:0] term_i;
-      logic signed [19:0] term_q;
-      logic [20:0]        total_i;
-      logic [20:0]        total_q;
+      logic [19:0] term_i;
+      logic [19:0] term_q;
+      logic [10:0] low_i;
+      logic [10:0] low_q;
       term_i = 20'(signed'(selected[31:16]));
       term_q = 20'(signed'(selected[15:0]));
-      total_i = {pick_first ? 20'd0 : sum_i, 1'b1} + {pick_sign ? ~term_i : term_i, pick_sign};
-      total_q = {pick_first ? 20'd0 : sum_q, 1'b1} + {pick_sign ? ~term_q : term_q, pick_sign};
-      sum_i <= total_i[20:1];
-      sum_q <= total_q[20:1];
+      if (pick_sign) begin
+        term_i = ~term_i;
+        term_q = ~term_q;
+      end
+      low_i = 11'(pick_first ? 10'd0 : sum_low_i) + 11'(term_i[9:0]) + 11'(pick_sign);
+      low_q = 11'(pick_first ? 10'd0 : sum_low_q) + 11'(term_q[9:0]) + 11'(pick_sign);
+      sum_low_i <= low_i[9:0];
+      sum_low_q <= low_q[9:0];
+      sum_carry_i <= low_i[10];
+      sum_carry_q <= low_q[10];
+      sum_high_i <= (pick_first ? 10'd0 : sum_high_i) + term_i[19:10] + 10'(!pick_first && sum_carry_i);
+      sum_high_q <= (pick_first ? 10'd0 : sum_high_q) + term_q[19:10] + 10'(!pick_first && sum_carry_q);
+    end else if (pick_resolve) begin
+      sum_carry_i <= 1'b0;
+      sum_carry_q <= 1'b0;
+      sum_high_i <= sum_high_i + 10'(sum_carry_i);
+      sum_high_q <= sum_high_q + 10'(sum_carry_q);
     end
   end
+
+  assign sum_i = {sum_high_i, sum_low_i};
+  assign sum_q = {sum_high_q, sum_low_q};
 
   // CORDIC input: flip by p_r * dbit, then turn into the right half-plane
   always_comb begin
     if (pick_common) begin
-      raw_i = 21'(sum_i);
-      raw_q = 21'(sum_q);
+      raw_i = 21'(signed'(sum_i));
+      raw_q = 21'(signed'(sum_q));
       flip = sum_i[19];
     end else begin
       raw_i = 21'(signed'(selected[31:16]));
       raw_q = 21'(signed'(selected[15:0]));
       flip = pick_sign ^ sum_i[19];
     end
-    turn = flip ? raw_i > 0 : raw_i < 0;
-    negate = flip ^ turn;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_dsp_n)
+    if (!rst_dsp_n) begin
+      orient_valid <= 1'b0;
       load <= 1'b0;
-    else
-      load <= pick_feed;
+    end else begin
+      orient_valid <= pick_feed;
+      load <= orient_valid;
+    end
   end
 
-  // x is never negative here, and below 2**19
-  assign turned_i = negate ? -raw_i : raw_i;
-
   always_ff @(posedge clk) begin
-    if (pick_feed) begin
-      load_x <= 20'(turned_i);
-      load_y <= negate ? -raw_q : raw_q;
-      load_z <= turn ? 16'h8000 : 16'h0000;
-    end
+    logic turn;
+    turn = flip ? !raw_i[20] && |raw_i : raw_i[20];
+    orient_i <= raw_i;
+    orient_q <= raw_q;
+    orient_turn <= turn;
+    orient_negate <= flip ^ turn;
+  end
+
+  // Negation in two halves, the high half carrying when the low half is all
+  // ones. x is never negative here, and below 2**19.
+  always_ff @(posedge clk) begin
+    logic [20:0] inverted_i;
+    logic [20:0] inverted_q;
+    inverted_i = orient_negate ? ~orient_i : orient_i;
+    inverted_q = orient_negate ? ~orient_q : orient_q;
+    load_x[9:0] <= inverted_i[9:0] + 10'(orient_negate);
+    load_x[19:10] <= inverted_i[19:10] + 10'(orient_negate && &inverted_i[9:0]);
+    load_y[9:0] <= inverted_q[9:0] + 10'(orient_negate);
+    load_y[20:10] <= inverted_q[20:10] + 11'(orient_negate && &inverted_q[9:0]);
+    load_z <= orient_turn ? 16'h8000 : 16'h0000;
   end
 
   track_cordic u_cordic (
@@ -188,79 +263,148 @@ module track_phase
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
       result_count <= '0;
+      difference_valid <= 1'b0;
       deviation_valid <= 1'b0;
     end else begin
       if (result_valid)
         result_count <= result_count == 4'd8 ? 4'd0 : result_count + 4'd1;
-      deviation_valid <= result_valid && result_count != 4'd0;
+      difference_valid <= result_valid && result_count != 4'd0;
+      deviation_valid <= difference_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_valid && result_count == 4'd0)
       phase <= result;
-    if (result_valid) begin
-      deviation <= signed'(result - phase);
-      deviation_carrier <= 3'(result_count - 4'd1);
-    end
   end
 
-  // |k_r| is 33, 41, 49 or 57: 32 + 1 plus 8 or 16 as bits 3 and 4 say
+  // Carriers below zero weigh in negatively, so we take phase - result for
+  // them and keep every weight positive. The difference is formed in two
+  // halves.
   always_ff @(posedge clk) begin
-    if (!rst_dsp_n) begin
-      weighted_valid <= 1'b0;
-      weighted_first <= 1'b0;
-      weighted_last <= 1'b0;
-    end else begin
-      weighted_valid <= deviation_valid;
-      weighted_first <= deviation_valid && deviation_carrier == 3'd0;
-      weighted_last <= deviation_valid && deviation_carrier == 3'd7;
+    if (result_valid) begin
+      logic        negative;
+      logic [15:0] minuend;
+      logic [15:0] subtrahend;
+      negative = result_count <= 4'd4;
+      minuend = negative ? phase : result;
+      subtrahend = negative ? result : phase;
+      difference_low <= {1'b0, minuend[7:0]} + {1'b0, ~subtrahend[7:0]} + 9'd1;
+      difference_low_zero <= minuend[7:0] == subtrahend[7:0];
+      difference_high_a <= minuend[15:8];
+      difference_high_b <= ~subtrahend[15:8];
+      difference_carrier <= 3'(result_count - 4'd1);
+      difference_negative <= negative;
     end
   end
 
+  // A wrapped phase of -32768 negates to +32768, which needs the 17th bit.
+  always_ff @(posedge clk) begin
+    if (difference_valid) begin
+      logic [7:0] high;
+      logic       half_turn;
+      high = difference_high_a + difference_high_b + 8'(difference_low[8]);
+      half_turn = difference_negative && difference_low_zero && high == 8'h80;
+      deviation <= {high[7] && !half_turn, high, difference_low[7:0]};
+      deviation_carrier <= difference_carrier;
+    end
+  end
+
+  // |k_r| is 33, 41, 49 or 57: 32 + 1 plus 8 or 16 as bits 3 and 4 say.
+  // The weighted terms are added in carry-save form, one carrier a cycle.
   always_ff @(posedge clk) begin
     if (deviation_valid) begin
-      logic [7:0]         weight;
-      logic signed [22:0] term;
+      logic [7:0]           weight;
+      logic [SLOPE_W-1:0]   value;
+      logic [SLOPE_W-1:0]   term_8;
+      logic [SLOPE_W-1:0]   term_16;
+      logic [SLOPE_W-1:0]   save_in;
+      logic [SLOPE_W-1:0]   carry_in;
+      logic [2*SLOPE_W-1:0] first;
+      logic [2*SLOPE_W-1:0] second;
+      logic [2*SLOPE_W-1:0] third;
+      logic [2*SLOPE_W-1:0] fourth;
       weight = 8'(ref_freq(int'(deviation_carrier)));
       if (weight[7])
         weight = -weight;
-      term = (23'(deviation) <<< 5) + 23'(deviation);
-      if (weight[3])
-        term = term + (23'(deviation) <<< 3);
-      if (weight[4])
-        term = term + (23'(deviation) <<< 4);
-      weighted <= term;
-      weighted_negative <= deviation_carrier < 3'd4;
+      value = SLOPE_W'(deviation);
+      term_8 = weight[3] ? value << 3 : '0;
+      term_16 = weight[4] ? value << 4 : '0;
+      save_in = deviation_carrier == 3'd0 ? '0 : slope_save;
+      carry_in = deviation_carrier == 3'd0 ? '0 : slope_carry;
+      first = compress(value << 5, value, term_8);
+      second = compress(term_16, save_in, carry_in);
+      third = compress(first[2*SLOPE_W-1:SLOPE_W], first[SLOPE_W-1:0], second[2*SLOPE_W-1:SLOPE_W]);
+      fourth = compress(third[2*SLOPE_W-1:SLOPE_W], third[SLOPE_W-1:0], second[SLOPE_W-1:0]);
+      slope_save <= fourth[2*SLOPE_W-1:SLOPE_W];
+      slope_carry <= fourth[SLOPE_W-1:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (weighted_valid) begin
-      logic [25:0] total;
-      total = {weighted_first ? 25'd0 : slope_sum, 1'b1} + {weighted_negative ? ~25'(weighted) : 25'(weighted), weighted_negative};
-      slope_sum <= total[25:1];
-    end
-  end
-
-  // b = rnd(bsum * 249, 22); |bsum| <= 360 * 2**15 keeps b within 11 bits
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
-      scale <= 1'b0;
+      finish <= '0;
       done <= 1'b0;
     end else begin
-      scale <= weighted_last;
-      done <= scale;
+      finish <= {finish[4:0], deviation_valid && deviation_carrier == 3'd7};
+      done <= finish[5];
     end
   end
 
-  assign scaled = (35'(slope_sum) <<< 8) - (35'(slope_sum) <<< 3) + 35'(slope_sum) + 35'sd2097152;
-
+  // bsum from its carry-save form, in two halves
   always_ff @(posedge clk) begin
-    if (scale)
-      slope <= scaled[32:22];
+    if (finish[0]) begin
+      resolve_low <= 14'(slope_save[12:0]) + 14'(slope_carry[12:0]);
+      resolve_high_save <= slope_save[25:13];
+      resolve_high_carry <= slope_carry[25:13];
+    end
+    if (finish[1])
+      slope_sum <= {resolve_high_save + resolve_high_carry + 13'(resolve_low[13]), resolve_low[12:0]};
+  end
+
+  // b = rnd(bsum * 249, 22) with 249 = 256 - 8 + 1; |bsum| <= 360 * 2**15
+  // keeps b within 11 bits. The product is compressed to two rows and then
+  // added in three pieces, of which only bits 32..22 are kept.
+  always_ff @(posedge clk) begin
+    if (finish[2]) begin
+      logic [34:0] value;
+      logic [69:0] first;
+      logic [69:0] second;
+      value = 35'(signed'(slope_sum));
+      first = compress_wide(value << 8, ~(value << 3), value);
+      second = compress_wide(first[69:35], first[34:0], 35'd2097153);
+      scaled_save <= second[69:35];
+      scaled_carry <= second[34:0];
+    end
+    if (finish[3]) begin
+      logic [12:0] low;
+      low = 13'(scaled_save[11:0]) + 13'(scaled_carry[11:0]);
+      scaled_carry_12 <= low[12];
+      scaled_high_save <= scaled_save[34:12];
+      scaled_high_carry <= scaled_carry[34:12];
+    end
+    if (finish[4]) begin
+      scaled_middle <= 13'(scaled_high_save[11:0]) + 13'(scaled_high_carry[11:0]) + 13'(scaled_carry_12);
+      scaled_top_save <= scaled_high_save[22:12];
+      scaled_top_carry <= scaled_high_carry[22:12];
+    end
+    if (finish[5]) begin
+      logic [10:0] top;
+      top = scaled_top_save + scaled_top_carry + 11'(scaled_middle[12]);
+      slope <= {top[8:0], scaled_middle[11:10]};
+    end
   end
 
   assign bit_negative = sum_i[19];
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_dsp_n && enable && bin_valid) begin
+      for (int lane = 0; lane < 4; lane++)
+        assert (bin_index[lane][7] == lane[1] && bin_index[lane][0] == lane[0])
+          else $error("bin %0d on lane %0d", bin_index[lane], lane);
+    end
+  end
+`endif
 
 endmodule

@@ -180,24 +180,17 @@ class Vectors:
         self.bins = []
         self.expects = []
 
-    def add_pass(self, tag, word, settings, trial, bins, expect, together=()):
-        # any order in which lanes n and n + 2 carry bins 128 apart, with the
-        # low halves of the bins in together sent in one cycle
-        order = list(range(128))
+    def add_pass(self, tag, word, settings, trial, bins, expect):
+        # cycles in random order, bin k always on lane 2 * k[7] + k[0]
+        order = list(range(0, 128, 2))
         self.rng.shuffle(order)
-        for position, k in enumerate(together):
-            where = order.index(k % 128)
-            order[where], order[position] = order[position], order[where]
-        for cycle in range(64):
-            lanes = []
-            for k in order[2 * cycle:2 * cycle + 2]:
-                lanes.append(k + self.rng.choice([0, 128]))
-            lanes += [k ^ 128 for k in lanes]
+        for k in order:
+            lanes = [k, k + 1, k + 128, k + 129]
             line = 0
-            for lane, k in enumerate(lanes):
-                value_i, value_q = bins[k]
+            for lane, index in enumerate(lanes):
+                value_i, value_q = bins[index]
                 data = ((value_i & 0xFFFF) << 16) | (value_q & 0xFFFF)
-                line |= k << (128 + 8 * lane)
+                line |= index << (128 + 8 * lane)
                 line |= data << (32 * lane)
             self.bins.append(line)
         info = (tag << 104) | (word << 40) | settings
@@ -339,9 +332,7 @@ def build(rng):
         settings = settings_value(2, 6, 2, 2, 3, thresh)
         for q in range(4):
             expect = expect_word(result if q == 3 else 0, write=q == 3, found=q == 3 and found)
-            # two bins of one shift m in one cycle
-            pair = rng.choice([(29, 37), (45, 53), (195, 203), (210, 218)])
-            vectors.add_pass(tag, LS_CLEAR_WORD, settings, q, trial_bins[q], expect, together=pair)
+            vectors.add_pass(tag, LS_CLEAR_WORD, settings, q, trial_bins[q], expect)
 
     # energies beyond 20 bits, up to 2**24 at full scale
     add_acquisition(vectors, rng, 40, LS_CLEAR_WORD, 0xFFFFF, (2, 1), 32767)

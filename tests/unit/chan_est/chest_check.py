@@ -76,6 +76,13 @@ def random_word(rng):
     return join(part(), part())
 
 
+def fft_order(rng):
+    """Bins of the 64 output cycles, in random cycle order, each on its lane."""
+    pairs = list(range(0, 128, 2))
+    rng.shuffle(pairs)
+    return [[k, k + 1, k + 128, k + 129] for k in pairs]
+
+
 def write_hex(path, width, entries):
     digits = (width + 3) // 4
     with open(path, "w") as f:
@@ -101,17 +108,11 @@ def main():
     for n, tag in enumerate(tags):
         if n >= 4 and rng.random() < 0.15:
             tag_acq = rng.randrange(128)
-            order = list(range(256))
-            rng.shuffle(order)
-            for cycle in range(64):
-                lanes = order[4 * cycle:4 * cycle + 4]
+            for cycle, lanes in enumerate(fft_order(rng)):
                 bins.append((MODE_ACQUIRE, cycle == 0, cycle == 63, lanes, [random_word(rng) for _ in lanes]))
 
         values = {b: random_word(rng) for b in range(256)}
-        order = list(range(256))
-        rng.shuffle(order)
-        for cycle in range(64):
-            lanes = order[4 * cycle:4 * cycle + 4]
+        for cycle, lanes in enumerate(fft_order(rng)):
             bins.append((MODE_TRACK, cycle == 0, cycle == 63, lanes, [values[b] for b in lanes]))
         ys = [values[data_bin(d)] for d in range(64)]
 

@@ -50,6 +50,7 @@ module tb_chan_est;
   int go_count;
   int word_count;
   int words_seen;
+  int decisions_taken;
   int errors;
   int cycle;
   logic out_request;
@@ -180,6 +181,7 @@ module tb_chan_est;
       while (!go_ready)
         @(posedge clk);
       go_valid <= 1'b0;
+      decisions_taken++;
     end
   end
 
@@ -206,9 +208,10 @@ module tb_chan_est;
     cycle = 0;
     errors = 0;
     words_seen = 0;
+    decisions_taken = 0;
     repeat (4) @(posedge clk);
     rst_dsp_n <= 1'b1;
-    while (words_seen < word_count && cycle < TIMEOUT) begin
+    while ((words_seen < word_count || decisions_taken < go_count) && cycle < TIMEOUT) begin
       @(posedge clk);
       cycle++;
     end

@@ -197,6 +197,20 @@ module fft256_tb;
         $display("ERROR: bins without out_request");
         errors++;
       end
+      // fixed lanes: bin k on lane 2*k[7] + k[0], lanes 2 and 3 at 128 above 0 and 1
+      for (int lane = 0; lane < 4; lane++) begin
+        if ({bin_index[lane][7], bin_index[lane][0]} != 2'(lane)) begin
+          $display("ERROR: bin %0d on lane %0d in pass %0d", bin_index[lane], lane, pass_count);
+          errors++;
+        end
+      end
+      if (bin_index[1] != bin_index[0] + 8'd1 || bin_index[2] != bin_index[0] + 8'd128 ||
+          bin_index[3] != bin_index[0] + 8'd129) begin
+        $display("ERROR: bins %0d %0d %0d %0d do not form a lane group in pass %0d", bin_index[0],
+                 bin_index[1], bin_index[2], bin_index[3], pass_count);
+        errors++;
+      end
+
       for (int lane = 0; lane < 4; lane++) begin
         logic [31:0] want;
         want = expected[pass_count * 256 + bin_index[lane]];
