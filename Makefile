@@ -61,9 +61,11 @@ early: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-picture: $(BUILD)/3_place.odb
-	$(OPENROAD) scripts/write_def.tcl
-	$$PYTHON_EXE scripts/layout_png.py $(BUILD)/3_place.def runs/layout.png $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeram7_256x32.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+# layout picture of a stage that is already built (STAGE, default 3_place)
+STAGE ?= 3_place
+picture:
+	STAGE=$(STAGE) $(OPENROAD) scripts/write_def.tcl
+	$$PYTHON_EXE scripts/layout_png.py $(BUILD)/$(STAGE).def runs/layout.png $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x256.lef fakeram7_256x32.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
 
 FORCE:
 

@@ -18,3 +18,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - overflow
      - DRC
      - area (um2)
+   * - place1 (``place1.rst``)
+     - working tree on 9f443c4
+     - placement
+     - -1,358.9
+     - -307,260
+     - -13.8
+     - not run
+     - not run
+     - 35,325

@@ -8,5 +8,9 @@ foreach lef $cell_lefs {
 foreach lef [kit_macro_lefs] {
   read_lef $lef
 }
-load_stage 3_place
-write_def $build_dir/3_place.def
+set stage 3_place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+load_stage $stage
+write_def $build_dir/$stage.def
