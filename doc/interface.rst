@@ -149,8 +149,8 @@ rules are in the specification: a burst of the wrong length, or with a
 tag change inside it, is dropped whole and counted in ``CNT_DROPPED``.
 
 ``smp_ready`` is 0 while the FIFO is full, while clk_fe is in reset, and
-from the start of a clk_dsp reset until the loop-state clear that follows
-it has ended. A full FIFO simply holds the link: no word is lost.
+during a clk_dsp reset until the loop-state clear that follows it has
+ended (the Resets section gives the edges). A full FIFO simply holds the link: no word is lost.
 
 A burst whose stream is busy (its previous symbol has not yet written its
 loop state) waits at the FIFO head, so the link may stall behind it. The
@@ -391,9 +391,12 @@ the other leave reset, so no access is invented or repeated.
    * - ``rst_dsp_n``
      - empties the FIFO, resets settings and counters, drops every symbol
        in the engine, aborts a ring access, and clears every loop-state
-       word to acquisition. ``smp_ready`` is 0 until the clear has ended.
-       The FIFO's clk_fe side empties only once ``smp_ready`` is 0 in
-       clk_fe, so no word is taken and lost.
+       word to acquisition. The reset reaches clk_fe through two
+       synchronizers, so ``smp_ready`` falls within about six ``clk_fe``
+       cycles of the pin and stays 0 until the clear has ended. The FIFO's
+       clk_fe side empties only once ``smp_ready`` is 0 in clk_fe; words
+       taken before that are emptied with the rest of the FIFO, as the
+       symbols already in the engine are.
    * - ``rst_ring_n``
      - abandons a ring access in progress without a response; the ring
        output is idle; clk_dsp settings stay as they are

@@ -170,7 +170,7 @@ set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:5-70
 
 # clk_dsp enters mid-south, in the channel of the south estimate pair.
 set clock_x [expr {$core_margin + $estimate_left + $bank_width + $channel / 2}]
-place_pin -pin_name clk_dsp -layer $pin_layer_vertical -location [list $clock_x 0] -pin_size {0.024 0.24}
+place_pin -pin_name clk_dsp -layer $pin_layer_vertical -location [list $clock_x 0.12] -pin_size {0.024 0.24} -force_to_die_boundary
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.5
 

@@ -21,6 +21,12 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+# scan_en is constant in func and would be left unbuffered, so its case
+# analysis is lifted for one more repair that builds its tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
