@@ -12,14 +12,15 @@
     "rtl/demap_booth.sv",
     "rtl/demap_csa.sv",
     "rtl/demap_noise.sv",
+    "rtl/demap_recode.sv",
     "rtl/demap_soft.sv",
     "rtl/demap_square.sv",
     "rtl/demapper.sv",
     "rtl/fft256.sv",
+    "rtl/fft_booth_digits.sv",
     "rtl/fft_cmul.sv",
     "rtl/fft_csa_tree.sv",
     "rtl/fft_multiplier.sv",
-    "rtl/fft_sincos.sv",
     "rtl/front_adder_tree.sv",
     "rtl/front_control.sv",
     "rtl/front_end.sv",
@@ -34,6 +35,7 @@
     "rtl/reset_sync.sv",
     "rtl/ring_dsp_port.sv",
     "rtl/ring_node.sv",
+    "rtl/sincos_pipe.sv",
     "rtl/sincos_rom.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x256.sv",

@@ -55,6 +55,74 @@ module aisle_demod
     .rst_n       (rst_dsp_sync_n)
   );
 
+  // Each unit gets its own flop copy of the clk_dsp reset, so that its reset
+  // net stays local instead of one tree spanning the die. All units leave
+  // reset in the same cycle, one cycle after the synchronizer, and gate_ctrl
+  // times its reset hold from its own copy.
+  logic rst_front_n;
+  logic rst_fft_n;
+  logic rst_track_n;
+  logic rst_chest_n;
+  logic rst_demap_n;
+  logic rst_packer_n;
+  logic rst_gate_n;
+
+  reset_stage u_rst_front (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_front_n)
+  );
+
+  reset_stage u_rst_fft (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_fft_n)
+  );
+
+  reset_stage u_rst_track (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_track_n)
+  );
+
+  reset_stage u_rst_chest (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_chest_n)
+  );
+
+  reset_stage u_rst_demap (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_demap_n)
+  );
+
+  reset_stage u_rst_packer (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_packer_n)
+  );
+
+  reset_stage u_rst_gate (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_sync_n),
+    .rst_async_n (rst_dsp_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_gate_n)
+  );
+
   reset_sync u_rst_fe (
     .clk         (clk_fe),
     .rst_async_n (rst_fe_n),
@@ -244,7 +312,7 @@ module aisle_demod
     .clk_free           (clk_dsp),
     .clk_gated          (clk_front),
     .open               (open[0]),
-    .rst_dsp_n          (rst_dsp_sync_n),
+    .rst_dsp_n          (rst_front_n),
     .ls_clear_done      (ls_clear_done),
     .run                (run),
     .settings           (settings),
@@ -277,7 +345,7 @@ module aisle_demod
   ) u_fft (
     .clk_gated       (clk_fft),
     .open            (open[1]),
-    .rst_dsp_n       (rst_dsp_sync_n),
+    .rst_dsp_n       (rst_fft_n),
     .busy            (busy_fft),
     .slot_valid      (slot_valid),
     .slot_index      (slot_index),
@@ -302,7 +370,7 @@ module aisle_demod
   acq_track u_track (
     .clk_gated     (clk_track),
     .open          (open[2]),
-    .rst_dsp_n     (rst_dsp_sync_n),
+    .rst_dsp_n     (rst_track_n),
     .busy          (busy_track),
     .ls_clear_done (ls_clear_done),
     .ls_rd_req     (ls_rd_req),
@@ -342,7 +410,7 @@ module aisle_demod
     .clk_gated    (clk_chest),
     .test_enable  (scan_en),
     .open         (open[3]),
-    .rst_dsp_n    (rst_dsp_sync_n),
+    .rst_dsp_n    (rst_chest_n),
     .busy         (busy_chest),
     .pass_ready   (chest_pass_ready),
     .bin_valid    (bin_valid),
@@ -375,7 +443,8 @@ module aisle_demod
   demapper u_demap (
     .clk_gated    (clk_demap),
     .open         (open[4]),
-    .rst_dsp_n    (rst_dsp_sync_n),
+    .rst_dsp_n    (rst_demap_n),
+    .test_enable  (scan_en),
     .busy         (busy_demap),
     .cw_valid     (cw_valid),
     .cw_ready     (cw_ready),
@@ -396,7 +465,7 @@ module aisle_demod
 
   out_packer u_packer (
     .clk         (clk_dsp),
-    .rst_dsp_n   (rst_dsp_sync_n),
+    .rst_dsp_n   (rst_packer_n),
     .test_enable (scan_en),
     .llr_valid   (llr_valid),
     .llr_ready   (llr_ready),
@@ -413,7 +482,7 @@ module aisle_demod
 
   gate_ctrl u_gate_ctrl (
     .clk                (clk_dsp),
-    .rst_dsp_n          (rst_dsp_sync_n),
+    .rst_dsp_n          (rst_gate_n),
     .test_enable        (scan_en),
     .cross_req          (cross_req),
     .cross_write        (cross_write),

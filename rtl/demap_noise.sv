@@ -10,6 +10,7 @@ module demap_noise
 (
   input  logic             clk,
   input  logic             rst_dsp_n,
+  input  logic             test_enable,
   input  logic             advance,
   output logic             active,
 
@@ -89,11 +90,18 @@ module demap_noise
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      table_address <= {fetch_tag[TAG_W-1:1], fetch_index};
-      table_select <= fetch_tag[0];
-    end
+  logic address_clk;
+
+  clock_gate u_cg_address (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    table_address <= {fetch_tag[TAG_W-1:1], fetch_index};
+    table_select <= fetch_tag[0];
   end
 
   assign pick_variance = variance[pick_slot];
@@ -142,16 +150,23 @@ module demap_noise
       measure_valid <= train_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && train_valid) begin
-      measure_i <= measure_of(train_y[31:16], train_flip_i, train_y[15:0], train_flip_q);
-      measure_q <= measure_of(train_y[15:0], train_flip_i, train_y[31:16], ~train_flip_q);
-      measure_g_i <= train_g[31:16];
-      measure_g_q <= train_g[15:0];
-      word_slot <= train_slot;
-      word_var_valid <= train_var_valid;
-      word_var_shift <= train_var_shift;
-    end
+  logic measure_clk;
+
+  clock_gate u_cg_measure (
+    .clk         (clk),
+    .enable      (advance & train_valid),
+    .test_enable (test_enable),
+    .gated_clk   (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk) begin
+    measure_i <= measure_of(train_y[31:16], train_flip_i, train_y[15:0], train_flip_q);
+    measure_q <= measure_of(train_y[15:0], train_flip_i, train_y[31:16], ~train_flip_q);
+    measure_g_i <= train_g[31:16];
+    measure_g_q <= train_g[15:0];
+    word_slot <= train_slot;
+    word_var_valid <= train_var_valid;
+    word_var_shift <= train_var_shift;
   end
 
   // error against the estimate; beyond 511 on either axis E saturates
@@ -173,30 +188,37 @@ module demap_noise
       error_valid <= measure_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && measure_valid) begin
-      error_i <= difference_i[9:0];
-      error_q <= difference_q[9:0];
-      error_large <= (difference_i > 17'sd511) | (difference_i < -17'sd511) | (difference_q > 17'sd511) | (difference_q < -17'sd511);
-    end
+  logic error_clk;
+
+  clock_gate u_cg_error (
+    .clk         (clk),
+    .enable      (advance & measure_valid),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_i <= difference_i[9:0];
+    error_q <= difference_q[9:0];
+    error_large <= (difference_i > 17'sd511) | (difference_i < -17'sd511) | (difference_q > 17'sd511) | (difference_q < -17'sd511);
   end
 
   // error energy in carry-save form, with the rounding two
-  localparam logic [19:0] ENERGY_CONSTANT = 20'((2 * ((1 << 9) + (1 << 9) - (1 << 19)) + 2) & 20'hFFFFF);
+  localparam logic [19:0] ROUND_ENERGY = 20'd2;
 
   logic              energy_valid;
   logic [1:0][19:0]  energy_pair;
   logic              energy_large;
-  logic [9:0][19:0]  square_rows_i;
-  logic [9:0][19:0]  square_rows_q;
+  logic [6:0][19:0]  square_rows_i;
+  logic [6:0][19:0]  square_rows_q;
   logic [19:0]       energy_sum;
   logic [19:0]       energy_carry;
 
-  demap_rows #(.A_W(10), .B_W(10), .WIDTH(20)) u_square_i (.a(error_i), .b(error_i), .rows(square_rows_i));
-  demap_rows #(.A_W(10), .B_W(10), .WIDTH(20)) u_square_q (.a(error_q), .b(error_q), .rows(square_rows_q));
+  demap_square #(.N(10), .WIDTH(20)) u_square_i (.x(error_i), .rows(square_rows_i));
+  demap_square #(.N(10), .WIDTH(20)) u_square_q (.x(error_q), .rows(square_rows_q));
 
-  demap_csa #(.WIDTH(20), .ROWS(21)) u_energy (
-    .rows      ({ENERGY_CONSTANT, square_rows_q, square_rows_i}),
+  demap_csa #(.WIDTH(20), .ROWS(15)) u_energy (
+    .rows      ({ROUND_ENERGY, square_rows_q, square_rows_i}),
     .sum_row   (energy_sum),
     .carry_row (energy_carry)
   );
@@ -208,11 +230,18 @@ module demap_noise
       energy_valid <= error_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && error_valid) begin
-      energy_pair <= {energy_carry, energy_sum};
-      energy_large <= error_large;
-    end
+  logic energy_clk;
+
+  clock_gate u_cg_energy (
+    .clk         (clk),
+    .enable      (advance & error_valid),
+    .test_enable (test_enable),
+    .gated_clk   (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    energy_pair <= {energy_carry, energy_sum};
+    energy_large <= error_large;
   end
 
   // E, and the stored variance of the training subcarrier
@@ -238,14 +267,21 @@ module demap_noise
       noise_ready <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && energy_valid) begin
-      if (energy_large || energy[19:18] != 2'b00)
-        noise <= 16'hFFFF;
-      else
-        noise <= energy[17:2];
-      noise_old <= variance[word_slot];
-    end
+  logic noise_clk;
+
+  clock_gate u_cg_noise (
+    .clk         (clk),
+    .enable      (advance & energy_valid),
+    .test_enable (test_enable),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    if (energy_large || energy[19:18] != 2'b00)
+      noise <= 16'hFFFF;
+    else
+      noise <= energy[17:2];
+    noise_old <= variance[word_slot];
   end
 
   // smoothing step, already shifted
@@ -263,11 +299,18 @@ module demap_noise
       step_valid <= noise_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && noise_valid) begin
-      step <= difference >>> word_var_shift;
-      step_old <= noise_old;
-    end
+  logic step_clk;
+
+  clock_gate u_cg_step (
+    .clk         (clk),
+    .enable      (advance & noise_valid),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step <= difference >>> word_var_shift;
+    step_old <= noise_old;
   end
 
   // table word update; the odd word then writes it back
@@ -278,12 +321,28 @@ module demap_noise
   assign update = advance & step_valid;
   assign write_back = update & word_slot[3];
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 16; slot++) begin
+  logic [15:0] update_value;
+
+  assign update_value = word_var_valid ? smoothed : noise;
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = capturing | (update & (word_slot[3] == 1'(slot >> 3)) & (~word_var_valid | (word_slot[2:0] == 3'(slot))));
+
+    clock_gate u_cg_slot (
+      .clk         (clk),
+      .enable      (slot_load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (capturing)
         variance[slot] <= table_select ? table_rdata1[16*slot +: 16] : table_rdata0[16*slot +: 16];
-      else if (update && slot[3] == word_slot[3] && (!word_var_valid || slot[2:0] == word_slot[2:0]))
-        variance[slot] <= word_var_valid ? smoothed : noise;
+      else
+        variance[slot] <= update_value;
     end
   end
 

@@ -1,19 +1,30 @@
 // Max-log soft bits of one data subcarrier a cycle, weighted by the inverse
-// of its noise variance. Every stage holds while the LLR output register is
-// full and not taken, so the pipeline stalls as a whole.
+// of its noise variance. Z takes three Booth products, the channel power two
+// squarers and each LLR one Booth product by a weight kept as digits. Every
+// stage holds while the LLR output register is full and not taken, so the
+// pipeline stalls as a whole, and each stage is clocked only when it loads.
 module demap_soft
   import demod_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_dsp_n,
+  input  logic             test_enable,
   output logic             advance,
   output logic             active,
 
-  // subcarrier from the issue register
+  // subcarrier from the issue register, with the sums and Booth selects for Z
   input  logic             in_valid,
   input  logic [31:0]      in_y,
   input  logic [31:0]      in_g,
-  input  logic [16:0]      in_g_q_negated,
+  input  logic [16:0]      in_y_sum,
+  input  logic [16:0]      in_g_difference,
+  input  logic [16:0]      in_g_sum,
+  input  logic [7:0]       in_g_i_one,
+  input  logic [7:0]       in_g_i_two,
+  input  logic [7:0]       in_y_q_one,
+  input  logic [7:0]       in_y_q_two,
+  input  logic [7:0]       in_y_i_one,
+  input  logic [7:0]       in_y_i_two,
   input  logic [15:0]      in_variance,
   input  logic             in_var_valid,
   input  logic             in_last,
@@ -78,90 +89,184 @@ module demap_soft
       return value[19:0];
   endfunction
 
-  // constant that completes the rows of an A by B product, modulo 2**36
-  function automatic logic [35:0] rows_constant(input int a_width, input int b_width);
-    longint value;
-    value = (longint'(1) << (a_width - 1)) + (longint'(1) << (b_width - 1)) - (longint'(1) << (a_width + b_width - 1));
-    return value[35:0];
-  endfunction
-
-  // LLR from a weighted level, sat8(rnd(x, exponent + 12)). The shift by
-  // exponent + 11 keeps one fraction bit, and clamping it to -257..254 keeps
-  // exactly the values that still round inside the 8-bit range.
-  function automatic logic [7:0] llr_of(input logic signed [33:0] product, input logic [3:0] exponent);
-    logic signed [22:0] coarse;
-    logic signed [22:0] shifted;
-    logic signed [9:0]  clamped;
-    logic signed [9:0]  rounded;
-    coarse = product[33:11];
+  // LLR from a weighted level that already holds its rounding half, so
+  // sat8(rnd(x, exponent + 12)) is only a shift and a clamp
+  function automatic logic [7:0] llr_of(input logic signed [21:0] coarse, input logic [3:0] exponent);
+    logic signed [21:0] shifted;
     shifted = coarse >>> exponent;
-    if (shifted > 23'sd254)
-      clamped = 10'sd254;
-    else if (shifted < -23'sd257)
-      clamped = -10'sd257;
+    if (shifted > 22'sd127)
+      return 8'sd127;
+    else if (shifted < -22'sd128)
+      return -8'sd128;
     else
-      clamped = shifted[9:0];
-    rounded = clamped + 10'sd1;
-    return rounded[8:1];
+      return shifted[7:0];
   endfunction
 
   assign advance = ~llr_valid | llr_ready;
 
-  // product rows: Z.I, Z.Q and the channel power each reduced to two rows,
-  // with the rounding 32 in the constant row
-  localparam logic [32:0] PAIR_CONSTANT = 33'(rows_constant(16, 16) + rows_constant(16, 16) + 36'd32);
-  localparam logic [32:0] Z_Q_CONSTANT = 33'(rows_constant(16, 16) + rows_constant(16, 17) + 36'd32);
+  localparam logic [32:0] ROUND_Z = 33'd32;
 
-  logic signed [15:0] y_i;
-  logic signed [15:0] y_q;
-  logic signed [15:0] g_i;
-  logic signed [15:0] g_q;
+  // stage clocks
+  logic row_clk;
+  logic sum_clk;
+  logic metric_clk;
+  logic level_clk;
+  logic spread_clk;
+  logic weighted_clk;
+  logic llr_clk;
 
-  assign y_i = in_y[31:16];
-  assign y_q = in_y[15:0];
-  assign g_i = in_g[31:16];
-  assign g_q = in_g[15:0];
+  logic                     row_valid;
+  logic                     sum_valid;
+  logic                     metric_valid;
+  logic                     level_valid;
+  logic                     spread_valid;
+  logic                     weighted_valid;
 
-  logic [15:0][32:0] rows_ii;
-  logic [15:0][32:0] rows_qq;
-  logic [15:0][32:0] rows_qi;
-  logic [16:0][32:0] rows_iq;
-  logic [15:0][32:0] rows_gi;
-  logic [15:0][32:0] rows_gq;
+  clock_gate u_cg_row (
+    .clk         (clk),
+    .enable      (advance & in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
 
-  demap_rows #(.A_W(16), .B_W(16), .WIDTH(33)) u_rows_ii (.a(y_i), .b(g_i), .rows(rows_ii));
-  demap_rows #(.A_W(16), .B_W(16), .WIDTH(33)) u_rows_qq (.a(y_q), .b(g_q), .rows(rows_qq));
-  demap_rows #(.A_W(16), .B_W(16), .WIDTH(33)) u_rows_qi (.a(y_q), .b(g_i), .rows(rows_qi));
-  demap_rows #(.A_W(16), .B_W(17), .WIDTH(33)) u_rows_iq (.a(y_i), .b(in_g_q_negated), .rows(rows_iq));
-  demap_rows #(.A_W(16), .B_W(16), .WIDTH(33)) u_rows_gi (.a(g_i), .b(g_i), .rows(rows_gi));
-  demap_rows #(.A_W(16), .B_W(16), .WIDTH(33)) u_rows_gq (.a(g_q), .b(g_q), .rows(rows_gq));
+  clock_gate u_cg_sum (
+    .clk         (clk),
+    .enable      (advance & row_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_cg_metric (
+    .clk         (clk),
+    .enable      (advance & sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (metric_clk)
+  );
+
+  clock_gate u_cg_level (
+    .clk         (clk),
+    .enable      (advance & metric_valid),
+    .test_enable (test_enable),
+    .gated_clk   (level_clk)
+  );
+
+  clock_gate u_cg_spread (
+    .clk         (clk),
+    .enable      (advance & level_valid),
+    .test_enable (test_enable),
+    .gated_clk   (spread_clk)
+  );
+
+  clock_gate u_cg_weighted (
+    .clk         (clk),
+    .enable      (advance & spread_valid),
+    .test_enable (test_enable),
+    .gated_clk   (weighted_clk)
+  );
+
+  clock_gate u_cg_llr (
+    .clk         (clk),
+    .enable      (advance & weighted_valid),
+    .test_enable (test_enable),
+    .gated_clk   (llr_clk)
+  );
+
+  // Z.I = G.I*(Y.I + Y.Q) - Y.Q*(G.I - G.Q) and
+  // Z.Q = G.I*(Y.I + Y.Q) - Y.I*(G.I + G.Q), the shared product reduced once.
+  // The sign of digit i is bit 2i + 1 of its multiplier, inverted where the
+  // product is subtracted.
+  logic [7:0] neg_g_i;
+  logic [7:0] neg_y_q;
+  logic [7:0] neg_y_i;
+
+  for (genvar i = 0; i < 8; i++) begin : g_sign
+    assign neg_g_i[i] = in_g[16 + 2*i + 1];
+    assign neg_y_q[i] = ~in_y[2*i + 1];
+    assign neg_y_i[i] = ~in_y[16 + 2*i + 1];
+  end
+
+  logic [8:0][32:0] rows_shared;
+  logic [8:0][32:0] rows_i;
+  logic [8:0][32:0] rows_q;
+
+  demap_booth #(.A_W(17), .DIGITS(8), .WIDTH(33)) u_booth_shared (
+    .a    (in_y_sum),
+    .neg  (neg_g_i),
+    .two  (in_g_i_two),
+    .one  (in_g_i_one),
+    .rows (rows_shared)
+  );
+
+  demap_booth #(.A_W(17), .DIGITS(8), .WIDTH(33), .ADDEND(ROUND_Z)) u_booth_i (
+    .a    (in_g_difference),
+    .neg  (neg_y_q),
+    .two  (in_y_q_two),
+    .one  (in_y_q_one),
+    .rows (rows_i)
+  );
+
+  demap_booth #(.A_W(17), .DIGITS(8), .WIDTH(33), .ADDEND(ROUND_Z)) u_booth_q (
+    .a    (in_g_sum),
+    .neg  (neg_y_i),
+    .two  (in_y_i_two),
+    .one  (in_y_i_one),
+    .rows (rows_q)
+  );
+
+  logic [1:0][32:0] shared_pair;
+  logic [1:0][32:0] i_pair;
+  logic [1:0][32:0] q_pair;
+
+  demap_csa #(.WIDTH(33), .ROWS(9)) u_csa_shared (
+    .rows      (rows_shared),
+    .sum_row   (shared_pair[0]),
+    .carry_row (shared_pair[1])
+  );
+
+  demap_csa #(.WIDTH(33), .ROWS(9)) u_csa_i (
+    .rows      (rows_i),
+    .sum_row   (i_pair[0]),
+    .carry_row (i_pair[1])
+  );
+
+  demap_csa #(.WIDTH(33), .ROWS(9)) u_csa_q (
+    .rows      (rows_q),
+    .sum_row   (q_pair[0]),
+    .carry_row (q_pair[1])
+  );
 
   logic [32:0] z_i_sum;
   logic [32:0] z_i_carry;
   logic [32:0] z_q_sum;
   logic [32:0] z_q_carry;
-  logic [32:0] power_sum;
-  logic [32:0] power_carry;
 
-  demap_csa #(.WIDTH(33), .ROWS(33)) u_csa_z_i (
-    .rows      ({PAIR_CONSTANT, rows_qq, rows_ii}),
+  demap_csa #(.WIDTH(33), .ROWS(4)) u_csa_z_i (
+    .rows      ({i_pair, shared_pair}),
     .sum_row   (z_i_sum),
     .carry_row (z_i_carry)
   );
 
-  demap_csa #(.WIDTH(33), .ROWS(34)) u_csa_z_q (
-    .rows      ({Z_Q_CONSTANT, rows_iq, rows_qi}),
+  demap_csa #(.WIDTH(33), .ROWS(4)) u_csa_z_q (
+    .rows      ({q_pair, shared_pair}),
     .sum_row   (z_q_sum),
     .carry_row (z_q_carry)
   );
 
-  demap_csa #(.WIDTH(33), .ROWS(33)) u_csa_power (
-    .rows      ({PAIR_CONSTANT, rows_gq, rows_gi}),
+  // channel power from two squarers
+  logic [9:0][32:0] rows_power_i;
+  logic [9:0][32:0] rows_power_q;
+  logic [32:0]      power_sum;
+  logic [32:0]      power_carry;
+
+  demap_square #(.N(16), .WIDTH(33)) u_square_i (.x(in_g[31:16]), .rows(rows_power_i));
+  demap_square #(.N(16), .WIDTH(33)) u_square_q (.x(in_g[15:0]), .rows(rows_power_q));
+
+  demap_csa #(.WIDTH(33), .ROWS(21)) u_csa_power (
+    .rows      ({ROUND_Z, rows_power_q, rows_power_i}),
     .sum_row   (power_sum),
     .carry_row (power_carry)
   );
 
-  logic                     row_valid;
   logic [2:0][1:0][32:0]    row_pair;
   logic [15:0]              row_variance;
   logic                     row_var_valid;
@@ -175,20 +280,17 @@ module demap_soft
       row_valid <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      row_pair[0] <= {z_i_carry, z_i_sum};
-      row_pair[1] <= {z_q_carry, z_q_sum};
-      row_pair[2] <= {power_carry, power_sum};
-      row_variance <= in_variance;
-      row_var_valid <= in_var_valid;
-      row_last <= in_last;
-      row_tag <= in_tag;
-    end
+  always_ff @(posedge row_clk) begin
+    row_pair[0] <= {z_i_carry, z_i_sum};
+    row_pair[1] <= {z_q_carry, z_q_sum};
+    row_pair[2] <= {power_carry, power_sum};
+    row_variance <= in_variance;
+    row_var_valid <= in_var_valid;
+    row_last <= in_last;
+    row_tag <= in_tag;
   end
 
   // matched-filter output and channel power, rounded by 6 bits
-  logic                     sum_valid;
   logic signed [26:0]       sum_z_i;
   logic signed [26:0]       sum_z_q;
   logic signed [26:0]       sum_power;
@@ -210,21 +312,18 @@ module demap_soft
       sum_valid <= row_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      sum_z_i <= total[0][32:6];
-      sum_z_q <= total[1][32:6];
-      sum_power <= total[2][32:6];
-      sum_variance <= row_variance;
-      sum_var_valid <= row_var_valid;
-      sum_last <= row_last;
-      sum_tag <= row_tag;
-    end
+  always_ff @(posedge sum_clk) begin
+    sum_z_i <= total[0][32:6];
+    sum_z_q <= total[1][32:6];
+    sum_power <= total[2][32:6];
+    sum_variance <= row_variance;
+    sum_var_valid <= row_var_valid;
+    sum_last <= row_last;
+    sum_tag <= row_tag;
   end
 
   // first two levels, and the variance exponent; g - |z| is one add with the
   // sign of z choosing the operand, so no separate magnitude is formed
-  logic                     metric_valid;
   logic signed [19:0]       metric_l0_i;
   logic signed [19:0]       metric_l0_q;
   logic signed [26:0]       metric_l1_i;
@@ -263,29 +362,28 @@ module demap_soft
       metric_valid <= sum_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      metric_l0_i <= sat20(sum_z_i);
-      metric_l0_q <= sat20(sum_z_q);
-      metric_l1_i <= less_magnitude(sum_power, sum_z_i);
-      metric_l1_q <= less_magnitude(sum_power, sum_z_q);
-      metric_half_power <= sum_power >>> 1;
-      metric_variance <= variance_floor;
-      metric_exponent <= exponent;
-      metric_last <= sum_last;
-      metric_tag <= sum_tag;
-    end
+  always_ff @(posedge metric_clk) begin
+    metric_l0_i <= sat20(sum_z_i);
+    metric_l0_q <= sat20(sum_z_q);
+    metric_l1_i <= less_magnitude(sum_power, sum_z_i);
+    metric_l1_q <= less_magnitude(sum_power, sum_z_q);
+    metric_half_power <= sum_power >>> 1;
+    metric_variance <= variance_floor;
+    metric_exponent <= exponent;
+    metric_last <= sum_last;
+    metric_tag <= sum_tag;
   end
 
   // third level and the weight
-  logic                     level_valid;
   logic signed [19:0]       level_l0_i;
   logic signed [19:0]       level_l1_i;
   logic signed [26:0]       level_l2_i;
   logic signed [19:0]       level_l0_q;
   logic signed [19:0]       level_l1_q;
   logic signed [26:0]       level_l2_q;
-  logic [13:0]              level_weight;
+  logic [7:0]               level_neg;
+  logic [7:0]               level_two;
+  logic [7:0]               level_one;
   logic [3:0]               level_exponent;
   logic                     level_last;
   logic [TAG_W-1:0]         level_tag;
@@ -296,6 +394,20 @@ module demap_soft
   assign normalized = {metric_variance, 15'd0} >> metric_exponent;
   assign mantissa = normalized[15:10];
 
+  // the weight table is read out already recoded into Booth digits
+  logic [15:0] weight;
+  logic [7:0]  weight_one;
+  logic [7:0]  weight_two;
+  logic [7:0]  weight_neg;
+
+  assign weight = {2'b00, weight_of(mantissa[4:0])};
+
+  demap_recode u_recode_weight (.value(weight), .one(weight_one), .two(weight_two));
+
+  for (genvar i = 0; i < 8; i++) begin : g_weight_sign
+    assign weight_neg[i] = weight[2*i + 1];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_dsp_n)
       level_valid <= 1'b0;
@@ -303,19 +415,19 @@ module demap_soft
       level_valid <= metric_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      level_l0_i <= metric_l0_i;
-      level_l1_i <= sat20(metric_l1_i);
-      level_l2_i <= less_magnitude(metric_half_power, metric_l1_i);
-      level_l0_q <= metric_l0_q;
-      level_l1_q <= sat20(metric_l1_q);
-      level_l2_q <= less_magnitude(metric_half_power, metric_l1_q);
-      level_weight <= weight_of(mantissa[4:0]);
-      level_exponent <= metric_exponent;
-      level_last <= metric_last;
-      level_tag <= metric_tag;
-    end
+  always_ff @(posedge level_clk) begin
+    level_l0_i <= metric_l0_i;
+    level_l1_i <= sat20(metric_l1_i);
+    level_l2_i <= less_magnitude(metric_half_power, metric_l1_i);
+    level_l0_q <= metric_l0_q;
+    level_l1_q <= sat20(metric_l1_q);
+    level_l2_q <= less_magnitude(metric_half_power, metric_l1_q);
+    level_neg <= weight_neg;
+    level_two <= weight_two;
+    level_one <= weight_one;
+    level_exponent <= metric_exponent;
+    level_last <= metric_last;
+    level_tag <= metric_tag;
   end
 
   // weighted levels in carry-save form; the third level saturates only here,
@@ -329,9 +441,6 @@ module demap_soft
   assign lane_level[4] = level_l1_q;
   assign lane_level[5] = sat20(level_l2_q);
 
-  localparam logic [33:0] WEIGHT_CONSTANT = 34'(rows_constant(20, 15));
-
-  logic                     spread_valid;
   logic [5:0][1:0][33:0]    spread;
   logic [3:0]               spread_exponent;
   logic                     spread_last;
@@ -339,24 +448,35 @@ module demap_soft
 
   wire [5:0][33:0] weighted_sum;
   wire [5:0][33:0] weighted_carry;
-  wire [5:0][33:0] weighted_total;
+  wire [5:0][21:0] weighted_total;
+
+  // The rounding half 2**(e + 11) enters the tree as one more row, which
+  // keeps the incrementer out of the LLR stage.
+  logic [33:0] round_row;
+
+  assign round_row = 34'd1 << (5'd11 + 5'(level_exponent));
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
-    logic [14:0][33:0] lane_rows;
+    logic [8:0][33:0] lane_rows;
 
-    demap_rows #(.A_W(20), .B_W(15), .WIDTH(34)) u_rows (
+    demap_booth #(.A_W(20), .DIGITS(8), .WIDTH(34)) u_booth (
       .a    (lane_level[lane]),
-      .b    ({1'b0, level_weight}),
+      .neg  (level_neg),
+      .two  (level_two),
+      .one  (level_one),
       .rows (lane_rows)
     );
 
-    demap_csa #(.WIDTH(34), .ROWS(16)) u_csa (
-      .rows      ({WEIGHT_CONSTANT, lane_rows}),
+    demap_csa #(.WIDTH(34), .ROWS(10)) u_csa (
+      .rows      ({round_row, lane_rows}),
       .sum_row   (weighted_sum[lane]),
       .carry_row (weighted_carry[lane])
     );
 
-    assign weighted_total[lane] = spread[lane][0] + spread[lane][1];
+    // only bits 33 to 12 reach the LLR, the rest carry into them
+    wire [33:0] lane_total = spread[lane][0] + spread[lane][1];
+
+    assign weighted_total[lane] = lane_total[33:12];
   end
 
   always_ff @(posedge clk) begin
@@ -366,19 +486,16 @@ module demap_soft
       spread_valid <= level_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int lane = 0; lane < 6; lane++)
-        spread[lane] <= {weighted_carry[lane], weighted_sum[lane]};
-      spread_exponent <= level_exponent;
-      spread_last <= level_last;
-      spread_tag <= level_tag;
-    end
+  always_ff @(posedge spread_clk) begin
+    for (int lane = 0; lane < 6; lane++)
+      spread[lane] <= {weighted_carry[lane], weighted_sum[lane]};
+    spread_exponent <= level_exponent;
+    spread_last <= level_last;
+    spread_tag <= level_tag;
   end
 
   // weighted levels
-  logic                     weighted_valid;
-  logic [5:0][33:0]         weighted;
+  logic [5:0][21:0]         weighted;
   logic [3:0]               weighted_exponent;
   logic                     weighted_last;
   logic [TAG_W-1:0]         weighted_tag;
@@ -390,14 +507,12 @@ module demap_soft
       weighted_valid <= spread_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int lane = 0; lane < 6; lane++)
-        weighted[lane] <= weighted_total[lane];
-      weighted_exponent <= spread_exponent;
-      weighted_last <= spread_last;
-      weighted_tag <= spread_tag;
-    end
+  always_ff @(posedge weighted_clk) begin
+    for (int lane = 0; lane < 6; lane++)
+      weighted[lane] <= weighted_total[lane];
+    weighted_exponent <= spread_exponent;
+    weighted_last <= spread_last;
+    weighted_tag <= spread_tag;
   end
 
   // rounding and saturation into the output register
@@ -408,13 +523,11 @@ module demap_soft
       llr_valid <= weighted_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int lane = 0; lane < 6; lane++)
-        llr_data[8*lane +: 8] <= llr_of(weighted[lane], weighted_exponent);
-      llr_tag <= weighted_tag;
-      llr_last <= weighted_last;
-    end
+  always_ff @(posedge llr_clk) begin
+    for (int lane = 0; lane < 6; lane++)
+      llr_data[8*lane +: 8] <= llr_of(weighted[lane], weighted_exponent);
+    llr_tag <= weighted_tag;
+    llr_last <= weighted_last;
   end
 
   assign active = row_valid | sum_valid | metric_valid | level_valid | spread_valid | weighted_valid | llr_valid;

@@ -11,6 +11,7 @@ module demapper
   input  logic             clk_gated,
   input  logic             open,
   input  logic             rst_dsp_n,
+  input  logic             test_enable,
   output logic             busy,
 
   // words of eight subcarriers from CHEST
@@ -57,17 +58,24 @@ module demapper
   assign cw_ready = open & ~word_valid;
   assign take = cw_valid & cw_ready;
 
-  always_ff @(posedge clk_gated) begin
-    if (take) begin
-      word_y <= cw_y;
-      word_g <= cw_g;
-      word_index <= cw_word;
-      word_cnt <= cw_cnt;
-      word_var_valid <= cw_var_valid;
-      word_tag <= cw_tag;
-      word_var_shift <= cw_var_shift;
-      word_last <= cw_last;
-    end
+  logic word_clk;
+
+  clock_gate u_cg_word (
+    .clk         (clk_gated),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_y <= cw_y;
+    word_g <= cw_g;
+    word_index <= cw_word;
+    word_cnt <= cw_cnt;
+    word_var_valid <= cw_var_valid;
+    word_tag <= cw_tag;
+    word_var_shift <= cw_var_shift;
+    word_last <= cw_last;
   end
 
   // Count 0 sends the training subcarrier, counts 1 to 7 the data ones.
@@ -75,40 +83,68 @@ module demapper
   assign issue_data = advance & word_valid & (issue_count != 3'd0) & (word_index[0] | table_ready) & (word_var_valid | noise_ready);
   assign issue_end = issue_data & (issue_count == 3'd7);
 
+  logic [2:0] next_count;
+  logic [2:0] next_cnt;
+
+  always_comb begin
+    if (take)
+      next_count = 3'd0;
+    else if (issue_train || issue_data)
+      next_count = issue_count + 3'd1;
+    else
+      next_count = issue_count;
+  end
+
+  assign next_cnt = take ? cw_cnt : word_cnt;
+
   always_ff @(posedge clk_gated) begin
     if (!rst_dsp_n) begin
       word_valid <= 1'b0;
       issue_count <= 3'd0;
-    end else if (take) begin
-      word_valid <= 1'b1;
-      issue_count <= 3'd0;
     end else begin
-      if (issue_end)
+      if (take)
+        word_valid <= 1'b1;
+      else if (issue_end)
         word_valid <= 1'b0;
-      if (issue_train || issue_data)
-        issue_count <= issue_count + 3'd1;
+      issue_count <= next_count;
     end
   end
 
-  // slot of the subcarrier being sent
-  logic [2:0] data_index;
+  // The slot of the subcarrier to send is registered one-hot a cycle ahead,
+  // because its select fans out to the whole 512-bit word mux.
+  logic [2:0] next_data_index;
+  logic [2:0] next_slot;
   logic [2:0] slot;
+  logic [7:0] slot_select;
 
-  assign data_index = issue_count - 3'd1;
+  assign next_data_index = next_count - 3'd1;
 
   always_comb begin
-    if (issue_count == 3'd0)
-      slot = word_cnt;
-    else if (data_index >= word_cnt)
-      slot = issue_count;
+    if (next_count == 3'd0)
+      next_slot = next_cnt;
+    else if (next_data_index >= next_cnt)
+      next_slot = next_count;
     else
-      slot = data_index;
+      next_slot = next_data_index;
   end
 
-  // -G.Q goes with the subcarrier, so the Z.Q tree only adds
+  always_ff @(posedge clk_gated) begin
+    slot <= next_slot;
+    slot_select <= 8'd1 << next_slot;
+  end
+
+  // selected subcarrier
+  logic [31:0] selected_y;
   logic [31:0] selected_g;
 
-  assign selected_g = word_g[slot];
+  always_comb begin
+    selected_y = '0;
+    selected_g = '0;
+    for (int j = 0; j < 8; j++) begin
+      selected_y = selected_y | (word_y[j] & {32{slot_select[j]}});
+      selected_g = selected_g | (word_g[j] & {32{slot_select[j]}});
+    end
+  end
 
   // training pattern signs of the word
   logic [5:0] train_carrier;
@@ -120,7 +156,15 @@ module demapper
   logic                  issue_is_train;
   logic [31:0]           issue_y;
   logic [31:0]           issue_g;
-  logic [16:0]           issue_g_q_negated;
+  logic [16:0]           issue_y_sum;
+  logic [16:0]           issue_g_difference;
+  logic [16:0]           issue_g_sum;
+  logic [7:0]            issue_g_i_one;
+  logic [7:0]            issue_g_i_two;
+  logic [7:0]            issue_y_q_one;
+  logic [7:0]            issue_y_q_two;
+  logic [7:0]            issue_y_i_one;
+  logic [7:0]            issue_y_i_two;
   logic [15:0]           issue_variance;
   logic [3:0]            issue_slot;
   logic                  issue_flip_i;
@@ -141,20 +185,47 @@ module demapper
     end
   end
 
-  always_ff @(posedge clk_gated) begin
-    if (issue_train || issue_data) begin
-      issue_y <= word_y[slot];
-      issue_g <= selected_g;
-      issue_g_q_negated <= -17'($signed(selected_g[15:0]));
-      issue_variance <= pick_variance;
-      issue_slot <= {word_index[0], word_cnt};
-      issue_flip_i <= TRAIN_I[train_carrier];
-      issue_flip_q <= TRAIN_Q[train_carrier];
-      issue_var_valid <= word_var_valid;
-      issue_var_shift <= word_var_shift;
-      issue_last <= word_last & (issue_count == 3'd7);
-      issue_tag <= word_tag;
-    end
+  // Booth selects of the three multipliers of Z, a stage ahead
+  logic [7:0] g_i_one;
+  logic [7:0] g_i_two;
+  logic [7:0] y_q_one;
+  logic [7:0] y_q_two;
+  logic [7:0] y_i_one;
+  logic [7:0] y_i_two;
+
+  demap_recode u_recode_g_i (.value(selected_g[31:16]), .one(g_i_one), .two(g_i_two));
+  demap_recode u_recode_y_q (.value(selected_y[15:0]), .one(y_q_one), .two(y_q_two));
+  demap_recode u_recode_y_i (.value(selected_y[31:16]), .one(y_i_one), .two(y_i_two));
+
+  logic issue_clk;
+
+  clock_gate u_cg_issue (
+    .clk         (clk_gated),
+    .enable      (issue_train | issue_data),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_y <= selected_y;
+    issue_g <= selected_g;
+    issue_y_sum <= 17'($signed(selected_y[31:16])) + 17'($signed(selected_y[15:0]));
+    issue_g_difference <= 17'($signed(selected_g[31:16])) - 17'($signed(selected_g[15:0]));
+    issue_g_sum <= 17'($signed(selected_g[31:16])) + 17'($signed(selected_g[15:0]));
+    issue_g_i_one <= g_i_one;
+    issue_g_i_two <= g_i_two;
+    issue_y_q_one <= y_q_one;
+    issue_y_q_two <= y_q_two;
+    issue_y_i_one <= y_i_one;
+    issue_y_i_two <= y_i_two;
+    issue_variance <= pick_variance;
+    issue_slot <= {word_index[0], word_cnt};
+    issue_flip_i <= TRAIN_I[train_carrier];
+    issue_flip_q <= TRAIN_Q[train_carrier];
+    issue_var_valid <= word_var_valid;
+    issue_var_shift <= word_var_shift;
+    issue_last <= word_last & (issue_count == 3'd7);
+    issue_tag <= word_tag;
   end
 
   // variance path and tables
@@ -164,6 +235,7 @@ module demapper
   demap_noise u_noise (
     .clk             (clk_gated),
     .rst_dsp_n       (rst_dsp_n),
+    .test_enable     (test_enable),
     .advance         (advance),
     .active          (noise_active),
     .fetch           (take & ~cw_word[0]),
@@ -189,24 +261,33 @@ module demapper
   logic soft_active;
 
   demap_soft u_soft (
-    .clk          (clk_gated),
-    .rst_dsp_n    (rst_dsp_n),
-    .advance      (advance),
-    .active       (soft_active),
-    .in_valid     (issue_valid),
-    .in_y         (issue_y),
-    .in_g         (issue_g),
-    .in_g_q_negated (issue_g_q_negated),
-    .in_variance  (issue_variance),
-    .in_var_valid (issue_var_valid),
-    .in_last      (issue_last),
-    .in_tag       (issue_tag),
-    .noise        (noise),
-    .llr_valid    (llr_valid),
-    .llr_ready    (llr_ready),
-    .llr_data     (llr_data),
-    .llr_tag      (llr_tag),
-    .llr_last     (llr_last)
+    .clk             (clk_gated),
+    .rst_dsp_n       (rst_dsp_n),
+    .test_enable     (test_enable),
+    .advance         (advance),
+    .active          (soft_active),
+    .in_valid        (issue_valid),
+    .in_y            (issue_y),
+    .in_g            (issue_g),
+    .in_y_sum        (issue_y_sum),
+    .in_g_difference (issue_g_difference),
+    .in_g_sum        (issue_g_sum),
+    .in_g_i_one      (issue_g_i_one),
+    .in_g_i_two      (issue_g_i_two),
+    .in_y_q_one      (issue_y_q_one),
+    .in_y_q_two      (issue_y_q_two),
+    .in_y_i_one      (issue_y_i_one),
+    .in_y_i_two      (issue_y_i_two),
+    .in_variance     (issue_variance),
+    .in_var_valid    (issue_var_valid),
+    .in_last         (issue_last),
+    .in_tag          (issue_tag),
+    .noise           (noise),
+    .llr_valid       (llr_valid),
+    .llr_ready       (llr_ready),
+    .llr_data        (llr_data),
+    .llr_tag         (llr_tag),
+    .llr_last        (llr_last)
   );
 
   // Busy covers every cycle in which any stage holds work, because the

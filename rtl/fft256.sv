@@ -426,7 +426,7 @@ module fft256
   end
 
   // trial rotation tables, looked up in the read cycle
-  fft_sincos u_rotation_table0 (
+  sincos_pipe u_rotation_table0 (
     .clk       (clk_gated),
     .enable    (symbuf_rd_en),
     .index     (rotation_phase[0]),
@@ -435,7 +435,7 @@ module fft256
     .cos_value (rotation_cos[0])
   );
 
-  fft_sincos u_rotation_table1 (
+  sincos_pipe u_rotation_table1 (
     .clk       (clk_gated),
     .enable    (symbuf_rd_en),
     .index     (rotation_phase[1]),
@@ -505,7 +505,7 @@ module fft256
     twiddle_s <= twiddle_sin;
   end
 
-  fft_sincos u_twiddle_table (
+  sincos_pipe u_twiddle_table (
     .clk       (clk_gated),
     .enable    (1'b1),
     .index     (twiddle_index),

@@ -17,10 +17,12 @@ module fft_cmul #(
   // I = k + dQ (s - c) and Q = k - dI (c + s). The sums are exact, so the
   // result matches the four-product form bit for bit.
   // Each product stays in carry-save form until I and Q have been combined,
-  // so one stage reduces the partial products, one merges the three products
-  // and the rounding constant, and one does the only carry-propagate add.
+  // so one stage reduces the Booth rows, one merges the three products and
+  // the rounding constant, and one does the only carry-propagate add.
   // Everything is modulo 2**WIDTH, which holds every I and Q exactly.
   localparam int WIDTH = D_WIDTH + 17;
+  localparam int C_DIGITS = 8;
+  localparam int D_DIGITS = (D_WIDTH + 1) / 2;
 
   // shift codes
   localparam logic [1:0] SHIFT_14 = 2'd0;
@@ -34,10 +36,26 @@ module fft_cmul #(
   logic signed [15:0]        operand_s;
   logic [1:0]                operand_shift;
 
+  logic [C_DIGITS-1:0]       c_one;
+  logic [C_DIGITS-1:0]       c_two;
+  logic [C_DIGITS-1:0]       c_negative;
+  logic [D_DIGITS-1:0]       i_one;
+  logic [D_DIGITS-1:0]       i_two;
+  logic [D_DIGITS-1:0]       i_negative;
+  logic [D_DIGITS-1:0]       q_one;
+  logic [D_DIGITS-1:0]       q_two;
+  logic [D_DIGITS-1:0]       q_negative;
+
   logic signed [D_WIDTH:0]   pre_sum;
-  logic signed [D_WIDTH-1:0] pre_i;
-  logic signed [D_WIDTH-1:0] pre_q;
-  logic signed [15:0]        pre_c;
+  logic [C_DIGITS-1:0]       pre_c_one;
+  logic [C_DIGITS-1:0]       pre_c_two;
+  logic [C_DIGITS-1:0]       pre_c_negative;
+  logic [D_DIGITS-1:0]       pre_i_one;
+  logic [D_DIGITS-1:0]       pre_i_two;
+  logic [D_DIGITS-1:0]       pre_i_negative;
+  logic [D_DIGITS-1:0]       pre_q_one;
+  logic [D_DIGITS-1:0]       pre_q_two;
+  logic [D_DIGITS-1:0]       pre_q_negative;
   logic signed [16:0]        pre_s_minus_c;
   logic signed [16:0]        pre_c_plus_s;
   logic [1:0]                pre_shift;
@@ -96,51 +114,86 @@ module fft_cmul #(
     end
   end
 
-  // pre-sums
+  // Booth digits of c, dI and dQ
+  fft_booth_digits #(.B_WIDTH(16)) u_digits_c (
+    .b        (operand_c),
+    .one      (c_one),
+    .two      (c_two),
+    .negative (c_negative)
+  );
+
+  fft_booth_digits #(.B_WIDTH(D_WIDTH)) u_digits_i (
+    .b        (operand_i),
+    .one      (i_one),
+    .two      (i_two),
+    .negative (i_negative)
+  );
+
+  fft_booth_digits #(.B_WIDTH(D_WIDTH)) u_digits_q (
+    .b        (operand_q),
+    .one      (q_one),
+    .two      (q_two),
+    .negative (q_negative)
+  );
+
+  // pre-sums and digits
+  // The stages from here to the carry-propagate add capture on every cycle.
+  // Their inputs change only after a load, so this adds no toggling and saves
+  // an enable mux per flop.
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      pre_sum <= (D_WIDTH+1)'(operand_i) + (D_WIDTH+1)'(operand_q);
-      pre_i <= operand_i;
-      pre_q <= operand_q;
-      pre_c <= operand_c;
-      pre_s_minus_c <= 17'(operand_s) - 17'(operand_c);
-      pre_c_plus_s <= 17'(operand_c) + 17'(operand_s);
-      pre_shift <= operand_shift;
-    end
+    pre_sum <= (D_WIDTH+1)'(operand_i) + (D_WIDTH+1)'(operand_q);
+    pre_s_minus_c <= 17'(operand_s) - 17'(operand_c);
+    pre_c_plus_s <= 17'(operand_c) + 17'(operand_s);
+    pre_c_one <= c_one;
+    pre_c_two <= c_two;
+    pre_c_negative <= c_negative;
+    pre_i_one <= i_one;
+    pre_i_two <= i_two;
+    pre_i_negative <= i_negative;
+    pre_q_one <= q_one;
+    pre_q_two <= q_two;
+    pre_q_negative <= q_negative;
+    pre_shift <= operand_shift;
   end
 
-  // partial products, reduced to two rows each
-  fft_multiplier #(.A_WIDTH(D_WIDTH + 1), .B_WIDTH(16), .WIDTH(WIDTH)) u_common (
+  // Booth rows, reduced to two rows each
+  // The recoded operand is c or the data word, never the wider one, so each
+  // product has the fewer rows.
+  fft_multiplier #(.A_WIDTH(D_WIDTH + 1), .DIGITS(C_DIGITS), .WIDTH(WIDTH)) u_common (
     .a         (pre_sum),
-    .b         (pre_c),
+    .one       (pre_c_one),
+    .two       (pre_c_two),
+    .negative  (pre_c_negative),
     .sum_row   (common_sum),
     .carry_row (common_carry)
   );
 
-  fft_multiplier #(.A_WIDTH(D_WIDTH), .B_WIDTH(17), .WIDTH(WIDTH)) u_product_i (
-    .a         (pre_q),
-    .b         (pre_s_minus_c),
+  fft_multiplier #(.A_WIDTH(17), .DIGITS(D_DIGITS), .WIDTH(WIDTH)) u_product_i (
+    .a         (pre_s_minus_c),
+    .one       (pre_q_one),
+    .two       (pre_q_two),
+    .negative  (pre_q_negative),
     .sum_row   (product_i_sum),
     .carry_row (product_i_carry)
   );
 
-  fft_multiplier #(.A_WIDTH(D_WIDTH), .B_WIDTH(17), .WIDTH(WIDTH)) u_product_q (
-    .a         (pre_i),
-    .b         (pre_c_plus_s),
+  fft_multiplier #(.A_WIDTH(17), .DIGITS(D_DIGITS), .WIDTH(WIDTH)) u_product_q (
+    .a         (pre_c_plus_s),
+    .one       (pre_i_one),
+    .two       (pre_i_two),
+    .negative  (pre_i_negative),
     .sum_row   (product_q_sum),
     .carry_row (product_q_carry)
   );
 
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      rows_common_sum <= common_sum;
-      rows_common_carry <= common_carry;
-      rows_i_sum <= product_i_sum;
-      rows_i_carry <= product_i_carry;
-      rows_q_sum <= product_q_sum;
-      rows_q_carry <= product_q_carry;
-      rows_shift <= pre_shift;
-    end
+    rows_common_sum <= common_sum;
+    rows_common_carry <= common_carry;
+    rows_i_sum <= product_i_sum;
+    rows_i_carry <= product_i_carry;
+    rows_q_sum <= product_q_sum;
+    rows_q_carry <= product_q_carry;
+    rows_shift <= pre_shift;
   end
 
   // merge the products with the rounding constant
@@ -179,22 +232,18 @@ module fft_cmul #(
   );
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      pair_i_sum <= merged_i_sum;
-      pair_i_carry <= merged_i_carry;
-      pair_q_sum <= merged_q_sum;
-      pair_q_carry <= merged_q_carry;
-      pair_shift <= rows_shift;
-    end
+    pair_i_sum <= merged_i_sum;
+    pair_i_carry <= merged_i_carry;
+    pair_q_sum <= merged_q_sum;
+    pair_q_carry <= merged_q_carry;
+    pair_shift <= rows_shift;
   end
 
   // carry-propagate add
   always_ff @(posedge clk) begin
-    if (valid[4]) begin
-      total_i <= pair_i_sum + pair_i_carry;
-      total_q <= pair_q_sum + pair_q_carry;
-      total_shift <= pair_shift;
-    end
+    total_i <= pair_i_sum + pair_i_carry;
+    total_q <= pair_q_sum + pair_q_carry;
+    total_shift <= pair_shift;
   end
 
   // scale and saturate

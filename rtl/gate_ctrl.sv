@@ -291,7 +291,9 @@ module gate_ctrl
   end
 
   // Every region stays open through reset and for two cycles after it, so
-  // that each region is clocked while its synchronous reset is applied.
+  // that each region is clocked while its synchronous reset is applied. The
+  // units' reset copies in the top switch on the same edge as ours, so the
+  // hold needs no extra cycle for them.
   logic [1:0] reset_hold_count;
   logic       reset_hold;
 

@@ -99,8 +99,11 @@ module out_packer
   logic [1:0]            skid_last;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-    logic entry_clk;
-    logic entry_write;
+    logic             entry_clk;
+    logic             entry_write;
+    logic [127:0]     entry_data;
+    logic [TAG_W-1:0] entry_tag;
+    logic             entry_last;
 
     assign entry_write = complete & (write_pointer[0] == 1'(entry));
 
@@ -112,10 +115,14 @@ module out_packer
     );
 
     always_ff @(posedge entry_clk) begin
-      skid_data[entry] <= word;
-      skid_tag[entry] <= llr_tag;
-      skid_last[entry] <= llr_last;
+      entry_data <= word;
+      entry_tag <= llr_tag;
+      entry_last <= llr_last;
     end
+
+    assign skid_data[entry] = entry_data;
+    assign skid_tag[entry] = entry_tag;
+    assign skid_last[entry] = entry_last;
   end
 
   always_ff @(posedge clk) begin

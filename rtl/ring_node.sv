@@ -2,8 +2,9 @@
 // Words not meant for us pass from the input flops to the output flops
 // unchanged. A request to node 1 is taken off and either refused at once in
 // its own slots or sent across to clk_dsp, and its response is inserted
-// later. Inserting a response pushes the passing words four slots back
-// through a delay line, which is dropped again once it holds only idle slots.
+// later. A request whose data word never comes gets no response. Inserting a
+// response pushes the passing words four slots back through a delay line,
+// which is dropped again once it holds only idle slots.
 module ring_node
   import demod_pkg::*;
 (
@@ -153,6 +154,14 @@ module ring_node
     end
   end
 
+  // A refusal header leaves before its data word has reached the input flop,
+  // so the data word's valid is taken from the port itself, and a request
+  // without one gets no response. This is the only logic ahead of a ring
+  // input flop, and it has about 5 ns of the 10 ns cycle after the port budget.
+  logic data_follows;
+
+  assign data_follows = ring_in_valid;
+
   // word stream toward the output, refusals in the request's own slots
   logic        pass_valid;
   logic [31:0] pass_data;
@@ -163,7 +172,7 @@ module ring_node
     if (is_header) begin
       if (!is_request) begin
         pass_valid = 1'b1;
-      end else if (refuse) begin
+      end else if (refuse && data_follows) begin
         pass_valid = 1'b1;
         pass_data = {in_data[31:28], in_data[27:24] | 4'h8, in_data[23:16], refuse_status, in_data[11:0]};
       end

@@ -25,10 +25,12 @@ module tb_demapper;
   int sb_total;
 
   int seed = 1;
+  int fixed_mode = -1;
 
   initial begin
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("ready_mode=%d", fixed_mode));
     $readmemh("words.hex", words);
     $readmemh("llr.hex", expect_llr);
     $readmemh("sb.hex", expect_sb);
@@ -77,6 +79,7 @@ module tb_demapper;
     .clk_gated    (clk_gated),
     .open         (open_q),
     .rst_dsp_n    (rst_dsp_n),
+    .test_enable  (1'b0),
     .busy         (busy),
     .cw_valid     (cw_valid),
     .cw_ready     (cw_ready),
@@ -150,11 +153,12 @@ module tb_demapper;
     end
   end
 
-  // sb_ready patterns: always, alternate, random, mostly low, long hold
+  // sb_ready patterns: always, alternate, random, mostly low, long hold; a
+  // ready_mode plusarg keeps one of them for the whole run
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (mode_left == 0) begin
-      ready_mode <= $urandom % 5;
+      ready_mode <= (fixed_mode >= 0) ? fixed_mode : $urandom % 5;
       mode_left <= 50 + $urandom % 400;
       force_open <= ($urandom % 3 == 0);
     end else begin

@@ -1,4 +1,5 @@
-// Ring node, access crossing and gate_ctrl against a small ring master.
+// Ring node, access crossing, gate_ctrl and the clk_dsp reset copies against a
+// small ring master.
 `timescale 1ps / 1ps
 
 module ring_gate_tb;
@@ -12,6 +13,7 @@ module ring_gate_tb;
   logic clk_ring = 1'b0;
   logic rst_dsp_pin_n = 1'b0;
   logic rst_ring_pin_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #(DSP_HALF) clk_dsp = !clk_dsp;
 
@@ -26,15 +28,26 @@ module ring_gate_tb;
   reset_sync u_rst_dsp (
     .clk         (clk_dsp),
     .rst_async_n (rst_dsp_pin_n),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .rst_n       (rst_dsp_n)
   );
 
   reset_sync u_rst_ring (
     .clk         (clk_ring),
     .rst_async_n (rst_ring_pin_n),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .rst_n       (rst_ring_n)
+  );
+
+  // reset copies, as in the top
+  logic rst_gate_n;
+
+  reset_stage u_rst_gate (
+    .clk         (clk_dsp),
+    .rst_sync_n  (rst_dsp_n),
+    .rst_async_n (rst_dsp_pin_n),
+    .test_mode   (test_mode),
+    .rst_n       (rst_gate_n)
   );
 
   // design
@@ -88,9 +101,30 @@ module ring_gate_tb;
     .dsp_clear_ack  (dsp_clear_ack)
   );
 
+  // regions, each with its own reset copy behind its gate
+  logic [4:0] region_rst_n;
+  logic [4:0] region_clk;
+
+  for (genvar i = 0; i < 5; i++) begin : g_region
+    reset_stage u_rst (
+      .clk         (clk_dsp),
+      .rst_sync_n  (rst_dsp_n),
+      .rst_async_n (rst_dsp_pin_n),
+      .test_mode   (test_mode),
+      .rst_n       (region_rst_n[i])
+    );
+
+    clock_gate u_cg (
+      .clk         (clk_dsp),
+      .enable      (open[i]),
+      .test_enable (1'b0),
+      .gated_clk   (region_clk[i])
+    );
+  end
+
   gate_ctrl u_gate_ctrl (
     .clk                (clk_dsp),
-    .rst_dsp_n          (rst_dsp_n),
+    .rst_dsp_n          (rst_gate_n),
     .test_enable        (1'b0),
     .cross_req          (cross_req),
     .cross_write        (cross_write),
@@ -150,7 +184,7 @@ module ring_gate_tb;
   end
 
   always @(posedge clk_dsp) begin
-    if (!rst_dsp_n) begin
+    if (!region_rst_n[0]) begin
       claimed = 1'b0;
     end else begin
       if (ring_claim_release) begin
@@ -167,10 +201,10 @@ module ring_gate_tb;
   initial begin
     forever begin
       @(posedge clk_dsp);
-      if (rst_dsp_n && ring_claim_req && !claimed) begin
-        for (int i = 0; i < grant_delay && rst_dsp_n; i++)
+      if (region_rst_n[0] && ring_claim_req && !claimed) begin
+        for (int i = 0; i < grant_delay && region_rst_n[0]; i++)
           @(posedge clk_dsp);
-        if (rst_dsp_n) begin
+        if (region_rst_n[0]) begin
           #50;
           ring_claim_grant = 1'b1;
           claimed_tag = ring_claim_tag;
@@ -186,12 +220,12 @@ module ring_gate_tb;
   initial begin
     forever begin
       @(posedge clk_dsp);
-      if (rst_dsp_n && ring_ls_req) begin
+      if (region_rst_n[2] && ring_ls_req) begin
         if (!claimed || claimed_tag != ring_ls_tag)
           fail("loop-state access without the stream claimed");
-        for (int i = 0; i < ls_delay && rst_dsp_n; i++)
+        for (int i = 0; i < ls_delay && region_rst_n[2]; i++)
           @(posedge clk_dsp);
-        if (rst_dsp_n) begin
+        if (region_rst_n[2]) begin
           #50;
           ring_ls_ack = 1'b1;
           ring_ls_rdata = loop_state[ring_ls_tag];
@@ -217,6 +251,8 @@ module ring_gate_tb;
   int          out_idle_run = 2;
   logic [31:0] pending_header;
   int          pending_cycle;
+  logic [31:0] lone_header [$];
+  int          lone_cycle [$];
 
   always @(posedge clk_ring) begin
     ring_cycle++;
@@ -239,8 +275,10 @@ module ring_gate_tb;
       end
       out_idle_run = 0;
     end else begin
-      if (out_in_packet && rst_ring_n)
-        fail("ring output header without data");
+      if (out_in_packet && rst_ring_n) begin
+        lone_header.push_back(pending_header);
+        lone_cycle.push_back(pending_cycle);
+      end
       out_in_packet = 1'b0;
       out_idle_run++;
     end
@@ -249,6 +287,19 @@ module ring_gate_tb;
 
   // ring master
   int sent_cycle;
+
+  task automatic send_lone(input logic [31:0] word);
+    @(posedge clk_ring);
+    #100;
+    ring_in_valid = 1'b1;
+    ring_in_data = word;
+    sent_cycle = ring_cycle;
+    @(posedge clk_ring);
+    #100;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (2) @(posedge clk_ring);
+  endtask
 
   task automatic send(input logic [31:0] header, input logic [31:0] data);
     @(posedge clk_ring);
@@ -349,6 +400,20 @@ module ring_gate_tb;
       out_data.delete();
       out_cycle.delete();
     end
+    if (lone_header.size() != 0) begin
+      fail($sformatf("%s: lone header %h on the output", what, lone_header[0]));
+      lone_header.delete();
+      lone_cycle.delete();
+    end
+  endtask
+
+  task automatic expect_lone(input logic [31:0] word, input string what);
+    repeat (6) @(posedge clk_ring);
+    if (lone_header.size() != 1 || lone_header[0] != word || lone_cycle[0] - sent_cycle != 2)
+      fail($sformatf("%s: not forwarded alone two cycles later", what));
+    lone_header.delete();
+    lone_cycle.delete();
+    expect_quiet(0, what);
   endtask
 
   // Pulses clk_dsp reset for the given time, starting 2 ns after a clk_ring edge.
@@ -370,11 +435,48 @@ module ring_gate_tb;
   endtask
 
   // reset and gate enable checks on clk_dsp
-  logic [4:0] open_in_reset;
+  always @(posedge clk_dsp) begin
+    if (!rst_gate_n && open !== 5'b11111 && u_gate_ctrl.reset_hold_count[0] === 1'b0 && $time > 5000)
+      fail($sformatf("region enables %b during reset", open));
+  end
+
+  // Every copy is the synchronizer's output one cycle later. Each region must
+  // be clocked at every edge of its reset but the first, and at least once.
+  logic       sync_last = 1'b0;
+  logic [4:0] region_seen_n = '1;
+  int         free_reset_edges [5];
+  int         region_reset_edges [5];
+  int         region_resets [5];
+
+  always @(negedge clk_dsp) begin
+    if (!test_mode && $time > 10000) begin
+      if (region_rst_n !== {5{sync_last}} || rst_gate_n !== sync_last)
+        fail($sformatf("reset copies %b %b, synchronizer was %b", region_rst_n, rst_gate_n, sync_last));
+      for (int i = 0; i < 5; i++) begin
+        if (!region_seen_n[i] && region_rst_n[i]) begin
+          if (region_reset_edges[i] < 1 || region_reset_edges[i] < free_reset_edges[i] - 1)
+            fail($sformatf("region %0d clocked at %0d of %0d reset edges", i, region_reset_edges[i], free_reset_edges[i]));
+          region_resets[i]++;
+          free_reset_edges[i] = 0;
+          region_reset_edges[i] = 0;
+        end
+      end
+    end
+    sync_last = rst_dsp_n;
+    region_seen_n = region_rst_n;
+  end
 
   always @(posedge clk_dsp) begin
-    if (!rst_dsp_n && open !== 5'b11111 && u_gate_ctrl.reset_hold_count[0] === 1'b0 && $time > 5000)
-      fail($sformatf("region enables %b during reset", open));
+    for (int i = 0; i < 5; i++)
+      if (region_seen_n[i] === 1'b0)
+        free_reset_edges[i]++;
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_region_check
+    always @(posedge region_clk[i]) begin
+      if (region_seen_n[i] === 1'b0)
+        region_reset_edges[i]++;
+    end
   end
 
   task automatic check_open(input logic [4:0] value, input string what);
@@ -494,6 +596,26 @@ module ring_gate_tb;
     out_data.delete();
     out_cycle.delete();
 
+    // lone headers, forwarded as they came unless they are requests to us
+    send_lone(header(4'd2, OP_WRITE, 8'h35, 12'h001));
+    expect_lone(header(4'd2, OP_WRITE, 8'h35, 12'h001), "lone header for node 2");
+    send_lone({NODE_ID, OP_READ_RESP, 8'h45, ST_DONE, 12'h003});
+    expect_lone({NODE_ID, OP_READ_RESP, 8'h45, ST_DONE, 12'h003}, "lone response header for node 1");
+    send_lone({NODE_ID, 4'd3, 8'h46, 4'd0, REG_ID});
+    expect_lone({NODE_ID, 4'd3, 8'h46, 4'd0, REG_ID}, "lone header for node 1 with an unknown op");
+
+    // lone requests to us, dropped without a response or an access
+    starts = dsp_starts;
+    send_lone(header(NODE_ID, OP_READ, 8'h90, REG_ID));
+    expect_quiet(20, "lone read request");
+    send_lone(header(NODE_ID, OP_WRITE, 8'h91, REG_SMOOTH));
+    expect_quiet(20, "lone write request");
+    send_lone(header(NODE_ID, OP_READ, 8'h92, 12'h006));
+    expect_quiet(20, "lone request for a missing register");
+    if (dsp_starts != starts)
+      fail("a lone request started an access");
+    read_reg(REG_SMOOTH, 32'h45);
+
     // counters
     repeat (3) begin
       @(posedge clk_dsp);
@@ -537,10 +659,12 @@ module ring_gate_tb;
     first_seq = seq;
     send(header(NODE_ID, OP_WRITE, seq, REG_LS_CMD), 32'h107);
     access(OP_READ, REG_ID, 32'd0, ST_BUSY, 32'd0, "second request during an access");
+    send_lone(header(NODE_ID, OP_READ, 8'h93, REG_ID));
     foreign_burst(6);
     wait_response(first_seq, 400, rsp_header, rsp_data, latency);
     if (rsp_header != {NODE_ID, OP_WRITE_RESP, first_seq, ST_DONE, REG_LS_CMD})
       fail($sformatf("LS_CMD response %h", rsp_header));
+    expect_quiet(4, "lone request during an access");
     grant_delay = 20;
     foreign_burst(3);
     read_reg(REG_LS_CMD, 32'h107);
@@ -657,6 +781,46 @@ module ring_gate_tb;
     read_reg(REG_CNT_ACCEPTED, 32'd0);
     read_reg(REG_ID, ID_VALUE);
 
+    // lone request while clk_dsp is held in reset
+    @(posedge clk_dsp);
+    rst_dsp_pin_n = 1'b0;
+    repeat (3) @(posedge clk_ring);
+    send_lone(header(NODE_ID, OP_READ, 8'h94, REG_ID));
+    expect_quiet(10, "lone request while clk_dsp is in reset");
+    rst_dsp_pin_n = 1'b1;
+    wait_open();
+
+    // shortest clk_dsp reset, two cycles, with regions closed
+    write_reg(REG_SMOOTH, 32'h67);
+    check_open(5'b00000, "closed before the shortest reset");
+    @(posedge clk_dsp);
+    #100;
+    rst_dsp_pin_n = 1'b0;
+    #(2 * 2 * DSP_HALF);
+    rst_dsp_pin_n = 1'b1;
+    repeat (8) @(posedge clk_dsp);
+    check_open(5'b00000, "closed after the shortest reset");
+    wait_open();
+    read_reg(REG_SMOOTH, SMOOTH_RESET);
+    for (int i = 0; i < 5; i++)
+      if (region_resets[i] != 12)
+        fail($sformatf("region %0d saw %0d resets, 12 wanted", i, region_resets[i]));
+
+    // test mode passes the pin straight to every copy
+    test_mode = 1'b1;
+    @(negedge clk_dsp);
+    rst_dsp_pin_n = 1'b0;
+    #1;
+    if (region_rst_n !== 5'b00000 || rst_gate_n !== 1'b0)
+      fail("reset copies do not follow the pin in test mode");
+    rst_dsp_pin_n = 1'b1;
+    #1;
+    if (region_rst_n !== 5'b11111 || rst_gate_n !== 1'b1)
+      fail("reset copies do not follow the pin in test mode");
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk_dsp);
+
+    expect_quiet(20, "end of test");
     if (errors == 0)
       $display("PASS ring_gate_tb");
     else

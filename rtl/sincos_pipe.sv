@@ -1,5 +1,5 @@
 // Sine and cosine from the quarter table, with the table lookup in a stage of its own.
-module fft_sincos (
+module sincos_pipe (
   input  logic               clk,
   input  logic               enable,
   input  logic [9:0]         index,
