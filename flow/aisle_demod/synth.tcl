@@ -36,7 +36,9 @@ set liberty_args {}
 foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D $clock_period {*}$liberty_args {*}$dont_use_args
+# Wires and the clock tree take their share of the period after placement,
+# so gates are mapped against about four fifths of it.
+abc -D [expr {round(0.8 * $clock_period)}] {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
