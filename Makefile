@@ -72,10 +72,7 @@ FORCE:
 clean:
 	rm -rf $(BUILD)
 
-# The CI test command: bench, mutants, the flow through placement, early
-# sign-off and the floorplan check.
+# The CI test command: function checks beside the flow through placement,
+# then early sign-off and the floorplan check.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci_function
-	$(MAKE) place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff/ci_early
-	$(OPENROAD) scripts/check_floorplan.tcl
+	scripts/ci.sh
