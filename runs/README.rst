@@ -24,6 +24,6 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - -1,358.9
      - -307,260
      - -13.8
-     - not run
+     - 0 (global route)
      - not run
      - 35,325

@@ -68,6 +68,14 @@ FRONT along the west pins, TRACK in the north-west, CHEST in the centre
 band and both estimate channels, DEMAP in the column before the variance
 tables and the packer along the east edge.
 
+Global route of this placement (``flow/aisle_demod/groute.tcl``, a quarter
+of every layer held back) ended with no overflow after 30 extra
+iterations, in 35 minutes on 4 threads. Usage was M2 42%, M3 56%, M4 27%,
+M5 35%, M6 16% and M7 13%, with 1.48 m of wire. The few gcells that
+overflowed before the extra iterations lay at the north pin span (x 65
+um, y 206 to 209 um), not in the centre band, whose two 256-bit buses
+routed without overflow at this stage.
+
 Fixes that followed: every FFT product split into partial-product,
 add and saturate stages, CHEST's shift and TRACK's load, CORDIC and sums
 split, the fixed FFT output lanes (which also cut CHEST's staging), and a
