@@ -11,7 +11,7 @@ RTL := $(wildcard rtl/*.sv)
 LIB := flow/lib/kit.tcl flow/lib/stage.tcl flow/aisle_demod/setup.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all ci cases bench synth floorplan place early check-floorplan picture signoff clean FORCE
+.PHONY: all ci cases bench synth floorplan place groute early check-floorplan picture idle-power signoff clean FORCE
 all: place
 
 # test cases from the bit-exact model
@@ -52,6 +52,15 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+
+# global route of the placed design, for the congestion figures
+groute: $(BUILD)/3_place.odb
+	$(OPENROAD) flow/aisle_demod/groute.tcl > $(BUILD)/logs/4_groute.log 2>&1 || (tail -20 $(BUILD)/logs/4_groute.log; false)
+	cat $(BUILD)/reports/4_groute.rpt
+
+# idle standard-cell power against the workload's
+idle-power: $(BUILD)/3_place.odb
+	scripts/idle_power.sh 3_place
 
 # constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
