@@ -34,7 +34,13 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   $macro_reads
   read_slang $rtl --top $top;
   hierarchy -top $top;
-  synth -top $top -flatten -booth;
+  synth -top $top -flatten -booth -noabc -run :fine;
+  opt -fast -full;
+  memory_map;
+  opt -full;
+  techmap -map +/techmap.v -map +/choices/han-carlson.v;
+  opt -fast;
+  synth -top $top -flatten -noabc -run check:;
   dfflibmap -liberty $seq_lib;
   abc -D $period $liberty_args;
   opt_clean;

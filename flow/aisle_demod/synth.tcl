@@ -19,7 +19,16 @@ foreach lib [kit_macro_libs] {
 read_slang {*}$rtl_files --top $design
 hierarchy -check -top $design
 
-synth -top $design -flatten -noabc -booth
+# Adders are mapped to a Han-Carlson prefix tree in place of the default
+# ripple carry, which was 37 ps a bit at the slow corner and set the worst
+# paths of the first placements.
+synth -top $design -flatten -noabc -booth -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast
+synth -top $design -flatten -noabc -run check:
 
 # Flops keep their RTL names, so equivalence checks line up.
 splitnets
