@@ -27,3 +27,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0 (global route)
      - not run
      - 35,325
+   * - place2 (``place2.rst``)
+     - 2e01e0b
+     - placement
+     - -384.8
+     - -27,720
+     - -14.4
+     - not run
+     - not run
+     - 34,169
