@@ -19,9 +19,9 @@ module aisle_demod_tb;
   localparam logic [31:0] ACQ_THRESH_DEFAULT = {12'd0, ACQ_THRESH_RESET};
   localparam logic [31:0] GATE_CFG_DEFAULT = 32'h100;
 
-  // smp_ready is cleared from the first reset synchronizer stage, which
-  // sees the pin at the first edge, and leaves through a port register.
-  localparam int FE_READY_CLOSED_EDGE = 3;
+  // smp_ready is cleared from the reset synchronizer's output, which
+  // follows the pin two edges late, and leaves through a port register.
+  localparam int FE_READY_CLOSED_EDGE = 4;
 
   typedef struct packed {
     int burst_base;
@@ -283,6 +283,7 @@ module aisle_demod_tb;
   bit drive_enable = 1'b0;
   bit drive_stop_at_last = 1'b0;
   bit burst_open = 1'b0;
+  int open_burst_start = 0;
   int bursts_taken = 0;
   int words_taken = 0;
   realtime burst_first_time [MAX_BURSTS];
@@ -314,8 +315,11 @@ module aisle_demod_tb;
 
     // word taken at this edge
     if (smp_valid && smp_ready && offered_generation == drive_generation) begin
-      if (!burst_open && bursts_taken < MAX_BURSTS)
-        burst_first_time[bursts_taken] = $realtime;
+      if (!burst_open) begin
+        open_burst_start = offered_index;
+        if (bursts_taken < MAX_BURSTS)
+          burst_first_time[bursts_taken] = $realtime;
+      end
       burst_open = !smp_last;
       words_taken++;
       drive_next = offered_index + 1;
@@ -466,7 +470,9 @@ module aisle_demod_tb;
   logic [31:0] forward_data [$];
   longint forward_arrival [$];
   bit forward_line_empty [$];
+  bit forward_lone [$];
   int forwards_checked = 0;
+  int lone_forwards_checked = 0;
   int forward_delay_last = FORWARD_DELAY;
   bit response_since_forward = 1'b0;
   longint response_word_cycle = -100;
@@ -511,7 +517,19 @@ module aisle_demod_tb;
       forward_data.push_back(data);
       forward_arrival.push_back(cycle);
       forward_line_empty.push_back(line_empty);
+      forward_lone.push_back(1'b0);
     end
+  endtask
+
+  // A lone request to this node is dropped, any other lone header passes.
+  task automatic ring_input_lone(input logic [31:0] header, input longint cycle);
+    if (header[31:28] == NODE_ID && (header[27:24] == OP_READ || header[27:24] == OP_WRITE))
+      return;
+    forward_line_empty.push_back(delay_line_empty(cycle));
+    forward_header.push_back(header);
+    forward_data.push_back(32'd0);
+    forward_arrival.push_back(cycle);
+    forward_lone.push_back(1'b1);
   endtask
 
   task automatic ring_response(input logic [31:0] header, input logic [31:0] data,
@@ -573,6 +591,7 @@ module aisle_demod_tb;
     void'(forward_data.pop_front());
     void'(forward_arrival.pop_front());
     void'(forward_line_empty.pop_front());
+    void'(forward_lone.pop_front());
   endtask
 
   always @(posedge clk_ring) begin
@@ -599,6 +618,7 @@ module aisle_demod_tb;
       forward_data.delete();
       forward_arrival.delete();
       forward_line_empty.delete();
+      forward_lone.delete();
       forward_delay_last = FORWARD_DELAY;
       for (int seq = 0; seq < 256; seq++) begin
         if (request_pending[seq])
@@ -616,11 +636,19 @@ module aisle_demod_tb;
           ring_input_packet(in_header, ring_in_data, in_header_cycle);
           in_header_seen = 1'b0;
         end
-      end else begin
+      end else if (in_header_seen) begin
+        ring_input_lone(in_header, in_header_cycle);
         in_header_seen = 1'b0;
       end
 
       // output packets
+      if (out_header_seen && out_is_forward && forward_lone[0]) begin
+        forwards_checked++;
+        lone_forwards_checked++;
+        drop_forward();
+        out_header_seen = 1'b0;
+        out_is_forward = 1'b0;
+      end
       if (ring_out_valid && !out_header_seen) begin
         out_header = ring_out_data;
         out_header_cycle = ring_cycle;
@@ -673,7 +701,7 @@ module aisle_demod_tb;
   logic [7:0] next_seq = 8'd0;
 
   // Ring inputs change on the falling edge, half a cycle clear of the
-  // node's capture edge. A lone header is legal and must be discarded.
+  // node's capture edge.
   task automatic ring_put(input logic [31:0] header, input logic [31:0] data, input bit lone = 1'b0);
     while (ring_in_lock)
       @(posedge clk_ring);
@@ -770,12 +798,32 @@ module aisle_demod_tb;
   endtask
 
   // ring scripts
+  localparam logic [31:0] TLIM_BIT_HI = 32'h8000;
+
+  // The preload of this stream in a script gets tlim set, and every check
+  // of its word then expects tlim still set, because only a host write
+  // clears it and the rest of the loop does not read it.
+  int sticky_stream = -1;
+
   task automatic run_script(input int base, input int count);
     logic [47:0] entry;
+    logic [47:0] next_entry;
     logic [31:0] value;
+    int checked_stream;
+    checked_stream = -1;
     for (int index = 0; index < count; index++) begin
       entry = script_mem[base + index];
+      next_entry = index + 1 < count ? script_mem[base + index + 1] : '0;
       value = entry[31:0];
+      if (sticky_stream >= 0 && entry[43:32] == REG_LS_DATA_HI) begin
+        if (entry[47:44] == 4'd0 && next_entry[47:44] == 4'd0 && next_entry[43:32] == REG_LS_CMD
+            && next_entry[31:0] == (32'h100 | 32'(sticky_stream)))
+          value |= TLIM_BIT_HI;
+        if (entry[47:44] == 4'd1 && checked_stream == sticky_stream)
+          value |= TLIM_BIT_HI;
+      end
+      if (entry[47:44] == 4'd0 && entry[43:32] == REG_LS_CMD)
+        checked_stream = value[8] ? -1 : int'(value[6:0]);
       case (entry[47:44])
         4'd0: ring_write(entry[43:32], value);
         4'd1: ring_check(entry[43:32], value);
@@ -790,6 +838,12 @@ module aisle_demod_tb;
     ring_write(REG_LS_DATA_LO, word[31:0]);
     ring_write(REG_LS_DATA_HI, word[63:32]);
     ring_write(REG_LS_CMD, 32'h100 | 32'(stream));
+  endtask
+
+  task automatic read_loop_state(input int stream, output logic [63:0] word);
+    ring_write(REG_LS_CMD, 32'(stream));
+    ring_read(REG_LS_DATA_LO, word[31:0]);
+    ring_read(REG_LS_DATA_HI, word[63:32]);
   endtask
 
   task automatic check_loop_state(input int stream, input logic [63:0] word);
@@ -939,6 +993,9 @@ module aisle_demod_tb;
     wait_driver_done();
     settle();
     run_script(source.final_base, source.final_count);
+
+    // no case of the model reaches the timing clamp
+    ring_check(REG_CNT_TLIM, 32'd0);
   endtask
 
   task automatic test_workload();
@@ -967,12 +1024,51 @@ module aisle_demod_tb;
     print_scan_figure(scan);
   endtask
 
+  // A setting is changed and restored while a burst is 100 words in, so
+  // FRONT already holds it. The next burst is held back until the restore
+  // is answered, so only the burst in flight could see the new value, and
+  // its soft bits and write-back must not change.
+  task automatic mid_symbol_writes(input int first, input int last);
+    logic [31:0] saved_gain;
+    logic [31:0] saved_smooth;
+    int trials;
+    trials = 0;
+    wait (bursts_taken >= 1);
+    ring_read(REG_LOOP_GAIN, saved_gain);
+    ring_read(REG_SMOOTH, saved_smooth);
+    for (int burst = first; burst < last; burst += 3) begin
+      wait (bursts_taken > burst || (bursts_taken == burst && burst_open && drive_next >= open_burst_start + 100));
+      if (bursts_taken > burst)
+        continue;
+      drive_stop_at_last = 1'b1;
+      if (trials % 2 == 0) begin
+        ring_write(REG_SMOOTH, 32'h42);
+        ring_write(REG_SMOOTH, saved_smooth);
+      end else begin
+        ring_write(REG_LOOP_GAIN, 32'h3A5);
+        ring_write(REG_LOOP_GAIN, saved_gain);
+      end
+      trials++;
+      drive_stop_at_last = 1'b0;
+      @(negedge clk_fe);
+      if (!drive_enable && drive_next < drive_count)
+        drive_enable = 1'b1;
+    end
+    $display("%0d settings changed and restored under a burst in flight", trials);
+    if (trials < 4)
+      fail($sformatf("only %0d settings changed under a burst in flight", trials));
+  endtask
+
   task automatic test_backpressure();
     case_t work;
     load_case("workload", work);
     arm_watchdog(case_time(work) * 4.0);
     reset_all();
     ready_mode = 1;
+    sticky_stream = 33;
+    fork
+      mid_symbol_writes(4, burst_total(work) - 1);
+    join_none
     run_case(work);
   endtask
 
@@ -982,6 +1078,121 @@ module aisle_demod_tb;
     arm_watchdog(case_time(source));
     reset_all();
     run_case(source);
+  endtask
+
+  // timing clamp
+  // Stream 30 of the sync case starts its symbols near word 7.45. Its bursts
+  // are cut six words earlier and sent as stream 45, preloaded at the top of
+  // the clamp, so that the true start lies about half a sample beyond the
+  // clamp. That is inside the prefix and well within the range of the slope
+  // estimate, so every pass must push t up into the clamp.
+  localparam int CLAMP_SOURCE = 30;
+  localparam int CLAMP_STREAM = 45;
+  localparam int CLAMP_SHIFT = 6;
+  localparam int CLAMP_PASSES = 4;
+  localparam logic [11:0] T_MAX = 12'h5FF;
+
+  function automatic int stream_burst_start(input case_t source, input int stream, input int burst);
+    int start;
+    int found;
+    start = 0;
+    found = 0;
+    for (int index = 0; index < source.burst_count; index++) begin
+      if (burst_mem[source.burst_base + index][39]) begin
+        if (int'(burst_mem[source.burst_base + start][38:32]) == stream) begin
+          if (found == burst)
+            return start;
+          found++;
+        end
+        start = index + 1;
+      end
+    end
+    fail($sformatf("burst %0d of stream %0d is not in the case", burst, stream));
+    return 0;
+  endfunction
+
+  // Burst k is moved earlier by taking the last words of burst k - 1.
+  task automatic append_moved_bursts(input case_t source, input int first, input int count,
+                                     input int shift, output case_t moved);
+    int previous;
+    int current;
+    int word;
+    moved = '0;
+    moved.burst_base = burst_fill;
+    for (int burst = first; burst < first + count; burst++) begin
+      previous = stream_burst_start(source, CLAMP_SOURCE, burst - 1);
+      current = stream_burst_start(source, CLAMP_SOURCE, burst);
+      for (int index = 0; index < BURST_LEN; index++) begin
+        word = index < shift ? previous + BURST_LEN - shift + index : current + index - shift;
+        burst_mem[burst_fill] = {index == BURST_LEN - 1, 7'(CLAMP_STREAM),
+                                 burst_mem[source.burst_base + word][31:0]};
+        burst_fill++;
+      end
+    end
+    moved.burst_count = burst_fill - moved.burst_base;
+  endtask
+
+  function automatic logic [63:0] preloaded_word(input case_t source, input int stream);
+    logic [47:0] entry;
+    for (int index = 2; index < source.ring_count; index++) begin
+      entry = script_mem[source.ring_base + index];
+      if (entry[47:44] == 4'd0 && entry[43:32] == REG_LS_CMD && entry[31:0] == (32'h100 | 32'(stream)))
+        return {script_mem[source.ring_base + index - 1][31:0], script_mem[source.ring_base + index - 2][31:0]};
+    end
+    fail($sformatf("no preload of stream %0d in the case", stream));
+    return '0;
+  endfunction
+
+  task automatic send_and_settle(input case_t source);
+    start_driver(source);
+    wait_driver_done();
+    settle();
+  endtask
+
+  task automatic test_sync();
+    case_t source;
+    case_t moved;
+    logic [63:0] word;
+    logic [31:0] count;
+    int frequency;
+    int whole;
+
+    load_case("sync", source);
+    arm_watchdog(case_time(source) + 40000.0);
+    reset_all();
+    run_case(source);
+
+    // a stream held at the clamp
+    word = preloaded_word(source, CLAMP_SOURCE);
+    frequency = int'($signed(word[31:16]));
+    word[43:32] = T_MAX;
+    word[15:0] = word[15:0] + 16'((BURST_LEN - CLAMP_SHIFT) * frequency);
+    write_loop_state(CLAMP_STREAM, word);
+    append_moved_bursts(source, 1, CLAMP_PASSES, CLAMP_SHIFT, moved);
+    send_and_settle(moved);
+    read_loop_state(CLAMP_STREAM, word);
+    $display("stream %0d after %0d passes beyond the clamp: loop state %h", CLAMP_STREAM, CLAMP_PASSES, word);
+    if (word[63:62] != MODE_TRACK || !word[47] || word[43:32] != T_MAX)
+      fail($sformatf("stream %0d driven beyond the timing clamp reads %h, expected mode 2, tlim 1 and t %h",
+                     CLAMP_STREAM, word, T_MAX));
+    ring_check(REG_CNT_TLIM, 32'(CLAMP_PASSES));
+
+    // the host moves the bursts by t_int and writes the word back
+    frequency = int'($signed(word[31:16]));
+    whole = int'($signed(word[43:32])) >>> 8;
+    word[43:32] = word[43:32] - 12'(whole * 256);
+    word[47] = 1'b0;
+    word[15:0] = word[15:0] + 16'(whole * frequency);
+    write_loop_state(CLAMP_STREAM, word);
+    append_moved_bursts(source, 1 + CLAMP_PASSES, 2, CLAMP_SHIFT - whole, moved);
+    send_and_settle(moved);
+    read_loop_state(CLAMP_STREAM, word);
+    if (word[47] || word[43:32] == T_MAX)
+      fail($sformatf("stream %0d reads %h after its bursts were moved, expected tlim 0 and t off the clamp",
+                     CLAMP_STREAM, word));
+    ring_read(REG_CNT_TLIM, count);
+    if (count != 32'(CLAMP_PASSES))
+      fail($sformatf("CNT_TLIM is %0d after the bursts were moved, expected %0d", count, CLAMP_PASSES));
   endtask
 
   // gate patterns
@@ -995,6 +1206,9 @@ module aisle_demod_tb;
     32'h117   // CHEST automatic
   };
   bit patterns_running = 1'b0;
+
+  // mode 2, sync 1, cnt 4, hist 5A, tlim 1, t A5, f 1234, theta 5678
+  localparam logic [63:0] LS_WRITTEN_WORD = 64'h8C5A_80A5_1234_5678;
 
   task automatic gate_pattern_loop();
     int seen_symbols;
@@ -1021,6 +1235,8 @@ module aisle_demod_tb;
     logic [31:0] status_word;
     int target;
     int closed_polls;
+    int stream;
+    int bursts_before;
 
     load_case("workload", work);
     arm_watchdog(case_time(work) * 2.5);
@@ -1060,17 +1276,31 @@ module aisle_demod_tb;
     // the workload again from its start, stopped at a burst boundary
     start_receiver(work);
     run_script(work.ring_base, work.ring_count);
+    ring_write(REG_LS_DATA_LO, LS_WRITTEN_WORD[31:0]);
+    ring_write(REG_LS_DATA_HI, LS_WRITTEN_WORD[63:32]);
     start_driver(work);
     target = work.expect_count / WORDS_PER_SYMBOL / 3;
     if (target < 1)
       target = 1;
     wait (symbols_received >= target || drive_next >= drive_count);
+
+    // Loop-state write to the stream of the last burst, sent while FRONT
+    // holds the burst. The write must wait for TRACK's write-back, so the
+    // burst keeps its output and the written word is what remains.
+    wait (!burst_open);
+    wait (burst_open && drive_next >= open_burst_start + 100);
     drive_stop_at_last = 1'b1;
+    stream = int'(smp_tag);
+    bursts_before = bursts_taken;
+    ring_write(REG_LS_CMD, 32'h100 | 32'(stream));
+    if (bursts_taken == bursts_before)
+      fail($sformatf("loop-state write to stream %0d answered before its burst in flight was taken", stream));
     wait_driver_done();
     settle();
     if (symbols_received < target)
       fail($sformatf("only %0d symbols after the reset with regions closed", symbols_received));
     $display("after the reset with regions closed: %0d symbols matched", symbols_received);
+    check_loop_state(stream, LS_WRITTEN_WORD);
   endtask
 
   // reset runs
@@ -1310,9 +1540,34 @@ module aisle_demod_tb;
         end
       endcase
       ring_put({node, op, 8'(random_next()), 4'(random_next()), 12'(random_next())}, random_next());
-      if (random_below(10) == 0)
-        ring_put({4'd3, OP_WRITE, 8'(random_next()), 4'd0, 12'(random_next())}, 32'd0, 1'b1);
+      if (random_below(6) == 0)
+        lone_header();
     end
+  endtask
+
+  // Lone requests to this node get sequence numbers far from the master's,
+  // so that a wrong response to one cannot pass for a real one.
+  task automatic lone_header();
+    logic [3:0] node;
+    logic [3:0] op;
+    logic [3:0] status;
+    status = 4'(random_next());
+    case (random_below(4))
+      0: begin
+        node = NODE_ID;
+        op = random_below(2) == 0 ? OP_READ : OP_WRITE;
+        status = 4'd0;
+      end
+      1: begin
+        node = NODE_ID;
+        op = random_below(2) == 0 ? OP_READ_RESP : OP_WRITE_RESP;
+      end
+      default: begin
+        node = 4'(2 + random_below(14));
+        op = 4'(random_next());
+      end
+    endcase
+    ring_put({node, op, next_seq + 8'd128, status, 12'(random_next())}, 32'd0, 1'b1);
   endtask
 
   task automatic test_ring();
@@ -1422,9 +1677,21 @@ module aisle_demod_tb;
       end
     join
     repeat (6) @(posedge clk_ring);
-    $display("%0d forwarded packets checked", forwards_checked);
-    if (forwards_checked < 80)
-      fail($sformatf("only %0d forwarded packets checked", forwards_checked));
+    $display("%0d forwarded packets checked, %0d of them lone headers", forwards_checked, lone_forwards_checked);
+    if (forwards_checked < 80 || lone_forwards_checked < 5)
+      fail($sformatf("only %0d forwarded packets checked (%0d lone headers)", forwards_checked, lone_forwards_checked));
+
+    // lone requests change nothing and get no response
+    ring_write(REG_LOOP_GAIN, 32'h2A7);
+    ring_put({NODE_ID, OP_WRITE, next_seq + 8'd128, 4'd0, REG_LOOP_GAIN}, 32'd0, 1'b1);
+    ring_put({NODE_ID, OP_WRITE, next_seq + 8'd129, 4'd0, REG_CTRL}, 32'd0, 1'b1);
+    ring_check(REG_LOOP_GAIN, 32'h2A7);
+    ring_put({NODE_ID, OP_READ, next_seq + 8'd130, 4'd0, REG_ID}, 32'd0, 1'b1);
+    ring_put({NODE_ID, OP_WRITE, next_seq + 8'd131, 4'd0, REG_GATE_CFG}, 32'd0, 1'b1);
+    ring_put({4'd5, OP_WRITE, next_seq + 8'd132, 4'd0, REG_CTRL}, 32'd0, 1'b1);
+    ring_check(REG_CTRL, 32'h1);
+    ring_check(REG_GATE_CFG, 32'h0);
+    repeat (20) @(posedge clk_ring);
 
     // short clk_dsp reset during a ring write
     for (int trial = 0; trial < 4; trial++) begin
@@ -1468,7 +1735,7 @@ module aisle_demod_tb;
       "backpressure": test_backpressure();
       "tags": test_plain("tags");
       "malformed": test_plain("malformed");
-      "sync": test_plain("sync");
+      "sync": test_sync();
       "busy": test_plain("busy");
       "gates": test_gates();
       "reset_fe": test_reset_fe();
