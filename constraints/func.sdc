@@ -62,9 +62,30 @@ set reset_inputs [get_ports {rst_dsp_n rst_fe_n rst_ring_n}]
 set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Scan chains shift only in mode shift. In func the scan inputs are
-# deselected by scan_en and the scan outputs carry no data.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports in func: the chains still run from scan_in to scan_out
+# through the scan flops' SI pins, so each port is timed against its
+# chain's clock (chain 0 clk_fe, chain 1 clk_ring, chains 2 to 15 clk_dsp)
+# with a third of a clk_dsp period on the outside.
+set scan_fe_clock [at_mean_arrival clk_fe]
+set scan_ring_clock [at_mean_arrival clk_ring]
+set scan_dsp_inputs {}
+set scan_dsp_outputs {}
+for {set chain 2} {$chain < 16} {incr chain} {
+  lappend scan_dsp_inputs "scan_in\[$chain\]"
+  lappend scan_dsp_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$scan_fe_clock -max 300 [get_ports {scan_in[0]}]
+set_input_delay {*}$scan_fe_clock -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$scan_fe_clock -max 300 [get_ports {scan_out[0]}]
+set_output_delay {*}$scan_fe_clock -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$scan_ring_clock -max 300 [get_ports {scan_in[1]}]
+set_input_delay {*}$scan_ring_clock -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$scan_ring_clock -max 300 [get_ports {scan_out[1]}]
+set_output_delay {*}$scan_ring_clock -min 0 [get_ports {scan_out[1]}]
+set_input_delay {*}$output_clock -max 300 [get_ports $scan_dsp_inputs]
+set_input_delay {*}$output_clock -min 0 [get_ports $scan_dsp_inputs]
+set_output_delay {*}$output_clock -max 300 [get_ports $scan_dsp_outputs]
+set_output_delay {*}$output_clock -min 0 [get_ports $scan_dsp_outputs]
 
 # clk_fe and clk_dsp cross through the sample FIFO (Gray pointers and
 # words qualified by them), so each path is bounded to the faster period

@@ -39,9 +39,9 @@ First review
      - moderate
      - Only 2 or 4. At 4 the engine fuses pairs of stages, 384 cycles a
        pass plus turnarounds. 1 misses the throughput bounds.
-     - synthesis counts at 2 and 4 butterflies recorded in ``runs/``
-       (planned), and the scan run's ``scan_symbol_cycles`` at the chosen
-       value
+     - synthesis count at 2 butterflies in ``runs/place2.rst`` (89,854
+       cells); 4 is not implemented, so no count at 4 exists, and the scan
+       run's ``scan_symbol_cycles`` at 2 (2,336 against 2,560)
    * - R3. The clk_fe FIFO storage (2,560 flops) and 15% of free clk_dsp
        flops clock in idle, about 1,500 flop-GHz, against about 5,400 at
        the link-bound full load, where CHEST and DEMAP are mostly closed.
@@ -49,8 +49,8 @@ First review
      - serious
      - FIFO words gated by their write enables, packer registers by their
        load enables, at most 5% of clk_dsp flops free, SLVT kept to repair.
-     - the idle-power estimate at first placement (planned), and the
-       idle-power figure at sign-off
+     - ``scripts/idle_power.sh`` at placement (``runs/idle_power.rst``;
+       no figure yet), and the idle-power figure at sign-off
    * - R4. A clk_ring reset clears the request toggle after an odd number
        of accesses, and clk_dsp performs a phantom access with default
        address and data. A clk_dsp reset clears the acknowledge with the
@@ -117,8 +117,9 @@ First review
      - No blockage in the estimate channels or the DEMAP column. Soft
        blockages only on the narrow gaps between small macros and at the
        channel mouths.
-     - the floorplan check in CI (planned), and the density and
-       congestion maps of the first placement (planned)
+     - the floorplan check in CI (``runs/floorplan_check.rst``), the
+       layout picture and the global route of the first placement, which
+       had no overflow (``runs/place1.rst``)
 
 Second review
 -------------
@@ -138,7 +139,8 @@ Second review
      - The timing loop clamps ``t``, sets ``tlim`` and counts the clamp.
        The host then moves the stream's bursts by ``t_int`` whole samples
        and writes the loop-state word back (specification, Loop filter).
-     - a directed run with a stream drifting into the clamp (planned)
+     - the ``sync`` run's stream driven into the clamp and brought back
+       by the host procedure
    * - 2. Registering ``sb_ready`` before using it makes the block act on
        the previous cycle's ready, so a word is repeated or lost.
      - serious
@@ -158,7 +160,8 @@ Second review
      - A stream is busy from FRONT's read to TRACK's write-back. A
        following burst of it and a ring loop-state access both wait
        (interface, Loop-state access).
-     - the ``busy`` case and run
+     - the ``busy`` case and run, and the ``gates`` run's loop-state write
+       to a stream with a burst in flight
    * - 5. A ring access that arrives during a clk_dsp reset can be neither
        refused nor answered, and a second access has nowhere to wait.
      - serious

@@ -61,6 +61,16 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# In func the scan ports are timed against their chains' clocks with a
+# third of a clk_dsp period outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
