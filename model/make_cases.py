@@ -216,22 +216,61 @@ read every loop-state word and the counters.""")
     return case
 
 
+def first_acquisition(stream):
+    """Best energy, trial and shift of the stream's first burst, seen from the clear loop-state word."""
+    samples = [demod.unpack_sample(word) for word in stream.burst(0)]
+    window = demod.Engine().front(LoopState(mode=demod.MODE_ACQUIRE), samples)
+    _, q, m, energy = demod.acquisition([demod.fft256(window, q) for q in range(4)], 0)
+    return energy, q, m
+
+
+def tune_gain(stream, low, high, step=2e-5, tries=400):
+    """Steps the gain outward from the square-law guess until the best energy lies in low..high."""
+    energy, _, _ = first_acquisition(stream)
+    guess = stream.gain * ((low + high) / 2 / energy) ** 0.5
+    for n in range(tries):
+        stream.gain = guess * (1 + (n + 1) // 2 * (1 if n % 2 else -1) * step)
+        energy, q, m = first_acquisition(stream)
+        if low <= energy <= high:
+            return energy, q, m
+    raise ValueError(f"tag {stream.tag}: no gain within {tries} steps gives a best energy in {low}..{high}")
+
+
 def scan():
     case = Case("scan", 2, """
 Acquisition: eight streams left in acquisition by the clear after reset, with
 carrier offsets of whole and quarter bins, and one stream (tag 50) carrying
 noise only, which must not be found. Streams 17 and 50 get a second burst; for
-17 it is the first tracking pass. No soft bits are expected. The final checks
-read the loop-state words and CNT_FOUND.""")
+17 it is the first tracking pass. Three more streams test the threshold
+compare: ACQ_THRESH is set to the best energy of stream 60, which must be
+found. Streams 61 and 62 have their gain tuned so that their best energy is one
+to three units and exactly one unit below it, so neither may be found. No soft
+bits are expected. The final checks read the loop-state words and CNT_FOUND.""")
     offsets = {5: 2.25, 6: -3.5, 17: 1.75, 40: -1.0, 77: 3.0, 100: -2.75, 101: 0.5, 126: -0.25}
     for tag, bins in offsets.items():
         residual = case.rng.uniform(-0.03, 0.03)
         stream = random_stream(case.rng, tag, case.seed * 1000 + tag, frequency=(bins + residual) * 256)
         case.add(stream)
     case.add(Stream(50, case.seed * 1000 + 50, signal=False))
-    for tag in (5, 6, 17, 50, 40, 77, 100, 101, 126, 17, 50):
+
+    # Stream 60 sets ACQ_THRESH to its own best energy. Its gain of 0.8 keeps that
+    # well below the weakest stream above (about 12,000), so those are still found.
+    near = {}
+    for tag, bins in ((60, -0.5), (61, -0.75), (62, 1.25)):
+        residual = case.rng.uniform(-0.03, 0.03)
+        near[tag] = random_stream(case.rng, tag, case.seed * 1000 + tag, frequency=(bins + residual) * 256,
+                                  gain=0.8)
+    threshold, _, _ = first_acquisition(near[60])
+    tune_gain(near[61], threshold - 3, threshold - 1)
+    tune_gain(near[62], threshold - 1, threshold - 1)
+    for stream in near.values():
+        case.add(stream)
+    case.notes.append(f"gains of 61 and 62 tuned to {near[61].gain:.6f} and {near[62].gain:.6f}")
+    case.write(demod.REG_ACQ_THRESH, threshold)
+
+    for tag in (5, 6, 17, 50, 40, 77, 100, 101, 126, 17, 50, 60, 61, 62):
         case.send(tag)
-    for tag in (5, 6, 17, 40, 50, 77, 100, 101, 126):
+    for tag in (5, 6, 17, 40, 50, 77, 100, 101, 126, 60, 61, 62):
         case.check_state(tag)
     case.check_counters(demod.REG_CNT_FOUND, demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
     for entry in case.engine.trace:
@@ -377,8 +416,10 @@ def busy():
     case = Case("busy", 8, """
 Back-to-back symbols of one stream: streams 40, 41 and 42 (40 and 42 share an
 estimate pair), each sent as two consecutive bursts, so the second burst must
-wait for the first one's loop-state write-back.""")
+wait for the first one's loop-state write-back. SMOOTH is written to 0x41, so
+from the third symbol of a stream on the variances are updated with VAR_SHIFT 4.""")
     case.write(demod.REG_LOOP_GAIN, GAIN_SLOW)
+    case.write(demod.REG_SMOOTH, 0x41)
     for tag in (40, 41, 42):
         tracked(case, tag)
     for tag in (40, 41, 42, 40, 42, 41, 40, 42):
