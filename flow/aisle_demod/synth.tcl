@@ -45,9 +45,11 @@ set liberty_args {}
 foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
-# Wires and the clock tree take their share of the period after placement,
-# so gates are mapped against about four fifths of it.
-abc -D [expr {round(0.8 * $clock_period)}] {*}$liberty_args {*}$dont_use_args
+# ABC trades any path that meets its target back to ripple carries for
+# area, and its delays leave out wires and fanout. At four fifths of the
+# period the third placement still had 14-stage MAJ chains on its worst
+# paths, so gates are mapped against three fifths.
+abc -D [expr {round(0.6 * $clock_period)}] {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
