@@ -36,3 +36,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 34,169
+   * - place3 (``place3.rst``)
+     - 8183bc6
+     - placement
+     - -197.5
+     - -4,109
+     - -13.5
+     - not run
+     - not run
+     - 34,153
