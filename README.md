@@ -2,26 +2,45 @@
 
 Aisle-DEMOD is the OFDM demodulator of an all-digital AM IBOC receiver,
 time-shared over up to 128 station streams. The channelizer hands it one
-symbol of one stream at a time on a 32-bit sample link (clk_fe, 368.64 MHz),
-and it returns 8-bit soft bits for the deinterleaver, 21 words of 128 bits a
-symbol (clk_dsp, 1.1 GHz). A register ring (clk_ring, 100 MHz) sets it up.
-The block is hardened flat in ASAP7 as `aisle_demod`, with 11 SRAM macros
-and five regional clock gates on the clk_dsp trunk.
+symbol of one stream at a time on a 32-bit sample link (clk_fe,
+368.64 MHz), and it returns 8-bit soft bits for the deinterleaver, 21 words
+of 128 bits a symbol (clk_dsp, 1.1 GHz). A register ring (clk_ring,
+100 MHz) sets it up. The block is hardened flat in ASAP7 as `aisle_demod`,
+with 11 SRAM macros and five regional clock gates on the clk_dsp trunk.
 
-![placed layout](runs/layout.png)
+![placed layout, flops coloured by unit](runs/layout.png)
+
+*First placement (`runs/place1.rst`): FRONT blue, FFT red, TRACK green,
+CHEST orange, DEMAP purple, packer magenta, macros dark blue.*
 
 ## Status
 
-Not signed off. The design is at its first placement; clock tree, routing
-and sign-off are open.
+**Not signed off.** The design is placed on its floorplan; the clock tree,
+routing, GDS and the whole sign-off run are still to come. The RTL is not
+frozen.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C | >= 0 | see runs/ | |
-| tracking cycles a stream-symbol (bench) | <= 996 | | |
-| scan cycles a burst (bench) | <= 2,560 | | |
-| starting utilization | 56% | | |
-| placed cells | about 50,000 | | |
+| setup WNS after placement, SS 0.63 V 100 C, 5% derate, ideal clocks | about -45 ps or better at this stage, 0 at sign-off | -197.5 ps (TNS -4.1 ns) | place3, 8183bc6 |
+| hold WNS after placement, FF, ideal clocks | 0 at sign-off | -13.5 ps | place3, 8183bc6 |
+| tracking, clk_dsp cycles a stream-symbol (bench) | at most 996 | 804 | bench, e6fbe5c and later |
+| scan, clk_dsp cycles a burst (bench) | at most 2,560 | 2,336 | bench, 98121c6 and later |
+| starting utilization | 56% | 56.0% | place1, floorplan check |
+| placed cells | about 50,000 (plan) | about 100,000 (90,296 synthesized) | place3 |
+| core and die | 1.2:1, fixed at RTL freeze | core 266.3 x 221.9 um, die 270.7 x 226.3 um | place3 |
+| global-route overflow | 0 | 0 | place1 |
+| gated clk_dsp flops | at least 85% | not measured yet | |
+| clock insertion and skew | 350 ps, 80 ps | no tree yet | |
+| idle power against full load | at most 15% | no figure yet (`runs/idle_power.rst`) | |
+| SLVT share | at most 32% | 0 (no repair with SLVT yet) | place3 |
+| static IR drop | at most 3% | not run | |
+
+The size is twice the plan's estimate. The FFT's nine 17-bit products,
+the demapper's twelve multiplier-equivalents at one subcarrier a cycle and
+CHEST's 4,096 flops of staging and average buffer account for most of it
+(`runs/place1.rst`). Only `FFT_BUTTERFLIES` = 2 is implemented.
+
+Open items are listed in `tb/pending` and in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -30,8 +49,10 @@ and sign-off are open.
 | `doc/` | specification, interface, unit rules, design review |
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | bit-exact Python model; writes `tests/cases/` |
+| `tests/cases/` | stimulus and expected output from the model |
+| `tests/unit/` | unit testbenches with their own small checks |
 | `tb/` | self-checking top-level testbench |
-| `sim/` | simulation models of the SRAM macros |
+| `sim/` | simulation models of the SRAM macros and the clock gate |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow on Yosys and OpenROAD, stage by stage |
 | `signoff/` | sign-off configuration and locked limits |
@@ -40,16 +61,20 @@ and sign-off are open.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), Yosys with
-`read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout with
-its Python module, Python 3 with numpy, GNU make, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME` (read in place, never copied).
+The project needs the machine's `signoff` command, which is its sign-off;
+Yosys with `read_slang`; OpenROAD with OpenSTA; Verilator; Icarus Verilog;
+KLayout with its Python module; Python 3 with numpy; GNU make; and the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, read in place
+and never copied.
 
 ## Test command
 
     make ci
 
-This runs the sign-off command's lock, design, bench and mutant checks, the
-flow from synthesis through placement, the early sign-off on the placed
-database, and the floorplan check. `.ci/run` calls it. Build output goes to
-`build/`, which may be a link to a cache folder.
+This runs the sign-off command's lock, design, bench and mutant checks
+beside the flow from synthesis through placement, then the early sign-off
+on the placed database and the floorplan check, and ends with a line
+`ci: N passed, N failed`. `.ci/run` calls it. Build output goes to
+`build/`, which may be a link to a cache folder. `make cases` regenerates
+the test cases from the model, and `make place`, `make groute` and
+`make picture` run the flow stages one by one.
