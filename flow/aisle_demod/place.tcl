@@ -8,7 +8,7 @@ read_sdc constraints/func.sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SLVT only for timing repair after the clock tree
+# SLVT only through timing repair
 set_dont_use [get_lib_cells $dont_use_cells]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
@@ -28,6 +28,15 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
+
+# Setup repair with the ideal clocks of this stage. SLVT cells are allowed
+# here and nowhere earlier, so they stay on the paths that need them.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $dont_use_cells]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 

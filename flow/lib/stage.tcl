@@ -46,6 +46,21 @@ proc report_stage {name} {
   report_worst_slack -min -digits 1 >> $base.rpt
   report_tns -digits 1 >> $base.rpt
   report_design_area >> $base.rpt
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set out [open $base.rpt a]
+  puts $out [format "standard cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+  close $out
   report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -digits 1 > $base.setup.rpt
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $base.hold.rpt
   puts [exec cat $base.rpt]
