@@ -134,7 +134,12 @@ Ports
      - scan chains, inserted after synthesis (``scan_out`` is 0 in RTL)
 
 Every port with a budget is registered at the boundary: the inputs land
-in a flop, the outputs come from a flop. ``sb_ready`` drives the load
+in a flop, the outputs come from a flop. One input also feeds logic
+directly: ``ring_in_valid`` tells the ring node whether a refused request
+has its data word, two cycles before that word reaches the input flop, so
+that a lone refused request is dropped instead of answered with a header
+alone. That path has about 5 ns of the 10 ns cycle after the 4.5 ns
+budget. ``sb_ready`` drives the load
 enable of the output registers directly (see below), and the same enable
 term steps the skid buffer's read pointer and the symbol count, because
 each must know in that cycle whether the word was taken.
