@@ -747,6 +747,13 @@ estimated 7,000 um2 of cells:
 - core width: 1.2 x 194.40 = 233.28 um, 4,320 sites of 0.054 um
 - die: a 2.16 um margin on every side, 237.60 x 198.72 um
 
+The synthesized design is about twice the estimate. In the third
+placement (commit 8183bc6) the cells take 14,691 um2 after scan
+replacement, so the same rule gives a core of 266.33 x 221.94 um and a
+die of 270.65 x 226.26 um, and the macros take 31% of the core. The
+macro positions below scale with the core; the tables give them at the
+estimated outline.
+
 The macros take 41% of the core. Most of that is the six 256x256 macros,
 so the floorplan starts from where their buses go.
 
