@@ -5,7 +5,7 @@ set -euo pipefail
 stage=${1:-3_place}
 netlist=build/aisle_demod/$stage.v
 database=build/aisle_demod/$stage.odb
-build=build/power/$stage
+build=${IDLE_POWER_BUILD:-build/power}/$stage
 
 fail() {
   echo "IDLE_POWER FAIL: $*"
@@ -70,7 +70,6 @@ rm -f "$build/cells_traced.v.new"
 
 # netlist simulator
 sources=(
-  scripts/power/trace.vlt
   rtl/demod_pkg.sv
   "$build/cells_traced.v"
   scripts/power/clock_gates.v

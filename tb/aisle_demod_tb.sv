@@ -142,7 +142,11 @@ module aisle_demod_tb;
     end
   end
 
+  // clk_fe is written once before the first delay. With tracing on, Verilator
+  // 5.046 stops with an internal error (V3Localize) if this process first
+  // writes it after a delay.
   initial begin : fe_clock
+    clk_fe = 1'b0;
     #0.611;
     forever begin
       clk_fe = 1'b1;
@@ -1229,6 +1233,14 @@ module aisle_demod_tb;
     end
   endtask
 
+  // The loop runs in its own process rather than a fork in test_gates,
+  // because Verilator 5.046 stops with an internal error (V3Localize) on that
+  // fork when the placed netlist is traced.
+  initial begin : gate_patterns
+    wait (patterns_running);
+    gate_pattern_loop();
+  end
+
   task automatic test_gates();
     case_t work;
     logic [31:0] gate_setting;
@@ -1246,9 +1258,6 @@ module aisle_demod_tb;
     start_receiver(work);
     start_driver(work);
     patterns_running = 1'b1;
-    fork
-      gate_pattern_loop();
-    join_none
     wait_all_expected();
     wait_driver_done();
     patterns_running = 1'b0;

@@ -116,6 +116,34 @@ def assign_regions(names, drives, loads):
     return regions
 
 
+CELL_KINDS = [
+    ("ICG", "clock gate"),
+    ("DFF", "flop"),
+    ("SDF", "flop"),
+    ("ASYNC_DFF", "flop"),
+    ("DHL", "latch"),
+    ("DLL", "latch"),
+    ("BUF", "buffer"),
+    ("HB", "buffer"),
+    ("INV", "inverter"),
+]
+
+
+def cell_kind(cell):
+    for prefix, kind in CELL_KINDS:
+        if cell.startswith(prefix):
+            return kind
+    return "logic"
+
+
+# a unit's own blocks, the top instance otherwise, and the region for unnamed cells
+def block_of(name, regions):
+    if "." not in name:
+        return regions.get(name, "rest")
+    levels = name.split(".")
+    return ".".join(levels[:2]) if region_of(name) and len(levels) > 2 else levels[0]
+
+
 def read_instances(build, window):
     rows = {}
     for line in (build / f"{window}.instances.tsv").read_text().splitlines():
@@ -162,6 +190,23 @@ def main():
         full = sums["workload"][region]
         idle = sums["idle"][region]
         print(f"{region:<10}{int(full[2]):>8}{full[0] * 1e3:>10.3f}{idle[0] * 1e3:>10.3f}{idle[1] * 1e3:>14.3f}")
+
+    # idle power by cell kind and by block, to show what runs in idle
+    kinds = {window: defaultdict(float) for window in instances}
+    blocks = defaultdict(float)
+    for window, rows in instances.items():
+        for name, (cell, values) in rows.items():
+            if cell.startswith("fake"):
+                continue
+            kinds[window][cell_kind(cell)] += values[3]
+            if window == "idle":
+                blocks[block_of(name, regions)] += values[3]
+    print(f"{'cell kind':<16}{'full mW':>10}{'idle mW':>10}")
+    for kind in sorted(kinds["idle"], key=lambda key: -kinds["idle"][key]):
+        print(f"{kind:<16}{kinds['workload'][kind] * 1e3:>10.3f}{kinds['idle'][kind] * 1e3:>10.3f}")
+    print(f"{'idle by block':<40}{'mW':>10}")
+    for block in sorted(blocks, key=lambda key: -blocks[key])[:12]:
+        print(f"{block:<40}{blocks[block] * 1e3:>10.3f}")
 
     # verdict
     lines = {}
