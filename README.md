@@ -31,7 +31,7 @@ frozen.
 | global-route overflow | 0 | 0 | place1 |
 | gated clk_dsp flops | at least 85% | not measured yet | |
 | clock insertion and skew | 350 ps, 80 ps | no tree yet | |
-| idle power against full load | at most 15% | no figure yet (`runs/idle_power.rst`) | |
+| idle standard-cell power against full load | at most 15% | 2.7% (estimate: no clock tree, placement parasitics) | `runs/idle_power.rst`, place3 |
 | SLVT share | at most 32% | 0 (no repair with SLVT yet) | place3 |
 | static IR drop | at most 3% | not run | |
 
