@@ -46,12 +46,12 @@ foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
 
-# ABC's default script maps for area and ignores the delay target, which
-# left 24 levels in a 27-bit adder (14-stage MAJ chains on the worst paths
-# of the third placement). Delay-driven mapping with choices gives 13
-# levels for about 10% more cells there.
-set abc_script "+strash;dch,-f;map,-D,[expr {round(0.5 * $clock_period)}];topo"
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args
+# Gates are mapped by ABC's default script. A delay-driven script
+# (strash, dch, map -D) shortened a lone 27-bit adder from 24 levels to 13,
+# but on the whole design it added 20% cells and placed 80 ps worse before
+# repair (fifth placement), so the default stands and setup repair at
+# placement takes the remaining paths.
+abc -D [expr {round(0.6 * $clock_period)}] {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
