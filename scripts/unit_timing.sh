@@ -42,7 +42,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   opt -fast;
   synth -top $top -flatten -noabc -run check:;
   dfflibmap -liberty $seq_lib;
-  abc -script \"+strash;dch,-f;map,-D,$((period / 2));topo\" $liberty_args;
+  abc -D $period $liberty_args;
   opt_clean;
   stat $liberty_args;
   write_verilog -noattr $out/netlist.v
