@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Slack is at the slow
+Each row is one run of the flow on the full design. The fourth run was
+stopped (``place5.rst`` says why). Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps uncertainty, from
 the stage's own report with estimated parasitics unless a column says
 otherwise. Figures that rest on the typical-only SRAM views are estimates.
@@ -45,3 +46,21 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 34,153
+   * - place5 (``place5.rst``)
+     - 9a88eae and the delay-driven script
+     - placement and setup repair
+     - +9.8 (-280.7 before repair)
+     - 0
+     - -14.2
+     - not run
+     - not run
+     - 35,847
+   * - place6 (``place6.rst``)
+     - d964910
+     - placement and setup repair
+     - +10.1 (-145.6 before repair)
+     - 0
+     - -14.1
+     - not run
+     - not run
+     - 34,177

@@ -10,8 +10,9 @@ with 11 SRAM macros and five regional clock gates on the clk_dsp trunk.
 
 ![placed layout, flops coloured by unit](runs/layout.png)
 
-*First placement (`runs/place1.rst`): FRONT blue, FFT red, TRACK green,
-CHEST orange, DEMAP purple, packer magenta, macros dark blue.*
+*Sixth placement (`runs/place6.rst`): FRONT blue, FFT red, TRACK green,
+CHEST orange, DEMAP purple, packer magenta, other cells grey, macros dark
+blue.*
 
 ## Status
 
@@ -21,18 +22,18 @@ frozen.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup WNS after placement, SS 0.63 V 100 C, 5% derate, ideal clocks | about -45 ps or better at this stage, 0 at sign-off | -197.5 ps (TNS -4.1 ns) | place3, 8183bc6 |
-| hold WNS after placement, FF, ideal clocks | 0 at sign-off | -13.5 ps | place3, 8183bc6 |
+| setup WNS after placement and setup repair, SS 0.63 V 100 C, 5% derate, ideal clocks | about -45 ps or better at this stage, 0 at sign-off | +10.1 ps, TNS 0 (-145.6 ps before repair) | place6, d964910 |
+| hold WNS after placement, FF, ideal clocks | 0 at sign-off | -14.1 ps, not repaired yet | place6, d964910 |
 | tracking, clk_dsp cycles a stream-symbol (bench) | at most 996 | 804 | bench, e6fbe5c and later |
 | scan, clk_dsp cycles a burst (bench) | at most 2,560 | 2,336 | bench, 98121c6 and later |
-| starting utilization | 56% | 56.0% | place1, floorplan check |
-| placed cells | about 50,000 (plan) | about 100,000 (90,296 synthesized) | place3 |
-| core and die | 1.2:1, fixed at RTL freeze | core 266.3 x 221.9 um, die 270.7 x 226.3 um | place3 |
+| starting utilization | 56% | 56.0% | place1 and place6, floorplan check |
+| placed cells | about 50,000 (plan) | 96,901 (90,296 synthesized) | place6 |
+| core and die | 1.2:1, fixed at RTL freeze | core 266.3 x 221.9 um, die 270.7 x 226.3 um | place6 |
 | global-route overflow | 0 | 0 | place1 |
 | gated clk_dsp flops | at least 85% | not measured yet | |
 | clock insertion and skew | 350 ps, 80 ps | no tree yet | |
 | idle standard-cell power against full load | at most 15% | 2.7% (estimate: no clock tree, placement parasitics) | `runs/idle_power.rst`, place3 |
-| SLVT share | at most 32% | 0 (no repair with SLVT yet) | place3 |
+| SLVT share | at most 32% | 0.3% of placed cells | place6 |
 | static IR drop | at most 3% | not run | |
 
 The size is twice the plan's estimate. The FFT's nine 17-bit products,
