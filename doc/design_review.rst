@@ -39,7 +39,7 @@ First review
      - moderate
      - Only 2 or 4. At 4 the engine fuses pairs of stages, 384 cycles a
        pass plus turnarounds. 1 misses the throughput bounds.
-     - synthesis count at 2 butterflies in ``runs/place2.rst`` (89,854
+     - synthesis count at 2 butterflies in the run records (90,296
        cells); 4 is not implemented, so no count at 4 exists, and the scan
        run's ``scan_symbol_cycles`` at 2 (2,336 against 2,560)
    * - R3. The clk_fe FIFO storage (2,560 flops) and 15% of free clk_dsp
@@ -49,8 +49,9 @@ First review
      - serious
      - FIFO words gated by their write enables, packer registers by their
        load enables, at most 5% of clk_dsp flops free, SLVT kept to repair.
-     - ``scripts/idle_power.sh`` at placement (``runs/idle_power.rst``;
-       no figure yet), and the idle-power figure at sign-off
+     - the idle-power script at placement (2.7% on the third placement, an
+       estimate without the clock tree), and the idle-power figure at
+       sign-off
    * - R4. A clk_ring reset clears the request toggle after an odd number
        of accesses, and clk_dsp performs a phantom access with default
        address and data. A clk_dsp reset clears the acknowledge with the
@@ -117,9 +118,9 @@ First review
      - No blockage in the estimate channels or the DEMAP column. Soft
        blockages only on the narrow gaps between small macros and at the
        channel mouths.
-     - the floorplan check in CI (``runs/floorplan_check.rst``), the
+     - the floorplan check in CI, the
        layout picture and the global route of the first placement, which
-       had no overflow (``runs/place1.rst``)
+       had no overflow
 
 Second review
 -------------

@@ -57,7 +57,7 @@ Open items are listed in `tb/pending` and in `runs/README.rst`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow on Yosys and OpenROAD, stage by stage |
 | `signoff/` | sign-off configuration and locked limits |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and small tools |
 | `runs/` | run table, records and the layout picture |
 
 ## Tools
