@@ -75,7 +75,8 @@ and never copied.
 This runs the sign-off command's lock, design, bench and mutant checks
 beside the flow from synthesis through placement, then the early sign-off
 on the placed database and the floorplan check, and ends with a line
-`ci: N passed, N failed`. `.ci/run` calls it. Build output goes to
+`ci: N passed, N failed`. It takes about 29 minutes on 15 cores
+(`runs/ci.rst`). `.ci/run` calls it. Build output goes to
 `build/`, which may be a link to a cache folder. `make cases` regenerates
 the test cases from the model, and `make place`, `make groute` and
 `make picture` run the flow stages one by one.
