@@ -64,3 +64,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 34,177
+   * - cts_stock (``cts_stock.rst``)
+     - d964910, scratch clock script
+     - stock clock tree, exploratory
+     - -483.0
+     - -61,886
+     - -665.6
+     - not run
+     - not run
+     - not counted
