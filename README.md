@@ -16,9 +16,9 @@ blue.*
 
 ## Status
 
-**Not signed off.** The design is placed on its floorplan; the clock tree,
-routing, GDS and the whole sign-off run are still to come. The RTL is not
-frozen.
+**Not signed off.** The design is placed on its floorplan and meets setup
+there with ideal clocks; the clock tree, routing, GDS and the whole
+sign-off run are still to come. The RTL is not frozen.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -41,7 +41,13 @@ the demapper's twelve multiplier-equivalents at one subcarrier a cycle and
 CHEST's 4,096 flops of staging and average buffer account for most of it
 (`runs/place1.rst`). Only `FFT_BUTTERFLIES` = 2 is implemented.
 
-Open items are listed in `tb/pending` and in `runs/README.rst`.
+No sign-off run exists yet, so `signoff/pending` has no rows; the open
+targets are the rows above without a figure. An exploratory run of the
+stock clock tree builder (`runs/cts_stock.rst`) reached 701 ps of clk_dsp
+insertion and 400 ps of skew, which the planned trunk must bring to 350 ps
+and 80 ps. Known deviations: `ring_in_valid` also feeds logic ahead of its
+input flop (interface document, Ports), and six mutants survive
+(`tb/README.rst`).
 
 ## Layout of the repository
 
