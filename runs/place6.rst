@@ -71,3 +71,11 @@ budget is not in these figures yet):
 Hold is not repaired at this stage; the 14 ps at the fast corner are the
 SRAM inputs' 50 ps hold, which the clock tree's SRAM advance and hold
 repair after it are planned to take.
+
+The scan stitcher walks every flop's clock pin up to its port and notes
+the regional gate it passes. On this placement 15,367 of the 16,331
+clk_dsp flops (94.1%) sit behind the five regional gates (CHEST 6,415,
+FFT 2,987, DEMAP 2,451, TRACK 2,297, FRONT 1,217); the other 964 are in
+``gate_ctrl``, the packer, the FIFO's read side and the reset copies, most
+of them behind local gates of their own. clk_fe has 2,642 flops and
+clk_ring 310.

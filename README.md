@@ -30,8 +30,8 @@ sign-off run are still to come. The RTL is not frozen.
 | placed cells | about 50,000 (plan) | 96,901 (90,296 synthesized) | place6 |
 | core and die | 1.2:1, fixed at RTL freeze | core 266.3 x 221.9 um, die 270.7 x 226.3 um | place6 |
 | global-route overflow | 0 | 0 | place1 |
-| gated clk_dsp flops | at least 85% | not measured yet | |
-| clock insertion and skew | 350 ps, 80 ps | no tree yet | |
+| clk_dsp flops behind the five regional gates | at least 85% | 94.1% (15,367 of 16,331, by the scan stitcher's clock walk) | place6 |
+| clock insertion and skew | 350 ps, 80 ps | no flow tree yet; the stock builder gave 701 ps and 400 ps | cts_stock, d964910 |
 | idle standard-cell power against full load | at most 15% | 2.7% (estimate: no clock tree, placement parasitics) | `runs/idle_power.rst`, place3 |
 | SLVT share | at most 32% | 0.3% of placed cells | place6 |
 | static IR drop | at most 3% | not run | |
