@@ -71,5 +71,7 @@ dict for {name net} $touched {
 puts "ECO: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1
+# The router's later passes stall on a few windows (route.tcl), so the
+# ECO's route stops after six.
+detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 6
 save_stage 5_2_eco

@@ -140,9 +140,13 @@ set middle [expr {$core_height / 2}]
 place_at *sym_buf0* 24.0 [expr {$middle + 1.5}] MY
 place_at *sym_buf1* 24.0 [expr {$middle - 1.5 - 42.0}] MY
 
-# FFT working banks beside the FFT logic, pins west towards it.
-place_at *fft_bank0* [expr {$estimate_left - 14.0}] [expr {$middle + 1.5}] R0
-place_at *fft_bank1* [expr {$estimate_left - 14.0}] [expr {$middle - 1.5 - 33.6}] R0
+# FFT working banks beside the FFT logic, pins west towards it. At this x
+# the core's M9 straps at 70.36 um (VDD) and 76.36 um (VSS) both lie over
+# the banks' M8 straps (power.tcl, register-file grid), and a 6.5 um
+# channel stays between them and the estimate banks.
+set fft_x [expr {$estimate_left - 17.9}]
+place_at *fft_bank0* $fft_x [expr {$middle + 1.5}] R0
+place_at *fft_bank1* $fft_x [expr {$middle - 1.5 - 33.6}] R0
 
 # Loop state in the north-west, pins east towards TRACK, clear of the
 # north pin span.

@@ -21,6 +21,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 # passes, so each stack is two cuts wide.
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
+# register-file grid
+# The FFT banks are 8.36 um wide. With the SRAM grid's M5 pitch, the M8
+# straps over them span under 5 um per net, and the core's M9 straps stand
+# 6 um apart, so one net was left unjoined (signoff's grid check: VDD
+# island on both banks). M5 straps 3.9 um apart from 0.1 um inside the
+# macro give M8 straps 7.9 um long per net; the floorplan places the banks
+# so that one M9 strap of each net lies across them.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.5 1.5 1.5 1.5}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.12 -pitch 3.9 -offset 0.1
+add_pdn_stripe -grid regfiles -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 2.0
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8}
+add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
+
 # macro grid
 # The SRAM supply pins are M4 bars. M5 straps cross them, and M8 straps
 # cross the M5 straps and the core's M9 straps.

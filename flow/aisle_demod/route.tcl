@@ -79,9 +79,9 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   # The third route's passes 4 to 9 each took 5 to 7 minutes on two
   # cores and moved from 233 to 180 markers, so the router stops after
-  # twelve passes. The stage then always saves its database, and what is
+  # eight passes. The stage then always saves its database, and what is
   # left is listed in the DRC report.
-  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 12
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 8
   check_antennas -report_file $build_dir/reports/5_route.antenna.rpt
   save_stage 5_route
   report_design_area
