@@ -145,3 +145,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 90,384 synthesized cells
+   * - logic3 (``logic3.rst``)
+     - 36a6009 with the synthesis of ``logic3.rst``, 2_floorplan
+     - sign-off rtl check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 90,705 synthesized cells

@@ -70,6 +70,7 @@ with ``synth -nofsm`` and the check run on its floorplan database (run
 logic2, ``-D stage=2_floorplan``): 349 RTL registers still had no partner
 (``u_packer.fill`` and ``u_demap.issue_count`` among them) and 6,358 of
 19,272 next states were unproved, so FSM extraction is not the cause and
-the change was not kept. The cause is still open. Gate simulation and the
+the change was not kept. Run logic3 found the cause in the synthesis
+script, which renamed and merged flops. Gate simulation and the
 equivalence between the synthesized and final netlists both pass, so the
 netlists do what the bench expects.

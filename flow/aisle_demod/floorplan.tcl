@@ -42,11 +42,16 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+
+# The outline was fixed at RTL freeze from the netlist of that day, so
+# later synthesis changes do not move the macros and pins. The utilization
+# it gives today is only reported.
+set core_width 266.328
+set core_height 221.94
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.2f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -19,15 +19,54 @@ foreach lib [kit_macro_libs] {
 read_slang {*}$rtl_files --top $design
 hierarchy -check -top $design
 
+# Memories to flops
+# Unpacked arrays and case tables arrive as memories. They are mapped before
+# the memory passes, which would widen constant-address words into one
+# register (u_fft.bank_pair[0][53:0]) and fold output registers into ROM read
+# ports, so that every flop keeps its RTL name.
+yosys proc
+memory_map
+flatten
+
+# Coarse synthesis
+# Every opt runs with -keepdc, so that Yosys neither merges unreset flops
+# with the same input nor assumes their power-up value. The RTL copies some
+# flops on purpose (u_rst_*.staged_n, u_chest.bank_address), and the rtl
+# check starts each RTL flop from any value. Without FSM recoding the state
+# registers keep their RTL encoding.
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+# Fine synthesis
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+
 # Adders are mapped to a Han-Carlson prefix tree in place of the default
 # ripple carry, which was 37 ps a bit at the slow corner and set the worst
 # paths of the first placements.
-synth -top $design -flatten -noabc -booth -run :fine
-opt -fast -full
-memory_map
-opt -full
 techmap -map +/techmap.v -map +/choices/han-carlson.v
-opt -fast
+opt -fast -keepdc
+
+# Unreset flops with a constant input are tied off once merging is over.
+# The shift code of u_cmul0 stays, because its input is the constant
+# SHIFT_16 and the rtl check can neither prove nor simulate what it selects.
+select -set folded {t:*DFF*} {w:u_fft.u_cmul0.*_shift} {%ci1:+[Q]} %d
+opt_dff @folded
+opt_clean
+
 synth -top $design -flatten -noabc -run check:
 
 # Flops keep their RTL names, so equivalence checks line up.

@@ -71,10 +71,11 @@ No whole sign-off run exists. The sign-off command's function checks pass
 (run function1: lock, design, bench, coverage, mutants), its crossings
 check passes on the clock tree database (cross2), and on the third
 route's global-route database placement, structure, equivalence and gate
-simulation pass while rtl, macros and grid fail (logic1). Those three
-misses are in `signoff/pending`. The rtl check finds about 350 RTL
-registers without a partner in the netlist, and synthesis without FSM
-extraction did not change that (logic2). The FFT banks' VDD is an island because
+simulation pass while rtl, macros and grid fail (logic1). The rtl check
+failed because synthesis renamed memory flops, merged the RTL's duplicate
+flops and kept old FSM state registers. With the synthesis script changed,
+the rtl check passes on the floorplan database (logic3), and the later
+stages have not been rebuilt on that netlist yet. The FFT banks' VDD is an island because
 their short M8 stripes meet no M9 VDD strap; two grid changes that would
 reach it stopped pdngen with unrepairable channels, so that fix is still
 open. Known deviations: `ring_in_valid` also feeds logic
