@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_WELLTAP" || [string match *TAPCELL* [$master getName]]} {
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {TAPCELL|FILLER|DECAP} [$master getName]]} {
     continue
   } elseif {![regexp {^(place|rebuffer|split|clone|wire|max_|load_slew|input|output)} [$inst getName]]} {
     set cell_area [expr {$cell_area + $area}]

@@ -34,7 +34,9 @@ check idle_power scripts/idle_power.sh 6_final
 check slvt_share env STAGE=6_final openroad -exit -no_init -threads 2 scripts/slvt_share.tcl
 check utilization env STAGE=6_final openroad -exit -no_init -threads 2 scripts/utilization.tcl
 check clock_report env STAGE=6_final openroad -exit -no_init -threads 4 scripts/clock_report.tcl
-check floorplan env CHECK_DB=build/aisle_demod/6_final.odb openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
+# The floorplan check reads the placed database: the final one also holds
+# fill, tree and repair cells, which the starting utilization leaves out.
+check floorplan env CHECK_DB=build/aisle_demod/3_place.odb openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 wait $signoff_pid
 signoff_status=$?
