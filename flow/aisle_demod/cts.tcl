@@ -78,31 +78,20 @@ foreach region [concat $regions free_west free_east] {
 }
 puts [format "clk_dsp flops behind the regional gates: %d of %d (%.1f%%)" $flop_gated $flop_total [expr {100.0 * $flop_gated / $flop_total}]]
 
-# Regional gates at their regions' centroids
+# Every clock gate goes where the tree builder will root its net, at the
+# middle of the box of its loads, or of its gate loads where it has any.
+# The builder moves a gate there itself, but only after the net above it
+# has been wired to the old place, which left local gates up to 100 um
+# from their drivers.
 foreach region $regions {
-  set members $sinks($region)
-  if {[info exists macro_pins($region)]} {
-    set members [concat $members $macro_pins($region)]
+  set site($region) [place_gate $gate($region)]
+  place_enable $gate($region)
+  puts [format "gate %-6s at %s um" $region [microns $site($region)]]
+}
+foreach side {free_west free_east} {
+  foreach net $gated_nets($side) {
+    place_gate [[$net getFirstOutput] getInst]
   }
-  lassign [centroid $members] x y
-  set site($region) [list $x $y]
-  $gate($region) setLocation $x $y
-
-  # The enable flop sits beside its gate, because the gate's clock is
-  # early and the enable path loses the subtree delay.
-  set enable_net [[input_iterm $gate($region) ENA] getNet]
-  set driver [$enable_net getFirstOutput]
-  set offset 2
-  while {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    $inst setLocation [expr {$x - $offset * $dbu}] $y
-    if {![is_clock_buffer $inst]} {
-      break
-    }
-    set driver [[[input_iterm $inst A] getNet] getFirstOutput]
-    incr offset 2
-  }
-  puts [format "gate %-6s at %.1f %.1f um" $region [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 foreach side {free_west free_east} {
   set site($side) [centroid $sinks($side)]
@@ -138,19 +127,45 @@ foreach branch [concat $regions free_west free_east] {
   lappend tap_inputs [input_iterm $tap($branch) A]
   puts [format "tap %-10s %s at %s um" $branch [$tap($branch) getName] [microns [$tap($branch) getLocation]]]
 }
-insert_driver $clk_dsp_net $tap_inputs BUFx16f_ASAP7_75t_L [list $centre_x $centre_y] clk_dsp_centre
+insert_driver $clk_dsp_net $tap_inputs BUFx24_ASAP7_75t_L [list $centre_x $centre_y] clk_dsp_centre
 set centre [new_driver [lindex $tap_inputs 0]]
+
+# Relays on the long arms. A tap 170 um from the centre sees so slow an
+# edge at the clock report's wire RC that the tap itself takes 50 to 60 ps.
+# Arms over 80 um get a buffer halfway, on the path that runs along the
+# centre band first and then north or south. The trunk buffers are BUFx24,
+# which loads its input no more than BUFx16f does.
+set relay_nets {}
+foreach branch [concat $regions free_west free_east] {
+  lassign [$tap($branch) getLocation] x y
+  set along [expr {$x - $centre_x}]
+  set across [expr {$y - $centre_y}]
+  set half [expr {(abs($along) + abs($across)) / 2}]
+  if {$half <= 40 * $dbu} {
+    continue
+  }
+  if {abs($along) >= $half} {
+    set relay_xy [list [expr {$centre_x + ($along < 0 ? -$half : $half)}] $centre_y]
+  } else {
+    set rest [expr {$half - abs($along)}]
+    set relay_xy [list $x [expr {$centre_y + ($across < 0 ? -$rest : $rest)}]]
+  }
+  set tap_input [input_iterm $tap($branch) A]
+  insert_driver [output_net $centre] [list $tap_input] BUFx24_ASAP7_75t_L $relay_xy clk_dsp_relay_$branch
+  lappend relay_nets [[$tap_input getNet] getName]
+  puts [format "relay %-10s at %s um" $branch [microns $relay_xy]]
+}
 
 set port_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
 set entry_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set centre_input [input_iterm $centre A]
-insert_driver $clk_dsp_net [list $centre_input] BUFx16f_ASAP7_75t_L [list $entry_x [expr {[$die yMin] + 6 * $dbu}]] clk_dsp_entry
+insert_driver $clk_dsp_net [list $centre_input] BUFx24_ASAP7_75t_L [list $entry_x [expr {[$die yMin] + 6 * $dbu}]] clk_dsp_entry
 set entry [new_driver $centre_input]
 puts "trunk: [$entry getName] at [microns [$entry getLocation]], [$centre getName] at [microns [$centre getLocation]]"
 detailed_placement
 
 # Trunk wires at double width and spacing
-set trunk_nets [list clk_dsp [[$centre_input getNet] getName] [[[input_iterm $tap(front) A] getNet] getName]]
+set trunk_nets [concat [list clk_dsp [[$centre_input getNet] getName] [[output_net $centre] getName]] $relay_nets]
 foreach region $regions {
   lappend trunk_nets [[[input_iterm $gate($region) CLK] getNet] getName]
 }
@@ -181,10 +196,30 @@ foreach clock {clk_fe clk_ring} {
 set tree_nets [lsort -unique $tree_nets]
 puts "clock nets given to the tree builder: [llength $tree_nets]"
 
+# Clusters of up to 30 registers within 60 um, on BUFx16f leaves, take a
+# level off the larger trees, and local gates are clustered only with
+# close neighbours. Two settings keep leaves off distant branch points.
+# The default unbalance ratio of 0.6 forces each half of a branch to take
+# nearly half of the clusters, which hung TRACK and FFT leaves on branches
+# 100 um away. Obstruction-aware placement pushed branch buffers out of
+# the estimate banks to the banks' corners, and the legalizer moves them
+# a shorter way.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+  -clustering_unbalance_ratio 0.9 -no_obstruction_aware \
+  -apply_ndr none
+
+# The tree builder may still have moved a regional gate a little, so its
+# tap and enable flop follow it.
+foreach region $regions {
+  lassign [$gate($region) getLocation] x y
+  $tap($region) setLocation [expr {$x - 4 * $dbu}] $y
+  place_enable $gate($region)
+}
 detailed_placement
 
 # The detached SRAM clock pins are listed for the next step.

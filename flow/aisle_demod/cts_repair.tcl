@@ -11,7 +11,10 @@ set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_wire_rc -clock -layer M5
+
+# Clock wires keep the platform's RC here, the one that the clock report
+# estimates with. Padding measured at the M5 value that the tree builder
+# uses left the branches 26 ps apart in the report.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,35 +36,6 @@ foreach line [split [string trim [read $listing]] \n] {
   lappend detached [list $iterm [$block findNet $net_name] $region]
 }
 close $listing
-
-# SRAM clock pins hang one level above the leaf buffers: on the input net
-# of the nearest buffer that drives flops of the same region. That gives
-# the macros about one buffer delay of advance.
-foreach entry $detached {
-  lassign $entry iterm old_net region
-  lassign [iterm_xy $iterm] macro_x macro_y
-  set best ""
-  set best_distance 0
-  foreach buffer [subtree_buffers $old_net] {
-    if {![drives_flops $buffer]} {
-      continue
-    }
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    $iterm connect $old_net
-    puts "macro [[$iterm getInst] getName] [[$iterm getMTerm] getName]: no leaf buffer, back on [$old_net getName]"
-  } else {
-    set upper [[input_iterm $best A] getNet]
-    $iterm connect $upper
-    puts [format "macro %s %s: on %s, %.1f um from its leaf buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$upper getName] [expr {double($best_distance) / $dbu}]]
-  }
-}
 
 # The tree is built: the SDC is read again, so that port budgets follow
 # the registers' mean arrival and every clock is propagated.
@@ -167,12 +141,38 @@ proc group_means {} {
 
 # The pin that a group's delay stages go in front of
 proc group_pad_pin {group} {
-  if {[regexp {clk_dsp_tap_free} [$group getName]] || [regexp {^u_cg_[a-z]+\.u_icg$} [$group getName]]} {
-    set regs [[ord::get_db_block] findNet "[[output_net $group] getName]_regs"]
-    if {$regs eq "NULL"} {
+  set name [$group getName]
+  if {[regexp {clk_dsp_tap_free} $name] || [regexp {^u_cg_[a-z]+\.u_icg$} $name]} {
+    set net [output_net $group]
+    set regs [[ord::get_db_block] findNet "[$net getName]_regs"]
+    if {$regs ne "NULL"} {
+      return [input_iterm [[$regs getFirstOutput] getInst] A]
+    }
+    if {![regexp {clk_dsp_tap_free} $name]} {
       return ""
     }
-    return [input_iterm [[$regs getFirstOutput] getInst] A]
+
+    # The tree builder leaves a free tap's net alone, because a buffer
+    # drives it, so the registers on it get a driver of their own here.
+    set driver_name [string map {_tap_ _flops_} $name]
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match $driver_name* [$load getName]]} {
+        return [input_iterm $load A]
+      }
+      if {![is_clock_gate $load] && ![is_clock_buffer $load]} {
+        lappend flops $iterm
+      }
+    }
+    if {![llength $flops]} {
+      return ""
+    }
+    insert_driver $net $flops BUFx12f_ASAP7_75t_L [$group getLocation] $driver_name
+    return [input_iterm [new_driver [lindex $flops 0]] A]
   }
   return [input_iterm $group CLK]
 }
@@ -184,6 +184,8 @@ proc pad_pin {iterm stages name} {
   }
 }
 
+# The first round rounds down, so that no group passes the latest one in
+# its branch and raises the target of the next round.
 set stage_delay 18.0
 for {set round 1} {$round <= 2} {incr round} {
   set means [group_means]
@@ -198,7 +200,8 @@ for {set round 1} {$round <= 2} {incr round} {
   set count 0
   dict for {key mean} $means {
     lassign $key branch group
-    set stages [expr {int(round(([dict get $latest $branch] - $mean) / $stage_delay))}]
+    set short [expr {([dict get $latest $branch] - $mean) / $stage_delay}]
+    set stages [expr {int($round == 1 ? floor($short) : round($short))}]
     if {$stages < 1 || $group eq ""} {
       continue
     }
@@ -224,11 +227,91 @@ for {set round 1} {$round <= 2} {incr round} {
   set stage_delay [expr {max(5.0, $total / [dict size $padded])}]
 }
 
-# SRAM clock advance: each macro clock pin is brought to about 25 ps ahead
-# of its branch's mean.
+# Latest arrival at the loads of a clock net, slow corner, in ps
+proc load_arrival {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set latest ""
+  foreach pin [net_pins $net $loads] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrivals clk_dsp slow]} {
+      set time [expr {[dict get $arrivals clk_dsp slow] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+
+# SRAM clock pins go back on their region's tree above its local gates,
+# after the group padding, on the net within 40 um whose loads are closest
+# in time below the region's mean less the advance and one buffer, or else
+# on the nearest net that is early enough. The BUFx2 padding stages are
+# left out, since the extra wire slows them and the group behind them.
+# Each pin gets a BUFx8 of its own, because a macro clock pin loads 25 fF
+# and slowed every flop on a shared leaf net by about 30 ps. BUFx2 stages
+# then make up the rest.
 set advance 25.0
 set means [branch_means]
+set candidates {}
+foreach entry $detached {
+  lassign $entry iterm old_net region
+  if {[dict exists $candidates $region]} {
+    continue
+  }
+  set nets {}
+  foreach buffer [subtree_buffers $old_net] {
+    set net [output_net $buffer]
+    if {$net eq "NULL" || [string match clk_dsp_group_pad* [$buffer getName]]} {
+      continue
+    }
+    set arrival [load_arrival $net]
+    if {$arrival ne ""} {
+      lappend nets [list $net $arrival {*}[$buffer getLocation]]
+    }
+  }
+  dict set candidates $region $nets
+}
 set macro_count 0
+foreach entry $detached {
+  lassign $entry iterm old_net region
+  set target [expr {[dict get $means $region] - $advance - 25.0}]
+  lassign [iterm_xy $iterm] macro_x macro_y
+  set best $old_net
+  set best_cost ""
+  foreach candidate [dict get $candidates $region] {
+    lassign $candidate net arrival x y
+    if {$arrival > $target} {
+      continue
+    }
+    set distance [expr {double(abs($x - $macro_x) + abs($y - $macro_y)) / $dbu}]
+    set cost [expr {$distance <= 40 ? $target - $arrival : 1000 + $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  $iterm connect $best
+  puts [format "macro %s %s: on %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
+}
+estimate_parasitics -placement
+foreach entry $detached {
+  set iterm [lindex $entry 0]
+  insert_driver [$iterm getNet] [list $iterm] BUFx8_ASAP7_75t_L [iterm_xy $iterm] clk_dsp_macro_$macro_count
+  incr macro_count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock advance: each macro clock pin is brought to about 25 ps ahead
+# of its branch's mean.
+set means [branch_means]
+set padding {}
 foreach entry $detached {
   lassign $entry iterm old_net region
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -237,19 +320,23 @@ foreach entry $detached {
   set early [expr {[dict get $means $region] - $advance - $arrival}]
   set stages [expr {int(round($early / $stage_delay))}]
   puts [format "macro %s %s: %.1f ps ahead of its region, %d stages" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$early + $advance}] [expr {max(0, $stages)}]]
+  lappend padding [list $iterm $stages]
+}
+set macro_count 0
+foreach entry $padding {
+  lassign $entry iterm stages
   if {$stages > 0} {
-    pad_pin $iterm $stages clk_dsp_macro_pad_$macro_count
+    pad_pin [input_iterm [new_driver $iterm] A] $stages clk_dsp_macro_pad_$macro_count
     incr macro_count
   }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Tap padding: every branch gets its own driver stage beside the centre
+# Tap padding: every branch gets its own driver stage next to the centre
 # buffer, so that the long wire to each tap has the same strong driver,
-# and the earlier branches then get more stages there until their mean
-# leaf arrival meets the latest branch's. The stages sit next to each
-# other, so each adds about the same delay.
+# and the earlier branches then get more stages until their mean leaf
+# arrival meets the latest branch's.
 set pad_cell BUFx16f_ASAP7_75t_L
 set centre_xy [[$centre_net getFirstOutput] getInst]
 set centre_xy [$centre_xy getLocation]
@@ -259,11 +346,51 @@ proc pad_branch {branch stages round} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set loads {}
     foreach iterm [$centre_net getITerms] {
-      if {[$iterm isInputSignal] && [regexp "clk_dsp_(tap|pad)_$branch" [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [regexp "clk_dsp_(tap|pad|relay)_$branch" [[$iterm getInst] getName]]} {
         lappend loads $iterm
       }
     }
     insert_driver $centre_net $loads $pad_cell $centre_xy clk_dsp_pad_${branch}_${round}_$stage
+  }
+}
+
+# Each branch's stages are laid out in chain order on the line from the
+# centre towards its relay or tap, 3 um apart. Stacked at the centre, the
+# seven chains formed a knot of BUFx16f pins where the fourth route's
+# detailed router left all of its 215 markers.
+proc spread_branch {branch} {
+  global centre_net centre_xy dbu
+  set chain {}
+  set net $centre_net
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp "clk_dsp_(tap|pad|relay)_$branch" [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    if {$next eq "" || ![string match clk_dsp_pad_* [$next getName]]} {
+      break
+    }
+    lappend chain $next
+    set net [output_net $next]
+  }
+  if {$next eq "" || ![llength $chain]} {
+    return
+  }
+  lassign $centre_xy x0 y0
+  lassign [$next getLocation] x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  if {$length < $dbu} {
+    return
+  }
+  set step [expr {min(3.0 * $dbu, $length / ([llength $chain] + 1))}]
+  set index 1
+  foreach inst $chain {
+    set along [expr {$index * $step / $length}]
+    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $along)}] [expr {round($y0 + ($y1 - $y0) * $along)}]
+    incr index
   }
 }
 
@@ -280,19 +407,25 @@ set branches [concat $regions free_west free_east]
 show_means "before padding" [branch_means]
 foreach branch $branches {
   pad_branch $branch 1 1
+  spread_branch $branch
 }
 detailed_placement
 estimate_parasitics -placement
 
-set stage_delay 15.0
+# Round 2 rounds down for the same reason. A BUFx16f stage beside the
+# centre measured 18.4 to 18.8 ps, and the 15 ps guessed before made round
+# 2 overshoot by 35 ps, which round 3 then added to every other branch.
+set stage_delay 18.5
 for {set round 2} {$round <= 3} {incr round} {
   set before [branch_means]
   set latest [show_means "padding round $round" $before]
   set added {}
   foreach branch $branches {
-    set stages [expr {int(round(($latest - [dict get $before $branch]) / $stage_delay))}]
+    set short [expr {($latest - [dict get $before $branch]) / $stage_delay}]
+    set stages [expr {int($round == 2 ? floor($short) : round($short))}]
     if {$stages > 0} {
       pad_branch $branch $stages $round
+      spread_branch $branch
       dict set added $branch $stages
     }
   }

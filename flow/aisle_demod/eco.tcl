@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 
 set_dont_use [get_lib_cells $dont_use_cells]
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization 75
 
 # Shift paths run through the SI pins, so scan_en is left free for hold.

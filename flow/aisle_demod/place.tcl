@@ -16,6 +16,12 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1 -timing_driven -routabil
 
 source flow/aisle_demod/scan.tcl
 
+# Port buffers
+# The fourth route's sign-off found five ports that met logic directly
+# (the three resets, sb_ready and scan_out[9]), so every input and output
+# but the clocks gets a buffer of its own.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L

@@ -59,6 +59,60 @@ proc walk_clock {net region} {
   }
 }
 
+# Moves a clock gate to the middle of its loads' box, gates below it
+# first, and returns the new place.
+proc place_gate {gate} {
+  set loads {}
+  set gate_loads {}
+  foreach iterm [[output_net $gate] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      place_gate $inst
+      lappend gate_loads $iterm
+    }
+    lappend loads $iterm
+  }
+  if {[llength $gate_loads]} {
+    set loads $gate_loads
+  }
+  set x_values {}
+  set y_values {}
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    lappend x_values $x
+    lappend y_values $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$x_values] + [tcl::mathfunc::max {*}$x_values]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$y_values] + [tcl::mathfunc::max {*}$y_values]) / 2}]
+  $gate setLocation $x $y
+  list $x $y
+}
+
+# The enable flop of a regional gate, and any buffers after it, sit in a
+# row beside the gate, because the gate's clock is early and the enable
+# path loses the subtree delay.
+proc place_enable {gate} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$gate getLocation] x y
+  set driver [[[input_iterm $gate ENA] getNet] getFirstOutput]
+  set offset 2
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    $inst setLocation [expr {$x - $offset * $dbu}] $y
+    if {![is_clock_buffer $inst]} {
+      break
+    }
+    set driver [[[input_iterm $inst A] getNet] getFirstOutput]
+    incr offset 2
+  }
+}
+
 proc centroid {iterms} {
   set sum_x 0
   set sum_y 0
@@ -99,23 +153,6 @@ proc insert_driver {net iterms cell xy name} {
 
 proc new_driver {iterm} {
   [[$iterm getNet] getFirstOutput] getInst
-}
-
-proc drives_flops {inst} {
-  set net [output_net $inst]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $load] && ![is_clock_buffer $load]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc subtree_buffers {net} {
