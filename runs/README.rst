@@ -146,7 +146,7 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - 90,384 synthesized cells
    * - logic3 (``logic3.rst``)
-     - 36a6009 with the synthesis of ``logic3.rst``, 2_floorplan
+     - 36a6009 with the synthesis of c8de48f, 2_floorplan
      - sign-off rtl check
      - not run
      - not run
@@ -154,3 +154,30 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 90,705 synthesized cells
+   * - route4 (``route4.rst``)
+     - 36a6009
+     - whole flow to GDS without the ECO stage, whole sign-off run (SIGNOFF FAIL)
+     - -2.9 (sign-off, extracted)
+     - -7.4
+     - -19.3 (SS), -12.4 (FF)
+     - 0
+     - 215 router markers; 6,665 deck markers in a fifth of the die
+     - 116,514 cells
+   * - run5 (``route4.rst``, ``cts2.rst``)
+     - c8de48f
+     - global route; detailed route stopped in its second pass for memory
+     - -0.7 (global-route parasitics)
+     - -0.7
+     - +1.8
+     - 0
+     - 22,463 router markers after the first pass
+     - 116,663 cells
+   * - run6 (``cts2.rst``)
+     - 660c782
+     - new clock stage through global route
+     - -0.4 (global-route parasitics)
+     - -0.7
+     - +5.0
+     - 0
+     - detailed route not finished
+     - 112,510 cells
