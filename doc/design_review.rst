@@ -49,9 +49,10 @@ First review
      - serious
      - FIFO words gated by their write enables, packer registers by their
        load enables, at most 5% of clk_dsp flops free, SLVT kept to repair.
-     - the idle-power script at placement (2.7% on the third placement, an
-       estimate without the clock tree), and the idle-power figure at
-       sign-off
+     - the idle-power script on the routed and extracted fourth route
+       (run record ``route4``): idle standard-cell power 5.6% of the
+       workload's (1.45 mW against 25.74 mW), and sign-off's power check
+       passes on the same database
    * - R4. A clk_ring reset clears the request toggle after an odd number
        of accesses, and clk_dsp performs a phantom access with default
        address and data. A clk_dsp reset clears the acknowledge with the
@@ -110,11 +111,12 @@ First review
        tap is padded until the seven subtrees' mean leaf latencies agree.
        The skew limit is split into 30 ps in a region, 20 ps between
        regions and 20 to 30 ps of SRAM advance.
-     - the clock report on the second clock tree (run record ``cts``):
-       branch means at the slow corner within 23 ps of each other after
-       padding, but skew inside a region still up to 152 ps and 202 ps
-       over all of clk_dsp, so the fix is only partly carried out and the
-       80 ps limit is open
+     - the clock report on the routed fourth route (run record
+       ``route4``): 210.6 ps of skew over all of clk_dsp at the slow
+       corner, and the rebuilt clock stage of run6 (run record ``cts2``):
+       branch means within 10 ps, but 139.8 ps over all of clk_dsp with
+       116.8 ps inside DEMAP, so the fix is only partly carried out and
+       the 80 ps limit is open
    * - R10. Soft blockages over the estimate channels push their 1,044 pin
        registers and the pair mux into the centre band, already 72% full
        before repair, and every pin net then crosses the channel mouth.
@@ -124,8 +126,9 @@ First review
        channel mouths.
      - the floorplan check in CI, the
        layout picture and the global route of the first placement, which
-       had no overflow, and the global route after the clock tree with
-       115,440 cells (run record ``route1``), also without overflow
+       had no overflow, and the global routes after the clock tree with
+       115,440 cells (run record ``route1``) and 116,514 cells (run
+       record ``route4``, M3 at 39.7%), also without overflow
 
 Second review
 -------------

@@ -10,79 +10,75 @@ with 11 SRAM macros and five regional clock gates on the clk_dsp trunk.
 
 ![placed layout, flops coloured by unit](runs/layout.png)
 
-*Third route's global-route database (`runs/route3.rst`, commit
-b4bc4c7), tree and repair buffers included: FRONT blue, FFT red, TRACK
-green, CHEST orange, DEMAP purple, packer magenta, other cells grey,
-macros dark blue.*
+*Final database of the fourth route (`runs/route4.rst`, commit 36a6009),
+fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange, DEMAP
+purple, packer magenta, other cells grey, macros dark blue.*
 
 ## Status
 
-**Not signed off.** The flow runs from synthesis through the scripted
-clock tree and global route, but no detailed route has converged yet, so
-there is no GDS and no whole sign-off run. The second route stopped with
-about 22,000 M3 shorts at the power grid's via stacks (`runs/route2.rst`).
-With the stacks two cuts wide, the third route's detailed pass fell from
-22,801 markers to 180 in nine passes but slowed to one pass every five to
-seven minutes on two cores, and it was stopped to land (`runs/route3.rst`).
-The sign-off command's checks that need no routed layout were run on the
-third route's global-route database (`runs/logic1.rst`), and every known
-miss stands in `signoff/pending` with its figure. The RTL is frozen
-(below).
+**Not signed off.** The fourth route (commit 36a6009) went from synthesis
+to GDS, and the sign-off command ran every check on it: `SIGNOFF FAIL`,
+with 22 checks passed, rtl, drc, slack, clocks and electrical failed and
+routing open (`runs/route4.rst`). Every miss stands in `signoff/pending`
+with its figure. Since that run, synthesis keeps the RTL's flops so that
+the rtl check passes (run logic3, on the floorplan), the clock stage has
+been rebuilt (`runs/cts2.rst`), ports get buffers at placement, and the
+trunk rule is triple width. Run6 took the new clock stage through global
+route; none of these changes has reached a routed database yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup WNS, SS 0.63 V 100 C, 5% derate, func | 0 at sign-off | -1.4 ps, TNS -3.0 ps after global-route repair (global-route parasitics); -101.6 ps before | route3, b4bc4c7 |
-| hold WNS, FF, func | 0 at sign-off | -5.1 ps after global-route repair; -79.8 ps before | route3, b4bc4c7 |
-| clk_dsp insertion, slow and fast corner | at most 350 ps | 588.6 ps and 401.9 ps (placement parasitics) | route3's tree, b4bc4c7 |
-| clk_dsp skew over flops and macro clock pins | at most 80 ps | 207.7 ps and 153.2 ps | route3's tree, b4bc4c7 |
-| clk_fe insertion and skew, slow corner | 350 ps, 80 ps | 236.5 ps, 47.8 ps | route3's tree, b4bc4c7 |
-| clk_ring insertion and skew, slow corner | 350 ps, 80 ps | 99.4 ps, 3.1 ps | route3's tree, b4bc4c7 |
-| clk_dsp flops behind the five regional gates | at least 85% | 94.1% (0.5% clocked every cycle) | route3's tree, own clock report |
-| tracking, clk_dsp cycles a stream-symbol (bench) | at most 996 | 804 | function1, d892723 |
-| scan, clk_dsp cycles a burst (bench) | at most 2,560 | 2,336 | function1, d892723 |
-| RTL line and branch coverage | at least 90% each | 100% and 100%, ten points excluded with reasons | function1, d892723 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | function1, d892723 |
-| starting utilization | 56% | 55.95% | own utilization script, 2_floorplan |
-| placed cells | about 50,000 (plan) | 96,409 placed, 116,075 after tree and repair | route3, b4bc4c7 |
-| core and die | 1.2:1, fixed at RTL freeze | core 266.33 x 221.94 um, die 270.65 x 226.26 um | floorplan of 6f790b8 |
-| global-route overflow | 0 | 0 | route3, b4bc4c7 |
-| idle standard-cell power against full load | at most 15% | 2.7% (estimate: no clock tree, placement parasitics) | `runs/idle_power.rst`, place3 |
-| SLVT share | at most 32% of placed cells | 0.5% | route3, b4bc4c7 |
-| detailed-route markers | 0 | 180 when stopped in the ninth pass | route3, b4bc4c7 |
-| static IR drop, DRC, LVS, shift-mode timing | 3%, clean, clean, 0 | not run: no routed database | |
+| setup WNS, SS 0.63 V 100 C, 5% derate | 0 | func -2.9 ps (4 endpoints, TNS -7.4 ps); shift met | sign-off, route4, 36a6009 |
+| hold WNS, SS / TT / FF | 0 | -19.3 / -11.5 / -12.4 ps in both modes, all from `scan_in` ports | sign-off, route4, 36a6009 |
+| clk_dsp insertion, slow / fast | at most 350 ps | 601.7 / 380.5 ps; 522.8 / 359.9 ps with the new tree (placement parasitics) | own clock report, route4 / run6 (660c782) |
+| clk_dsp skew over flops and macro pins, slow / fast | at most 80 ps | 210.6 / 129.9 ps; 139.8 / 107.4 ps with the new tree | own clock report, route4 / run6 |
+| clk_fe and clk_ring insertion, skew (slow) | 350 ps, 80 ps | 222.6, 34.5 ps and 91.7, 5.5 ps | own clock report, route4 |
+| clk_dsp port skew at SS | 45.5 ps | 121.2 ps (packer port registers early) | sign-off, route4 |
+| clk_dsp flops behind the five regional gates | at least 85% | 94.1% (0.5% clocked every cycle) | own clock report, route4 |
+| idle standard-cell power against the workload's | at most 15% | 5.6% (1.45 mW against 25.74 mW) | own idle-power script, route4 |
+| SLVT share of placed cells | at most 32% | 0.49% | own script, route4 |
+| static IR drop | 3% | passes (sign-off; macro power from the stated figures, an estimate) | sign-off, route4 |
+| DRC | clean | 6,665 markers in a fifth of the die: V6 cut spacing in the grid stacks, M6 pads in the macro stacks, trunk wire widths | sign-off, route4 |
+| LVS | clean | passes | sign-off, route4 |
+| routing markers | 0 | 215, all on the clk_dsp trunk | sign-off and router, route4 |
+| RTL against netlist | proved | fails on route4's netlist; passes on the floorplan netlist of c8de48f | sign-off, route4 and logic3 |
+| tracking, clk_dsp cycles a stream-symbol (bench) | at most 996 | 804 | sign-off goals, route4 |
+| scan, clk_dsp cycles a burst (bench) | at most 2,560 | 2,336 | sign-off goals, route4 |
+| RTL line and branch coverage | at least 90% each | passes (100% and 100% in function1, ten points excluded with reasons) | sign-off, route4 |
+| mutants caught | 26 of 30, 14 of 20 | passes | sign-off, route4 |
+| scan shift through 16 chains, final netlist | no mismatch | 19,283 flops, no mismatch | own script, route4 |
+| starting utilization | 56% | 55.95% | own utilization script, route4 |
+| placed cells | about 50,000 (plan) | 96,365 placed, 116,514 final; 112,510 at global route with the new tree | route4, run6 |
+| core and die | fixed at RTL freeze | core 266.33 x 221.94 um, die 270.65 x 226.26 um | every run since 6f790b8 |
+
+Figures that rest on the typical-only SRAM views (SRAM paths, power, IR
+drop) are estimates. The flow ran to GDS without its ECO stage, which has
+not run yet; the final database was finished from the detailed route
+(`FINISH_FROM=5_route`).
 
 The size is twice the plan's estimate. The FFT's nine 17-bit products,
 the demapper's twelve multiplier-equivalents at one subcarrier a cycle and
 CHEST's 4,096 flops of staging and average buffer account for most of it
 (`runs/place1.rst`). Only `FFT_BUTTERFLIES` = 2 is implemented.
 
-The clock tree is the main open design problem (`runs/cts.rst`). The
-trunk, the five gates at their centroids, the matched free taps and the
-padding are scripted, and the padding brings the seven branches' mean
-leaf latencies within 5 ps of each other. But the subtrees below the
-gates are five or six buffers deep, each local clock gate adds a gate and
-a subtree, and padding every branch to the slowest puts clk_dsp's
-insertion near 640 ps, with up to 160 ps of skew left inside a branch.
-Two of the thirteen SRAM clock pins arrive after their region's flops
-instead of 20 to 30 ps before. The trunk nets carry a double-width rule
-but route on M4 to M7 like the rest of the clock, not on M6 and M7 alone.
+The clock tree is the main open design problem. The trunk, the five gates,
+the matched free taps and the padding are scripted, and the branch means
+agree within 10 ps, but the subtrees below the gates are five to eight
+buffers deep and every branch is padded to the slowest, so clk_dsp's
+insertion stays near 520 ps at the slow corner even with the new clock
+stage (`runs/cts2.rst`). Reaching 350 ps needs about 170 ps off the
+slowest subtrees (CHEST and DEMAP), for example a scripted tree below
+their large local gates. The trunk nets carry their wide rule but route
+on M4 to M7 like the rest of the clock, not on M6 and M7 alone.
 
-No whole sign-off run exists. The sign-off command's function checks pass
-(run function1: lock, design, bench, coverage, mutants), its crossings
-check passes on the clock tree database (cross2), and on the third
-route's global-route database placement, structure, equivalence and gate
-simulation pass while rtl, macros and grid fail (logic1). The rtl check
-failed because synthesis renamed memory flops, merged the RTL's duplicate
-flops and kept old FSM state registers. With the synthesis script changed,
-the rtl check passes on the floorplan database (logic3), and the later
-stages have not been rebuilt on that netlist yet. The FFT banks' VDD is an island because
-their short M8 stripes meet no M9 VDD strap; two grid changes that would
-reach it stopped pdngen with unrepairable channels, so that fix is still
-open. Known deviations: `ring_in_valid` also feeds logic
-ahead of its input flop (interface document, Ports); six mutants survive
+Known deviations and weaknesses: `ring_in_valid` also feeds logic ahead
+of its input flop (interface document, Ports); six mutants survive
 (`tb/README.rst`); one coverage exclusion in `chest_update` rests on a
-search script that is not kept; the detailed route needs about 48 GB at
-12 threads, so a 48 GB machine needs swap or fewer threads.
+search script that is not kept; the regional gates now sit at the middle
+of their loads' box rather than at the centroid; the detailed route needs
+about 45 GB at 10 threads, so a 48 GB machine needs swap and should run
+nothing else beside it; the own SRAM hold report read -1.3 ps at
+`u_fft_bank0` where sign-off found no SRAM pin among its hold misses.
 
 ### RTL freeze
 
@@ -92,7 +88,8 @@ in the clock tree, the power grid and routing. Later RTL changes need a
 reason from a report, a review finding or a failing test. At 56% starting
 utilization the frozen netlist gives a core of 266.33 x 221.94 um
 (59,109 um2) and a die of 270.65 x 226.26 um (61,237 um2), with the
-2.16 um margin.
+2.16 um margin. The floorplan script keeps this outline fixed. The
+synthesis of c8de48f keeps 113 more flops, which gives 56.1% on it.
 
 ## Layout of the repository
 
