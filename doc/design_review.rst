@@ -211,3 +211,91 @@ Faults found by the model
        (specification, CHEST).
      - the ``workload`` run, where every stream starts with both valid
        flags 0
+
+Review of the rebuilt clock stage
+---------------------------------
+
+The rebuilt clk_dsp stage (run record ``cts2``) changes how the plan's
+trunk is built: gates at the middle of their loads' box, BUFx24 entry,
+centre and arm relays, padding stages laid out along the arms, a driver
+for the free taps' registers, SRAM clock pins hung by measured arrival,
+a legal trunk wire rule, smaller via stacks in the macro grids and a
+buffer on every port. It was reviewed in the same way as the plan, from
+the requirements, the plan and the list of changes with run6's clock
+report. Cell delays in the cases are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1. Padding only adds delay. With the branch means at about
+       465 ps, the least padded branch already averages 455 ps, and the
+       deepest subtree (308 ps below its gate) puts a leaf past 390 ps
+       whatever the padding, against 350 ps.
+     - serious
+     - Open. The subtrees below CHEST's and DEMAP's large local gates must
+       be built shallower (a scripted tree, or the local groups balanced
+       inside the region's own tree run) before padding can meet the
+       limit.
+     - the clock report of run6 (522.8 ps slow, 359.9 ps fast); not
+       fixed
+   * - C2. DEMAP spreads 116.8 ps and FFT 88.7 ps inside one region, so the
+       80 ps limit fails whatever the branch padding does, and a scan hop
+       from DEMAP's earliest to its latest leaf needs about 85 ps of hold
+       delay. The fast corner is 11 ps worse than scaling predicts,
+       because padding is cell delay and the arms are wire.
+     - serious
+     - Open. Region skew is to be met inside each region's tree, and
+       branch means are to be measured at both corners.
+     - the clock report of run6 (139.8 ps slow, 107.4 ps fast); not fixed
+   * - C3. The soft-bit outputs must leave by 432 ps after the clock at
+       the pin. Padded to the branch mean (about 465 ps), the packer's
+       port registers miss that by about 88 ps, where the early registers
+       of the fourth route met it and failed port skew instead.
+     - serious
+     - Open. Port skew and the output budget can both hold only once the
+       insertion delay is near 350 ps. Until then the output paths are
+       to be read first at every placement.
+     - sign-off's slack and clocks checks on the next routed run
+   * - C4. In a region that meets its 30 ps skew budget, no leaf net is
+       25 ps ahead of the mean, so a macro hung on a leaf net through its
+       own BUFx8 arrives at or after the mean, and its input hold then
+       needs about two more delay cells an input.
+     - moderate
+     - Open. Macro pins are to hang one level above the leaves, at the
+       node 20 to 30 ps ahead of the macro's own registers, with BUFx2
+       stages only to trim.
+     - the named SRAM hold report on the next routed run
+   * - C5. A triple-width trunk is no legal width on M4 to M7. The width
+       tables allow only 0.024 and 0.12 um on M4 and 0.032, 0.16, 0.288 um
+       and up on M6 and M7, and wide M4 and M5 may not bend.
+     - serious
+     - The trunk keeps the minimum width with double spacing, which is
+       legal on every layer and costs about 9 ps on the longest arm.
+     - sign-off's drc and routing checks on the next routed run
+   * - C6. Limiting the macro stacks' rows to keep M6 pads under 640 nm
+       may still leave a pad height outside the width table, and the M7
+       pads of the same stacks are not covered.
+     - moderate
+     - Open. The stacks are to be sized to the kit's via-bar classes
+       (4, 8, 12 or 16 cuts) and the IR check rerun.
+     - sign-off's drc check on the floorplan GDS
+   * - C7. Branches that leave the centre in the same direction (DEMAP
+       and the east free tap, FRONT, FFT and the west free tap) get their
+       padding stages on nearly the same sites, and CHEST's gate lies
+       within a few microns of the centre, so its chain has room for one
+       stage.
+     - moderate
+     - Open. Padding is to move between each gate and its subtree root,
+       which also gates it in idle.
+     - the detailed route of run6
+   * - C8. A BUFx24 relay halfway along an arm saves a quarter of the
+       arm's wire delay (3 to 11 ps on these arms) and costs about 18 ps,
+       so every relay adds insertion delay and toggles in idle.
+     - minor
+     - Open. The relays are to be dropped.
+     - the clock report of the next tree

@@ -164,12 +164,18 @@ set entry [new_driver $centre_input]
 puts "trunk: [$entry getName] at [microns [$entry getLocation]], [$centre getName] at [microns [$centre getLocation]]"
 detailed_placement
 
-# Trunk wires at double width and spacing
-set trunk_nets [concat [list clk_dsp [[$centre_input getNet] getName] [[output_net $centre] getName]] $relay_nets]
+# Trunk wires at double spacing
+# The kit allows only a few wider widths (M4 0.12 um, M6 0.16 um, from its
+# width tables), forbids even multiples of the minimum (M4.W.3 to M7.W.3)
+# and forbids bends in wide M4 and M5. The double-width trunk of the fourth
+# route failed the deck on all three, so the trunk keeps the minimum width.
+# The short stub from the clk_dsp pin to the entry buffer keeps the default
+# rule, since the wide wire on the narrow pin left Rect Only markers there.
+set trunk_nets [concat [list [[$centre_input getNet] getName] [[output_net $centre] getName]] $relay_nets]
 foreach region $regions {
   lappend trunk_nets [[[input_iterm $gate($region) CLK] getNet] getName]
 }
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+create_ndr -name clock_trunk -spacing {*2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
