@@ -19,7 +19,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 # at every rail, which walls off M3 and the pins of the cells below. The
 # first detailed route kept about 17,000 M3 shorts there after two
 # passes, so each stack is two cuts wide.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# pdngen's default arrays put the V6 cuts 34 nm apart, and the deck wants
+# 45 nm (V6.S.1-2-3), so every stack takes the M8-to-M9 cut pitch.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # register-file grid
 # The FFT banks are 8.36 um wide. With the SRAM grid's M5 pitch, the M8
@@ -32,17 +34,19 @@ define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_1
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.12 -pitch 3.9 -offset 0.1
 add_pdn_stripe -grid regfiles -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 2.0
 add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M8}
+add_pdn_connect -grid regfiles -layers {M5 M8} -max_rows 4 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
+# Each M5-to-M8 stack is held to four rows, so that its M6 pad stays under
+# the deck's 640 nm (M6.W.2).
 # The SRAM supply pins are M4 bars. M5 straps cross them, and M8 straps
 # cross the M5 straps and the core's M9 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.5 1.5 1.5 1.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.12 -pitch 4.8 -offset 1.2
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8}
+add_pdn_connect -grid macros -layers {M5 M8} -max_rows 4 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
