@@ -181,3 +181,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - detailed route not finished
      - 112,510 cells
+   * - grid_drc (``grid_drc.rst``)
+     - bf67ddb, 2_floorplan
+     - sign-off drc on the floorplan's GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - no V6 or M6 width marker (14,127 and 166 before)
+     - 90,705 synthesized cells
