@@ -22,9 +22,13 @@ with 22 checks passed, rtl, drc, slack, clocks and electrical failed and
 routing open (`runs/route4.rst`). Every miss stands in `signoff/pending`
 with its figure. Since that run, synthesis keeps the RTL's flops so that
 the rtl check passes (run logic3, on the floorplan), the clock stage has
-been rebuilt (`runs/cts2.rst`), ports get buffers at placement, and the
-trunk rule is triple width. Run6 took the new clock stage through global
-route; none of these changes has reached a routed database yet.
+been rebuilt (`runs/cts2.rst`), ports get buffers at placement, the
+trunk keeps the minimum width at double spacing, and the grid's via
+stacks no longer break the deck on the floorplan (`runs/grid_drc.rst`).
+Run6 took the new clock stage through global route. None of these
+changes has reached a routed database yet, and the design review lists
+the faults still open in the clock stage (Review of the rebuilt clock
+stage).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -38,7 +42,7 @@ route; none of these changes has reached a routed database yet.
 | idle standard-cell power against the workload's | at most 15% | 5.6% (1.45 mW against 25.74 mW) | own idle-power script, route4 |
 | SLVT share of placed cells | at most 32% | 0.49% | own script, route4 |
 | static IR drop | 3% | passes (sign-off; macro power from the stated figures, an estimate) | sign-off, route4 |
-| DRC | clean | 6,665 markers in a fifth of the die: V6 cut spacing in the grid stacks, M6 pads in the macro stacks, trunk wire widths | sign-off, route4 |
+| DRC | clean | 6,665 markers in a fifth of the die: V6 cut spacing in the grid stacks, M6 pads in the macro stacks, trunk wire widths; the grid's markers are gone on the floorplan of bf67ddb | sign-off, route4; grid_drc |
 | LVS | clean | passes | sign-off, route4 |
 | routing markers | 0 | 215, all on the clk_dsp trunk | sign-off and router, route4 |
 | RTL against netlist | proved | fails on route4's netlist; passes on the floorplan netlist of c8de48f | sign-off, route4 and logic3 |
