@@ -102,22 +102,24 @@ frozen, rebuilt, levels, faults and record (first recording of
 
 Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
 structure, crossings, placement, macros, grid, power, ir, lvs, corners,
-parasitics, sdc, constrained, exceptions and goals. Sign-off's power on
-the workload window is 79.4 mW, macros from the typical-only views
-included, so it is an estimate.
+parasitics, sdc, constrained, exceptions and goals. Static IR drop is
+1.71% on VDD and 0.94% on VSS (limit 3%), lines and branches are 100%
+covered, and the benches catch 27 of 30 mutants and 17 of 20 in control
+logic. Sign-off's power on the workload window is 79.4 mW, macros from
+the typical-only views included, so power and IR drop are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
-     - setup WNS, SS (ps)
-     - hold WNS SS / TT / FF (ps)
+     - setup WNS (TNS), SS / TT / FF (ps)
+     - hold WNS (TNS), SS / TT / FF (ps)
    * - func
-     - -2.9 (TNS -7.4)
-     - -19.3 / -11.5 / -12.4
+     - -2.9 (-7.4) / +148.7 / +214.0
+     - -19.3 (-50.1) / -11.5 (-28.2) / -12.4 (-90.7)
    * - shift
-     - met
-     - -19.3 / -11.5 / -12.4
+     - +6,473 / +6,626 / +6,711
+     - -19.3 (-50.1) / -11.5 (-28.2) / -12.4 (-90.7)
 
 Own checks on the final database
 --------------------------------
