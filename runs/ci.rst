@@ -4,6 +4,27 @@ CI rehearsal
 Latest rehearsal
 ----------------
 
+``.ci/run`` was run in a fresh clone of commit 5f2e547 (new synthesis,
+port buffers, rebuilt clock stage and grid stacks), with an empty build
+folder, an empty HOME and a bare environment (PATH, FLOW_HOME and
+PYTHON_EXE only), while a detailed route of 10 threads ran beside it on
+the same 15 cores. It passed in 24 min 12 s of wall time (88 min of CPU),
+over the 20 minutes aimed at, because it shared the machine::
+
+    PASS  placement    2 of 2 items passed, 14 s
+    PASS  exceptions   3 of 3 items passed, 188 s
+    PASS  constrained  19 of 19 items passed, 189 s
+    PASS  sdc          22 of 22 items passed, 189 s
+    FLOORPLAN CHECK PASSED (19,396 of 19,396 scan flops on a chain)
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        17 of 17 items passed, 349 s
+    PASS  coverage     11 of 11 items passed, 354 s
+    PASS  mutants      2 of 2 items passed, 952 s
+    ci: 2 passed, 0 failed
+
+Rehearsal of 31b6107
+--------------------
+
 ``.ci/run`` was run in a fresh clone of commit 31b6107 in /tmp, with an empty
 build folder, HOME in /tmp and a bare environment (PATH, FLOW_HOME,
 PYTHON_EXE and PDK_ROOT only). No locked files stood beside that clone,

@@ -128,7 +128,8 @@ This runs the sign-off command's lock, design, bench, coverage and mutant checks
 beside the flow from synthesis through placement, then the early sign-off
 on the placed database and the floorplan check, and ends with a line
 `ci: N passed, N failed`. It took 15 min 27 s from a fresh clone of
-31b6107 on 15 cores (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
+31b6107 on 15 cores, and 24 min 12 s for 5f2e547 with a detailed route
+sharing the machine (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
 `build/`, which may be a link to a cache folder. `make cases` regenerates
 the test cases from the model. The flow stages run one by one as
 `make place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, and
