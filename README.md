@@ -57,8 +57,9 @@ stage).
 
 Figures that rest on the typical-only SRAM views (SRAM paths, power, IR
 drop) are estimates. The flow ran to GDS without its ECO stage, which has
-not run yet; the final database was finished from the detailed route
-(`FINISH_FROM=5_route`).
+not run yet, so the final database was finished from the detailed route
+(`FINISH_FROM=5_route`). `make signoff`, which includes the ECO stage,
+has not been run end to end.
 
 The size is twice the plan's estimate. The FFT's nine 17-bit products,
 the demapper's twelve multiplier-equivalents at one subcarrier a cycle and
