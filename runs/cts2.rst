@@ -364,6 +364,11 @@ The skew is wider than in the hand runs because DEMAP now spreads over
      - +5.0
      - 112,510
 
+The named-path report on run6's ``5_1_groute.odb`` (placement
+parasitics) gives the regional enables into the moved gates 227 ps
+(DEMAP) to 379 ps of slack, the SRAM reads at least 223 ps, and the SRAM
+input hold 6.5 ps (``u_fft_bank0``) to 31.0 ps at the fast corner.
+
 So the tree stage's hold repair behaves as before when the stage runs
 whole (the 148 buffers above came from the split hand run), and the
 global route's repair closes hold. Global route had no overflow, with
