@@ -174,12 +174,12 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 116,663 cells
    * - run6 (``cts2.rst``)
      - 660c782
-     - new clock stage through global route
+     - new clock stage through detailed route
      - -0.4 (global-route parasitics)
      - -0.7
      - +5.0
      - 0
-     - detailed route not finished
+     - 18 router markers, all Rect Only on the double-width trunk
      - 112,510 cells
    * - grid_drc (``grid_drc.rst``)
      - bf67ddb, 2_floorplan

@@ -372,5 +372,17 @@ input hold 6.5 ps (``u_fft_bank0``) to 31.0 ps at the fast corner.
 So the tree stage's hold repair behaves as before when the stage runs
 whole (the 148 buffers above came from the split hand run), and the
 global route's repair closes hold. Global route had no overflow, with
-4,150 fewer cells than run5 on the same netlist. Its detailed route was
-started but had not finished when this record was written.
+4,150 fewer cells than run5 on the same netlist.
+
+The detailed route of run6 (10 threads, 1 h 12 min, peak 42.2 GB) ended
+its eight passes with 18 markers, against 215 in the fourth route::
+
+    pass      0      1      2    3   4   5   6   7   8
+    markers  22,634  2,233  1,117  80  45  45  19  18  18
+
+The knot at the centre is gone. Every marker left is Rect Only on M4 or
+M5 at a jog of a double-width trunk wire: at the clk_dsp pin, on the
+entry buffer's net, and on TRACK's arm and padding net. Commit 2ff7f4b
+takes the double width off the trunk (the kit's width rules forbid it),
+which should remove these as well. No sign-off run, ECO or extraction
+was made on this database.

@@ -25,10 +25,11 @@ the rtl check passes (run logic3, on the floorplan), the clock stage has
 been rebuilt (`runs/cts2.rst`), ports get buffers at placement, the
 trunk keeps the minimum width at double spacing, and the grid's via
 stacks no longer break the deck on the floorplan (`runs/grid_drc.rst`).
-Run6 took the new clock stage through global route. None of these
-changes has reached a routed database yet, and the design review lists
-the faults still open in the clock stage (Review of the rebuilt clock
-stage).
+Run6 took the new clock stage through detailed routing, which ended with
+18 markers instead of 215, all on the double-width trunk wires that the
+later trunk rule removes. No sign-off run has been made since route4, and
+the design review lists the faults still open in the clock stage (Review
+of the rebuilt clock stage).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -44,7 +45,7 @@ stage).
 | static IR drop | 3% | passes (sign-off; macro power from the stated figures, an estimate) | sign-off, route4 |
 | DRC | clean | 6,665 markers in a fifth of the die: V6 cut spacing in the grid stacks, M6 pads in the macro stacks, trunk wire widths; the grid's markers are gone on the floorplan of bf67ddb | sign-off, route4; grid_drc |
 | LVS | clean | passes | sign-off, route4 |
-| routing markers | 0 | 215, all on the clk_dsp trunk | sign-off and router, route4 |
+| routing markers | 0 | 215, all on the clk_dsp trunk; 18 with the new clock stage | sign-off and router, route4; router, run6 (660c782) |
 | RTL against netlist | proved | fails on route4's netlist; passes on the floorplan netlist of c8de48f | sign-off, route4 and logic3 |
 | tracking, clk_dsp cycles a stream-symbol (bench) | at most 996 | 804 | sign-off goals, route4 |
 | scan, clk_dsp cycles a burst (bench) | at most 2,560 | 2,336 | sign-off goals, route4 |
