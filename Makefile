@@ -87,11 +87,8 @@ $(BUILD)/stamps/detailed_route: $(BUILD)/5_1_groute.odb FORCE
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/5_route.odb $(LIB) $(FLOW_SDC) flow/lib/clock.tcl flow/aisle_demod/eco.tcl
 
-$(BUILD)/stamps/eco_route: $(BUILD)/5_2_eco.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/5_2_eco.odb $(LIB) flow/aisle_demod/eco_route.tcl
-
-$(BUILD)/stamps/finish: $(BUILD)/5_3_eco_route.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/5_3_eco_route.odb $(LIB) $(FLOW_SDC) flow/aisle_demod/finish.tcl flow/aisle_demod/finish_swap.tcl
+$(BUILD)/stamps/finish: $(BUILD)/5_2_eco.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_2_eco.odb $(LIB) $(FLOW_SDC) flow/aisle_demod/finish.tcl flow/aisle_demod/finish_swap.tcl
 
 $(BUILD)/stamps/gds: $(BUILD)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/6_final.def scripts/gds.py
@@ -112,10 +109,7 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
 	ECO_STEP=extract $(OPENROAD) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco_extract.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_extract.log; false)
 	ECO_STEP=repair $(OPENROAD) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco.log; false)
 	grep -A3 -E "(before the ECO|after the repair)" $(BUILD)/logs/5_3_eco.log
-
-$(BUILD)/5_3_eco_route.odb: $(BUILD)/stamps/eco_route
-	$(OPENROAD) flow/aisle_demod/eco_route.tcl > $(BUILD)/logs/5_4_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_eco_route.log; false)
-	grep "DRT-0199" $(BUILD)/logs/5_4_eco_route.log | tail -1
+	grep "DRT-0199" $(BUILD)/logs/5_3_eco.log | tail -1
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(OPENROAD) flow/aisle_demod/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 || (tail -20 $(BUILD)/logs/6_finish.log; false)
@@ -141,7 +135,7 @@ $(BUILD)/views/$(DESIGN).%.sdc: $(BUILD)/stamps/views
 	VIEW=$* $(OPENROAD) flow/aisle_demod/views.tcl > $(BUILD)/logs/7_views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/7_views_$*.log; false)
 
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_3_eco_route.odb
+eco: $(BUILD)/5_2_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.gds $(foreach view,slow fast,$(BUILD)/views/$(DESIGN).$(view).lib) $(foreach mode,func shift,$(BUILD)/views/$(DESIGN).$(mode).sdc)

@@ -58,7 +58,12 @@ if {$step eq "global"} {
   set_dont_use [get_lib_cells $dont_use_cells]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_utilization 75
-  repair_timing -hold -hold_margin 5 -max_utilization 75
+  # Hold is repaired to 15 ps here. Run11's routed extraction read hold up
+  # to 9 ps worse than this estimate (+4.6 ps at global route, -4.2 ps
+  # extracted), and its ECO then put 333 hold buffers into the routed
+  # design at a margin of 7 ps; the ECO's route ended with 167 markers
+  # around them. Buffers that this repair inserts are routed with the rest.
+  repair_timing -hold -hold_margin 15 -max_utilization 75
 
   # Legalize and reroute
   global_route -start_incremental
