@@ -42,11 +42,13 @@ worktree still held; the first, before the swap, also missed setup by
 Routing, the drc deck (129 of 644 windows), lvs, rtl, crossings, gatesim,
 power, IR drop and the mutant sets pass. The router's own report listed
 167 markers when the ECO's route ended, which sign-off's routing check
-does not show; that difference was not looked into, so the layout is
-not taken as clean. `make signoff` has not run through: the ECO route
-stage added for those markers was stopped after two passes at 98
-markers. Every miss still open stands in `signoff/pending` with its
-figure.
+does not show; that difference was not settled, so the layout is not
+taken as clean. Since then the flow repairs hold to 15 ps at global
+route (5 before), so that the ECO has fewer hold buffers to place in the
+routed design, and the ECO route stage, which stalled after two passes
+at 98 markers, is gone: the finish stage reads the ECO's database, as
+run11's finish did. Every miss still open stands in `signoff/pending`
+with its figure.
 
 Two versions of a next clock stage are recorded in `runs/cts3.rst`, with
 the review of the first in the design review (Review of the clock stage
@@ -125,13 +127,10 @@ than at the centroid; the detailed route and the ECO stage each need
 about 45 GB, so a 48 GB machine needs swap and should run nothing heavy
 beside them; run9's final netlist failed the gate-level bench from one
 random start, probably from the bench's reset edge for `sb_valid`, and
-run10's and run11's pass, so that weakness is not settled; the ECO route
-stage has not completed on any database; the router's report of run11's
-ECO route lists 167 markers that sign-off's routing check and the drc
-deck's 129 windows do not show, and that difference is not explained;
-the detailed route's retry after DRT-1231 stands twice, in the ECO stage
-and in the ECO route stage, left so that the ECO stage that run11 ran
-keeps its input content.
+run10's and run11's pass, so that weakness is not settled; the router's
+report of run11's ECO route lists 167 markers that sign-off's routing
+check and the drc deck's 129 windows do not show, and that difference is
+not explained.
 
 ### RTL freeze
 
