@@ -443,3 +443,111 @@ version is in the flow and every row stays open for the flow.
      - Open. The clock section of the plan is to be rewritten from the
        measured budget once a tree meets the limits.
      - the next plan review
+
+Review of the one-level gating and SLVT clock plan
+--------------------------------------------------
+
+The clock study of run record ``cts4`` found that the planned structure
+with LVT clock cells does not reach 350 ps at the slow corner, because
+the subtrees below the regional gates need 189 to 257 ps against the
+130 ps budget. The changed plan makes the trunk, relays, branch stages,
+taps, regional gates and the builder's buffers below them SLVT, keeps
+local gating one level deep (FRONT's rotator gate leaves the pipe gate,
+DEMAP's 31 local gates become at most eight, and gates of 400 registers
+or more hang on the root buffer below their regional gate), matches the
+branch padding at M5 wire RC with the latest branch unpadded, and splits
+the budget as 130 ps of trunk, 30 ps of gate and 165 ps below the gate.
+This change was reviewed from the requirements and the changed plan
+alone, by worked cases with cell delays and leakage read from the kit's
+Liberty (SS 0.63 V 100 C, TT, FF) and the kit's layer RC table. Stage
+models of several cells are the review's own estimates, scaled to the
+plan's figures, and no tree, netlist or run was read. The change is not
+built, and every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1. The 165 ps below the gate comes from TRACK, which has no local
+       gate, while DEMAP, the latest branch, keeps LVT local gates. With
+       a local gate on the root buffer DEMAP's latest leaf comes to 330
+       to 346 ps, and with a gate one buffer level down 361 to 377 ps
+       (estimates), before the root buffer's added load of 80 to 110 fF.
+     - serious
+     - Open. The budget line is to come from a subtree of the latest
+       branch with its local gates, and either those gates and the
+       buffers below them become SLVT or a local gate replaces a buffer
+       level rather than adding one. A check after the first tree that
+       every region's latest leaf is within 350 ps.
+     - the own clock report after the tree
+   * - E2. The flavour of the buffers below a local gate is SLVT in the
+       clock section and LVT in the power section, and the buffers below
+       the free taps have none. About 16 ps of DEMAP's leaf rests on that
+       choice, and the word "taps" names both trunk cells and tap cells.
+     - moderate
+     - Open. One table of every class of clock cell and its flavour, and
+       the trunk taps renamed.
+     - the SLVT share script and the clock report
+   * - E3. SLVT and LVT chains scale differently from SS to FF (cell
+       delay ratio about 0.58 against 0.53 to 0.55), so branches matched
+       at SS drift about 10 ps apart at FF. A direct path from a DEMAP
+       flop behind a local gate to the packer on the east free tap then
+       misses hold at FF by about 11 ps, and the SRAM advance for FRONT
+       and FFT reading other regions' SRAMs shrinks to about 15 ps.
+     - moderate
+     - Open. Branch means matched at both corners, as the flow's padding
+       already does, a budget line for skew between regions at FF, and
+       hold cells counted for the buses between regions.
+     - sign-off's hold at FF and the clock report at FF
+   * - E4. The skew table sums to exactly 80 ps (30 in a region, 20
+       between regions, 30 of SRAM advance) with no margin, and the
+       padding step (about 24.5 ps for the smallest SLVT stage) and the
+       wire estimate (M5 RC against about 6 ohm/um for the wide M6 and M7
+       trunk, 7 to 11 ps on an unpadded arm) add errors the table does
+       not count.
+     - moderate
+     - Open. State where the SRAM advance is measured from, pad in finer
+       steps to a stated residual, estimate at the routing rule's RC,
+       and re-measure after detailed routing with an ECO re-pad.
+     - the clock report on routed extraction
+   * - E5. Merging DEMAP's gates ORs enables of different rates, such as
+       a per-stream word loaded once a symbol and an LLR stage loaded
+       every subcarrier, so a register then sees edges it did not see
+       before and must keep its own load enable as a hold mux.
+     - moderate
+     - Open. Merge only gates with the same enable, or keep each
+       member's enable as a hold mux and count the muxes; a bench case
+       with one member enabled alone.
+     - the bench and the equivalence check
+   * - E6. Only regional enables are forced open in reset. FRONT's gate
+       taking the AND of the pipe and rotator enables, or a merged DEMAP
+       gate, can stay closed or unknown in reset, so its synchronous
+       reset registers get no edge.
+     - moderate
+     - Open. Every local enable is ORed with the region's reset-hold
+       term after the merge, open until two edges in reset.
+     - the four-state run and the reset cases of the bench
+   * - E7. The leakage quoted for an SLVT BUFx16f (51.1 against 5.0 nW)
+       is the kit's CKINVDCx10 figure. BUFx16f leaks 102.1 against
+       10.1 nW at TT and 615.8 against 96.7 nW at SS 100 C, so about 470
+       cells add about 43 uW at TT, not 21 uW, and the plan does not name
+       the corner of the idle ratio.
+     - minor
+     - Open. Correct the figures, name the idle ratio's corner, and
+       estimate the ratio again at the first tree. Against route7's
+       1.51 mW idle and 23.17 mW workload, 43 uW moves the ratio from
+       6.5% to about 6.7% (estimate).
+     - the idle-power script
+   * - E8. The enable path's loss is now about 195 ps (up to 247 ps), not
+       170, and the enable flop beside the CHEST gate at the centre band
+       has no free tap near it, while the free taps sit at the west and
+       east.
+     - minor
+     - Open. Update the figure (slack about 515 ps with derate), and
+       state which tree clocks each enable flop and that those flops
+       count in the free share and the skew limit.
+     - the named-path report of the enable paths
