@@ -241,3 +241,26 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - sign-off routing clean, drc clean in 129 of 644 windows; 167
        markers in the router's report of the ECO's route
      - 114,053 cells
+   * - cts4 (``cts4.rst``)
+     - run12's placement, study scripts on the branch ``tree5``
+       (a86ef58, 06134ac)
+     - clock stage only, three trees judged on a global-route estimate;
+       not in the flow
+     - +4.9 (best tree, stage repair)
+     - 0
+     - -4.6
+     - not run
+     - not run
+     - 112,619 cells
+   * - route7, run12 (``route7.rst``)
+     - fedad4a
+     - ``make route`` and ``make signoff`` from an empty folder on a new
+       machine, nothing by hand (SIGNOFF PASS, own clock report failing)
+     - +6.6 (sign-off, extracted)
+     - 0
+     - +1.3 (FF)
+     - 0
+     - sign-off routing clean, router's report of the ECO's route 0
+       markers, drc clean in 129 of 644 windows and in another 129 on a
+       second draw
+     - 116,475 cells

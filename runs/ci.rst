@@ -4,6 +4,16 @@ CI rehearsal
 Latest rehearsal
 ----------------
 
+``.ci/run`` was run in a fresh clone of commit f709e11 (hold margin of
+15 ps at global route, no ECO route stage, the clock study record) with
+an empty build folder, an empty HOME and a bare environment (PATH,
+FLOW_HOME and PYTHON_EXE only), beside run12's sign-off run (four
+cores). It ended ``ci: 2 passed, 0 failed`` in
+1,366 s (22 min 46 s), with the same checks as listed below for a0cddf7.
+
+Rehearsal of 10349fd and ed9e342
+--------------------------------
+
 ``.ci/run`` was run in fresh clones of commit 10349fd (the sixth route's
 clock and ECO stages) and of commit ed9e342 (its swap stage and records)
 in the same way: with an empty build folder, an empty HOME and a bare
