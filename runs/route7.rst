@@ -5,9 +5,10 @@ Run12 took the flow of commit fedad4a from an empty build folder to
 sign-off in two commands on a new machine: ``make route THREADS=10``,
 then ``make signoff THREADS=10 SIGNOFF_ARGS=--record``, which ran the
 ECO, finish, GDS and views stages, the sign-off command and the own
-checks. Nothing ran by hand. Placement and the clock stage came out
-byte for byte as run11's (``3_place.odb`` has the same checksum), so the
-two runs differ from global route on. Figures that rest on the
+checks. Nothing ran by hand. Placement and the clock stage give
+run11's figures exactly (cell counts, slack and hold buffers; run11's
+databases are gone, so no checksum was compared), so the two runs differ
+from global route on. Figures that rest on the
 typical-only SRAM views (SRAM paths, power, IR drop) are estimates.
 
 What changed in the flow

@@ -21,8 +21,8 @@ grey, macros dark blue.*
 The seventh route (run12) went from an empty build folder on a new
 machine through `make route THREADS=10` and `make signoff THREADS=10
 SIGNOFF_ARGS=--record` with the scripts of fedad4a, and nothing ran by
-hand (`runs/route7.rst`). Its placement and clock tree are byte for byte
-run11's. Its sign-off run reads `SIGNOFF PASS aisle_demod: 27 passed` (lock,
+hand (`runs/route7.rst`). Its placement and clock stage give run11's
+figures exactly. Its sign-off run reads `SIGNOFF PASS aisle_demod: 27 passed` (lock,
 frozen, antenna, rebuilt, levels, faults and record not applicable; the
 lock check passes when run from the repository). In that run:
 
