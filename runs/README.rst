@@ -261,6 +261,6 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - +1.3 (FF)
      - 0
      - sign-off routing clean, router's report of the ECO's route 0
-       markers, drc clean in 129 of 644 windows and in 280 distinct
-       windows over three draws
+       markers, drc clean in 129 of 644 windows and in 355 distinct
+       windows over five draws
      - 116,475 cells

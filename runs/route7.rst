@@ -199,17 +199,19 @@ region means 59.3 ps apart at the slow corner. clk_fe reads 217.9 and
 31.7 ps, clk_ring 85.7 and 3.7 ps. The study of ``cts4.rst`` ran on this
 run's placement.
 
-Two more draws of the drc deck's windows (``signoff run --only drc
---seed 2`` and ``--seed 3`` on the same database, the first beside the
-sign-off run, the second after it, in 12 minutes on twelve cores) passed
-on their 129 windows each, with no judged marker. Counted by each
-window's GDS extent (``scripts/drc_windows.py``), the three draws cover
-280 distinct windows of the 644::
+Four more draws of the drc deck's windows (``signoff run --only drc
+--seed 2`` to ``--seed 5`` on the same database, the first beside the
+sign-off run, the others after it, about 11 minutes each on twelve to
+fourteen cores) passed on their 129 windows each, with no judged marker.
+Counted by each window's GDS extent (``scripts/drc_windows.py``), the
+five draws cover 355 distinct windows of the 644::
 
     aisle_demod/drc: 129 windows, 129 distinct
     drc_seed2/drc: 129 windows, 129 distinct
     drc_seed3/drc: 129 windows, 129 distinct
-    distinct windows over all folders: 280
+    drc_seed4/drc: 129 windows, 129 distinct
+    drc_seed5/drc: 129 windows, 129 distinct
+    distinct windows over all folders: 355
 
 The counting script stops with an error on a folder without window GDS,
 as it did when given an empty folder.
@@ -220,7 +222,7 @@ Not run or not checked
 * The clock report still fails, and the stage that would mend it needs
   the plan change reviewed in the design review (Review of the one-level
   gating and SLVT clock plan), not built.
-* The drc deck ran on 280 of the 644 windows over three draws; the rest
+* The drc deck ran on 355 of the 644 windows over five draws; the rest
   of the die has not been checked by it.
 * The stage times are from the files' dates. The clock study (four
   threads) shared the machine from the clock stage to the views, the

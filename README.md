@@ -37,7 +37,7 @@ lock check passes when run from the repository). In that run:
   clk_dsp insertion 543.5 ps and skew 152.8 ps at the slow corner, skew
   98.9 ps at the fast (limits 350 and 80), so `make signoff` exits 1.
 
-Routing, the drc deck (129 of 644 windows; with two more draws, 280
+Routing, the drc deck (129 of 644 windows; with four more draws, 355
 distinct windows clean), lvs, rtl, crossings, gatesim, power, IR drop and the mutant sets
 pass. Every miss still open stands in `signoff/pending` with its figure.
 
@@ -65,7 +65,7 @@ and `runs/cts3.rst`.
 | idle standard-cell power against the workload's | at most 15% | 6.5% (1.512 mW against 23.170 mW) | own idle-power script, route7 (run12) |
 | SLVT share of placed cells | at most 32% | 0.72% (842 of 116,475) | own script, route7 (run12) |
 | static IR drop, VDD / VSS | 3% | 1.64 / 1.28% (macro power from the stated figures, an estimate) | sign-off, route7 (run12) |
-| DRC | clean | clean in the 129 of 644 windows that the deck ran, and in 280 distinct windows over three draws (seeds 2 and 3, `scripts/drc_windows.py`) | sign-off, route7 (run12) |
+| DRC | clean | clean in the 129 of 644 windows that the deck ran, and in 355 distinct windows over five draws (seeds 2 to 5, `scripts/drc_windows.py`) | sign-off, route7 (run12) |
 | LVS | clean | passes | sign-off, route7 (run12) |
 | routing markers | 0 | sign-off's routing check: 0 rule violations, shorts or opens; the router's own report of the ECO's route: 0 markers | sign-off and router, route7 (run12) |
 | RTL against netlist | proved | passes | sign-off, route7 (run12) |
@@ -121,8 +121,8 @@ run10's, run11's and run12's pass, so that weakness is not settled; the
 router's report of run11's ECO route listed 167 markers that sign-off's
 routing check and the drc deck's 129 windows did not show, and that
 difference was not explained (run12's ECO route ends at 0, so it does
-not arise there); the drc deck has run on 280 of the 644 windows
-over three draws, and the rest of the die is unchecked by it.
+not arise there); the drc deck has run on 355 of the 644 windows
+over five draws, and the rest of the die is unchecked by it.
 
 ### RTL freeze
 
