@@ -195,9 +195,20 @@ $(ECO_BUILD)/6_0_edit.odb: $(ECO_BUILD)/stamps/edit
 	$(call ECO_RUN,edit) $(OPENROAD) eco/clamp.tcl > $(ECO_BUILD)/logs/6_0_edit.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_0_edit.log; false)
 	grep -E "^(added|lane|nets)" $(ECO_BUILD)/reports/clamp.rpt
 
-$(ECO_BUILD)/6_1_route.odb: $(ECO_BUILD)/6_0_edit.odb
-	$(call ECO_RUN,route) $(OPENROAD_ROUTE) eco/clamp.tcl > $(ECO_BUILD)/logs/6_1_route.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_1_route.log; false)
-	grep "DRT-0199" $(ECO_BUILD)/logs/6_1_route.log | tail -1
+# The changed nets are routed with every other wire held (eco/route_held.tcl):
+# in a scratch database read from the edit's DEF, the other nets are
+# special wiring, and the new wiring is then copied into the edited database.
+$(ECO_BUILD)/stamps/route: $(ECO_BUILD)/6_0_edit.odb FORCE
+	@scripts/stamp.sh $@ $(ECO_BUILD)/6_0_edit.odb $(ECO_BUILD)/6_0_edit.def $(ECO_BUILD)/6_0_edit.changed $(LIB) eco/route_held.tcl eco/def_wires.py tests/eco/test_def_wires.py
+
+$(ECO_BUILD)/6_1_route.odb: $(ECO_BUILD)/stamps/route
+	python3 tests/eco/test_def_wires.py
+	python3 eco/def_wires.py patches $(ECO_BUILD)/6_0_edit.def $(ECO_BUILD)/6_0_edit.patches
+	HELD_DIR=$(ECO_BUILD) HELD_STEP=scratch $(call MEASURE_ECO,eco_route_scratch) $(OPENROAD_ROUTE) eco/route_held.tcl > $(ECO_BUILD)/logs/6_1_route_scratch.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_1_route_scratch.log; false)
+	grep -E "^held:|DRT-0199|^markers" $(ECO_BUILD)/logs/6_1_route_scratch.log | tail -3
+	python3 eco/def_wires.py routes $(ECO_BUILD)/6_1_scratch.def $(ECO_BUILD)/6_0_edit.changed $(ECO_BUILD)/6_1_scratch.routes
+	HELD_DIR=$(ECO_BUILD) HELD_STEP=splice $(call MEASURE_ECO,eco_route_splice) $(OPENROAD) eco/route_held.tcl > $(ECO_BUILD)/logs/6_1_route_splice.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_1_route_splice.log; false)
+	grep "^spliced:" $(ECO_BUILD)/logs/6_1_route_splice.log
 
 $(ECO_BUILD)/6_final.slow.spef $(ECO_BUILD)/6_final.fast.spef &: $(ECO_BUILD)/6_1_route.odb
 	$(call ECO_RUN,extract) $(OPENROAD) eco/clamp.tcl > $(ECO_BUILD)/logs/6_2_extract.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_2_extract.log; false)

@@ -27,7 +27,14 @@ simulation models, constraints and flow scripts stay as they are and
        copy's, and fails when the two differ in anything else
    * - ``clamp.tcl``
      - the netlist ECO on ``build/aisle_demod/6_final.odb``, one session a
-       step (``ECO_STEP`` plan, edit, route, extract)
+       step (``ECO_STEP`` plan, edit, extract)
+   * - ``route_held.tcl``
+     - routes only the changed nets, with every other wire held
+       (``HELD_STEP`` scratch, splice)
+   * - ``def_wires.py``
+     - reads regular wiring from a DEF: the patch rectangles of every net
+       for the scratch database, and the changed nets' routes for the
+       splice
    * - ``clamp_final.tcl``
      - on the routed and extracted database, SLVT twins for a lane whose
        bit 0 has less than 10 ps of setup, a stop if setup or hold is
@@ -38,14 +45,22 @@ name and gives bit 0 of each lane's D input
 ``d0 | (d7 & ~(d6 | d5 | d4) & ~(d3 | d2 | d1))``, with two NOR3x1 and an
 AO31x2 a lane. Each new cell takes the sites of abutting fill and decap
 cells whose widths add up to its own, next to its loads, so no placed
-cell moves. Only the eight D nets of each lane lose their wires, and the
-detailed router connects them and the 18 new nets in a session of its
-own. The extraction follows in a session of its own. ``clamp_final.tcl``
-then repairs what the change broke, by threshold swaps that keep every
-wire, and writes the final database. ``clamp.tcl`` still holds a final
-step of its own, which make no longer calls. It stays until the edit
-changes, because the script is the edit's input and a change would
-route the ECO again.
+cell moves. Only the eight D nets of each lane lose their wires.
+
+The detailed router, given the edited database, clears its markers by
+rerouting neighbours too, and neither a FIXED wire type nor dont_touch
+stops it: release 1.1's first build (run16) rerouted 95 nets against the
+48 planned. So ``route_held.tcl`` routes the changed nets in a scratch
+database read from the edit's DEF, in which every other routed net is a
+special net whose wire shapes, vias and patches are special wires. The
+global and detailed routers then see them as fixed shapes and route
+only the 48 D nets and the 18 new nets. Any marker the router leaves
+stops the stage. The new wiring is read back from the scratch DEF by
+``def_wires.py`` and written into the edited database with OpenDB's wire
+encoder, so no other net's wire is touched. The extraction follows in a
+session of its own. ``clamp_final.tcl`` then repairs what the change
+broke, by threshold swaps that keep every wire, and writes the final
+database.
 
 ``make eco-views`` runs the whole chain: the patched copy and its
 resynthesis (``eco-src``, ``eco-synth``), the ECO's database

@@ -1,7 +1,7 @@
 # Release 1.1 netlist ECO: symmetric soft-bit clamp on release 1.0's final
-# database. ECO_STEP picks the session: plan, edit, route, extract or
-# final. The detailed route has a session of its own, without parasitics
-# or timing, because the router's peak is most of the machine.
+# database. ECO_STEP picks the session: plan, edit or extract.
+# Between edit and extract, eco/route_held.tcl routes the changed nets
+# with every other wire held.
 source flow/aisle_demod/setup.tcl
 source flow/lib/stage.tcl
 
@@ -12,8 +12,8 @@ if {[info exists ::env(ECO_DIR)]} {
 }
 file mkdir $eco_dir/reports
 set step $::env(ECO_STEP)
-if {$step ni {plan edit route extract final}} {
-  error "ECO_STEP is plan, edit, route, extract or final, not $step"
+if {$step ni {plan edit extract}} {
+  error "ECO_STEP is plan, edit or extract, not $step"
 }
 
 read_views $repair_flavours
@@ -35,14 +35,6 @@ proc load_timing {spef_base} {
   set_timing_derate -late 1.05
 }
 
-if {$step eq "route"} {
-  read_db $eco_dir/6_0_edit.odb
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $eco_dir/reports/clamp_drc.rpt -verbose 1 -droute_end_iter 6
-  write_db $eco_dir/6_1_route.odb
-  exit
-}
-
 if {$step eq "extract"} {
   read_db $eco_dir/6_1_route.odb
   define_process_corner -ext_model_index 0 X
@@ -50,47 +42,6 @@ if {$step eq "extract"} {
   foreach corner {slow fast} {
     write_spef $eco_dir/6_final.$corner.spef
   }
-  exit
-}
-
-if {$step eq "final"} {
-  read_db $eco_dir/6_1_route.odb
-  set block [ord::get_db_block]
-  load_timing $eco_dir/6_final
-  set report [open $eco_dir/reports/clamp_timing.rpt w]
-  puts $report [format "after the ECO: setup %.1f ps, hold %.1f ps (both corners, 5%% OCV)" [worst max] [worst min]]
-  close $report
-
-  # The new cells' paths
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {[string match eco_clamp_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          foreach sink [[$iterm getNet] getITerms] {
-            if {[$sink isInputSignal]} {
-              lappend pins [get_pins [$sink getName]]
-            }
-          }
-        }
-      }
-    }
-  }
-  report_checks -to $pins -path_delay max -corner slow -format end -group_path_count 100 -digits 1 >> $eco_dir/reports/clamp_timing.rpt
-  report_checks -to $pins -path_delay min -corner fast -format end -group_path_count 100 -digits 1 >> $eco_dir/reports/clamp_timing.rpt
-  puts [exec cat $eco_dir/reports/clamp_timing.rpt]
-
-  set physical_cells {}
-  foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-        lappend physical_cells [$master getName]
-      }
-    }
-  }
-  write_db $eco_dir/6_final.odb
-  write_verilog -remove_cells $physical_cells $eco_dir/6_final.v
-  write_def $eco_dir/6_final.def
   exit
 }
 
@@ -332,4 +283,10 @@ puts $report "  $added"
 close $report
 global_route -end_incremental -allow_congestion
 write_db $eco_dir/6_0_edit.odb
+
+# The held route reads the design from DEF and the changed nets by name.
+write_def $eco_dir/6_0_edit.def
+set file [open $eco_dir/6_0_edit.changed w]
+puts $file [join [lsort [dict keys $changed]] "\n"]
+close $file
 puts [exec cat $eco_dir/reports/clamp.rpt]
