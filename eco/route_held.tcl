@@ -129,10 +129,12 @@ if {$step eq "scratch"} {
   if {![file exists $drc_report]} {
     error "the router wrote no marker report"
   }
-  set markers [llength [lsearch -all [read_lines $drc_report] {violation type:*}]]
-  puts "markers after the held route: $markers"
-  if {$markers > 0} {
-    error "$markers markers are left after the held route; see $drc_report"
+  # Any line in the report is a marker's; a clean route leaves it empty.
+  set lines [lsearch -all -inline -not -regexp [read_lines $drc_report] {^\s*$}]
+  set markers [llength [lsearch -all $lines {violation type*}]]
+  puts "markers after the held route: $markers ([llength $lines] report lines)"
+  if {[llength $lines] > 0} {
+    error "the held route left markers ($markers violation lines); see $drc_report"
   }
   exit
 }
