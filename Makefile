@@ -209,6 +209,8 @@ $(ECO_BUILD)/6_1_route.odb: $(ECO_BUILD)/stamps/route
 	python3 eco/def_wires.py routes $(ECO_BUILD)/6_1_scratch.def $(ECO_BUILD)/6_0_edit.changed $(ECO_BUILD)/6_1_scratch.routes
 	HELD_DIR=$(ECO_BUILD) HELD_STEP=splice $(call MEASURE_ECO,eco_route_splice) $(OPENROAD) eco/route_held.tcl > $(ECO_BUILD)/logs/6_1_route_splice.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_1_route_splice.log; false)
 	grep "^spliced:" $(ECO_BUILD)/logs/6_1_route_splice.log
+	python3 eco/def_wires.py routes $(ECO_BUILD)/6_1_route.def $(ECO_BUILD)/6_0_edit.changed $(ECO_BUILD)/6_1_route.routes
+	cmp $(ECO_BUILD)/6_1_scratch.routes $(ECO_BUILD)/6_1_route.routes
 
 $(ECO_BUILD)/6_final.slow.spef $(ECO_BUILD)/6_final.fast.spef &: $(ECO_BUILD)/6_1_route.odb
 	$(call ECO_RUN,extract) $(OPENROAD) eco/clamp.tcl > $(ECO_BUILD)/logs/6_2_extract.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_2_extract.log; false)

@@ -94,8 +94,21 @@ dict for {y fills} $rows {
 set used {}
 set removed {}
 
+# Sites left out, as the lower left corner of the fill run (database
+# units), each with the reason. The held route (eco/route_held.tcl) cannot
+# move other wires, so a new cell must have a free M2 track over each pin.
+set blocked_runs {
+  {251262 98820} {lane 2's AO31x2: net _060329_ holds the M2 track over its
+    Y pin, and the held route left a short there (M2 at 252.067..252.167,
+    99.036..99.054)}
+}
+set blocked {}
+foreach {site reason} $blocked_runs {
+  dict set blocked $site $reason
+}
+
 proc find_gap {width target_x target_y} {
-  global rows used
+  global rows used blocked
   set best ""
   set best_cost 1e18
   dict for {y fills} $rows {
@@ -119,7 +132,7 @@ proc find_gap {width target_x target_y} {
         incr span $fill_width
         set next [expr {$x + $fill_width}]
       }
-      if {$span != $width} {
+      if {$span != $width || [dict exists $blocked "$x0 $y"]} {
         continue
       }
       set cost [expr {abs($x0 + $width / 2 - $target_x) + $dy}]
@@ -185,6 +198,11 @@ proc connect {inst pin net} {
 # d0 | (d7 & ~(d6 | d5 | d4) & ~(d3 | d2 | d1)), which turns -128 (0x80)
 # into -127 and passes every other code. xp cells are barred in this
 # flow, so the two NORs are NOR3x1.
+# The AO31 goes between the flop and the drivers of d0 and d7. Each NOR
+# goes next to the AO: NOR3x1 is weak, and with the held route its output
+# wire must stay short (run17's first plan put lane 4's NORs next to their
+# inputs' drivers, 11 um from the AO, and lane 4 read -20.5 ps after
+# routing, -0.2 ps with SLVT cells).
 # Incremental global route, with the flow's layer adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.45
@@ -220,13 +238,13 @@ for {set lane 0} {$lane < 6} {incr lane} {
   connect $ao A3 $d7
   connect $ao B $d0
   connect $ao Y $d0_new
-  set upper [place_cell ${prefix}_upper NOR3x1_ASAP7_75t_L [list $ao [driver $d6] [driver $d5] [driver $d4]]]
+  set upper [place_cell ${prefix}_upper NOR3x1_ASAP7_75t_L [list $ao]]
   connect $upper A $d6
   connect $upper B $d5
   connect $upper C $d4
   connect $upper Y $upper_net
   connect $ao A1 $upper_net
-  set lower [place_cell ${prefix}_lower NOR3x1_ASAP7_75t_L [list $ao [driver $d3] [driver $d2] [driver $d1]]]
+  set lower [place_cell ${prefix}_lower NOR3x1_ASAP7_75t_L [list $ao]]
   connect $lower A $d3
   connect $lower B $d2
   connect $lower C $d1

@@ -17,7 +17,9 @@
 #            markers (reports/route_held_drc.rpt).
 #   splice   reads HELD_DIR/6_0_edit.odb and the changed nets' wiring
 #            (6_1_scratch.routes, from eco/def_wires.py), writes each
-#            net's wire, and saves HELD_DIR/6_1_route.odb.
+#            net's wire, and saves HELD_DIR/6_1_route.odb and its DEF,
+#            from which make reads the changed nets' wiring again and
+#            compares it with the scratch route's.
 source flow/aisle_demod/setup.tcl
 source flow/lib/stage.tcl
 
@@ -184,9 +186,9 @@ foreach line [read_lines $held_dir/6_1_scratch.routes] {
       if {[llength $fields] == 3} {
         $encoder addPoint [lindex $fields 1] [lindex $fields 2]
       } elseif {[llength $fields] == 4} {
-        # the extension form takes a property too, or the overload with a
-        # property and no extension is called
-        $encoder addPoint [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] 0
+        # Tcl reaches the three-integer form, addPoint(x, y, ext); the
+        # forms with an unsigned property are not callable from Tcl.
+        $encoder addPoint [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
       } else {
         error "point not read: $line"
       }
@@ -217,3 +219,5 @@ if {[dict size $routed] != [dict size $changed]} {
 }
 puts "spliced: [dict size $routed] nets"
 write_db $held_dir/6_1_route.odb
+# for the comparison of the spliced wiring with the scratch route's
+write_def $held_dir/6_1_route.def
