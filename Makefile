@@ -127,6 +127,7 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	grep -E "(before|after) the swaps" $(BUILD)/logs/6_finish_swap.log
 
 KIT := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
 KIT_VIEWS := $(KIT)/KLayout/asap7.lyt $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef $(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
   $(addprefix $(KIT)/lef/,fakeram7_256x256.lef fakeram7_256x32.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
@@ -199,13 +200,12 @@ $(ECO_BUILD)/6_0_edit.odb: $(ECO_BUILD)/stamps/edit
 # in a scratch database read from the edit's DEF, the other nets are
 # special wiring, and the new wiring is then copied into the edited database.
 $(ECO_BUILD)/stamps/route: $(ECO_BUILD)/6_0_edit.odb FORCE
-	@scripts/stamp.sh $@ $(ECO_BUILD)/6_0_edit.odb $(ECO_BUILD)/6_0_edit.def $(ECO_BUILD)/6_0_edit.changed $(LIB) eco/route_held.tcl eco/def_wires.py tests/eco/test_def_wires.py
+	@scripts/stamp.sh $@ $(ECO_BUILD)/6_0_edit.odb $(ECO_BUILD)/6_0_edit.def $(ECO_BUILD)/6_0_edit.changed $(LIB) eco/route_held.tcl eco/route_held.sh eco/corner_probe.py eco/def_wires.py tests/eco/test_def_wires.py
 
 $(ECO_BUILD)/6_1_route.odb: $(ECO_BUILD)/stamps/route
 	python3 tests/eco/test_def_wires.py
 	python3 eco/def_wires.py patches $(ECO_BUILD)/6_0_edit.def $(ECO_BUILD)/6_0_edit.patches
-	HELD_DIR=$(ECO_BUILD) HELD_STEP=scratch $(call MEASURE_ECO,eco_route_scratch) $(OPENROAD_ROUTE) eco/route_held.tcl > $(ECO_BUILD)/logs/6_1_route_scratch.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_1_route_scratch.log; false)
-	grep -E "^held:|DRT-0199|^markers" $(ECO_BUILD)/logs/6_1_route_scratch.log | tail -3
+	eco/route_held.sh $(ECO_BUILD) "$(OPENROAD_ROUTE)" $(TECH_LEF)
 	python3 eco/def_wires.py routes $(ECO_BUILD)/6_1_scratch.def $(ECO_BUILD)/6_0_edit.changed $(ECO_BUILD)/6_1_scratch.routes
 	HELD_DIR=$(ECO_BUILD) HELD_STEP=splice $(call MEASURE_ECO,eco_route_splice) $(OPENROAD) eco/route_held.tcl > $(ECO_BUILD)/logs/6_1_route_splice.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/6_1_route_splice.log; false)
 	grep "^spliced:" $(ECO_BUILD)/logs/6_1_route_splice.log

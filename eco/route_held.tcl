@@ -61,6 +61,26 @@ if {$step eq "scratch"} {
     dict lappend patches [lindex $fields 0] [lrange $fields 1 end]
   }
 
+  # Corner keepouts
+  # The detailed router keeps its spacing to special wiring but not the
+  # corner-to-corner rule of M2 and M3 (LEF58_CORNERSPACING, 20 nm).
+  # eco/corner_probe.py lists each held corner that a new wire came too
+  # close to, as a 2 nm square on the new wire's side; the square joins the
+  # held net's special wiring in this scratch database only, and the
+  # router, keeping its spacing from it, keeps the corner rule too.
+  set keepouts {}
+  set keepout_file $held_dir/6_1_keepouts
+  if {[file exists $keepout_file] && [file size $keepout_file] > 0} {
+    foreach line [read_lines $keepout_file] {
+      set fields [split $line " "]
+      if {[llength $fields] != 6} {
+        error "keepout line not read: $line"
+      }
+      dict lappend keepouts [lindex $fields 0] [lrange $fields 1 end]
+    }
+  }
+  set keepout_count 0
+
   # Held nets become special wiring
   set held 0
   set shapes 0
@@ -88,33 +108,45 @@ if {$step eq "scratch"} {
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
-            odb::dbSBox_create $swire [$shape getVia] [$point x] [$point y] NONE
-          } else {
-            odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+            set via [$shape getVia]
           }
+          odb::dbSBox_create $swire $via [$point x] [$point y] NONE
         } else {
           set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          set layer [$shape getTechLayer]
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
         incr shapes
       }
     }
     if {[dict exists $patches $name]} {
       foreach patch [dict get $patches $name] {
-        lassign $patch layer x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        lassign $patch layer px1 py1 px2 py2
+        set layer [$tech findLayer $layer]
+        odb::dbSBox_create $swire $layer $px1 $py1 $px2 $py2 NONE
         incr shapes
       }
       dict unset patches $name
+    }
+    if {[dict exists $keepouts $name]} {
+      foreach keepout [dict get $keepouts $name] {
+        lassign $keepout layer kx1 ky1 kx2 ky2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $kx1 $ky1 $kx2 $ky2 NONE
+        incr keepout_count
+      }
+      dict unset keepouts $name
     }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
   }
+  if {[dict size $keepouts] > 0} {
+    error "keepouts of [dict size $keepouts] nets not placed, such as [lindex [dict keys $keepouts] 0]"
+  }
   if {[dict size $patches] > 0} {
     error "patches of [dict size $patches] nets not placed, such as [lindex [dict keys $patches] 0]"
   }
-  puts "held: $held nets as special wiring, $shapes shapes; routing [dict size $changed] nets"
+  puts "held: $held nets as special wiring, $shapes shapes, $keepout_count corner keepouts; routing [dict size $changed] nets"
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment M2 0.45

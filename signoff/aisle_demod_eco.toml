@@ -150,8 +150,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # Targets from the plan: three cells on each of the six lanes (two NOR3 and
 # an AO31 on bit 0's D input), no start cell moved or removed, and only the
-# eight D nets of each lane rerouted. The comparison counts the 18 new
-# nets as added, not as rerouted.
+# eight D nets of each lane and the lane's three new nets routed. The
+# command's nets_rerouted counts every net whose wiring differs from the
+# start database's, a new net's too: the plan gives 48 + 18 = 66. Until
+# run17 this goal read 48, on the belief that the new nets count as
+# added; run17's route touched exactly the 66 planned nets and the
+# command read 66, which showed the belief wrong (run16's 95 was these 66
+# and 29 neighbours). The plan itself is unchanged since run15.
 [[goal]]
 figure = "cells_added"
 max = 18
@@ -166,7 +171,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 48
+max = 66
 
 [power]
 mode = "func"

@@ -19,14 +19,14 @@ blue.*
 
 | | release 1.0 | release 1.1 |
 |---|---|---|
-| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | bc2d15c (the ECO's scripts; later commits change documents only) |
+| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fd0ab6c (the ECO's scripts as run17 used them); later commits change the goal `nets_rerouted` to the plan's 66, make the corner-keepout passes optional (off by default, which builds run17's database) and change documents |
 | what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) |
-| how it is made | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of d6405ca | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of bc2d15c: builds 1.0's final database first, then `make eco-views`, and judges both |
+| how it is made | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of d6405ca | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of the head of main: builds 1.0's final database first, then `make eco-views`, and judges both |
 | sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` (same limits, `[frozen]` on 1.0's final database, goals on the ECO) |
-| run record | `runs/route9.rst` (run14) | `runs/eco1.rst` (run16) |
-| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14) | not signed off: run16 read SIGNOFF FAIL on the goal `nets_rerouted` (95 against 48) and on power and IR (a wrong run name, fixed at 293ed51; both pass on re-run); every own check passes (`runs/eco1.rst`) |
+| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17), `runs/eco1.rst` (run16) |
+| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | not signed off: run17 read SIGNOFF FAIL on routing and drc (eight M2/M3 corner-to-corner pairs between new and held wires) and on the goal `nets_rerouted` (66 against 48; the bound is now the plan's 66); every own check passes (`runs/eco2.rst`) |
 | hand-off views | `make views` at d6405ca | `make eco-views` (`build/aisle_demod_eco/views`) |
-| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.63 ps (integration notes, Release 1.1) |
+| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.37 ps (integration notes, Release 1.1) |
 
 Release 1.0's figures come from run14, the release run
 (`runs/route9.rst`): `make signoff THREADS=12 ROUTE_THREADS=8
@@ -54,17 +54,24 @@ d6405ca; `make views` at a later commit writes the new fast model for
 
 ## Status
 
-**Release 1.1 (run16) is not signed off.** The ECO adds 18 cells, removes
-and moves none, and keeps ports, pins, outline, clock tree and placement
-(`[frozen]` passes), but the router rerouted 95 nets against the goal of
-48, so the goal check fails: `signoff run signoff/aisle_demod_eco.toml
---release` at 4972e4b read `SIGNOFF FAIL aisle_demod_eco: 28 passed;
-failed: goals`. Setup and hold WNS equal release 1.0's
-within 1.3 ps at every corner (+4.6 ps setup at SS, +5.4 ps hold at FF,
-TNS 0), the clock report matches 1.0's within 0.7 ps in every region,
-every own check passes, and the drc deck is clean in 368 of 644 windows
-over six draws (run12: 355). Details and the other misses
-are in `runs/eco1.rst`. The rest of this section is release 1.0's.
+**Release 1.1 (run17, fd0ab6c) is not signed off.** The ECO adds 18
+cells, removes and moves none, and keeps ports, pins, outline, clock tree
+and placement (`[frozen]` passes). Its route now holds every other wire
+(`eco/README.rst`), so only the 66 planned nets have new wiring (run16's
+free route also moved 29 neighbours). But the router does not hold the
+M2/M3 corner-to-corner rule against the held wires, and run17's sign-off
+read `SIGNOFF FAIL aisle_demod_eco: 26 passed; failed: routing, drc,
+goals`: eight corner-spacing pairs (routing), five of the same in the drc
+windows, and `nets_rerouted` 66 against a bound of 48 that the plan
+itself could not meet, since the command counts the 18 new nets too;
+the bound is now the plan's 66 (the correction is written down in
+`runs/eco2.rst`). Setup and hold WNS equal release 1.0's within 2.4 ps
+at every corner (+4.6 ps setup at SS, +5.5 ps hold at FF, TNS 0), the
+clock report matches 1.0's within 0.4 ps in every region, and every own
+check passes. Release 1.0, rebuilt from an empty folder in the same run,
+read SIGNOFF PASS again. Details and the open items are in
+`runs/eco2.rst` (run17) and `runs/eco1.rst` (run16). The rest of this
+section is release 1.0's.
 
 **Signed off: SIGNOFF PASS and every own check passing on run14.**
 `signoff/pending` is empty. Run13 had missed the clk_dsp insertion limit
@@ -150,9 +157,26 @@ version of the tree would shorten those clusters' paths.
 
 Other open weaknesses:
 
-* The detailed route and the ECOs need 41 to 44 GB of the machine's 47
-  (run16: 41.2 GB in release 1.0's route, 43.9 GB in its ECO, 43.6 GB in
-  release 1.1's ECO route), and nothing heavy may run beside them. The
+* Release 1.1's held route (`eco/route_held.tcl`) does not keep the
+  M2/M3 corner-to-corner spacing (20 nm) to the held wires, because the
+  detailed router does not hold that rule against special wiring: run17
+  left eight pairs, and release 1.1 fails sign-off's routing and drc
+  checks on them. `eco/corner_probe.py` lists 38 candidate pairs on the
+  same route (it also counts corners that are not convex), all eight
+  among them. Keepouts at the listed corners (`HELD_PASSES=2` or more)
+  cleared them but left a short at one start cell's pin (`_124760_/Y`),
+  which the held wires close in. Still to try: keep each old D net's
+  original pin-access wiring, or place lane 5's cells so that net
+  `_022280_` leaves its driver the way release 1.0 routed it.
+* The drc deck ran on 129 of 644 windows of release 1.1's run17 database
+  (one draw); the further draws that the plan asks for (355 windows) were
+  not run on it, since the database already fails the corner rule. Run16's
+  database, with a different route, was clean in 368 windows over six
+  draws.
+* The detailed route and release 1.0's ECO need 41 to 44 GB of the
+  machine's 47 (run17: 41.4 GB in release 1.0's route, 44.1 GB in its
+  ECO; release 1.1's held route needs 7.8 GB, run16's free ECO route
+  43.6 GB), and nothing heavy may run beside them. The
   router holds a whole checkerboard set of route windows, a quarter of
   the die, until it writes the set back, at about 28 MiB a window, and
   an ECO pass visits every window; the thread count does not change it.
