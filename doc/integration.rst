@@ -36,10 +36,16 @@ Nothing else the top sees has changed. The outline, pins, pin order,
 abstract, supplies and clock tree are release 1.0's, and the sign-off
 command's ``[frozen]`` check holds them. The 18 new cells sit in former
 fill sites inside the block. Between the two releases' timing models,
-built by the same views script from run16's databases
-(``scripts/lib_compare.py``; run15's gave the same figures), no port arc moves by more than 0.63 ps at SS
-and 0.58 ps at FF, and only the clk_dsp arcs move at all (the largest are
-``scan_out[12]``, ``scan_in`` and ``rst_dsp_n``). A top timed with
+built by the same views script from run17's databases
+(``scripts/lib_compare.py``), no port arc moves by more than 0.37 ps at SS
+and 0.30 ps at FF, and only clk_dsp arcs move (the largest are
+``sb_last``, ``scan_out[7]`` and ``scan_in[8]``; run16's route gave
+0.63 and 0.58 ps). Release 1.1's func constraints name other reference
+registers for some clk_dsp ports (``sb_ready`` and ``scan_in[15:10]``,
+for example), because the constraints pick each port's reference
+register by its clock arrival and the new extraction moves arrivals by
+fractions of a picosecond; the registers sit in the same clock region
+and the arcs above include the effect. A top timed with
 release 1.0's slow model needs no change for setup. It must take release
 1.1's fast model for hold.
 
@@ -61,11 +67,11 @@ those of run14's files, so a copy can be checked against them.
    * - file
      - contents
      - size, release 1.0, run14 (bytes)
-     - size, release 1.1, run15 and run16 (bytes)
+     - size, release 1.1, run17 (bytes)
    * - ``aisle_demod.gds``
      - layout, fill included; the SRAM cells are empty (see below)
      - 146,486,654
-     - 146,532,924
+     - 146,579,506
    * - ``aisle_demod.lef``
      - abstract: outline, signal pins, M9 supply straps, every layer
        obstructed over the whole outline
@@ -74,7 +80,7 @@ those of run14's files, so a copy can be checked against them.
    * - ``aisle_demod.v``
      - final netlist, without fill, decap and tap cells
      - 14,381,778
-     - 14,385,021
+     - 14,385,024
    * - ``aisle_demod.slow.lib``
      - timing model at SS (0.63 V, 100 C), mode func
      - 262,147
@@ -86,11 +92,11 @@ those of run14's files, so a copy can be checked against them.
    * - ``aisle_demod.slow.spef``, ``aisle_demod.fast.spef``
      - extracted parasitics for flat timing
      - 167,155,461 each
-     - 167,215,830 each
+     - 167,302,613 each
    * - ``aisle_demod.func.sdc``, ``aisle_demod.shift.sdc``
      - the block's constraints with every reference register resolved
      - 118,834 and 126,209
-     - 118,834 and 126,209
+     - 121,490 and 126,209
 
 ``make eco-views`` writes release 1.1's views into
 ``build/aisle_demod_eco/views/``. Release 1.0's views are those of its
@@ -802,11 +808,16 @@ shift clock stopped.
 Sign-off status
 ---------------
 
-Release 1.1 is not signed off: run16 read SIGNOFF FAIL on its goal
-``nets_rerouted`` (95 against 48), a bound on the ECO's own scope, not on
-anything the top sees; its timing, clocks, routing, drc in 368 of the 644
-windows, power and IR checks pass, and every own check passes (the run
-record ``eco1``). The rest of this section is release 1.0's.
+Release 1.1 is not signed off. Run17's database (the run record
+``eco2``) fails the sign-off routing and drc checks on eight M2/M3
+corner-to-corner spacings between the ECO's new wires and the wires it
+held, inside the block and away from its pins; an integrator must not
+take it for tape-out until they are cleared. Its timing, clocks, power,
+IR and LVS checks pass, and every own check passes. Run16's database,
+routed without holding the neighbours, was clean in routing and in 368
+drc windows but rewired 29 nets beyond the plan (the run record
+``eco1``). The rest of this section is release 1.0's, which run17 signed
+off again.
 
 The run14 database passes the sign-off command (``SIGNOFF PASS
 aisle_demod: 27 passed``), and every one of the project's own checks

@@ -31,6 +31,12 @@ simulation models, constraints and flow scripts stay as they are and
    * - ``route_held.tcl``
      - routes only the changed nets, with every other wire held
        (``HELD_STEP`` scratch, splice)
+   * - ``route_held.sh``
+     - runs the scratch route ``HELD_PASSES`` times (default 1), with
+       ``corner_probe.py`` after each; later passes add corner keepouts
+   * - ``corner_probe.py``
+     - lists new wires within the M2/M3 corner-to-corner spacing (20 nm)
+       of a held corner, and writes keepouts for the next pass
    * - ``def_wires.py``
      - reads regular wiring from a DEF: the patch rectangles of every net
        for the scratch database, and the changed nets' routes for the
@@ -55,7 +61,14 @@ database read from the edit's DEF, in which every other routed net is a
 special net whose wire shapes, vias and patches are special wires. The
 global and detailed routers then see them as fixed shapes and route
 only the 48 D nets and the 18 new nets. Any marker the router leaves
-stops the stage. The new wiring is read back from the scratch DEF by
+stops the stage. The router does not hold the M2/M3 corner-to-corner
+rule against special wiring, so ``corner_probe.py`` lists the new wires
+that came too close to a held corner (``reports/corner_pairs.rpt``).
+With ``HELD_PASSES`` above 1 the next route adds a 2 nm keepout at each
+listed corner; run17 found that this moves the pairs rather than clearing
+them, and once left a short at a start cell's pin, so the default is one
+route and the pairs stay open for the sign-off routing check to judge
+(``runs/eco2.rst``). The new wiring is read back from the scratch DEF by
 ``def_wires.py`` and written into the edited database with OpenDB's wire
 encoder, so no other net's wire is touched. The extraction follows in a
 session of its own. ``clamp_final.tcl`` then repairs what the change

@@ -310,3 +310,18 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - sign-off routing clean, ECO route 0 markers, drc clean in 368 of
        644 windows over six draws
      - 112,553 cells
+   * - eco2, run17 (``eco2.rst``), release 1.1
+     - fd0ab6c, release 1.0 from an empty folder (b53c27f, flow unchanged)
+     - ``make signoff``: release 1.0 SIGNOFF PASS again; the clamp ECO
+       with the held route (only the 66 planned nets rewired, 18 cells,
+       0 moved); SIGNOFF FAIL on routing and drc (eight M2/M3
+       corner-to-corner pairs between new and held wires) and on the goal
+       ``nets_rerouted`` (66 against 48, bound since corrected to 66),
+       every own check passing
+     - +4.6 (sign-off, extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - eight corner-spacing pairs in the routing check, five in the drc
+       deck's 129 windows; held route 0 markers
+     - 112,553 cells

@@ -213,6 +213,14 @@ the reason in ``signoff/aisle_demod_eco.toml``. This is a correction made
 after seeing a result, and it is written down as one; run16's route (95)
 fails the corrected bound too.
 
+``signoff run signoff/aisle_demod_eco.toml --only frozen,goals`` on the
+rebuilt database (identical DEF) with the corrected bound then read
+``frozen`` PASS (6 of 6) and the ECO goals ``cells_added`` 18,
+``cells_removed`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 66 (at most
+66) passing. That partial run errs on the three goals whose figures only
+a full run measures (bench cycles, die area), so its verdict line is
+SIGNOFF FAIL; those figures passed in run17's full run.
+
 Own checks
 ~~~~~~~~~~
 
@@ -294,7 +302,9 @@ corner, on the new wire's side, to that held net's special wiring in the
 scratch database, so that the router's spacing to the square keeps the
 corner at least 20.8 nm away diagonally.
 
-* ``HELD_PASSES=4`` through make, at the commit after fd0ab6c: the second
+* Four passes through make (``make eco-layout``, with the working tree of
+  fd0ab6c and the first version of ``route_held.sh``, which ran up to four
+  routes): the second
   route (38 keepouts) ended with one short the router could not clear,
   ``_022280_`` against held ``_060792_`` on M2 at (255.766..255.808,
   113.616..113.634) um, at the output pin of the start cell
