@@ -209,3 +209,21 @@ The function checks (about 18 minutes, most of it the mutants) run beside
 the flow (24 minutes to the placed database); early sign-off and the
 floorplan check follow the flow. The placement is the same as place6:
 WNS +10.1 ps, TNS 0, 96,901 standard cells, SLVT 0.3%.
+
+Rehearsal of fa15023 (release 1.1 with the held route)
+------------------------------------------------------
+
+``.ci/run`` in a fresh clone of fa15023 with an empty build folder, an
+empty HOME and a bare environment (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT
+and CI), on 15 cores, beside one ECO trial route of 8 threads for part of
+its time (load not sampled this time). It ended ``ci: 5 passed, 0 failed``
+in 836 s (13 min 56 s, GNU time)::
+
+    synthesis 69 s, floorplan 26 s, placement 626 s (ended at 721 s)
+    PASS  placement    2 of 2 items passed, 10 s
+    PASS  exceptions   3 of 3 items passed, 112 s
+    PASS  constrained  19 of 19 items passed, 112 s
+    PASS  sdc          22 of 22 items passed, 113 s
+    early sign-off and floorplan check ended at 835 s
+    PASS  design 14 of 14, bench 17 of 17, coverage 11 of 11, mutants 2 of 2
+    release 1.1: PASS design 14 of 14, bench 17 of 17

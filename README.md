@@ -255,8 +255,9 @@ and, as a job of its own, its mutants, and release 1.1's bench, beside the flow 
 through placement, then the early sign-off on the placed database beside
 the floorplan check, and ends with a line `ci: N passed, N failed` over
 the five jobs; the fifth runs release 1.1's lock, design and bench checks
-on its patched copy. At bc2d15c it took 12 min 55 s from a fresh clone
-with an empty HOME at a mean load of 9 on 15 cores (`runs/ci.rst`); the
+on its patched copy. At fa15023 it took 13 min 56 s from a fresh clone
+with an empty HOME (12 min 55 s at bc2d15c, at a mean load of 9 on 15
+cores; `runs/ci.rst`); the
 four-job script took 18 min 38 s at e353d9f on the earlier machine.
 `.ci/run` calls it. Build output goes to `build/`, which may be a link
 to a cache folder. `make cases` regenerates the test cases from the
