@@ -244,7 +244,17 @@ for {set lane 0} {$lane < 6} {incr lane} {
   connect $upper C $d4
   connect $upper Y $upper_net
   connect $ao A1 $upper_net
-  set lower [place_cell ${prefix}_lower NOR3x1_ASAP7_75t_L [list $ao]]
+  # Lane 5's lower NOR3 goes next to the flop of its input d2 instead:
+  # d2's driver (_124760_) has its output pin closed in by held wires, and
+  # a route that leaves it both west (to the flop) and south-east (to a
+  # NOR3 by the AO31) broke the M2 corner rule against held net _060844_
+  # in run17. Next to the flop, d2 leaves its driver westward only, as
+  # release 1.0 routed it.
+  set lower_target [list $ao]
+  if {$lane == 5} {
+    set lower_target [list [dict get $flops [expr {8 * $lane + 2}]]]
+  }
+  set lower [place_cell ${prefix}_lower NOR3x1_ASAP7_75t_L $lower_target]
   connect $lower A $d3
   connect $lower B $d2
   connect $lower C $d1

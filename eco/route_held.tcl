@@ -46,6 +46,31 @@ if {[dict size $changed] == 0} {
 }
 
 if {$step eq "scratch"} {
+  # Corner rule as spacing
+  # The detailed router keeps its spacing tables against special wiring,
+  # but not the M2/M3 corner-to-corner rule (LEF58_CORNERSPACING, 20 nm).
+  # In a run-time copy of the technology LEF for this scratch session
+  # only, M2 and M3 take a spacing table of 20 nm where two shapes do not
+  # run parallel (diagonal neighbours, whose distance is measured corner to
+  # corner) and the kit's 18 nm wherever they do.
+  set file [open $tech_lef]
+  set text [read $file]
+  close $file
+  foreach layer {M2 M3} {
+    set start [string first "\nLAYER $layer\n" $text]
+    set end [string first "\nEND $layer\n" $text $start]
+    set block [string range $text $start $end]
+    if {$start < 0 || $end < 0 || [regsub {\n SPACING 0\.018 ; # Min Spacing\n} $block \
+        "\n SPACINGTABLE\n PARALLELRUNLENGTH 0.0 0.001\n WIDTH 0.0 0.020 0.018 ;\n" block] != 1} {
+      error "no min spacing line in $layer of $tech_lef"
+    }
+    set text [string replace $text $start $end $block]
+  }
+  set tech_lef $held_dir/tech_corner.lef
+  set file [open $tech_lef w]
+  puts -nonewline $file $text
+  close $file
+
   read_views $repair_flavours
   read_def $held_dir/6_0_edit.def
   set block [ord::get_db_block]
