@@ -16,8 +16,9 @@ KEEPOUTS a 2 nm square at the held box's corner, on the side of the new
 wire ("NET LAYER X1 Y1 X2 Y2"), which the next scratch route adds to that
 held net's special wiring, so that the router keeps the new wire away.
 
-It prints the number of pairs and exits 0 when there are none, 3 when it
-wrote keepouts. It is a probe that steers the ECO's route, not a check of
+It prints the number of pairs and exits 3 when it wrote keepouts (pairs
+offset by at most NEAR_ALIGNED in one axis, which the router's diagonal
+spacing misses), 0 otherwise. It is a probe that steers the ECO's route, not a check of
 record: the sign-off command's routing and drc checks judge the result.
 Power and ground nets, and vias defined by a rule in the DEF, are not
 read (none of run17's pairs involved them).
@@ -31,6 +32,11 @@ LAYERS = ("M2", "M3")
 CORNER = 20      # nm, LEF58_CORNERSPACING SPACING 0.02 on M2 and M3
 KEEPOUT = 2      # nm
 BIN = 1000       # nm
+# With the scratch LEF's diagonal spacing of 20 nm (eco/route_held.tcl)
+# the router keeps the rule where two corners are offset in both axes,
+# but not where they are offset by a few nanometres in one (run18's two
+# pairs sat 18 nm and 2 nm apart). Keepouts go only there.
+NEAR_ALIGNED = 4  # nm
 
 
 def read_lef(path, units):
@@ -246,15 +252,19 @@ def main(def_path, changed_path, lef_path, keepouts_path):
                         sy = 1 if y1 >= hy2 else -1
                         cx = hx2 if sx > 0 else hx1
                         cy = hy2 if sy > 0 else hy1
-                        pairs.add((hname, layer, cx, cy, sx, sy, name))
+                        pairs.add((hname, layer, cx, cy, sx, sy, name, min(dx, dy)))
 
     with open(keepouts_path, "a") as f:
-        for hname, layer, cx, cy, sx, sy, name in sorted(pairs):
+        for hname, layer, cx, cy, sx, sy, name, near in sorted(pairs):
             xa, ya = cx + sx * KEEPOUT, cy + sy * KEEPOUT
-            f.write(f"{hname} {layer} {min(cx, xa)} {min(cy, ya)} {max(cx, xa)} {max(cy, ya)}\n")
-            print(f"corner pair on {layer}: new {name}, held {hname} at ({cx / units:.3f}, {cy / units:.3f}) um")
-    print(f"corner pairs: {len(pairs)} ({held_nets} held nets read, {len(new)} new boxes)")
-    return 3 if pairs else 0
+            if near <= NEAR_ALIGNED:
+                f.write(f"{hname} {layer} {min(cx, xa)} {min(cy, ya)} {max(cx, xa)} {max(cy, ya)}\n")
+            print(f"corner pair on {layer}: new {name}, held {hname} at ({cx / units:.3f}, {cy / units:.3f}) um, "
+                  f"offset {near} nm in the nearer axis{' (keepout)' if near <= NEAR_ALIGNED else ''}")
+    near = sum(1 for pair in pairs if pair[-1] <= NEAR_ALIGNED)
+    print(f"corner pairs: {len(pairs)}, {near} offset by at most {NEAR_ALIGNED} nm in one axis "
+          f"({held_nets} held nets read, {len(new)} new boxes)")
+    return 3 if near else 0
 
 
 if __name__ == "__main__":

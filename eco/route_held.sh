@@ -4,19 +4,18 @@
 # came within the M2/M3 corner-to-corner spacing of a held corner.
 #   eco/route_held.sh ECO_DIR "OPENROAD COMMAND" TECH_LEF
 #
-# HELD_PASSES (default 1) sets the number of scratch routes. With more
-# than one, each later route adds a keepout at every corner listed so far,
-# and the stage fails if pairs are left after the last. With one, the
-# pairs are only listed (reports/corner_pairs.rpt): run17 tried keepouts,
-# and its second route left a short at a start cell's pin that the held
-# wires close in, so release 1.1 is built from the first route and its
-# corner pairs are left for the sign-off routing check to judge.
+# HELD_PASSES (default 2) sets the number of scratch routes. Each later
+# route adds a keepout at every corner the probe listed as offset by at
+# most a few nanometres in one axis (the pairs that the scratch LEF's
+# diagonal spacing does not catch), and the stage fails if such pairs are
+# left after the last. With HELD_PASSES=1 the pairs are only listed
+# (reports/corner_pairs.rpt), as for run17 and run18.
 # Any marker the router leaves fails the stage.
 set -uo pipefail
 dir=$1
 openroad_cmd=$2
 tech_lef=$3
-passes=${HELD_PASSES:-1}
+passes=${HELD_PASSES:-2}
 
 rm -f $dir/6_1_keepouts
 touch $dir/6_1_keepouts
@@ -36,7 +35,7 @@ for pass in $(seq 1 $passes); do
   status=$?
   tail -1 $dir/reports/corner_pairs.rpt
   if [ $status -eq 0 ]; then
-    echo "route_held: route $pass has no corner pair"
+    echo "route_held: route $pass leaves no corner pair that needs a keepout"
     exit 0
   elif [ $status -ne 3 ]; then
     cat $dir/reports/corner_pairs.rpt
@@ -45,8 +44,8 @@ for pass in $(seq 1 $passes); do
   fi
 done
 if [ $passes -gt 1 ]; then
-  echo "route_held: corner pairs are left after route $passes"
+  echo "route_held: nearly aligned corner pairs are left after route $passes"
   exit 1
 fi
-echo "route_held: corner pairs listed in $dir/reports/corner_pairs.rpt, not cleared (HELD_PASSES=1)"
+echo "route_held: corner pairs listed in $dir/reports/corner_pairs.rpt, not cleared (one route only)"
 exit 0

@@ -342,3 +342,47 @@ Release 1.0's detailed route peaked at 41.4 GB and its ECO at 44.1 GB
 route at 7.8 GB in 2 min 13 s, against run16's 43.6 GB in 37 min. The
 sign-off phase of ``make signoff`` (both releases side by side, own checks)
 had no process above 15.1 GB.
+
+Run18: diagonal spacing in the scratch route
+--------------------------------------------
+
+At 858cd1c two changes went into the ECO, each from a cause read off
+run17 and its trials:
+
+* ``eco/route_held.tcl`` gives the scratch session a run-time copy of the
+  technology LEF in which M2 and M3 read a spacing table of 20 nm where
+  two shapes do not run parallel and the kit's 18 nm where they do. The
+  router holds spacing tables against special wiring, so it keeps most
+  corners 20 nm apart itself. Only the scratch route reads the copy.
+* Lane 5's lower NOR3 sits next to the flop of its input d2
+  (``eco/clamp.tcl`` gives the reason). d2's driver ``_124760_`` has its
+  output pin closed in by held wires, and a route leaving it both west
+  and south-east broke the corner rule against held ``_060844_`` in
+  run17; with the NOR3 by the flop, d2 leaves westward only, as release
+  1.0 routed it.
+
+``make eco-layout eco-gds`` on run17's release 1.0 database: the held
+route ended with 0 markers (the probe listed 26 candidates), the final
+step read setup +4.6 ps after the SLVT swaps (lane 4 +4.6 ps, lane 0
++21.4 ps with SLVT), hold +5.5 ps. ``signoff run
+signoff/aisle_demod_eco.toml -j 12`` (without ``--record``, so the
+record check compared with run17's rows) took 22 min 20 s::
+
+    FAIL  routing      5 of 6 items passed, 1341 s
+            fail rules/Corner_Spacing/M3: 2 in .../eco_run18/routing/violations.txt:
+            _022269_ and _048988_ at 221.391 89.610 um, _023658_ and _060015_ at 221.031 43.098 um
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL aisle_demod_eco (not signed off): 29 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed, drc included (clean in its 129 windows), and
+the goals: ``cells_added`` 18, ``cells_removed`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 66 (at most 66). Timing, from its report (ps, TNS 0):
+func setup SS / TT / FF +4.6 / +140.4 / +201.7, shift setup +6,475.8 /
++6,636.4 / +6,721.8, hold in both modes +17.2 / +8.8 / +5.5; power
+77.341 mW at TT (estimate); wire length 792,333 um.
+
+The two pairs left are corners offset 18 nm in one axis and 2 nm in the
+other (18.1 nm apart; the probe's boxes read so): the router's diagonal
+spacing does not catch a pair so nearly aligned. The own clock report
+and the other own checks were not run on run18's database.
