@@ -51,24 +51,30 @@ name and gives bit 0 of each lane's D input
 ``d0 | (d7 & ~(d6 | d5 | d4) & ~(d3 | d2 | d1))``, with two NOR3x1 and an
 AO31x2 a lane. Each new cell takes the sites of abutting fill and decap
 cells whose widths add up to its own, next to its loads, so no placed
-cell moves. Only the eight D nets of each lane lose their wires.
+cell moves. Each NOR3 goes next to its AO31, except lane 5's lower NOR3,
+which goes next to its d2 flop, so that d2 leaves its closed-in driver
+one way only (the reason is in ``clamp.tcl``). Only the eight D nets of
+each lane lose their wires.
 
 The detailed router, given the edited database, clears its markers by
 rerouting neighbours too, and neither a FIXED wire type nor dont_touch
-stops it: release 1.1's first build (run16) rerouted 95 nets against the
-48 planned. So ``route_held.tcl`` routes the changed nets in a scratch
+stops it: release 1.1's first build (run16) rewired 29 nets beyond the
+66 planned (the command's ``nets_rerouted`` read 95). So ``route_held.tcl`` routes the changed nets in a scratch
 database read from the edit's DEF, in which every other routed net is a
 special net whose wire shapes, vias and patches are special wires. The
 global and detailed routers then see them as fixed shapes and route
 only the 48 D nets and the 18 new nets. Any marker the router leaves
 stops the stage. The router does not hold the M2/M3 corner-to-corner
-rule against special wiring, so ``corner_probe.py`` lists the new wires
-that came too close to a held corner (``reports/corner_pairs.rpt``).
-With ``HELD_PASSES`` above 1 the next route adds a 2 nm keepout at each
-listed corner; run17 found that this moves the pairs rather than clearing
-them, and once left a short at a start cell's pin, so the default is one
-route and the pairs stay open for the sign-off routing check to judge
-(``runs/eco2.rst``). The new wiring is read back from the scratch DEF by
+rule (20 nm) against special wiring, so the scratch session reads a
+run-time copy of the technology LEF in which M2 and M3 take 20 nm of
+spacing between shapes that do not run parallel, and 18 nm where they do.
+That still misses corners offset by a few nanometres in one axis, so
+``corner_probe.py`` lists the new wires that came too close to a held
+corner (``reports/corner_pairs.rpt``), and a second scratch route
+(``HELD_PASSES``, default 2) adds a 2 nm keepout at each nearly aligned
+one; the stage fails if such a pair is left. ``runs/eco2.rst`` gives the
+runs that led here (run17 without either measure, run18 with the LEF
+copy only). The new wiring is read back from the scratch DEF by
 ``def_wires.py`` and written into the edited database with OpenDB's wire
 encoder, so no other net's wire is touched. The extraction follows in a
 session of its own. ``clamp_final.tcl`` then repairs what the change

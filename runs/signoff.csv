@@ -33,7 +33,7 @@ aisle_demod_eco,hold_slack_ns,0.005526
 aisle_demod_eco,max_delays_ns,10.909
 aisle_demod_eco,period_ns,0.909
 aisle_demod_eco,power_mw,77.3415
-aisle_demod_eco,setup_slack_ns,0.004567
+aisle_demod_eco,setup_slack_ns,0.003646
 aisle_demod_eco,synth_cells,90840
 aisle_demod_eco,timed_endpoints,82068
-aisle_demod_eco,wire_length_um,792346
+aisle_demod_eco,wire_length_um,792333
