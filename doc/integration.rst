@@ -36,11 +36,11 @@ Nothing else the top sees has changed. The outline, pins, pin order,
 abstract, supplies and clock tree are release 1.0's, and the sign-off
 command's ``[frozen]`` check holds them. The 18 new cells sit in former
 fill sites inside the block. Between the two releases' timing models,
-built by the same views script from run17's databases
-(``scripts/lib_compare.py``), no port arc moves by more than 0.37 ps at SS
-and 0.30 ps at FF, and only clk_dsp arcs move (the largest are
-``sb_last``, ``scan_out[7]`` and ``scan_in[8]``; run16's route gave
-0.63 and 0.58 ps). Release 1.1's func constraints name other reference
+built by the same views script from run17's release 1.0 database and
+run19's release 1.1 database (``scripts/lib_compare.py``), no port arc
+moves by more than 0.33 ps at SS and 0.29 ps at FF, and only clk_dsp arcs
+move (the largest are ``scan_out[7]`` and ``scan_in[8]``; run16's route
+gave 0.63 and 0.58 ps). Release 1.1's func constraints name other reference
 registers for some clk_dsp ports (``sb_ready`` and ``scan_in[15:10]``,
 for example), because the constraints pick each port's reference
 register by its clock arrival and the new extraction moves arrivals by
@@ -67,11 +67,11 @@ those of run14's files, so a copy can be checked against them.
    * - file
      - contents
      - size, release 1.0, run14 (bytes)
-     - size, release 1.1, run17 (bytes)
+     - size, release 1.1, run19 (bytes)
    * - ``aisle_demod.gds``
      - layout, fill included; the SRAM cells are empty (see below)
      - 146,486,654
-     - 146,579,506
+     - 146,578,612
    * - ``aisle_demod.lef``
      - abstract: outline, signal pins, M9 supply straps, every layer
        obstructed over the whole outline
@@ -92,7 +92,7 @@ those of run14's files, so a copy can be checked against them.
    * - ``aisle_demod.slow.spef``, ``aisle_demod.fast.spef``
      - extracted parasitics for flat timing
      - 167,155,461 each
-     - 167,302,613 each
+     - 167,298,699 each
    * - ``aisle_demod.func.sdc``, ``aisle_demod.shift.sdc``
      - the block's constraints with every reference register resolved
      - 118,834 and 126,209
@@ -808,16 +808,13 @@ shift clock stopped.
 Sign-off status
 ---------------
 
-Release 1.1 is not signed off. Run17's database (the run record
-``eco2``) fails the sign-off routing and drc checks on eight M2/M3
-corner-to-corner spacings between the ECO's new wires and the wires it
-held, inside the block and away from its pins; an integrator must not
-take it for tape-out until they are cleared. Its timing, clocks, power,
-IR and LVS checks pass, and every own check passes. Run16's database,
-routed without holding the neighbours, was clean in routing and in 368
-drc windows but rewired 29 nets beyond the plan (the run record
-``eco1``). The rest of this section is release 1.0's, which run17 signed
-off again.
+Release 1.1 is signed off by the command: run19's database read
+``SIGNOFF PASS aisle_demod_eco: 29 passed`` (the run record ``eco2``),
+with routing and drc clean, every timing check passing in both modes at
+every corner, and the ECO's goals met. Its drc deck covered the 129
+windows of one draw. Run17's and run18's databases, with other routes,
+failed on corner-to-corner spacings and are not releases. The rest of
+this section is release 1.0's, which run17 signed off again.
 
 The run14 database passes the sign-off command (``SIGNOFF PASS
 aisle_demod: 27 passed``), and every one of the project's own checks

@@ -325,3 +325,18 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - eight corner-spacing pairs in the routing check, five in the drc
        deck's 129 windows; held route 0 markers
      - 112,553 cells
+   * - eco3, run18 and run19 (``eco2.rst``), release 1.1
+     - 858cd1c (run18) and fdc697f (run19), on run17's release 1.0
+       database
+     - run18: diagonal spacing of 20 nm on M2/M3 in the scratch route's
+       LEF copy and lane 5's lower NOR3 by its flop; SIGNOFF FAIL on
+       routing only (two nearly aligned corner pairs). Run19: a second
+       scratch route with keepouts at such pairs; SIGNOFF PASS, 29
+       passed, goals met (``nets_rerouted`` 66 of 66)
+     - +3.6 (sign-off, run19)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - run19: sign-off routing clean, held routes 0 markers, drc clean in
+       129 of 644 windows
+     - 112,553 cells

@@ -386,3 +386,116 @@ The two pairs left are corners offset 18 nm in one axis and 2 nm in the
 other (18.1 nm apart; the probe's boxes read so): the router's diagonal
 spacing does not catch a pair so nearly aligned. The own clock report
 and the other own checks were not run on run18's database.
+
+Run19: release 1.1 signed off
+-----------------------------
+
+At fdc697f a second scratch route adds a 2 nm keepout at each corner pair
+that ``eco/corner_probe.py`` lists as offset by at most 4 nm in one axis
+(the kind the diagonal spacing misses); the stage fails if such a pair is
+left. ``HELD_PASSES=2 make eco-layout eco-gds`` on run17's release 1.0
+database (the working tree then equal to fdc697f but for messages of
+``route_held.sh``; make later rebuilt the route at fdc697f itself and read
+the same counts)::
+
+    held: 113768 nets as special wiring, 2082576 shapes, 0 corner keepouts; routing 66 nets
+    markers after the held route: 0 (0 report lines)
+    corner pairs: 26, 12 offset by at most 4 nm in one axis
+    held: 113768 nets as special wiring, 2082576 shapes, 12 corner keepouts; routing 66 nets
+    markers after the held route: 0 (0 report lines)
+    corner pairs: 9, 0 offset by at most 4 nm in one axis
+    eco_route_scratch_1 138.10 s 7833412 KB
+    eco_route_scratch_2 129.27 s 7819728 KB
+
+The final step (own timing, both SPEFs, 5% OCV)::
+
+    lane 0: bit 0 setup slack 6.3 ps, 21.3 ps with SLVT cells
+    lane 1: bit 0 setup slack 196.0 ps
+    lane 2: bit 0 setup slack 159.0 ps
+    lane 3: bit 0 setup slack 84.6 ps
+    lane 4: bit 0 setup slack -12.7 ps, 3.6 ps with SLVT cells
+    lane 5: bit 0 setup slack 99.6 ps
+    after the repair: setup 3.6 ps, hold 5.5 ps
+
+``signoff run signoff/aisle_demod_eco.toml -j 12 --record`` at fdc697f,
+in 20 min, beside own checks::
+
+    PASS  routing      6 of 6 items passed, 1080 s
+    PASS  drc          3 of 3 items passed, 1117 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS aisle_demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Goals: ``cells_added`` 18 (at most 18), ``cells_removed`` 0,
+``cells_moved`` 0, ``nets_rerouted`` 66 (at most 66); ``cells_resized``
+0. ``frozen``: no change to ports, pins, pin order, outline, clock tree or
+placement. The drc deck was clean in the 129 windows of this draw; no
+further draws were run on this database (355 windows are asked for).
+
+.. image:: eco3_cells.png
+
+*Run19's final ECO database around the 18 new cells (red), with the 66
+changed nets' wires (green); lane 5's lower NOR3 is the red cell by the
+flops in the upper middle. Drawn by ``scripts/eco_png.py`` from
+``build/aisle_demod_eco/6_final.def``.*
+
+Before and after, run19
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From run17's release 1.0 report and run19's release 1.1 report (5% OCV;
+WNS in ps; TNS 0 everywhere; SRAM paths are estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run17)
+     - release 1.1 (run19)
+   * - setup WNS func, SS / TT / FF
+     - +4.6 / +138.8 / +202.6
+     - +3.6 / +140.4 / +201.7
+   * - setup WNS shift, SS / TT / FF
+     - +6,475.8 / +6,636.4 / +6,721.8
+     - +6,475.8 / +6,636.4 / +6,721.8
+   * - hold WNS func and shift, SS / TT / FF
+     - +17.2 / +8.8 / +5.5
+     - +17.2 / +8.8 / +5.5
+   * - output setup func, SS / TT / FF
+     - +193.4 / +289.4 / +323.8
+     - +193.7 / +287.8 / +324.6
+   * - output hold func, SS / TT / FF
+     - +92.9 / +60.8 / +42.1
+     - +92.9 / +60.8 / +42.1
+   * - placed cells
+     - 112,535
+     - 112,553 (+18)
+   * - cell area (um2)
+     - 17,137.5
+     - 17,140.8
+   * - wire length (um)
+     - 792,081
+     - 792,333
+   * - power, workload at TT (estimate)
+     - 77.341 mW
+     - 77.341 mW
+   * - verdict
+     - SIGNOFF PASS (28 passed)
+     - SIGNOFF PASS (29 passed)
+
+Release 1.1's worst setup endpoint at SS is now lane 4's bit 0,
+``u_demap.u_soft.llr_data[32]`` from ``u_demap.u_soft.weighted_exponent[0]``
+(+3.6 ps, inside DEMAP), 1.0 ps below release 1.0's worst (CHEST, +4.6 ps).
+
+Own checks on run19's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commands of ``scripts/signoff.sh`` for release 1.1, run one by one on
+run19's database (``build/aisle_demod_eco``), all passed: scan shift
+(16 chains, no mismatch), four-state, idle power (6.3%, 1.500 mW against
+23.669 mW), SLVT share, utilization, clock report, and the clock
+comparison with run17's release 1.0 report (largest change 0.4 ps in any
+region, ``CLOCK_COMPARE PASS``). The views were written by
+``flow/aisle_demod/views.tcl`` from run19's database into a folder outside
+the build's (make's ``eco-views`` would have rewritten the final database
+while ``--release`` read it), and the view check passed on them
+(``VIEW_CHECK PASS``). Between release 1.0's and release 1.1's timing
+models no port arc moves by more than 0.33 ps at SS and 0.29 ps at FF.

@@ -19,12 +19,12 @@ blue.*
 
 | | release 1.0 | release 1.1 |
 |---|---|---|
-| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fd0ab6c (the ECO's scripts as run17 used them); later commits change the goal `nets_rerouted` to the plan's 66, make the corner-keepout passes optional (off by default, which builds run17's database) and change documents |
+| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fdc697f (the ECO's scripts as run19 used them; later commits change documents and records only) |
 | what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) |
 | how it is made | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of d6405ca | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of the head of main: builds 1.0's final database first, then `make eco-views`, and judges both |
 | sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` (same limits, `[frozen]` on 1.0's final database, goals on the ECO) |
-| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17), `runs/eco1.rst` (run16) |
-| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | not signed off: run17 read SIGNOFF FAIL on routing and drc (eight M2/M3 corner-to-corner pairs between new and held wires) and on the goal `nets_rerouted` (66 against 48; the bound is now the plan's 66); every own check passes (`runs/eco2.rst`) |
+| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) |
+| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) |
 | hand-off views | `make views` at d6405ca | `make eco-views` (`build/aisle_demod_eco/views`) |
 | changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.37 ps (integration notes, Release 1.1) |
 
@@ -54,24 +54,23 @@ d6405ca; `make views` at a later commit writes the new fast model for
 
 ## Status
 
-**Release 1.1 (run17, fd0ab6c) is not signed off.** The ECO adds 18
-cells, removes and moves none, and keeps ports, pins, outline, clock tree
-and placement (`[frozen]` passes). Its route now holds every other wire
-(`eco/README.rst`), so only the 66 planned nets have new wiring (run16's
-free route also moved 29 neighbours). But the router does not hold the
-M2/M3 corner-to-corner rule against the held wires, and run17's sign-off
-read `SIGNOFF FAIL aisle_demod_eco: 26 passed; failed: routing, drc,
-goals`: eight corner-spacing pairs (routing), five of the same in the drc
-windows, and `nets_rerouted` 66 against a bound of 48 that the plan
-itself could not meet, since the command counts the 18 new nets too;
-the bound is now the plan's 66 (the correction is written down in
-`runs/eco2.rst`). Setup and hold WNS equal release 1.0's within 2.4 ps
-at every corner (+4.6 ps setup at SS, +5.5 ps hold at FF, TNS 0), the
-clock report matches 1.0's within 0.4 ps in every region, and every own
-check passes. Release 1.0, rebuilt from an empty folder in the same run,
-read SIGNOFF PASS again. Details and the open items are in
-`runs/eco2.rst` (run17) and `runs/eco1.rst` (run16). The rest of this
-section is release 1.0's.
+**Release 1.1 is signed off by the command: run19 at fdc697f read
+`SIGNOFF PASS aisle_demod_eco: 29 passed`.** The ECO adds 18 cells,
+removes and moves none, and keeps ports, pins, outline, clock tree and
+placement (`[frozen]` passes). Its route holds every other wire
+(`eco/README.rst`), so only the 66 planned nets have new wiring
+(`nets_rerouted` 66; the bound was corrected from 48 to the plan's 66
+after run17 showed that the command counts new nets, as `runs/eco2.rst`
+records). The scratch route reads M2/M3 with a 20 nm diagonal spacing and
+a second pass keeps the nearly aligned corners apart, which cleared the
+corner-to-corner pairs of run17 (eight) and run18 (two). Setup WNS is
++3.6 ps at SS (1.0 ps below release 1.0's, on lane 4's bit 0), hold +5.5 ps
+at FF, TNS 0 in both modes at every corner. Release 1.0, rebuilt from an
+empty folder in run17, read SIGNOFF PASS again. Still open for release
+1.1: `--release` (see the run record for whether it ran), the own checks
+on run19's database as listed there, and drc draws beyond the sign-off's
+129 windows. Details: `runs/eco2.rst` (run17 to run19), `runs/eco1.rst`
+(run16). The rest of this section is release 1.0's.
 
 **Signed off: SIGNOFF PASS and every own check passing on run14.**
 `signoff/pending` is empty. Run13 had missed the clk_dsp insertion limit
@@ -157,22 +156,17 @@ version of the tree would shorten those clusters' paths.
 
 Other open weaknesses:
 
-* Release 1.1's held route (`eco/route_held.tcl`) does not keep the
-  M2/M3 corner-to-corner spacing (20 nm) to the held wires, because the
-  detailed router does not hold that rule against special wiring: run17
-  left eight pairs, and release 1.1 fails sign-off's routing and drc
-  checks on them. `eco/corner_probe.py` lists 38 candidate pairs on the
-  same route (it also counts corners that are not convex), all eight
-  among them. Keepouts at the listed corners (`HELD_PASSES=2` or more)
-  cleared them but left a short at one start cell's pin (`_124760_/Y`),
-  which the held wires close in. Still to try: keep each old D net's
-  original pin-access wiring, or place lane 5's cells so that net
-  `_022280_` leaves its driver the way release 1.0 routed it.
-* The drc deck ran on 129 of 644 windows of release 1.1's run17 database
-  (one draw); the further draws that the plan asks for (355 windows) were
-  not run on it, since the database already fails the corner rule. Run16's
-  database, with a different route, was clean in 368 windows over six
-  draws.
+* Release 1.1's held route keeps the M2/M3 corner-to-corner rule only
+  through measures of its own: the detailed router does not hold that
+  rule against the held (special) wiring, so the scratch route reads a
+  20 nm diagonal spacing and a second pass adds keepouts where
+  `eco/corner_probe.py` finds nearly aligned corners. Run19 passed the
+  routing and drc checks with it, but the probe is our own geometry
+  reading, not a proof that every corner is kept.
+* The drc deck ran on 129 of 644 windows of release 1.1's run19
+  database (the sign-off draw); the further draws that the plan asks for
+  (355 windows) were not run on it. Run16's database, with a different
+  route, was clean in 368 windows over six draws.
 * The detailed route and release 1.0's ECO need 41 to 44 GB of the
   machine's 47 (run17: 41.4 GB in release 1.0's route, 44.1 GB in its
   ECO; release 1.1's held route needs 7.8 GB, run16's free ECO route
