@@ -1,5 +1,5 @@
-Release 1.1 with the held route (run17)
-=======================================
+Release 1.1 with the held route (run17 to run19)
+================================================
 
 Run16 (``runs/eco1.rst``) built release 1.1 and failed one goal:
 ``nets_rerouted`` read 95 against at most 48, because the detailed router
@@ -318,11 +318,11 @@ corner at least 20.8 nm away diagonally.
   18 pairs: the one at ``_060844_`` and new ones where the rerouted wires
   moved next to other held corners.
 
-So keepouts converge slowly at best, and the pair at ``_124760_/Y`` needs
-another route for ``_022280_``. Release 1.1 is therefore built with
-``HELD_PASSES=1``, which gives run17's database exactly (its DEF was
-compared with run17's and is identical), and its eight corner pairs stay
-open. The next tries: keep each old D net's original wiring near its
+So keepouts alone converge slowly at best, and the pair at
+``_124760_/Y`` needs another route for ``_022280_``. At f3aa11f release
+1.1 was built with ``HELD_PASSES=1``, which gives run17's database
+exactly (its DEF was compared with run17's and is identical), with its
+eight corner pairs open; run18 and run19 below then cleared them. The next tries: keep each old D net's original wiring near its
 start-cell pins and route only from there, or place lane 5's cells so
 that ``_022280_`` can leave its driver westward as release 1.0 routed it.
 
