@@ -499,3 +499,17 @@ the build's (make's ``eco-views`` would have rewritten the final database
 while ``--release`` read it), and the view check passed on them
 (``VIEW_CHECK PASS``). Between release 1.0's and release 1.1's timing
 models no port arc moves by more than 0.33 ps at SS and 0.29 ps at FF.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/aisle_demod_eco.toml --release -j 8`` ran once on
+run19's database, at f9c6622 (the ECO's scripts of fdc697f), beside the
+own checks for part of its time, in about 27 min::
+
+    PASS  routing      6 of 6 items passed, 1323 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS aisle_demod_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check compared 21 figures with run19's rows of
+``runs/signoff.csv`` and passed; nothing was pending.

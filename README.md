@@ -67,9 +67,9 @@ corner-to-corner pairs of run17 (eight) and run18 (two). Setup WNS is
 +3.6 ps at SS (1.0 ps below release 1.0's, on lane 4's bit 0), hold +5.5 ps
 at FF, TNS 0 in both modes at every corner. Release 1.0, rebuilt from an
 empty folder in run17, read SIGNOFF PASS again. Every own check passes on
-run19's database. Still open for release 1.1: drc draws beyond the
-sign-off's 129 windows, and the `--release` run (its verdict is in the
-run record). Details: `runs/eco2.rst` (run17 to run19), `runs/eco1.rst`
+run19's database, and `signoff run signoff/aisle_demod_eco.toml
+--release` on it read `SIGNOFF PASS aisle_demod_eco: 30 passed`. Still
+open for release 1.1: drc draws beyond the sign-off's 129 windows. Details: `runs/eco2.rst` (run17 to run19), `runs/eco1.rst`
 (run16). The rest of this section is release 1.0's.
 
 **Signed off: SIGNOFF PASS and every own check passing on run14.**
