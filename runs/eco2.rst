@@ -505,7 +505,7 @@ Release run
 
 ``signoff run signoff/aisle_demod_eco.toml --release -j 8`` ran once on
 run19's database, at f9c6622 (the ECO's scripts of fdc697f), beside the
-own checks for part of its time, in about 27 min::
+own checks for part of its time, in 27 min 12 s (GNU time; 15.2 GB peak)::
 
     PASS  routing      6 of 6 items passed, 1323 s
     PASS  record       21 of 21 items passed, 0 s
