@@ -811,8 +811,10 @@ Sign-off status
 Release 1.1 is signed off by the command: run19's database read
 ``SIGNOFF PASS aisle_demod_eco: 29 passed`` (the run record ``eco2``),
 with routing and drc clean, every timing check passing in both modes at
-every corner, and the ECO's goals met. Its drc deck covered the 129
-windows of one draw. Run17's and run18's databases, with other routes,
+every corner, and the ECO's goals met. Its drc deck was clean in the
+129 windows of that draw and in 368 of the 644 windows over six draws
+(the sign-off draw and seeds 2 to 6); the other 276 windows were not
+checked by it. Run17's and run18's databases, with other routes,
 failed on corner-to-corner spacings and are not releases. The rest of
 this section is release 1.0's, which run17 signed off again.
 

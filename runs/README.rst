@@ -338,5 +338,6 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - +5.5 (FF)
      - 0
      - run19: sign-off routing clean, held routes 0 markers, drc clean in
-       129 of 644 windows
+       129 of 644 windows, and in 368 of 644 over six draws (seeds 2 to
+       6 run after the release run)
      - 112,553 cells

@@ -429,7 +429,8 @@ Goals: ``cells_added`` 18 (at most 18), ``cells_removed`` 0,
 ``cells_moved`` 0, ``nets_rerouted`` 66 (at most 66); ``cells_resized``
 0. ``frozen``: no change to ports, pins, pin order, outline, clock tree or
 placement. The drc deck was clean in the 129 windows of this draw; no
-further draws were run on this database (355 windows are asked for).
+further draws were run at this point (355 windows are asked for); the
+draws that followed are under DRC windows on run19's database below.
 
 .. image:: eco3_cells.png
 
@@ -513,3 +514,45 @@ own checks for part of its time, in 27 min 12 s (GNU time; 15.2 GB peak)::
 
 Its record check compared 21 figures with run19's rows of
 ``runs/signoff.csv`` and passed; nothing was pending.
+
+DRC windows on run19's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, on the same database (``6_final.odb`` sha256
+``faa39bec...``, ``6_final.gds`` ``241ead38...``, as in the sign-off
+report's inputs), ``signoff run signoff/aisle_demod_eco.toml --only drc
+--seed N -j 3 --out build/signoff/eco_drc_seedN`` ran for N = 2 to 6,
+five side by side at 3 cores each, nothing else running. Each read::
+
+    PASS  drc          3 of 3 items passed, 1245 to 1305 s
+        note: the deck ran on 129 of the die's 644 windows; --seed draws others
+        note: 42633 to 44622 markers lie in 16 or 17 rules that stock blocks break too, and are not judged
+
+in 20 min 47 s to 21 min 47 s (GNU time), at 3.8 to 4.0 GB each.
+``scripts/drc_windows.py`` counts the distinct windows of the sign-off
+draw and the five::
+
+    build/signoff/aisle_demod_eco/drc: 129 windows, 129 distinct
+    build/signoff/eco_drc_seed2/drc: 129 windows, 129 distinct
+    build/signoff/eco_drc_seed3/drc: 129 windows, 129 distinct
+    build/signoff/eco_drc_seed4/drc: 129 windows, 129 distinct
+    build/signoff/eco_drc_seed5/drc: 129 windows, 129 distinct
+    build/signoff/eco_drc_seed6/drc: 129 windows, 129 distinct
+    distinct windows over all folders: 368
+
+So the deck was clean on 368 of the 644 windows of release 1.1's
+database (at least 355 asked for), with no judged marker in any draw.
+Run16's database gave the same count, 368, with the same seeds, which
+suggests that the draw follows the seed and the die rather than the
+route; the two sets of windows were not compared (run16's folders are
+gone with the earlier machine).
+
+``scripts/eco_windows.py build/aisle_demod_eco/6_final.def eco_clamp_``
+with the six folders lists the draws whose windows hold each new cell's
+origin (a window taken as the box around its layers of window size, as
+``drc_windows.py`` takes it). Every one of the 18 cells lies in at least
+two of the six draws, in 12 distinct windows; lane 1's and lane 4's cells
+are in two draws each, lane 2's and lane 5's in four to six. The other
+276 windows, 43% of the die, were not checked by the deck on this
+database.
+

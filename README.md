@@ -24,9 +24,9 @@ blue.*
 | how it is made | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of d6405ca | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of the head of main: builds 1.0's final database first, then `make eco-views`, and judges both |
 | sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` (same limits, `[frozen]` on 1.0's final database, goals on the ECO) |
 | run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) |
-| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) |
+| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); drc clean in 368 of 644 windows over six draws; run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) |
 | hand-off views | `make views` at d6405ca | `make eco-views` (`build/aisle_demod_eco/views`) |
-| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.37 ps (integration notes, Release 1.1) |
+| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.33 ps at SS and 0.29 ps at FF (integration notes, Release 1.1) |
 
 Release 1.0's figures come from run14, the release run
 (`runs/route9.rst`): `make signoff THREADS=12 ROUTE_THREADS=8
@@ -68,8 +68,10 @@ corner-to-corner pairs of run17 (eight) and run18 (two). Setup WNS is
 at FF, TNS 0 in both modes at every corner. Release 1.0, rebuilt from an
 empty folder in run17, read SIGNOFF PASS again. Every own check passes on
 run19's database, and `signoff run signoff/aisle_demod_eco.toml
---release` on it read `SIGNOFF PASS aisle_demod_eco: 30 passed`. Still
-open for release 1.1: drc draws beyond the sign-off's 129 windows. Details: `runs/eco2.rst` (run17 to run19), `runs/eco1.rst`
+--release` on it read `SIGNOFF PASS aisle_demod_eco: 30 passed`. Five
+further drc draws on run19's database (seeds 2 to 6) were clean too, so
+the deck has covered 368 of the 644 windows of release 1.1 (355 asked
+for). Details: `runs/eco2.rst` (run17 to run19), `runs/eco1.rst`
 (run16). The rest of this section is release 1.0's.
 
 **Signed off: SIGNOFF PASS and every own check passing on run14.**
@@ -163,10 +165,10 @@ Other open weaknesses:
   `eco/corner_probe.py` finds nearly aligned corners. Run19 passed the
   routing and drc checks with it, but the probe is our own geometry
   reading, not a proof that every corner is kept.
-* The drc deck ran on 129 of 644 windows of release 1.1's run19
-  database (the sign-off draw); the further draws that the plan asks for
-  (355 windows) were not run on it. Run16's database, with a different
-  route, was clean in 368 windows over six draws.
+* The drc deck ran on 368 of the 644 windows of release 1.1's run19
+  database over six draws (the sign-off draw and seeds 2 to 6, all
+  clean; `runs/eco2.rst`); the other 276 windows were not checked by it.
+  Every new cell lies in at least two drawn windows.
 * The detailed route and release 1.0's ECO need 41 to 44 GB of the
   machine's 47 (run17: 41.4 GB in release 1.0's route, 44.1 GB in its
   ECO; release 1.1's held route needs 7.8 GB, run16's free ECO route
