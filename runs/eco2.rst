@@ -486,6 +486,46 @@ Release 1.1's worst setup endpoint at SS is now lane 4's bit 0,
 ``u_demap.u_soft.llr_data[32]`` from ``u_demap.u_soft.weighted_exponent[0]``
 (+3.6 ps, inside DEMAP), 1.0 ps below release 1.0's worst (CHEST, +4.6 ps).
 
+Worst paths, run19
+~~~~~~~~~~~~~~~~~~
+
+``BUILD_DIR=build/aisle_demod_eco openroad -threads 4 -exit
+scripts/worst_paths.tcl`` on run19's database (func constraints, both
+SPEFs, 5% OCV, one session; 1 min 47 s, 3.2 GB), after the release run.
+Own figures; the command's timing check is the judged one::
+
+    setup, slow corner, mode func, ten worst endpoints
+    endpoint                                             startpoint                                           launch       capture       slack ps
+    u_demap.u_soft.llr_data[32]$_SDFF_PN1_/D             u_demap.u_soft.weighted_exponent[0]$_DFF_P_/QN       u_demap      u_demap            3.6
+    u_chest.u_update.diff_q_q[15]$_DFF_P_/D              u_chest.update_select[2]$_SDFF_PN0_/QN               u_chest      u_chest            4.6
+    u_chest.u_update.diff_q_q[16]$_DFF_P_/D              u_chest.update_select[2]$_SDFF_PN0_/QN               u_chest      u_chest            5.0
+    u_chest.u_update.diff_i_q[15]$_DFF_P_/D              u_chest.update_select[21]$_SDFF_PN0_/QN              u_chest      u_chest            5.1
+    u_chest.u_update.diff_i_q[16]$_DFF_P_/D              u_chest.update_select[7]$_SDFF_PN0_/QN               u_chest      u_chest            8.6
+    u_chest.u_update.diff_q_q[14]$_DFF_P_/D              u_chest.update_select[2]$_SDFF_PN0_/QN               u_chest      u_chest           12.3
+    u_chest.u_update.diff_i_q[13]$_DFF_P_/D              u_chest.update_select[7]$_SDFF_PN0_/QN               u_chest      u_chest           16.2
+    u_chest.u_update.diff_i_q[14]$_DFF_P_/D              u_chest.update_select[7]$_SDFF_PN0_/QN               u_chest      u_chest           17.8
+    u_packer.sb_data[48]$_DFFE_PP_/D                     sb_ready                                             port         u_packer          17.8
+    u_chest.u_smooth.buffer[1935]$_DFF_P_/D              u_chest.u_smooth.current[98]$_DFF_P_/QN              u_chest      u_chest           17.9
+
+    hold, fast corner, mode func, five worst endpoints
+    endpoint                                             startpoint                                           launch       capture       slack ps
+    u_demap.word_y[134]$_DFF_P_/D                        u_chest.u_staging.entry[134]$_DFF_P_/QN              u_chest      u_demap            5.5
+    u_chest.u_staging.entry[375]$_DFF_P_/SI              u_chest.u_update.capture[244]$_DFF_P_/QN             u_chest      u_chest            5.5
+    u_demap.u_soft.level_l0_q[9]$_DFF_P_/SI              u_demap.word_g[167]$_DFF_P_/QN                       u_demap      u_demap            6.8
+    u_demap.u_soft.llr_tag[5]$_DFF_P_/SI                 u_demap.u_soft.spread_tag[5]$_DFF_P_/QN              u_demap      u_demap            7.2
+    u_fft.u_cmul1.total_shift[0]$_DFF_P_/D               u_fft.u_cmul1.pair_shift[0]$_DFF_P_/QN               u_fft        u_fft              7.6
+
+The same script on run17's release 1.0 database gave exactly release
+1.0's lists of ``runs/eco1.rst`` (Worst paths). Against them, lane 4's
+bit 0 of ``llr_data`` (3.6 ps) comes in first and pushes out DEMAP's
+``spread[157]`` (18.2 ps); ``sb_data[48]`` from ``sb_ready`` reads 17.8
+ps for 17.2. In the hold list the scan hop into
+``u_demap.u_soft.llr_tag[5]`` comes in at 7.2 ps and pushes out
+``word_y[110]`` (7.7 ps), and ``level_l0_q[9]`` reads 6.8 ps for 7.0.
+None of these hold paths has a new cell; the likely cause is the
+coupling of the rerouted D nets to their neighbours in the new
+extraction, which was not traced further.
+
 Own checks on run19's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
