@@ -610,7 +610,9 @@ runs of the clamp over every code and every shifted value, an evaluation
 of each lane's D cone in release 1.0's final netlist from the cells'
 Liberty functions over all 2**26 inputs, and OpenSTA on release 1.0's
 final netlist with its slow SPEF and 5% OCV, with the 18 cells added in
-the session. No sign-off ran for the review.
+the session. No sign-off ran for the review. Release 1.2 moves the
+clamp into the RTL and drops the ECO, so the cases that name the edit,
+its cells or its route apply to release 1.1 alone.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +645,9 @@ the session. No sign-off ran for the review.
      - The RTL test ``< -127``, the model's ``max`` and the edit all take
        it. 24 of the 29,288 LLRs at -128 in release 1.0's cases were
        exact.
-     - ``eco/count_clamp.py`` in every build of the patched copy
+     - release 1.1's case count in every build of its patched copy, and
+       from release 1.2 CI's comparison of the model's cases with the
+       committed ones
    * - S5. Any other reader of ``llr_data`` or the soft bits.
      - none
      - Only ``out_packer`` reads them, and it copies bytes without testing
@@ -668,13 +672,13 @@ the session. No sign-off ran for the review.
        each new net it is 13.3 ps, with 5 fF -18.3 ps.
      - moderate
      - Fixed. The first routed ECO (run15) read -1.2 ps at lane 4's bit
-       0 in the own session (5% OCV, slow SPEF). ``eco/clamp_final.tcl``,
-       a stage of its own on the routed and extracted database, now gives
-       a lane with less than 10 ps at bit 0 the SLVT twins of its three
-       cells, keeping every wire, and stops when setup or hold is still
-       missed; on run15 lane 4 then read +13.8 ps. The sign-off slack is
-       in the run record (``eco1``). The edit still picks the flavour
-       before routing, without wire.
+       0 in the own session (5% OCV, slow SPEF). Release 1.1's final ECO
+       stage, in a session of its own on the routed and extracted
+       database, gives a lane with less than 10 ps at bit 0 the SLVT
+       twins of its three cells, keeping every wire, and stops when setup
+       or hold is still missed; on run15 lane 4 then read +13.8 ps. The
+       sign-off slack is in the run record (``eco1``). The edit still
+       picks the flavour before routing, without wire.
      - sign-off's setup check on the ECO's database
    * - S9. Hold on the changed endpoints.
      - none
@@ -706,10 +710,11 @@ the session. No sign-off ran for the review.
        clamp at -126, the bench, equivalence and the range check all
        pass.
      - moderate
-     - Fixed. ``eco/make_copy.sh`` runs ``eco/count_clamp.py``, which
-       stops the build when the regenerated cases differ from release
-       1.0's in more than -128 becoming -127.
-     - every build of the patched copy
+     - Fixed. Release 1.1's copy build counted the clamped LLRs and
+       stopped when the regenerated cases differed from release 1.0's in
+       more than -128 becoming -127. Those cases are the committed ones
+       from release 1.2, and CI fails when the model writes anything else.
+     - every build of release 1.1's patched copy, and CI from release 1.2
    * - S14. Do the cases reach every input of each lane's new cells?
      - none
      - Every lane sees 0x80 between 4,492 and 5,421 times, and every code

@@ -53,6 +53,14 @@ Scan is unchanged in shift, but in capture a lane of
 ``u_demap.u_soft.llr_data`` that captures 0x80 now holds 0x81, so test
 patterns must be generated from release 1.1's netlist.
 
+Release 1.2 keeps release 1.1's soft-bit range, with the clamp in the RTL
+(``llr_of`` in ``demap_soft``) instead of an ECO, and the whole flow is
+run again from those sources. Its ports and timing budgets are those of
+the earlier releases, and ``sb_data`` is bit for bit release 1.1's. Its
+netlist, timing models, scan patterns and the figures in these notes are
+its own and are being built. Until its run is recorded, every figure here
+is release 1.0's or release 1.1's.
+
 Hand-off views
 --------------
 
@@ -98,10 +106,11 @@ those of run14's files, so a copy can be checked against them.
      - 118,834 and 126,209
      - 121,490 and 126,209
 
-``make eco-views`` writes release 1.1's views into
-``build/aisle_demod_eco/views/``. Release 1.0's views are those of its
+Release 1.1's views were written by the ECO's own make targets at its
+commit, fdc697f (README, Releases). Release 1.0's views are those of its
 own commit. At later commits the views script writes the new fast model
-for release 1.0's database too (261,184 bytes in run15).
+for release 1.0's database too (261,184 bytes in run15). At the head,
+``make views`` writes release 1.2's views, whose sizes are not yet known.
 
 The kit ships no layout for its fake SRAMs, so the GDS holds them as
 empty cells with the pins of their LEF. A chip GDS needs the real memory

@@ -169,12 +169,12 @@ A word is transferred on a rising ``clk_dsp`` edge where ``sb_valid`` and
 ``sb_tag``, the 21st with ``sb_last``. ``sb_valid`` does not depend on
 ``sb_ready``, and once offered a word is held unchanged until taken.
 
-Each LLR is a two's complement byte, positive for bit 0. Release 1.0
-gives -128..127. Release 1.1 gives -127..127, so the decoder can negate
-any LLR, and a byte of 0x80 never appears on ``sb_data``. Where release 1.0
-gave 0x80, release 1.1 gives 0x81, and every other bit of ``sb_data``, and
-every ``sb_tag``, ``sb_last`` and cycle, is unchanged. Ports, pins and
-timing budgets are the same in both releases.
+Each LLR is a two's complement byte in -127..127, positive for bit 0, so
+the decoder can negate any LLR, and a byte of 0x80 never appears on
+``sb_data``. Release 1.0 gave -128..127. Where it gave 0x80, releases 1.1
+and 1.2 give 0x81, and every other bit of ``sb_data``, and every
+``sb_tag``, ``sb_last`` and cycle, is unchanged. Ports and timing budgets
+are the same in all three releases.
 
 ``sb_data``, ``sb_tag``, ``sb_last`` and ``sb_valid`` come from output
 registers whose load enable is ``sb_ready OR NOT sb_valid``. A two-word

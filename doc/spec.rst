@@ -495,11 +495,13 @@ For each data subcarrier:
 
 The weight comes from ``U' = max(U_d, 1)``: ``e = floor(log2(U'))``,
 ``m = (U' << (15 - e)) >> 10`` (32..63), ``w = round(2**18 / m)`` (Python
-``round``). Each LLR is ``clamp(rnd(sat20(l) * w, e + 12))``. A positive
-LLR favours bit 0. With the model's workload about a fifth of the LLRs
-saturate and a quarter lie below 16.
+``round``). Each LLR is ``max(sat8(rnd(sat20(l) * w, e + 12)), -127)``,
+so it lies in -127..127. The deinterleaver's decoder negates each LLR for
+its branch metrics, and -128 has no positive twin, which is why the
+lower end stops at -127. A positive LLR favours bit 0. With the model's
+workload about a fifth of the LLRs saturate and a quarter lie below 16.
 
-The clamp changed between the two releases:
+The clamp has changed between releases:
 
 .. list-table::
    :header-rows: 1
@@ -507,25 +509,28 @@ The clamp changed between the two releases:
    * - release
      - clamp
      - LLR range
+     - where it is made
    * - 1.0
      - ``sat8``
      - -128..127
+     - RTL
    * - 1.1
      - ``max(sat8(x), -127)``
      - -127..127
+     - ECO on release 1.0's routed database: bit 0 of each LLR's D input
+       at ``u_demap.u_soft.llr_data`` becomes
+       ``d0 | (d7 & ~(d6 | d5 | d4) & ~(d3 | d2 | d1))``
+   * - 1.2
+     - ``max(sat8(x), -127)``
+     - -127..127
+     - RTL (``llr_of`` in ``demap_soft``), built by the whole flow
 
-The deinterleaver's decoder negates each LLR for its branch metrics, and
--128 has no positive twin, so release 1.1 gives -127 wherever release 1.0
-gave -128. Every other LLR, word, tag and cycle is the same in both
-releases. The change sits in the demapper's LLR output register
-(``u_demap.u_soft.llr_data``), where bit 0 of each LLR's D input becomes
-``d0 | (d7 & ~(d6 | d5 | d4) & ~(d3 | d2 | d1))``. Release 1.1 is an ECO
-on release 1.0's routed database, described in the README.
-
-The change is well exercised. In release 1.0's bench cases 29,288 of the
-85,680 LLRs are -128 (20,868 of them in ``tags`` and 2,213 of the 10,752
-in ``workload``), and in release 1.1's cases every one of them is -127
-(counted by ``eco/count_clamp.py``).
+Where release 1.0 gave -128, releases 1.1 and 1.2 give -127. Every other
+LLR, word, tag and cycle is the same in all three. The clamp is well
+exercised. In the bench cases 29,288 of the 85,680 LLRs would be -128
+without it (20,868 of them in ``tags`` and 2,213 of the 10,752 in
+``workload``), and every one of them is -127 in the present cases, which
+differ from release 1.0's in nothing else.
 
 The six LLRs of a subcarrier are I l0, I l1, I l2, Q l0, Q l1, Q l2, the
 three bits of the I level then of the Q level. A symbol gives 336 LLRs

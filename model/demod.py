@@ -311,7 +311,8 @@ def soft_bits(y, g_est, u):
         l1 = g - abs(l0)
         l2 = (g >> 1) - abs(l1)
         for value in (l0, l1, l2):
-            llrs.append(sat(rnd(sat(value, 20) * w, e + 12), 8))
+            # Clamp at -127, not -128, because the decoder negates each soft bit.
+            llrs.append(max(sat(rnd(sat(value, 20) * w, e + 12), 8), -127))
     return llrs
 
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Writes every case in tests/cases from the transmitter and the bit-exact model."""
+"""Writes every case in tests/cases, or in the folder given, from the transmitter and the bit-exact model."""
 
 import os
 import shutil
+import sys
 
 import numpy as np
 
@@ -131,8 +132,8 @@ class Case:
 
     # files
 
-    def save(self):
-        folder = os.path.join(CASES, self.name)
+    def save(self, root):
+        folder = os.path.join(root, self.name)
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         os.makedirs(folder)
@@ -537,8 +538,9 @@ checks read every loop-state word and the counters, CNT_TLIM included.""")
 
 
 def main():
+    root = sys.argv[1] if len(sys.argv) > 1 else CASES
     for make in (workload, scan, tags, malformed, reset_pre, reset_post, sync, busy, limits):
-        print(make().save())
+        print(make().save(root))
 
 
 if __name__ == "__main__":

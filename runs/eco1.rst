@@ -520,9 +520,14 @@ release 1.0's flow, so none is made here):
   only swaps; release 1.0's ECO rerouted 428 nets for LVT swaps.
 * Smaller batches: cap the windows built at once below a checkerboard set
   (the router's batch size is an internal constant in this OpenROAD; it
-  would need a change upstream, OpenROAD pull request 2472 and issues
-  3484 and 6773 discuss the router's memory, and OpenROAD-flow-scripts
-  issue 1191 the same on large designs).
+  would need a change upstream. The OpenROAD pull request "drt/ta: Remove
+  duplicate single threaded and multi threaded code" explains that the
+  batches are there to bound memory, the OpenROAD issue "Detailed routing
+  increases dramatically in running times with area, surprisingly"
+  follows the router on a large die, the router's memory has been
+  discussed upstream in other threads too, and the OpenROAD-flow-scripts
+  issue "Failed at detailed routing stage 5_2_TritonRoute.log" covers
+  its memory on a large design).
 * Until then, nothing heavy may run beside the detailed route or an ECO's
   route on a 47 GB machine.
 

@@ -1,7 +1,7 @@
 #!/bin/bash
-# The CI test: the function checks of both releases run beside the flow
-# through placement, then early sign-off and the floorplan check run side
-# by side.
+# The CI test: the model's cases and the function checks run beside the
+# flow through placement, then early sign-off and the floorplan check run
+# side by side.
 set -uo pipefail
 
 mkdir -p build/ci
@@ -17,10 +17,22 @@ signoff run $config --only mutants -j 3 --out build/signoff/ci_mutants \
   > build/ci/mutants.log 2>&1 &
 mutants_pid=$!
 
-# release 1.1's bench, on the patched copy of the sources
-(make eco-src && signoff run signoff/aisle_demod_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_eco_function) \
-  > build/ci/eco_function.log 2>&1 &
-eco_function_pid=$!
+# model cases against the committed ones
+# The model writes into a scratch folder, so a stale case fails the job
+# instead of being overwritten.
+cases_status=0
+rm -rf build/ci/cases
+if python3 model/make_cases.py build/ci/cases > build/ci/cases.log 2>&1; then
+  diff -r -x README.rst tests/cases build/ci/cases > build/ci/cases_diff.log 2>&1 || cases_status=1
+else
+  cases_status=1
+fi
+if [ $cases_status -eq 0 ]; then
+  echo "cases: the model writes the committed cases"
+else
+  echo "cases: FAIL, the model's cases differ from tests/cases or it stopped"
+  tail -n 20 build/ci/cases.log build/ci/cases_diff.log
+fi
 
 # flow through placement
 flow_status=0
@@ -50,13 +62,10 @@ cat build/ci/function.log
 wait $mutants_pid
 mutants_status=$?
 cat build/ci/mutants.log
-wait $eco_function_pid
-eco_function_status=$?
-cat build/ci/eco_function.log
 
 passed=0
 failed=0
-for result in $function_status $mutants_status $eco_function_status $flow_status $floorplan_status; do
+for result in $function_status $mutants_status $cases_status $flow_status $floorplan_status; do
   if [ "$result" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 echo "ci: $passed passed, $failed failed"

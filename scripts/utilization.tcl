@@ -1,8 +1,8 @@
 # Starting utilization against the plan's 56%, and final utilization
 source flow/aisle_demod/setup.tcl
 
-# An ECO's folder holds only the final stage, so its start is read from
-# the released build (START_DIR).
+# A folder that holds only the final stage, such as release 1.1's ECO
+# build, reads its start from another build (START_DIR).
 set start_dir $build_dir
 if {[info exists ::env(START_DIR)]} {
   set start_dir $::env(START_DIR)

@@ -105,6 +105,11 @@ module aisle_demod_tb;
     return test_mode ? TEST_RESET_SEEN_EDGE : SOFT_BIT_RESET_SEEN_EDGE;
   endfunction
 
+  // soft-bit range
+  int range_words = 0;
+  int range_lower_llrs = 0;
+  int range_minus_128_llrs = 0;
+
   // error reporting
   int errors = 0;
   bit finished = 1'b0;
@@ -119,6 +124,8 @@ module aisle_demod_tb;
     if (finished)
       return;
     finished = 1'b1;
+    $display("soft-bit range: %0d offered words judged, %0d LLRs at -127, %0d at -128",
+             range_words, range_lower_llrs, range_minus_128_llrs);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -249,6 +256,29 @@ module aisle_demod_tb;
     endcase
   endtask
 
+  // The decoder negates every LLR, so -128 (0x80) must never appear.
+  function automatic int minus_128_lanes(input logic [127:0] data, output int first);
+    int count = 0;
+    first = -1;
+    for (int lane = 0; lane < 16; lane++)
+      if (data[8*lane +: 8] == 8'h80) begin
+        if (first < 0)
+          first = lane;
+        count++;
+      end
+    return count;
+  endfunction
+
+  function automatic void check_expected_range(input string name, input int base, input int count);
+    int first;
+    for (int index = 0; index < count; index++)
+      if (minus_128_lanes(expect_mem[base + index][127:0], first) != 0) begin
+        fail($sformatf("case %s expects -128 in LLR %0d of soft-bit word %0d; its cases predate the symmetric clamp",
+                       name, first, index));
+        return;
+      end
+  endfunction
+
   task automatic load_case(input string name, output case_t loaded);
     string folder;
     int base;
@@ -260,6 +290,7 @@ module aisle_demod_tb;
     load_file({folder, "/expect.hex"}, EXPECT_FILE, base, count);
     loaded.expect_base = base;
     loaded.expect_count = count;
+    check_expected_range(name, base, count);
     load_file({folder, "/ring.hex"}, SCRIPT_FILE, base, count);
     loaded.ring_base = base;
     loaded.ring_count = count;
@@ -397,6 +428,7 @@ module aisle_demod_tb;
   realtime last_valid_time = 0.0;
   bit last_taken_was_last = 1'b1;
   bit hold_pending = 1'b0;
+  bit range_hold = 1'b0;
   bit dsp_reset_acted = 1'b0;
   logic [135:0] held_word;
   int ready_mode = 0;
@@ -429,6 +461,8 @@ module aisle_demod_tb;
   always @(posedge clk_dsp) begin
     logic [135:0] word;
     logic [135:0] wanted;
+    int lanes;
+    int first_lane;
 
     if (rst_dsp_n) begin
       dsp_low_run = 0;
@@ -474,7 +508,21 @@ module aisle_demod_tb;
       end
     end
 
+    // LLR range of every offered word, judged once while it is held
+    if (sb_valid && dsp_reset_acted && !(range_hold && word == held_word)) begin
+      range_words++;
+      lanes = minus_128_lanes(sb_data, first_lane);
+      range_minus_128_llrs += lanes;
+      for (int lane = 0; lane < 16; lane++)
+        if (sb_data[8*lane +: 8] == 8'h81)
+          range_lower_llrs++;
+      if (lanes != 0)
+        fail($sformatf("soft-bit word offered with tag %0d last %0b holds %0d LLRs at -128, first LLR %0d (bits %0d:%0d); every LLR must lie in -127..127: data %h",
+                       sb_tag, sb_last, lanes, first_lane, 8 * first_lane + 7, 8 * first_lane, sb_data));
+    end
+
     hold_pending = sb_valid && !sb_ready && rst_dsp_n;
+    range_hold = sb_valid && !sb_ready;
     held_word = word;
     sb_ready <= next_ready();
   end

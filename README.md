@@ -17,16 +17,16 @@ blue.*
 
 ## Releases
 
-| | release 1.0 | release 1.1 |
-|---|---|---|
-| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fdc697f (the ECO's scripts as run19 used them; later commits change documents and records only) |
-| what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) |
-| how it is made | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of d6405ca | `make signoff THREADS=12 ROUTE_THREADS=8` in a clone of the head of main: builds 1.0's final database first, then `make eco-views`, and judges both |
-| sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` (same limits, `[frozen]` on 1.0's final database, goals on the ECO) |
-| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) |
-| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); drc clean in 368 of 644 windows over six draws; run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) |
-| hand-off views | `make views` at d6405ca | `make eco-views` (`build/aisle_demod_eco/views`) |
-| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.33 ps at SS and 0.29 ps at FF (integration notes, Release 1.1) |
+| | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fdc697f (the ECO's scripts as run19 used them; later commits change documents and records only) | the head of main |
+| what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) | 1.1's function folded into the sources (RTL, model, bench and cases) and the whole flow run again from them, to take out hold-repair buffers at their cause |
+| how it is built | `git checkout d6405ca`, then `make signoff THREADS=12 ROUTE_THREADS=8` for the database, views, sign-off and own checks, or `make gds THREADS=12 ROUTE_THREADS=8` for the database and GDS alone | `git checkout fdc697f`, then `make gds THREADS=12 ROUTE_THREADS=8` for 1.0's final database, then `make eco-layout eco-gds eco-views THREADS=12 ROUTE_THREADS=8` for the ECO's database, GDS and views; `make signoff THREADS=12 ROUTE_THREADS=8` at fdc697f does all of it and judges both releases | `make signoff THREADS=12 ROUTE_THREADS=8` |
+| sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` at fdc697f (same limits, `[frozen]` on 1.0's final database, goals on the ECO) | `signoff/aisle_demod.toml` |
+| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) | being built |
+| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); drc clean in 368 of 644 windows over six draws; run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) | being built |
+| hand-off views | `make views` at d6405ca | `make eco-views` at fdc697f (`build/aisle_demod_eco/views`) | `make views` (`build/aisle_demod/views`) |
+| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.33 ps at SS and 0.29 ps at FF (integration notes, Release 1.1) | `sb_data` as in 1.1; port arcs being built |
 
 Release 1.0's figures come from run14, the release run
 (`runs/route9.rst`): `make signoff THREADS=12 ROUTE_THREADS=8
@@ -58,7 +58,7 @@ d6405ca; `make views` at a later commit writes the new fast model for
 `SIGNOFF PASS aisle_demod_eco: 29 passed`.** The ECO adds 18 cells,
 removes and moves none, and keeps ports, pins, outline, clock tree and
 placement (`[frozen]` passes). Its route holds every other wire
-(`eco/README.rst`), so only the 66 planned nets have new wiring
+(`eco/README.rst` at fdc697f), so only the 66 planned nets have new wiring
 (`nets_rerouted` 66; the bound was corrected from 48 to the plan's 66
 after run17 showed that the command counts new nets, as `runs/eco2.rst`
 records). The scratch route reads M2/M3 with a 20 nm diagonal spacing and
@@ -162,9 +162,9 @@ Other open weaknesses:
   through measures of its own: the detailed router does not hold that
   rule against the held (special) wiring, so the scratch route reads a
   20 nm diagonal spacing and a second pass adds keepouts where
-  `eco/corner_probe.py` finds nearly aligned corners. Run19 passed the
-  routing and drc checks with it, but the probe is our own geometry
-  reading, not a proof that every corner is kept.
+  `eco/corner_probe.py` (at fdc697f) finds nearly aligned corners.
+  Run19 passed the routing and drc checks with it, but the probe is our
+  own geometry reading, not a proof that every corner is kept.
 * The drc deck ran on 368 of the 644 windows of release 1.1's run19
   database over six draws (the sign-off draw and seeds 2 to 6, all
   clean; `runs/eco2.rst`); the other 276 windows were not checked by it.
@@ -247,11 +247,12 @@ in place and never copied.
     make ci
 
 This runs the sign-off command's lock, design, bench and coverage checks
-and, as a job of its own, its mutants, and release 1.1's bench, beside the flow from synthesis
-through placement, then the early sign-off on the placed database beside
-the floorplan check, and ends with a line `ci: N passed, N failed` over
-the five jobs; the fifth runs release 1.1's lock, design and bench checks
-on its patched copy. At fa15023 it took 13 min 56 s from a fresh clone
+and, as a job of its own, its mutants, and writes the test cases from the
+model into `build/ci/cases`, beside the flow from synthesis through
+placement, then the early sign-off on the placed database beside the
+floorplan check, and ends with a line `ci: N passed, N failed` over the
+five jobs; the cases job fails when any case differs from the committed
+one in `tests/cases`. At fa15023 it took 13 min 56 s from a fresh clone
 with an empty HOME (12 min 55 s at bc2d15c, at a mean load of 9 on 15
 cores; `runs/ci.rst`); the
 four-job script took 18 min 38 s at e353d9f on the earlier machine.
