@@ -50,7 +50,7 @@ $(BUILD)/stamps/tree: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_place.odb $(LIB) $(FLOW_SDC) flow/lib/clock.tcl flow/aisle_demod/cts.tcl
 
 $(BUILD)/stamps/cts: $(BUILD)/4_1_tree.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/4_1_tree.odb $(LIB) $(FLOW_SDC) flow/lib/clock.tcl flow/aisle_demod/cts_repair.tcl
+	@scripts/stamp.sh $@ $(BUILD)/4_1_tree.odb $(LIB) $(FLOW_SDC) flow/lib/clock.tcl flow/aisle_demod/cts_repair.tcl flow/aisle_demod/scan_order.tcl
 
 # stages
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
@@ -116,9 +116,11 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/detailed_route
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
 	ECO_STEP=extract $(call MEASURE,5_3_eco_extract) $(OPENROAD) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco_extract.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_extract.log; false)
-	ECO_STEP=repair $(call MEASURE,5_3_eco) $(OPENROAD_ROUTE) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco.log; false)
-	grep -A3 -E "(before the ECO|after the repair)" $(BUILD)/logs/5_3_eco.log
-	grep "DRT-0199" $(BUILD)/logs/5_3_eco.log | tail -1
+	ECO_STEP=repair $(call MEASURE,5_3_eco_repair) $(OPENROAD) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco_repair.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_repair.log; false)
+	grep -A3 -E "(before the ECO|after the repair)" $(BUILD)/logs/5_3_eco_repair.log
+	grep -E "^(hold cells added|ECO:)" $(BUILD)/logs/5_3_eco_repair.log
+	ECO_STEP=route $(call MEASURE,5_3_eco_route) $(OPENROAD_ROUTE) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_route.log; false)
+	grep "DRT-0199" $(BUILD)/logs/5_3_eco_route.log | tail -1
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(call MEASURE,6_finish) $(OPENROAD) flow/aisle_demod/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 || (tail -20 $(BUILD)/logs/6_finish.log; false)

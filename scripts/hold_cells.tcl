@@ -24,6 +24,18 @@ foreach file [list $database $build_dir/$stage.slow.spef $build_dir/$stage.fast.
 }
 puts "database $database"
 
+# HOLD_STAGES lists earlier databases of the same build, oldest first, for
+# the stage of each cell.
+set stage_files {}
+if {[info exists ::env(HOLD_STAGES)]} {
+  set stage_files $::env(HOLD_STAGES)
+}
+foreach file $stage_files {
+  if {![file exists $file]} {
+    give_up "no $file"
+  }
+}
+
 if {[catch {
   read_views $repair_flavours
   read_db $database
@@ -298,22 +310,25 @@ proc worst_hold_class {inst} {
 }
 
 # hold cells
-# repair_timing -hold names every buffer it inserts hold<N>. Later setup
-# repair may resize or swap one, so the master is reported, not trusted.
+# repair_timing -hold names every buffer it inserts hold<N>, and the flow
+# may rename them hold_<stage>_<N> (an underscore added on a clash). Later
+# setup repair may resize or swap one, so the master is reported, not
+# trusted.
+set hold_pattern {^hold([0-9]+|_[a-z]+_[0-9]+_*)$}
 set hold_cells {}
 array set masters {}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp $hold_pattern [$inst getName]]} {
     lappend hold_cells $inst
     incr masters([[$inst getMaster] getName])
   }
 }
 if {![llength $hold_cells]} {
-  give_up "no instance named hold<N> in $database"
+  give_up "no instance named hold<N> or hold_<stage>_<N> in $database"
 }
 puts ""
-puts "hold cells (instances named hold<N> by repair_timing -hold): [llength $hold_cells]"
+puts "hold cells (instances named hold<N> by repair_timing -hold, or hold_<stage>_<N>): [llength $hold_cells]"
 foreach {master count} [lsort -stride 2 -integer -index 1 -decreasing [array get masters]] {
   puts [format "  %-24s %6d  %s" $master $count [lindex [master_role [[ord::get_db] findMaster $master]] 0]]
 }
@@ -328,6 +343,7 @@ array set cells {}
 array set area {}
 array set detail {}
 array set method {}
+array set by_class_prefix {}
 set failed [catch {
   foreach inst $hold_cells {
     set master [$inst getMaster]
@@ -375,6 +391,9 @@ set failed [catch {
     set area($letter) [expr {[info exists area($letter)] ? $area($letter) + $cell_area : $cell_area}]
     incr detail($letter,$note)
     incr method($how)
+    set prefix "unnamed stage"
+    regexp {^hold_([a-z]+)_[0-9]+_*$} [$inst getName] -> prefix
+    incr by_class_prefix($letter,$prefix)
     if {$list_file ne ""} {
       puts $list_file [format "%s %s %s | %s" [$inst getName] $letter $note $how]
     }
@@ -426,6 +445,122 @@ foreach {letter title} $titles {
     puts [format "  (%s) %-52s %6d" $letter {*}$row]
   }
 }
+
+# stages
+# A name with a stage prefix gives its stage directly. A plain hold<N> is
+# traced to the first database of HOLD_STAGES from which it is present in
+# every later one up to this database. The repair log's count can't be
+# used: RSZ-0032 counts only the buffers after the repair's last journal
+# restore, and run17's clock stage reported 11,093 of its 11,733.
+proc hold_names {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $::hold_pattern [$inst getName]]} {
+      set net [output_net $inst]
+      dict set names [$inst getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $names
+}
+
+set by_prefix [dict create]
+foreach inst $hold_cells {
+  if {[regexp {^hold_([a-z]+)_[0-9]+_*$} [$inst getName] -> prefix]} {
+    dict incr by_prefix $prefix
+  } else {
+    dict incr by_prefix "unnamed stage"
+  }
+}
+puts ""
+puts "hold cells by name prefix (hold_<stage>_<N>)"
+dict for {prefix count} $by_prefix {
+  puts [format "  %-34s %6d" $prefix $count]
+}
+puts ""
+puts "hold cells by class and name prefix"
+set prefixes [lsort [dict keys $by_prefix]]
+puts [format "  %-8s %s" class [join [lmap prefix $prefixes {format %14s $prefix}] ""]]
+foreach letter {a b c d} {
+  set row {}
+  foreach prefix $prefixes {
+    lappend row [format %14d [expr {[info exists by_class_prefix($letter,$prefix)] ? $by_class_prefix($letter,$prefix) : 0}]]
+  }
+  puts [format "  %-8s %s" ($letter) [join $row ""]]
+}
+
+if {[llength $stage_files]} {
+  set stage_names {}
+  foreach file $stage_files {
+    if {[catch {
+      set stage_db [odb::dbDatabase_create]
+      odb::read_db $stage_db $file
+      lappend stage_names [list [file rootname [file tail $file]] [hold_names [[$stage_db getChip] getBlock]]]
+      odb::dbDatabase_destroy $stage_db
+    } message]} {
+      give_up "reading $file stopped: $message"
+    }
+  }
+  lappend stage_names [list "this database" [hold_names $block]]
+
+  puts ""
+  puts "hold cells by stage database (names against the database before)"
+  puts [format "  %-40s %7s %7s %7s %11s" database cells new gone "other nets"]
+  set previous [dict create]
+  foreach entry $stage_names {
+    lassign $entry stage names
+    set new 0
+    set other 0
+    dict for {name net} $names {
+      if {![dict exists $previous $name]} {
+        incr new
+      } elseif {[dict get $previous $name] ne $net} {
+        incr other
+      }
+    }
+    set gone 0
+    dict for {name net} $previous {
+      if {![dict exists $names $name]} {
+        incr gone
+      }
+    }
+    puts [format "  %-40s %7d %7d %7d %11d" $stage [dict size $names] $new $gone $other]
+    set previous $names
+  }
+
+  set traced [dict create]
+  foreach inst $hold_cells {
+    set name [$inst getName]
+    set first "this database"
+    for {set index [expr {[llength $stage_names] - 2}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $stage_names $index] stage names
+      if {![dict exists $names $name]} {
+        break
+      }
+      set first $stage
+    }
+    dict incr traced $first
+  }
+  puts ""
+  puts "stage of each hold cell in this database (first stage holding its name)"
+  set total 0
+  foreach entry $stage_names {
+    set stage [lindex $entry 0]
+    if {[dict exists $traced $stage]} {
+      puts [format "  %-40s %7d" $stage [dict get $traced $stage]]
+      incr total [dict get $traced $stage]
+    }
+  }
+  puts [format "  %-40s %7d" all $total]
+  if {$total != [llength $hold_cells]} {
+    give_up "traced $total of [llength $hold_cells] hold cells to a stage"
+  }
+}
+
+# HOLD_CELLS_MAX is the target for the count (release 1.2: 6,000).
+if {[info exists ::env(HOLD_CELLS_MAX)] && [llength $hold_cells] > $::env(HOLD_CELLS_MAX)} {
+  give_up "[llength $hold_cells] hold cells, more than $::env(HOLD_CELLS_MAX)"
+}
+
 puts ""
 puts "Own report. The sign-off command's own timing is the judged figure."
 puts "HOLD_CELLS PASS"

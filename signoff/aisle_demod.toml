@@ -134,6 +134,26 @@ to = ["u_ring.response_data"]
 modes = ["func"]
 reason = "the read data is held in clk_dsp from before the acknowledge toggle until the next request, and clk_ring takes it only after the synchronized acknowledge changes"
 
+# Release 1.2 targets. Release 1.1 ended with 17,140.8 um2 of cells,
+# 112,553 placed cells, 792,333 um of wire and 77.34 mW (estimate) on the
+# workload at TT; the hold cells taken out at their cause must bring area
+# and cell count down without costing wire or power.
+[[goal]]
+figure = "cell_area_um2"
+max = 16750
+
+[[goal]]
+figure = "placed_cells"
+max = 106000
+
+[[goal]]
+figure = "wire_length_um"
+max = 800000
+
+[[goal]]
+figure = "power_mw"
+max = 77.34
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -4,6 +4,11 @@ source flow/aisle_demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/clock.tcl
 
+# A trial can work on a copy in a folder of its own.
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+
 read_views $repair_flavours
 load_stage 4_1_tree
 read_sdc constraints/func.sdc
@@ -306,6 +311,11 @@ for {set round 2} {$round <= 3} {incr round} {
 }
 show_means "after padding" [branch_means]
 
+# Scan chains in clock order
+source flow/aisle_demod/scan_order.tcl
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
 # Port registers
 # Sign-off holds the clk_dsp port registers (soft-bit outputs, ready and
 # the ends of the clk_dsp scan chains) to 45.5 ps of their own mean at
@@ -343,7 +353,16 @@ set_dont_use [get_lib_cells $dont_use_cells]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 15 -max_utilization 75
+
+# Hold is repaired to the global-route stage's 12 ps. Against run17's
+# routed extraction this estimate read hold optimistically by more than
+# 8.7 ps on 1% of the SI pins and by more than 10.8 ps on 1% of the other
+# endpoints below 30 ps. The global-route repair times every endpoint
+# again, so a lower margin here would only move the same buffers there.
+hold_profile "hold before repair" 12
+repair_timing -hold -hold_margin 12 -max_utilization 75
+name_hold_cells cts
+hold_profile "hold after repair" 12
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # Timing ECO on the routed database: repair on extracted parasitics, then
-# route only what the repair changed
+# route only what the repair changed, each in a session of its own
 source flow/aisle_demod/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/clock.tcl
@@ -8,12 +8,16 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 set step $::env(ECO_STEP)
-if {$step ni {extract repair}} {
-  error "ECO_STEP is extract or repair, not $step"
+if {$step ni {extract repair route}} {
+  error "ECO_STEP is extract, repair or route, not $step"
 }
 
 read_views $repair_flavours
-load_stage 5_route
+if {$step eq "route"} {
+  load_stage 5_2_repair
+} else {
+  load_stage 5_route
+}
 set_layer_parasitics
 
 # Extraction in its own session
@@ -29,6 +33,49 @@ if {$step eq "extract"} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+
+# ECO route
+# The router's memory follows its batch of route windows, not the design's
+# timing data, so the route reads the repaired database in a session with
+# no timer loaded.
+if {$step eq "route"} {
+  # The router's later passes stall on a few windows (route.tcl), so the
+  # ECO's route stops after six.
+  #
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that the ECO did not touch: run11's first ECO stopped so on an SI
+  # pin beside the new cells. The wires of every net on each named cell
+  # then come off, and the route runs again, three times at most.
+  set route_args [list -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 6]
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "detailed route stopped: $message"
+    }
+    set cleared 0
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route stopped on $pin, whose cell is not found"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $cleared nets cleared, routing again"
+  }
+  save_stage 5_2_eco
+  exit
+}
+
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
@@ -177,10 +224,13 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_utilization 75
 
-# A margin of 5 ps left one SI pin at -0.2 ps at the fast corner after
-# the fifth route's first ECO, because the repair times its new buffers
-# without wires. A margin of 10 ps took 949 hold buffers in run11's first
-# ECO (170 at 5 ps in run9), and 7 ps is taken.
+# This repair reads the routed extraction, which equals sign-off's, but
+# its new buffers are timed without wires and the branch re-pad above
+# moves clocks that the old extraction can't show. In run17 its view read
+# hold optimistically by more than 3.5 ps on 0.1% of the endpoints below
+# 30 ps, and by up to 38.7 ps on CHEST pins behind the re-pad. A margin of
+# 5 ps left one SI pin at -0.2 ps after the fifth route's first ECO, so
+# 7 ps is kept.
 repair_timing -hold -hold_margin 7 -max_utilization 75
 
 # Shift paths end on the SI pins, so scan_en is then left free. Their setup
@@ -198,13 +248,33 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A threshold swap keeps the cell's footprint and pins, so such a cell
+# counts as unchanged and keeps its wires. The kit's flavours differ only
+# in the name's last field (_R, _L, _SL).
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
+}
+proc unchanged {name now} {
+  global before
+  if {![dict exists $before $name]} {
+    return 0
+  }
+  lassign [dict get $before $name] old_master old_place
+  lassign $now new_master new_place
+  expr {$old_place eq $new_place && [footprint $old_master] eq [footprint $new_master]}
+}
+
 # A resized cell must stay free, since its new size can overlap a
 # neighbour (run9's ECO locked one and legalization left the overlap).
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[unchanged $name $now] && [dict get $before $name] ne $now} {
+    incr swapped
+  }
+  if {[unchanged $name $now] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -220,7 +290,7 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[unchanged $name $now]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -239,45 +309,14 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength [$block getInsts]] cells, [dict size $touched] nets rerouted"
+puts "ECO: [llength [$block getInsts]] cells, $swapped threshold swaps kept their wires, [dict size $touched] nets rerouted"
 
 # The incremental route reports congestion on the guides restored from
 # the routed database (GRT-0116 stopped the first ECO on run6), and it
 # writes no congestion report in this mode. Its guides only steer the
 # detailed router, whose markers are the check that counts.
 global_route -end_incremental -allow_congestion
+name_hold_cells eco
+save_stage 5_2_repair
+exit
 
-# The router's later passes stall on a few windows (route.tcl), so the
-# ECO's route stops after six.
-#
-# The router can stop on a pin without an access point (DRT-1231) on a
-# net that the ECO did not touch: run11's first ECO stopped so on an SI
-# pin beside the new cells. The wires of every net on each named cell
-# then come off, and the route runs again, three times at most.
-set route_args [list -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 6]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 3 || ![llength $pins]} {
-    error "detailed route stopped: $message"
-  }
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "detailed route stopped on $pin, whose cell is not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access; $cleared nets cleared, routing again"
-}
-save_stage 5_2_eco

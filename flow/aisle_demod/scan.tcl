@@ -1,5 +1,8 @@
 # Scan chains, stitched by location after global placement
 #
+# This sets each chain's flops and ports. Once the clock tree is built,
+# flow/aisle_demod/scan_order.tcl orders each chain again along its tree.
+#
 # Sixteen chains, each inside one clock tree: clk_fe one, clk_ring one,
 # clk_dsp fourteen shared among the five regions and the free branch by
 # flop count. SDFH has only QN, so every stage inverts; the shift test

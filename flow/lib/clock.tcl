@@ -273,6 +273,9 @@ proc clock_arrival_of {iterm} {
 # and the clk_dsp scan inputs reach. Sign-off holds their clock arrivals
 # to 5% of the period (45.5 ps) of their own mean at every corner.
 proc port_registers {} {
+  # arrivals are read off the timing graph, which a netlist change leaves
+  # stale
+  sta::worst_slack_cmd max
   set outputs [get_ports {sb_valid sb_data[*] sb_tag[*] sb_last scan_out[*]}]
   set inputs [get_ports {sb_ready scan_in[*]}]
   set cells [concat [get_fanin -to $outputs -startpoints_only -only_cells -flat] \

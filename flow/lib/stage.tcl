@@ -65,3 +65,58 @@ proc report_stage {name} {
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $base.hold.rpt
   puts [exec cat $base.rpt]
 }
+
+# Hold slack at the scan inputs and at every other register input,
+# counted below zero and below a margin (ps, the SDC's unit)
+proc hold_profile {title margin} {
+  set counts [dict create si_0 0 si_margin 0 other_0 0 other_margin 0]
+  set worst_si 1e9
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    set name [get_property $pin lib_pin_name]
+    if {[string match SDFH* $master] && $name eq "SI"} {
+      set kind si
+    } elseif {([string match SDFH* $master] || [string match DFF* $master]) && $name eq "D"} {
+      set kind other
+    } elseif {[[$inst getMaster] isBlock] && $name ne "clk"} {
+      set kind other
+    } else {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$kind eq "si"} {
+      set worst_si [expr {min($worst_si, $slack)}]
+    }
+    if {$slack < 0} {
+      dict incr counts ${kind}_0
+    }
+    if {$slack < $margin} {
+      dict incr counts ${kind}_margin
+    }
+  }
+  puts [format "%s: SI pins below 0 ps %d, below %.1f ps %d (worst %.1f ps); other register and macro inputs below 0 ps %d, below %.1f ps %d" \
+    $title [dict get $counts si_0] $margin [dict get $counts si_margin] $worst_si [dict get $counts other_0] $margin [dict get $counts other_margin]]
+}
+
+# Cells that repair_timing -hold inserts are named hold<N>; each stage
+# renames its own, so that the final database shows where they came from.
+proc name_hold_cells {stage} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^hold([0-9]+)$} $name -> number]} {
+      set new hold_${stage}_$number
+      while {[[ord::get_db_block] findInst $new] ne "NULL"} {
+        append new _
+      }
+      $inst rename $new
+      incr count
+    }
+  }
+  puts "hold cells added at $stage: $count"
+  return $count
+}
