@@ -238,22 +238,6 @@ proc pad_pin {iterm stages name} {
   }
 }
 
-# The number of stages that brings a pin closest to its target at both
-# corners, given the delay of one stage at each
-proc stages_for {short_slow short_fast step_slow step_fast} {
-  set top [expr {int(ceil(max($short_slow / $step_slow, $short_fast / $step_fast))) + 1}]
-  set best 0
-  set best_miss ""
-  for {set count 0} {$count <= $top} {incr count} {
-    set miss [expr {max(abs($short_slow - $count * $step_slow), abs($short_fast - $count * $step_fast))}]
-    if {$best_miss eq "" || $miss < $best_miss} {
-      set best $count
-      set best_miss $miss
-    }
-  }
-  return $best
-}
-
 # clk_dsp arrival at a clock pin, slow and fast, in ps; empty where
 # clk_dsp does not reach it
 proc clock_arrival_of {iterm} {
