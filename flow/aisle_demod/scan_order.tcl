@@ -9,7 +9,7 @@
 # scan_window ps of the latest one left are candidates and the nearest goes
 # next, and inside a leaf net the flops follow their nearest neighbour,
 # shortened by 2-opt. Both ends are flops near the chain's median arrival,
-# since they are port registers.
+# since they are port registers, each the nearest to its port buffer.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -319,17 +319,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
 
-  # ends near the median arrival
-  set ranked [lsort -real -index 1 [lmap inst $flops {
-    list $inst [expr {abs([dict get $fast_arrival [$inst getName]] - $median)}]
-  }]]
-  set start [lindex $ranked 0 0]
-  set end ""
-  foreach item [lrange $ranked 1 end] {
-    if {![first_stage [lindex $item 0]]} {
-      set end [lindex $item 0]
-      break
-    }
+  # Ends within 3 ps of the median arrival, each the nearest such flop to
+  # its port buffer, so that the port wires stay short
+  set near_median [lmap inst $flops {
+    expr {abs([dict get $fast_arrival [$inst getName]] - $median) <= 3.0 ? $inst : [continue]}
+  }]
+  set head_xy [flop_xy [[$head_net getFirstOutput] getInst]]
+  set tail_xy [flop_xy [$tail getInst]]
+  set start [lindex [lsort -integer -index 1 [lmap inst $near_median {
+    list $inst [distance $head_xy [flop_xy $inst]]
+  }]] 0 0]
+  set end [lindex [lsort -integer -index 1 [lmap inst $near_median {
+    expr {$inst eq $start || [first_stage $inst] ? [continue] : [list $inst [distance $tail_xy [flop_xy $inst]]]}
+  }]] 0 0]
+  if {$start eq "" || $end eq ""} {
+    error "chain $chain: no end flops near the median arrival"
   }
   set cluster_time {}
   dict for {name members} $clusters {
@@ -380,8 +384,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     tree_walk $root
   }
   lappend order $end
-  if {[llength $order] != [llength $flops]} {
-    error "chain $chain: [llength $order] flops ordered of [llength $flops]"
+  if {[llength $order] != [llength $flops] || [llength [lsort -unique $order]] != [llength $flops]} {
+    error "chain $chain: [llength [lsort -unique $order]] distinct flops ordered of [llength $flops]"
   }
 
   # restitch
