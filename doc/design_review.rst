@@ -726,3 +726,94 @@ its cells or its route apply to release 1.1 alone.
      - none
      - Renamed registers are paired by the equivalence check.
      - equivalence on the ECO's database
+
+Review of release 1.2's scan order and hold repair
+--------------------------------------------------
+
+Release 1.2 orders each scan chain along its own clock tree after the
+tree is built, repairs hold to 12 ps at the clock and global-route stages,
+and runs the ECO's repair and route in sessions of their own. The change
+was reviewed in the same way as the plan, from the requirements and a
+written description of the change, without the flow scripts. Positions
+and arrivals in the cases are assumed where the review had no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R12-1. Two sibling subtrees whose means lie within 4 ps can be
+       taken in an order where the hop from the first subtree's earliest
+       leaf to the second's latest captures 8 ps after it launches and
+       parts near their fork, leaving about 2 ps against the 12 ps margin.
+     - minor
+     - No change. It costs about one hold cell at each fork above the
+       leaf level, well inside the 6,000 target.
+     - ``scripts/hold_cells.tcl`` on the final database
+   * - R12-2. Chain ends at the median arrival force a climb from the
+       first flop to the latest leaf and from the earliest leaf to the
+       last flop, about 40 and 15 ps in CHEST.
+     - none
+     - Every order that starts and ends near the median pays it, about
+       100 cells over 16 chains.
+     - ``scripts/hold_cells.tcl``
+   * - R12-3. SDFH has only QN, so a long new hop loads the launching
+       flop's functional net: a 50 um hop adds about 8.7 fF and 47 ps at
+       SS on every functional path from that flop.
+     - moderate
+     - Covered. The reorder runs ahead of the clock stage's design repair
+       (slew, capacitance) and setup repair, which see the new hops.
+     - setup at sign-off
+   * - R12-4. Ends picked by arrival alone can lie far from their port
+       buffers, which stay where the placement stage put them for the old
+       ends: a DEMAP end 200 um from its buffer adds about 50 fF.
+     - moderate
+     - Fixed before run20's clock stage. Each end is the flop nearest its
+       port buffer among those within 3 ps of the chain's median arrival.
+     - ``wire_length_um`` goal
+   * - R12-5. The CI floorplan check reads the placed chains, so a flop
+       that the reorder drops or visits twice would first show in the scan
+       shift run, and the rule that no chain ends on a synchronizer's
+       first stage now applies to a different flop.
+     - moderate
+     - Fixed. The reorder stops when a chain's distinct flops differ from
+       its flops before the reorder. The end rule is kept by the reorder
+       and judged on the final database by sign-off's crossings check.
+     - ``scripts/scan_shift.sh`` and crossings at sign-off
+   * - R12-6. The ECO's route session routes nets stripped by the repair
+       session, and a detour on a stripped functional net can cost setup
+       that the repair never saw.
+     - minor
+     - No change. The repair session closes the incremental global route
+       before it saves, so new nets have guides, and the finish stage
+       extracts the routed ECO and swaps threshold twins where setup is
+       short.
+     - setup at sign-off
+   * - R12-7. A chain end picked at FF may sit further from the port
+       registers' mean at SS (32 ps at FF is about 45 ps at SS).
+     - none
+     - The port-register trim after the reorder, and again in the ECO,
+       brings every end within the limit.
+     - port skew at sign-off
+   * - R12-8. A threshold twin that keeps its wires must have the same
+       pins and obstructions.
+     - none
+     - The R, L and SL views of all 212 masters have equal size, pins and
+       obstructions, and differ only in the implant layers.
+     - routing and drc at sign-off
+   * - R12-9. Inversion parity, test patterns and cell names.
+     - none
+     - Chain lengths do not change, so each chain keeps its parity. Every
+       flop's place in its chain changes, so patterns must come from 1.2's
+       netlist (integration notes). The stage prefixes of hold cells cannot
+       collide.
+     - ``scripts/scan_shift.sh``
+   * - R12-10. The clk_fe chain crosses FIFO word gates between words, and
+       the ECO returns the buffers below those gates to LVT.
+     - none
+     - The walk takes each word's subtree whole, and the LVT return comes
+       ahead of the ECO's hold repair.
+     - hold at sign-off
