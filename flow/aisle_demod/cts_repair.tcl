@@ -50,6 +50,27 @@ close $listing
 # the registers' mean arrival and every clock is propagated.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Leaf buffers to their loads. A register leaf whose buffer stands more
+# than 8 um (Manhattan) from its loads' centroid gets the buffer moved
+# there, before any padding is measured; the net above it grows by the
+# same length. Run20 missed sign-off's clock slew limit (71.2 ps at TT,
+# 60 allowed) on the one leaf whose buffer stood 20.8 um from its 32
+# loads. At 8 um the move takes the 26 leaves of the longest stubs on
+# 1.2's tree (68 stand more than 5 um off, 14 more than 10).
+set moved_leaves {}
+foreach entry [far_leaf_drivers 8.0] {
+  lassign $entry net driver xy distance
+  set master [$driver getMaster]
+  lassign $xy cx cy
+  $driver setLocation [expr {round($cx - [$master getWidth] / 2)}] [expr {round($cy - [$master getHeight] / 2)}]
+  lappend moved_leaves [format "%s %.1f" [$net getName] $distance]
+}
+puts "leaf buffers moved to their loads: [llength $moved_leaves]"
+foreach line $moved_leaves {
+  puts "  $line um"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Padding inside a branch. Registers behind a local gate sit a gate and
@@ -373,11 +394,24 @@ report_clock_skew -digits 1 > $build_dir/reports/4_cts.skew.rpt
 puts "final branch means (ps): [branch_means]"
 show_ports "port registers final" [port_registers]
 
-# Clock slew: sign-off holds clock pins to 60 ps at the typical corner,
-# which is not loaded here; the slow corner bounds it.
-set_max_transition -clock_path 60 [all_clocks]
-report_check_types -max_slew -violators > $build_dir/reports/4_cts.clock_slew.rpt
-if {[catch {exec grep -c VIOLATED $build_dir/reports/4_cts.clock_slew.rpt} over]} {
-  set over 0
+# Clock slew: sign-off holds register clock pins to 60 ps at the typical
+# corner, which is not loaded here; the slow corner bounds it. Until
+# release 1.2 this read report_check_types after set_max_transition
+# -clock_path, which counts no clock pin in this OpenSTA (it read 0 in
+# run17 and run20, where sign-off later found 71.2 ps at TT). The pins are
+# now read one by one; tree-internal nets are listed, not counted.
+set slews [clock_pin_slews slow 50.0]
+lassign $clock_slew_counts pins registers unparsed
+set over 0
+set report [open $build_dir/reports/4_cts.clock_slew.rpt w]
+puts $report "clock pins at the slow corner from 50 ps (estimate): pin, slew (ps), register or macro pin"
+dict for {pin entry} $slews {
+  lassign $entry slew register
+  puts $report [format "%s %.1f %d" $pin $slew $register]
+  if {$register && $slew > 60.0} {
+    incr over
+  }
 }
-puts "clock pins over 60 ps at the slow corner (estimate): $over"
+close $report
+puts "clock pins read: $pins ($registers on registers and macros), unparsed $unparsed"
+puts "register and macro clock pins over 60 ps at the slow corner (estimate): $over"

@@ -618,3 +618,87 @@ proc show_means {title means} {
   }
   return $latest
 }
+
+# Worst slew of every input pin on a clock net (odb's signal type CLOCK
+# once the tree is built), at one corner, from report_slews
+# ("pin ^ min:max v min:max"). set_max_transition -clock_path with
+# report_check_types counts no clock pin in this OpenSTA, so the pins are
+# read one by one. Returns a dict of pin name -> {slew register}, where
+# register is 1 for a register or macro clock pin and 0 for a tree
+# buffer or gate; pins below the floor are left out. The count of pins
+# read and of lines that did not parse go to clock_slew_counts.
+proc clock_pin_slews {corner floor} {
+  global clock_slew_counts
+  set block [ord::get_db_block]
+  set slews {}
+  set pins 0
+  set registers 0
+  set unparsed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr pins
+      set name [$iterm getName]
+      set register [expr {![regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]}]
+      incr registers $register
+      tee -quiet -variable text [list report_slews -corner $corner [get_pins $name]]
+      if {![regexp {\^\s+[-0-9.]+:([-0-9.]+)\s+v\s+[-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        incr unparsed
+        continue
+      }
+      set slew [expr {max($rise, $fall)}]
+      if {$slew >= $floor} {
+        dict set slews $name [list $slew $register]
+      }
+    }
+  }
+  set clock_slew_counts [list $pins $registers $unparsed]
+  return $slews
+}
+
+# Register leaf nets whose buffer stands far from its loads. The tree
+# builder puts an H-tree level's buffers at the tree's branch points, and
+# a leaf whose loads cluster off that point keeps a long stub: run20's
+# free_west leaf clknet_3_1 had its BUFx12f 20.8 um from the centroid of
+# its 32 loads, read 51.3 ps at TT on placement and 71.2 ps on the
+# routed extraction, over the 60 ps limit. Returns {net driver centroid
+# distance} for each such net; distance in um.
+proc far_leaf_drivers {threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set loads {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set registers 0
+      }
+    }
+    if {!$registers || [llength $loads] < 2} {
+      continue
+    }
+    set xy [centroid $loads]
+    lassign $xy cx cy
+    lassign [iterm_xy $driver] dx dy
+    set distance [expr {double(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+    if {$distance > $threshold} {
+      lappend found [list $net [$driver getInst] $xy $distance]
+    }
+  }
+  return $found
+}

@@ -182,10 +182,6 @@ Other open weaknesses:
   walking buffers only. The ECO stage returns the rest (371 buffers in
   run14), so the final database follows the cell table, but the clock
   stage's own figures still count those buffers as SLVT.
-* Two procedures in `flow/lib/clock.tcl` (`same_gate_nets`,
-  `gate_above`) lost their only caller with the ECO change of f8d8392.
-  They stay until the clock stage changes next, since that file is an
-  input of the clock stage.
 * DEMAP keeps 31 local gates against the plan's eight, because no two
   enables are equal and merging would need hold muxes.
 * The trunk routes on the clock layers M4 to M7, not on M6 and M7 alone,
