@@ -8,8 +8,11 @@ east edge, sits on the register ring at its north edge, and takes its main
 clock, its reset and the scan ports at its south edge. These notes say how
 to place it, power it, clock it, reset it and constrain it at the top.
 
-The block passes sign-off with no open item (see the last section).
-Every figure below names the run that made it. That is run14, the ninth
+Release 1.2 passes sign-off (run22; see the last section), with two of
+its own targets listed as missed. Release 1.2's own figures are in the
+sections named Release 1.2 and in the view sizes; every other figure
+below is release 1.0's or release 1.1's and names the run that made it.
+For release 1.0 that is run14, the ninth
 route and the release run, with the flow of commit 4ae13e6 (run record
 "Ninth route"). Run14 shares run13's database up to the detailed route.
 Its ECO took one padding stage off CHEST's clock branch and returned the
@@ -53,13 +56,43 @@ Scan is unchanged in shift, but in capture a lane of
 ``u_demap.u_soft.llr_data`` that captures 0x80 now holds 0x81, so test
 patterns must be generated from release 1.1's netlist.
 
+Release 1.2
+-----------
+
 Release 1.2 keeps release 1.1's soft-bit range, with the clamp in the RTL
 (``llr_of`` in ``demap_soft``) instead of an ECO, and the whole flow is
-run again from those sources. Its ports and timing budgets are those of
-the earlier releases, and ``sb_data`` is bit for bit release 1.1's. Its
-netlist, timing models, scan patterns and the figures in these notes are
-its own and are being built. Until its run is recorded, every figure here
-is release 1.0's or release 1.1's.
+run again from those sources (run22, the run record "Release 1.2: hold
+cells taken out at their cause"). Its outline, pins, pin order, supplies,
+ports and timing budgets are those of the earlier releases, and
+``sb_data`` is bit for bit release 1.1's. The rest is its own database,
+and a top must take four things again:
+
+* **Scan patterns.** Each chain keeps release 1.1's flops, ports and
+  length (the table under Scan), but the order inside each chain now
+  follows its clock tree, so that the hold repair needs far fewer
+  buffers (2,286 hold cells in all against 12,586). Test patterns must be
+  generated from release 1.2's netlist; release 1.1's patterns shift
+  into the wrong flops. Our scan shift simulation on run22's final
+  netlist shifted all sixteen chains (19,396 flops) with no mismatch.
+* **Port arcs.** The clock tree, its padding and the port registers'
+  arrivals are new, so every clk_dsp port arc moves. Release 1.1's
+  timing models went with the machine that built them, so run22's models
+  were not compared table by table with them (``scripts/lib_compare.py``
+  needs both files). Against the figures these notes gave for release
+  1.0 (release 1.1 lies within 0.33 ps of them at SS), run22's slow model
+  reads the ``sb_ready`` setup arc at 55.0 ps (62.4), its hold arc at
+  153.8 ps (138.4) and the ``sb_valid`` clock-to-output delay at
+  488.4 ps (450.6). Run20, a run of the same flow without the clock
+  stage's leaf-buffer move, was compared table by table with release
+  1.1's models: its port arcs moved by up to 105.9 ps at SS and 61.0 ps
+  at FF (``scan_out[11]``, whose chain end changed), and ``sb_data`` by
+  up to 54.4 and 27.3 ps. A top timed with release 1.0's or 1.1's models
+  must be timed again with release 1.2's. Run22's views pass the view
+  check against flat timing at both corners (Timing views below).
+* **Views.** The sizes change (Hand-off views).
+* **Clock.** The clk_dsp mean that a top balances against is 306.7 ps
+  at SS and 209.0 ps at FF (run22, own clock report); the table per
+  region is under Clocks, Release 1.2 below.
 
 Hand-off views
 --------------
@@ -76,41 +109,52 @@ those of run14's files, so a copy can be checked against them.
      - contents
      - size, release 1.0, run14 (bytes)
      - size, release 1.1, run19 (bytes)
+     - size, release 1.2, run22 (bytes)
    * - ``aisle_demod.gds``
      - layout, fill included; the SRAM cells are empty (see below)
      - 146,486,654
      - 146,578,612
+     - 142,913,554
    * - ``aisle_demod.lef``
      - abstract: outline, signal pins, M9 supply straps, every layer
        obstructed over the whole outline
+     - 47,604
      - 47,604
      - 47,604
    * - ``aisle_demod.v``
      - final netlist, without fill, decap and tap cells
      - 14,381,778
      - 14,385,024
+     - 13,602,253
    * - ``aisle_demod.slow.lib``
      - timing model at SS (0.63 V, 100 C), mode func
      - 262,147
      - 262,147
+     - 262,094
    * - ``aisle_demod.fast.lib``
      - timing model at FF (0.77 V, 0 C), mode func
      - 261,279
      - 261,184
+     - 261,134
    * - ``aisle_demod.slow.spef``, ``aisle_demod.fast.spef``
      - extracted parasitics for flat timing
      - 167,155,461 each
      - 167,298,699 each
+     - 163,003,487 each
    * - ``aisle_demod.func.sdc``, ``aisle_demod.shift.sdc``
      - the block's constraints with every reference register resolved
      - 118,834 and 126,209
      - 121,490 and 126,209
+     - 121,386 and 127,521
 
 Release 1.1's views were written by the ECO's own make targets at its
 commit, fdc697f (README, Releases). Release 1.0's views are those of its
 own commit. At later commits the views script writes the new fast model
 for release 1.0's database too (261,184 bytes in run15). At the head,
-``make views`` writes release 1.2's views, whose sizes are not yet known.
+``make views`` writes release 1.2's views, from a clean clone of e8e1974
+in run22. Its netlist is 5% smaller than release 1.1's (10,300 fewer
+hold buffers), and its constraints name other reference registers for
+some ports, since its tree is new.
 
 The kit ships no layout for its fake SRAMs, so the GDS holds them as
 empty cells with the pins of their LEF. A chip GDS needs the real memory
@@ -567,6 +611,96 @@ figures is::
 
     STAGE=6_final openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2's tree is built again by the flow (run22, own clock report on
+its final database and extraction). Its regions keep their gates and
+limits; the means and spreads are its own, so a top balanced to release
+1.1's figures above must be balanced again, against 306.7 ps at SS and
+209.0 ps at FF for ``clk_dsp``.
+
+.. list-table:: clk_dsp by region at SS and FF, release 1.2, run22 (ps)
+   :header-rows: 1
+
+   * - region
+     - SS gate in / out
+     - SS leaf min / mean / max
+     - SS skew
+     - FF gate in / out
+     - FF leaf min / mean / max
+     - FF skew
+   * - FRONT (``u_cg_front``)
+     - 146.9 / 169.7
+     - 269.7 / 296.7 / 311.9
+     - 42.2
+     - 107.4 / 120.8
+     - 184.5 / 204.3 / 221.4
+     - 36.8
+   * - FFT (``u_cg_fft``)
+     - 163.9 / 182.1
+     - 277.9 / 307.0 / 323.1
+     - 45.2
+     - 115.3 / 126.2
+     - 190.3 / 215.2 / 232.4
+     - 42.1
+   * - TRACK (``u_cg_track``)
+     - 181.4 / 199.1
+     - 294.7 / 310.9 / 323.8
+     - 29.1
+     - 127.6 / 138.3
+     - 202.8 / 215.8 / 228.0
+     - 25.2
+   * - CHEST (``u_cg_chest``)
+     - 123.9 / 148.3
+     - 265.9 / 306.9 / 328.7
+     - 62.8
+     - 87.0 / 101.2
+     - 181.0 / 205.8 / 224.7
+     - 43.7
+   * - DEMAP (``u_cg_demap``)
+     - 96.7 / 119.2
+     - 282.3 / 308.4 / 327.8
+     - 45.5
+     - 70.1 / 83.2
+     - 189.2 / 206.3 / 221.1
+     - 31.9
+   * - free branch
+     - -
+     - 285.1 / 303.0 / 314.3
+     - 29.3
+     - -
+     - 197.0 / 208.0 / 216.7
+     - 19.7
+   * - all of clk_dsp
+     - -
+     - 265.9 / 306.7 / 328.7
+     - 62.8
+     - -
+     - 181.0 / 209.0 / 232.4
+     - 51.4
+   * - ``clk_fe``
+     - -
+     - 194.5 / 208.0 / 226.1
+     - 31.6
+     - -
+     - 113.0 / 122.7 / 138.5
+     - 25.6
+   * - ``clk_ring``
+     - -
+     - 81.5 / 83.8 / 87.2
+     - 5.7
+     - -
+     - 47.8 / 50.1 / 53.0
+     - 5.2
+
+Insertion (latest leaf) is 328.7 ps at SS and 232.4 ps at FF for
+``clk_dsp`` (limit 350), ``clk_fe`` 226.1 and 138.5 ps, ``clk_ring`` 87.2
+and 53.0 ps; skew over flops and SRAM clock pins is 62.8, 31.6 and 5.7 ps
+at SS and 51.4, 25.6 and 5.2 ps at FF (limit 80). 94.1% of the clk_dsp
+flops sit behind the five gates and 0.5% are clocked on every cycle.
+``clk_fe`` is balanced against 208.0 ps at SS and 122.7 ps at FF.
+
 Resets
 ------
 
@@ -773,7 +907,7 @@ crosses between trees and none ends on a synchronizer's first stage.
 Every flop is a ``SDFH`` cell with only an inverted output, so a chain
 passes its stream inverted when its length is odd.
 
-.. list-table:: Scan chains, run14
+.. list-table:: Scan chains, run14 (the same flops and lengths in run22)
    :header-rows: 1
 
    * - chain
@@ -809,13 +943,25 @@ takes 26.4 us to load at the 100 MHz shift clock. In shift the tester
 holds ``scan_en`` and ``test_mode`` at 1 and the three resets inactive,
 and drives ``clk_dsp``, ``clk_fe`` and ``clk_ring`` in phase. ``scan_en``
 opens every clock gate. Our scan shift simulation on the final netlist
-of run14 shifted every chain with no mismatch. Only shift is timed:
+of run14 shifted every chain with no mismatch, and so did the one on
+run22's, release 1.2's, whose order inside each chain is new. Only shift is timed:
 capture with ``scan_en`` low is not a constrained mode, and ``scan_en``
 itself is untimed in both modes, so the tester must change it with the
 shift clock stopped.
 
 Sign-off status
 ---------------
+
+Release 1.2 is signed off by the command: run22, ``make signoff`` in a
+clean clone of e8e1974, read ``SIGNOFF PASS aisle_demod: 27 passed``
+(run record "Release 1.2: hold cells taken out at their cause"), with
+every timing check passing in both modes at every corner (setup +4.0 ps
+at SS, hold +6.7 ps at FF), routing and drc clean, and every own check
+passing. The command with ``--release`` on the same database read ``SIGNOFF PASS aisle_demod: 29 passed``, and its drc deck was clean in 371 of the 644 windows over six draws (the sign-off draw and seeds 2 to 6); the other 273 windows were not checked by it. Two of the release's own targets stand in
+``signoff/pending``: the ECO's route memory (42.27 GB, above the
+detailed route's 40.45 GB) and the longest scan chain (2,643 flops, as
+in release 1.1, against 2,642). The rest of this section is release
+1.1's and release 1.0's.
 
 Release 1.1 is signed off by the command: run19's database read
 ``SIGNOFF PASS aisle_demod_eco: 29 passed`` (the run record ``eco2``),

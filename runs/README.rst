@@ -341,3 +341,39 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
        129 of 644 windows, and in 368 of 644 over six draws (seeds 2 to
        6 run after the release run)
      - 112,553 cells
+   * - hold1, run20 (``hold1.rst``), release 1.2's first run
+     - e48c9df, clone pulled to 8714f4f before the tree and to 7cc42b1
+       before the clock stage
+     - ``make signoff``: scan order along the tree, hold margins of
+       12 ps; sign-off's clocks check failed (clock slew 71.2 ps at TT on
+       one free_west leaf); the machine was replaced during sign-off, so
+       no verdict line was read
+     - +5.07 (finish, extracted)
+     - 0
+     - +6.13 (finish)
+     - 0
+     - router's reports 0 markers in the route and the ECO's route
+     - 102,285 standard cells, 2,285 hold cells
+   * - hold1, run21 (``hold1.rst``)
+     - ea1a754 (run20's final flow), clean clone
+     - repeated run20 to the detailed route to find the slew miss's
+       cause; stopped in the detailed route
+     - +7.7 (clock stage, estimate)
+     - 0
+     - +11.4 (clock stage)
+     - not read
+     - not run
+     - 2,049 hold cells at the clock stage
+   * - hold1, run22 (``hold1.rst``), release 1.2
+     - e8e1974, clean clone, not pulled
+     - ``make signoff``: leaf buffers moved to their loads at the clock
+       stage; SIGNOFF PASS (27 passed with ``--record``), every own check
+       passing, exit 0 after 2 h 42 min 39 s
+     - +4.0 (sign-off, extracted)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - sign-off routing clean, router's reports 0 markers in the route
+       and the ECO's route, drc clean in 371 of 644 windows over six
+       draws
+     - 102,449 cells, 2,286 hold cells

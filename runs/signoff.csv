@@ -5,19 +5,19 @@ aisle_demod,bench_scan_symbol_cycles,2336
 aisle_demod,bench_symbol_cycles,804
 aisle_demod,bench_workload_end_ns,27169
 aisle_demod,bench_workload_start_ns,7426
-aisle_demod,cell_area_um2,17137.5
+aisle_demod,cell_area_um2,16408.1
 aisle_demod,core_area_um2,59108.8
 aisle_demod,die_area_um2,61236.8
 aisle_demod,excepted_endpoints,1050
 aisle_demod,exceptions,17
-aisle_demod,hold_slack_ns,0.005528
+aisle_demod,hold_slack_ns,0.0067
 aisle_demod,max_delays_ns,10.909
 aisle_demod,period_ns,0.909
-aisle_demod,power_mw,77.341
-aisle_demod,setup_slack_ns,0.004567
-aisle_demod,synth_cells,90725
+aisle_demod,power_mw,77.0598
+aisle_demod,setup_slack_ns,0.003983
+aisle_demod,synth_cells,90840
 aisle_demod,timed_endpoints,82068
-aisle_demod,wire_length_um,792081
+aisle_demod,wire_length_um,790649
 aisle_demod_eco,bench_idle_end_ns,34076
 aisle_demod_eco,bench_idle_start_ns,32076
 aisle_demod_eco,bench_scan_symbol_cycles,2336

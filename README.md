@@ -10,23 +10,23 @@ with 11 SRAM macros and five regional clock gates on the clk_dsp trunk.
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of the release run (`runs/route9.rst`, run14, flow of
-4ae13e6), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST
-orange, DEMAP purple, packer magenta, other cells grey, macros dark
-blue.*
+*Final database of release 1.2's release run (`runs/hold1.rst`, run22,
+flow of e8e1974), fill not drawn: FRONT blue, FFT red, TRACK green,
+CHEST orange, DEMAP purple, packer magenta, other cells grey, macros
+dark blue.*
 
 ## Releases
 
 | | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|
-| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fdc697f (the ECO's scripts as run19 used them; later commits change documents and records only) | the head of main |
-| what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) | 1.1's function folded into the sources (RTL, model, bench and cases) and the whole flow run again from them, to take out hold-repair buffers at their cause |
-| how it is built | `git checkout d6405ca`, then `make signoff THREADS=12 ROUTE_THREADS=8` for the database, views, sign-off and own checks, or `make gds THREADS=12 ROUTE_THREADS=8` for the database and GDS alone | `git checkout fdc697f`, then `make gds THREADS=12 ROUTE_THREADS=8` for 1.0's final database, then `make eco-layout eco-gds eco-views THREADS=12 ROUTE_THREADS=8` for the ECO's database, GDS and views; `make signoff THREADS=12 ROUTE_THREADS=8` at fdc697f does all of it and judges both releases | `make signoff THREADS=12 ROUTE_THREADS=8` |
+| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fdc697f (the ECO's scripts as run19 used them; later commits change documents and records only) | e8e1974 (run22's clean clone; later commits change documents, records and `signoff/pending` only) |
+| what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) | 1.1's function folded into the sources (RTL, model, bench and cases) and the whole flow run again from them, with the scan chains ordered along their clock trees and hold repaired to measured margins: 2,286 hold-repair buffers for 1.1's 12,586 |
+| how it is built | `git checkout d6405ca`, then `make signoff THREADS=12 ROUTE_THREADS=8` for the database, views, sign-off and own checks, or `make gds THREADS=12 ROUTE_THREADS=8` for the database and GDS alone | `git checkout fdc697f`, then `make gds THREADS=12 ROUTE_THREADS=8` for 1.0's final database, then `make eco-layout eco-gds eco-views THREADS=12 ROUTE_THREADS=8` for the ECO's database, GDS and views; `make signoff THREADS=12 ROUTE_THREADS=8` at fdc697f does all of it and judges both releases | `git checkout e8e1974` (or a later commit), then `make signoff THREADS=12 ROUTE_THREADS=8`, or `make gds THREADS=12 ROUTE_THREADS=8` for the database and GDS alone |
 | sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` at fdc697f (same limits, `[frozen]` on 1.0's final database, goals on the ECO) | `signoff/aisle_demod.toml` |
-| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) | being built |
-| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); drc clean in 368 of 644 windows over six draws; run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) | being built |
+| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) | `runs/hold1.rst` (plan, run20 and run21, release run run22) |
+| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); drc clean in 368 of 644 windows over six draws; run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) | run22: SIGNOFF PASS, 27 passed with `--record`, every own check passing; `--release` on its database: see Status; run20 failed the clock slew check and is not a release |
 | hand-off views | `make views` at d6405ca | `make eco-views` at fdc697f (`build/aisle_demod_eco/views`) | `make views` (`build/aisle_demod/views`) |
-| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.33 ps at SS and 0.29 ps at FF (integration notes, Release 1.1) | `sb_data` as in 1.1; port arcs being built |
+| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.33 ps at SS and 0.29 ps at FF (integration notes, Release 1.1) | `sb_data` as in 1.1; new scan order (test patterns from 1.2's netlist), new port arcs and clock means (integration notes, Release 1.2) |
 
 Release 1.0's figures come from run14, the release run
 (`runs/route9.rst`): `make signoff THREADS=12 ROUTE_THREADS=8
@@ -53,6 +53,63 @@ d6405ca; `make views` at a later commit writes the new fast model for
 1.0's database too.
 
 ## Status
+
+**Release 1.2 is signed off by the command: run22, `make signoff
+THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of
+e8e1974 with nothing beside it, read `SIGNOFF PASS aisle_demod: 27
+passed`, every own check passed, and `make signoff` exited 0 after
+2 h 42 min 39 s.** `signoff run signoff/aisle_demod.toml --release -j 4` on run22's database, from this checkout with the locked files beside it, read `SIGNOFF PASS aisle_demod: 29 passed` (the lock check passed, and the record check compared 21 figures with `runs/signoff.csv`); the two own rows in `signoff/pending` do not name a check of the command. Five more drc draws (seeds 2 to 6) were clean too, so the deck has covered 371 of the 644 windows of release 1.2's database. Two of the release's own targets are
+missed and stand in `signoff/pending`: the ECO's route peaked at
+42.27 GB, above the detailed route's 40.45 GB, and chain 0 keeps release
+1.1's 2,643 flops against a bound of 2,642.
+
+The chains are now ordered along each chain's own clock tree after the
+tree is built (`flow/aisle_demod/scan_order.tcl`), and hold is repaired
+to 12 ps at the clock stage and the global route, from the estimates'
+measured error (`runs/hold1.rst`). The final database holds 2,286 hold
+cells (release 1.1: 12,586): 306 on scan hops (9,854), 320 on SRAM inputs
+(654), 1,064 on buses between regions or units (1,521) and 596 elsewhere
+(557); the clock stage added 2,029, the global route 245 and the ECO 12.
+The first release run, run20, failed sign-off's clock slew check
+(71.2 ps at TT on one free_west leaf whose buffer stood 20.8 um from its
+32 loads); the clock stage now moves such leaf buffers to their loads,
+and its own slew report, which had counted no clock pin since it was
+written, reads pins one by one. Run22's worst clock pin reads 57.4 ps
+at TT (limit 60).
+
+| target of release 1.2 | limit | release 1.1 (run19) | release 1.2 (run22) | measured by |
+|---|---|---|---|---|
+| hold-repair cells, final database | at most 6,000 | 12,586 | 2,286 (clock stage 2,029, global route 245, ECO 12) | own `scripts/hold_cells.tcl` |
+| `cell_area_um2` | at most 16,750 | 17,140.8 | 16,408.1 | sign-off goal |
+| placed cells, final database | at most 106,000 | 112,553 | 102,449 | sign-off goal |
+| `wire_length_um` | at most 800,000 | 792,333 | 790,648.7 | sign-off goal |
+| `power_mw`, workload at TT (estimate) | at most 77.34 | 77.341 | 77.060; the hold cells 0.071 mW of it (0.09%), against 0.300 mW (0.39%) in 1.1 | sign-off goal; own `scripts/hold_power.sh` |
+| setup WNS func, SS / TT / FF | 0 | +3.6 / +140.4 / +201.7 ps | +4.0 / +137.9 / +195.6 ps | sign-off |
+| setup WNS shift, SS / TT / FF | 0 | +6,475.8 / +6,636.4 / +6,721.8 ps | +6,516.8 / +6,656.9 / +6,729.7 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +17.2 / +8.8 / +5.5 ps | +26.8 / +15.7 / +6.7 ps; TNS 0 | sign-off |
+| clk_dsp insertion, SS / FF | at most 350 ps | 335.7 / 237.0 ps | 328.7 / 232.4 ps | own clock report |
+| clk_dsp skew, SS / FF | at most 80 ps | 66.2 / 58.1 ps | 62.8 / 51.4 ps | own clock report |
+| clk_fe insertion and skew, SS / FF | 350 ps, 80 ps | 222.0 / 133.8 ps, 30.1 / 22.2 ps | 226.1 / 138.5 ps, 31.6 / 25.6 ps | own clock report |
+| clk_ring insertion and skew, SS / FF | 350 ps, 80 ps | 87.5 / 54.6 ps, 6.3 / 6.8 ps | 87.2 / 53.0 ps, 5.7 / 5.2 ps | own clock report |
+| clock slew at TT; clk_dsp port skew at SS | 60 ps; 45.5 ps | 53.1 ps; 16.3 ps | 57.4 ps; 16.2 ps | sign-off |
+| clk_dsp flops behind the regional gates; clocked every cycle | at least 85%; at most 5% | 94.1%; 0.5% | 94.1%; 0.5% | own clock report |
+| idle standard-cell power against the workload's, TT | at most 15% | 6.3% | 6.5% (1.533 / 23.399 mW) | own idle-power script |
+| SLVT share of placed cells | at most 32% | 2.08% | 2.45% (2,510 of 102,449) | own script |
+| static IR drop (estimate) | 3% | 1.72% | 1.77% | sign-off |
+| outline and pins, die area | unchanged, at most 61,240 um2 | 61,237 um2 | 61,237 um2; pins, grid and placement checks pass | sign-off goals and checks |
+| starting utilization | 56% | 56.11% | 56.13% (58.86% final) | own utilization script |
+| bench: tracking, scan cycles | at most 996, 2,560 | 804, 2,336 | 804, 2,336 | sign-off goals |
+| coverage; mutants, control mutants | 90%; 26 of 30, 14 of 20 | 100%; 28 of 30, 18 of 20 | 100% lines and branches; 28 of 30, 18 of 20 | sign-off |
+| scan shift through 16 chains; four-state | no mismatch; no unknown | pass | pass (19,396 flops); pass | own scripts |
+| Liberty and abstract against flat timing | within the check's tolerance | pass | pass at both corners | own view check |
+| DRC windows clean | at least 355 of 644 | 368 | 371 over six draws, all clean | sign-off drc draws |
+| peak memory, detailed route / ECO route | ECO below the route | 41.4 / 44.1 GB (run17) | 40.45 / 42.27 GB: **missed** (pending) | GNU time |
+| longest scan chain | at most 2,642 flops | 2,643 | 2,643: **missed** (pending; the same chain) | flow's scan report |
+
+Release 1.1's clock figures are release 1.0's tree (run14), which its ECO
+kept. Setup and hold per corner for release 1.1 are run19's. Details,
+the plan's figures against these and the worst paths are in
+`runs/hold1.rst`.
 
 **Release 1.1 is signed off by the command: run19 at fdc697f read
 `SIGNOFF PASS aisle_demod_eco: 29 passed`.** The ECO adds 18 cells,
@@ -158,6 +215,34 @@ version of the tree would shorten those clusters' paths.
 
 Other open weaknesses:
 
+* Release 1.2's ECO route (42.27 GB) does not stay below the detailed
+  route (40.45 GB), though it reads the repaired database in a session
+  of its own and 378 threshold swaps keep their wires (40 nets rerouted):
+  the router still builds every route window with the surrounding wires
+  loaded. Listed in `signoff/pending`.
+* Chain 0 (clk_fe) keeps release 1.1's 2,643 flops, against a bound of
+  2,642 for release 1.2. The chains keep the flops and ports that
+  placement gives them, and 2,642 is that chain's hop count in release
+  1.1, so nothing in it grew; the figure is listed as missed in
+  `signoff/pending` rather than met by moving a flop between trees.
+* Release 1.2's clock slew at TT is 57.4 ps, 2.6 ps inside the limit
+  (release 1.0: 53.1 ps). The clock stage now reads clock-pin slew pin by
+  pin, but only at SS on its placement estimate (worst register pin
+  58.0 ps); the routed figure is judged only by sign-off. The check it
+  replaces had counted no clock pin in any release, including 1.0 and
+  1.1.
+* Release 1.2 left hold classes (b) and (c) at their causes (the macro
+  clock advance missing on the FFT banks and the loop-state file, and
+  the derate on separate regional subtrees); they still hold 320 and
+  1,064 cells, and the five worst hold endpoints are SRAM inputs at
+  +6.7 to +6.9 ps at FF.
+* Release 1.1's Liberty views went with the machine that built them, so
+  release 1.2's port arcs were compared with them only through run20
+  (the same flow but for the leaf-buffer move) and through three arcs
+  that the integration notes give; the two hold endpoints that moved in
+  release 1.1 (`u_demap.u_soft.llr_tag[5]` SI and `u_demap.word_y[134]`)
+  were not traced, for the same reason, and stay put down to the
+  coupling of rerouted neighbours without a trace.
 * Release 1.1's held route keeps the M2/M3 corner-to-corner rule only
   through measures of its own: the detailed router does not hold that
   rule against the held (special) wiring, so the scratch route reads a
@@ -165,10 +250,10 @@ Other open weaknesses:
   `eco/corner_probe.py` (at fdc697f) finds nearly aligned corners.
   Run19 passed the routing and drc checks with it, but the probe is our
   own geometry reading, not a proof that every corner is kept.
-* The drc deck ran on 368 of the 644 windows of release 1.1's run19
-  database over six draws (the sign-off draw and seeds 2 to 6, all
-  clean; `runs/eco2.rst`); the other 276 windows were not checked by it.
-  Every new cell lies in at least two drawn windows.
+* The drc deck ran on 371 of the 644 windows of release 1.2's run22
+  database over six draws (the sign-off draw and seeds 2 to 6;
+  `runs/hold1.rst`); the other windows were not checked by it. Release
+  1.1's run19 database was clean in 368 windows (`runs/eco2.rst`).
 * The detailed route and release 1.0's ECO need 41 to 44 GB of the
   machine's 47 (run17: 41.4 GB in release 1.0's route, 44.1 GB in its
   ECO; release 1.1's held route needs 7.8 GB, run16's free ECO route
@@ -186,13 +271,6 @@ Other open weaknesses:
   enables are equal and merging would need hold muxes.
 * The trunk routes on the clock layers M4 to M7, not on M6 and M7 alone,
   because the global router takes one layer range for every clock net.
-* Release 1.0's final database holds 12,586 hold buffers (917.5 um2):
-  9,854 on scan shift hops inside a region, 654 on SRAM inputs, 1,521 on
-  buses between regions or units (805 from CHEST to DEMAP) and 557
-  elsewhere (`runs/eco1.rst`). Restitching the chains could recover most
-  of the first class; that was not tried.
-* The drc deck has run on 129 of the 644 windows of run14's database;
-  the rest is unchecked by it (run12 had 355 windows over five draws).
 * Mutants 18, 29, 91 and 96 survive (`tb/README.rst` gives the reasons),
   and mutant 26's case depends on exact cycle alignment, so it must be
   re-run after a latency change in FRONT, the FFT or TRACK.
