@@ -227,3 +227,16 @@ in 836 s (13 min 56 s, GNU time)::
     early sign-off and floorplan check ended at 835 s
     PASS  design 14 of 14, bench 17 of 17, coverage 11 of 11, mutants 2 of 2
     release 1.1: PASS design 14 of 14, bench 17 of 17
+
+Release 1.2
+-----------
+
+``.ci/run`` at 0fbbc79, in a fresh clone with an empty build folder, an
+empty HOME and a bare environment (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT
+and CI), with nothing else running on the 15 cores: 665.9 s (11 min 6 s,
+GNU time, 2.36 GB peak), ending ``ci: 5 passed, 0 failed``. The five jobs
+are the function checks (lock N/A beside a clone, design, bench,
+coverage), the mutants (28 of 30 and 18 of 20 caught), the model's cases
+against the committed ``tests/cases`` (no difference), the flow through
+placement with the floorplan check, and the early sign-off on the
+placed database.

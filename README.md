@@ -326,7 +326,9 @@ model into `build/ci/cases`, beside the flow from synthesis through
 placement, then the early sign-off on the placed database beside the
 floorplan check, and ends with a line `ci: N passed, N failed` over the
 five jobs; the cases job fails when any case differs from the committed
-one in `tests/cases`. At fa15023 it took 13 min 56 s from a fresh clone
+one in `tests/cases`. At 0fbbc79 (release 1.2) it took 11 min 6 s from a
+fresh clone with an empty HOME and a bare environment, nothing else
+running, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). At fa15023 it took 13 min 56 s from a fresh clone
 with an empty HOME (12 min 55 s at bc2d15c, at a mean load of 9 on 15
 cores; `runs/ci.rst`); the
 four-job script took 18 min 38 s at e353d9f on the earlier machine.
