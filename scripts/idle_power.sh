@@ -23,6 +23,11 @@ stale() {
   [ ! -s "$target" ] || [ -n "$(find "$@" -newer "$target" -print -quit)" ]
 }
 
+# clk_dsp period of the flow, passed to the bench
+period_ps=$(awk '$1 == "set" && $2 == "clock_period" { print $3 }' "$source_dir/flow/aisle_demod/setup.tcl")
+[[ $period_ps =~ ^[0-9]+$ ]] || fail "no clock_period in $source_dir/flow/aisle_demod/setup.tcl"
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
+
 # tools and inputs
 for tool in yosys verilator openroad python3 awk timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
@@ -99,7 +104,7 @@ echo "simulator ready after $(($(date +%s) - start_time)) s"
 # plain workload run for the window times
 cases=$source_dir/tests/cases
 if stale "$build/figures.log" "$simulator" "$cases/workload"; then
-  timeout 3600 "$simulator" +test=workload +cases="$cases" > "$build/figures.log.new" 2>&1 ||
+  timeout 3600 "$simulator" +test=workload +period_ns="$period_ns" +cases="$cases" > "$build/figures.log.new" 2>&1 ||
     fail "workload run on the netlist: see $build/figures.log.new"
   mv "$build/figures.log.new" "$build/figures.log"
 fi
@@ -130,7 +135,7 @@ run_window() {
   local window=$1 first=$2 last=$3
   if stale "$build/$window.vcd" "$build/figures.log"; then
     rm -f "$build/$window.vcd"
-    timeout 3600 "$simulator" +test=workload +cases="$cases" +vcd="$build/$window.vcd.new" \
+    timeout 3600 "$simulator" +test=workload +period_ns="$period_ns" +cases="$cases" +vcd="$build/$window.vcd.new" \
       +vcd_start_ns="$first" +vcd_end_ns="$last" > "$build/$window.log" 2>&1 ||
       { echo "$window window run failed"; return 1; }
     grep -q '^VCD WINDOW' "$build/$window.log" || { echo "$window window not closed"; return 1; }
@@ -155,7 +160,7 @@ echo "VCDs written after $(($(date +%s) - start_time)) s"
 check_edges() {
   local window=$1 first=$2 last=$3 stamps
   stamps=$(grep -c '^#' "$build/$window.vcd" || true)
-  ((stamps * 909 >= (last - first) * 1000 * 2 * 95 / 100)) ||
+  ((stamps * period_ps >= (last - first) * 1000 * 2 * 95 / 100)) ||
     fail "$window VCD has $stamps time stamps over $((last - first)) ns, too few for clk_dsp"
   echo "$window VCD: $stamps time stamps, $(du -h "$build/$window.vcd" | cut -f1)"
 }

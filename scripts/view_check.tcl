@@ -114,6 +114,7 @@ proc hold_ports_at_clock {} {
 if {$step eq "top"} {
   # The block as a macro in a top of its own, from the abstract and both
   # Liberty views.
+  source flow/aisle_demod/setup.tcl
   source flow/lib/kit.tcl
   set views $::env(VIEWS)
   read_lef $tech_lef
@@ -231,7 +232,7 @@ if {$step eq "top"} {
   close $file
 
   # clocks at the top ports, ideal up to the block's pins
-  create_clock -name clk_dsp -period 909 [get_ports clk_dsp]
+  create_clock -name clk_dsp -period $::clock_period [get_ports clk_dsp]
   create_clock -name clk_fe -period 2712 [get_ports clk_fe]
   create_clock -name clk_ring -period 10000 [get_ports clk_ring]
   set_propagated_clock [all_clocks]

@@ -18,10 +18,11 @@ top_supply_layer = "M9"
 macro_mw = { fakeram7_256x256 = 4.0, fakeram7_256x32 = 1.5, fakeram7_128x64 = 1.5, fakeregfile_128x64 = 1.5 }
 
 # functional clocks
+# clk_dsp: the 1.2 GHz speed grade, rounded down to the picosecond
 [[timing.clock]]
 name = "clk_dsp"
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 # 368.64 MHz, rounded down to the picosecond
@@ -80,7 +81,8 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# tracking: 128 stream-symbols in under 2% of a 5.8 ms symbol
+# tracking: 128 stream-symbols in under 2% of a 5.8 ms symbol, counted
+# in cycles at 1.1 GHz so that the slower grade meets it too
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 996

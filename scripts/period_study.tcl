@@ -1,0 +1,221 @@
+# Setup at SS of a routed database at another clk_dsp period, by unit and path class
+source flow/aisle_demod/setup.tcl
+source flow/lib/stage.tcl
+
+proc give_up {message} {
+  puts "PERIOD_STUDY FAIL: $message"
+  exit 1
+}
+
+# inputs: BUILD_DIR, STAGE (6_final), PERIOD (ps, clk_dsp), OUT (report folder)
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set stage 6_final
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+if {![info exists ::env(PERIOD)] || ![string is integer -strict $::env(PERIOD)]} {
+  give_up "PERIOD (ps) is not set"
+}
+set period $::env(PERIOD)
+set out $::env(OUT)
+file mkdir $out
+set database $build_dir/$stage.odb
+set parasitics $build_dir/$stage.slow.spef
+foreach file [list $database $parasitics constraints/func.sdc] {
+  if {![file exists $file]} {
+    give_up "no $file"
+  }
+}
+
+# The func constraints with every clk_dsp period bound at the new period:
+# the clock itself, the reset bound and the four crossing bounds. Port
+# budgets, uncertainty and derates stay.
+set handle [open constraints/func.sdc]
+set text [read $handle]
+close $handle
+set old_period $clock_period
+set replaced 0
+set lines {}
+foreach line [split $text "\n"] {
+  if {[regexp "^(create_clock -name clk_dsp -period|set_max_delay) $old_period " $line]} {
+    regsub " $old_period " $line " $period " line
+    incr replaced
+  }
+  lappend lines $line
+}
+if {$replaced != 6} {
+  give_up "$replaced of 6 clk_dsp period lines found in constraints/func.sdc"
+}
+set sdc $out/func_$period.sdc
+set handle [open $sdc w]
+puts $handle [join $lines "\n"]
+close $handle
+
+# one corner in the session, as sign-off times it
+if {[catch {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lef [kit_macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [kit_corner_libs SS $repair_flavours] [kit_macro_libs]] {
+    read_liberty $lib
+  }
+  read_db $database
+  read_spef $parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc
+} message]} {
+  give_up "loading stopped: $message"
+}
+puts "database $database, parasitics $parasitics, clk_dsp period $period ps (was $old_period)"
+
+proc unit_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set name [get_full_name [$pin instance]]
+  if {[regexp {^([^./]+)[./]} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+proc is_macro {pin} {
+  if {[$pin is_top_level_port]} {
+    return 0
+  }
+  string match fake* [get_property [$pin instance] ref_name]
+}
+
+# path class of one path end
+proc path_class {start end} {
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $end]
+  if {[$start is_top_level_port] || [$end is_top_level_port]} {
+    set port [expr {[$start is_top_level_port] ? $start_name : $end_name}]
+    if {[string match scan_* $port]} {
+      return scan_port
+    }
+    return data_port
+  }
+  if {[is_macro $start]} {
+    return sram_read
+  }
+  if {[is_macro $end]} {
+    return sram_input
+  }
+  if {[regexp {^u_cg_[a-z]+\.u_icg/} $end_name]} {
+    return region_enable
+  }
+  if {[unit_of $start] ne [unit_of $end]} {
+    return bus
+  }
+  return in_unit
+}
+
+set classes {sram_read sram_input in_unit region_enable bus data_port scan_port}
+set bounds {0 -25 -50 -75}
+
+if {[catch {
+  set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+} message]} {
+  give_up "timing stopped: $message"
+}
+set rows {}
+set seen {}
+foreach path_end $ends {
+  set endpoint [get_property $path_end endpoint]
+  set end_name [get_full_name $endpoint]
+  if {[dict exists $seen $end_name]} {
+    continue
+  }
+  dict set seen $end_name 1
+  set startpoint [get_property $path_end startpoint]
+  set slack [expr {[$path_end slack] * 1e12}]
+  lappend rows [list $slack $end_name [get_full_name $startpoint] [unit_of $startpoint] [unit_of $endpoint] [path_class $startpoint $endpoint]]
+}
+set rows [lsort -real -index 0 $rows]
+puts "failing endpoints at $period ps: [llength $rows]"
+
+# counts below each bound, by capturing unit and by class
+proc count_table {rows key_index title} {
+  global bounds
+  set counts {}
+  foreach row $rows {
+    set key [lindex $row $key_index]
+    set slack [lindex $row 0]
+    foreach bound $bounds {
+      if {$slack < $bound} {
+        dict incr counts "$key $bound"
+        dict incr counts "all $bound"
+      }
+    }
+    dict set keys $key 1
+  }
+  set lines [list $title [format "%-16s %8s %8s %8s %8s" "" "<0" "<-25" "<-50" "<-75"]]
+  if {[info exists keys]} {
+    foreach key [concat [lsort [dict keys $keys]] all] {
+      set line [format "%-16s" $key]
+      foreach bound $bounds {
+        set n 0
+        if {[dict exists $counts "$key $bound"]} {
+          set n [dict get $counts "$key $bound"]
+        }
+        append line [format " %8d" $n]
+      }
+      lappend lines $line
+    }
+  }
+  join $lines "\n"
+}
+
+set summary [open $out/summary.txt w]
+puts $summary "clk_dsp at $period ps, $database, SS, parasitics $parasitics"
+puts $summary "failing endpoints: [llength $rows]"
+if {[llength $rows]} {
+  puts $summary "worst slack: [format %.1f [lindex $rows 0 0]] ps"
+}
+puts $summary ""
+puts $summary [count_table $rows 4 "by capturing unit"]
+puts $summary ""
+puts $summary [count_table $rows 3 "by launching unit"]
+puts $summary ""
+puts $summary [count_table $rows 5 "by path class"]
+close $summary
+
+set listing [open $out/endpoints.txt w]
+foreach row $rows {
+  lassign $row slack endpoint startpoint launch capture class
+  puts $listing [format "%9.1f %-12s %-10s %-10s %s <- %s" $slack $class $launch $capture $endpoint $startpoint]
+}
+close $listing
+
+# the three worst paths of each class, with stage delays
+set path_file $out/paths.txt
+close [open $path_file w]
+foreach class $classes {
+  set shown 0
+  foreach row $rows {
+    if {[lindex $row 5] ne $class} {
+      continue
+    }
+    set handle [open $path_file a]
+    puts $handle "==== class $class, slack [format %.1f [lindex $row 0]] ps"
+    close $handle
+    set target [get_pins -quiet [lindex $row 1]]
+    if {$target eq ""} {
+      set target [get_ports [lindex $row 1]]
+    }
+    report_checks -path_delay max -to $target -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $path_file
+    if {[incr shown] == 3} {
+      break
+    }
+  }
+}
+puts "PERIOD_STUDY done: $out"
