@@ -21,9 +21,17 @@ if {![info exists ::env(PERIOD)] || ![string is integer -strict $::env(PERIOD)]}
 set period $::env(PERIOD)
 set out $::env(OUT)
 file mkdir $out
+# A routed stage reads its slow extraction; any other stage is estimated
+# from placement, with clock wires at M5 as the clock stage has them.
 set database $build_dir/$stage.odb
 set parasitics $build_dir/$stage.slow.spef
-foreach file [list $database $parasitics constraints/func.sdc] {
+set inputs [list $database constraints/func.sdc]
+if {[string match 6_* $stage]} {
+  lappend inputs $parasitics
+} else {
+  set parasitics placement
+}
+foreach file $inputs {
   if {![file exists $file]} {
     give_up "no $file"
   }
@@ -67,7 +75,13 @@ if {[catch {
     read_liberty $lib
   }
   read_db $database
-  read_spef $parasitics
+  if {$parasitics eq "placement"} {
+    set_layer_parasitics
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    read_spef $parasitics
+  }
   set ::clock_tree_built 1
   read_sdc $sdc
 } message]} {
@@ -119,6 +133,25 @@ proc path_class {start end} {
   return in_unit
 }
 
+# Worst setup slack (ps, the SDC's unit) of the paths that the capturing
+# register launches, which bounds how far its clock can move later.
+proc output_slack {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set worst ""
+  foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set classes {sram_read sram_input in_unit region_enable bus data_port scan_port}
 set bounds {0 -25 -50 -75}
 
@@ -140,7 +173,20 @@ foreach path_end $ends {
   set slack [expr {[$path_end slack] * 1e12}]
   lappend rows [list $slack $end_name [get_full_name $startpoint] [unit_of $startpoint] [unit_of $endpoint] [path_class $startpoint $endpoint]]
 }
-set rows [lsort -real -index 0 $rows]
+
+# Output slacks are read once the path ends are no longer needed, since a
+# new query frees them.
+set ends {}
+set with_outputs {}
+foreach row $rows {
+  set pin [get_pins -quiet [lindex $row 1]]
+  set out_slack ""
+  if {$pin ne ""} {
+    set out_slack [output_slack $pin]
+  }
+  lappend with_outputs [concat $row [list $out_slack]]
+}
+set rows [lsort -real -index 0 $with_outputs]
 puts "failing endpoints at $period ps: [llength $rows]"
 
 # counts below each bound, by capturing unit and by class
@@ -187,12 +233,31 @@ puts $summary ""
 puts $summary [count_table $rows 3 "by launching unit"]
 puts $summary ""
 puts $summary [count_table $rows 5 "by path class"]
+set movable 0
+set registers 0
+foreach row $rows {
+  set out_slack [lindex $row 6]
+  if {$out_slack eq ""} {
+    continue
+  }
+  incr registers
+  if {$out_slack + [lindex $row 0] >= 10.0} {
+    incr movable
+  }
+}
+puts $summary ""
+puts $summary "failing register endpoints whose own outputs leave room to clock them later by the deficit and 10 ps: $movable of $registers"
 close $summary
 
 set listing [open $out/endpoints.txt w]
 foreach row $rows {
-  lassign $row slack endpoint startpoint launch capture class
-  puts $listing [format "%9.1f %-12s %-10s %-10s %s <- %s" $slack $class $launch $capture $endpoint $startpoint]
+  lassign $row slack endpoint startpoint launch capture class out_slack
+  if {$out_slack eq ""} {
+    set out_slack -
+  } else {
+    set out_slack [format %.1f $out_slack]
+  }
+  puts $listing [format "%9.1f %-12s %-10s %-10s out %8s  %s <- %s" $slack $class $launch $capture $out_slack $endpoint $startpoint]
 }
 close $listing
 
@@ -218,4 +283,34 @@ foreach class $classes {
     }
   }
 }
+# worst path of each class, failing or not
+set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
+set gate_enables [get_pins -quiet u_cg_*.u_icg/ENA]
+set class_paths [list \
+  sram_read [list -from $macros] \
+  sram_input [list -to $macros] \
+  region_enable [list -to $gate_enables] \
+  data_port_in [list -from [get_ports {smp_valid smp_data[*] smp_tag[*] smp_last sb_ready}]] \
+  data_port_out [list -to [get_ports {smp_ready sb_valid sb_data[*] sb_tag[*] sb_last}]] \
+  scan_port_in [list -from [get_ports {scan_in[*]}]] \
+  scan_port_out [list -to [get_ports {scan_out[*]}]]]
+set worst_file [open $out/class_worst.txt w]
+foreach {class arguments} $class_paths {
+  set found [find_timing_paths -path_delay max {*}$arguments -group_path_count 1]
+  if {![llength $found]} {
+    puts $worst_file [format "%-14s no path" $class]
+    continue
+  }
+  set path_end [lindex $found 0]
+  puts $worst_file [format "%-14s %8.1f %s <- %s" $class [expr {[$path_end slack] * 1e12}] \
+    [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+}
+close $worst_file
+foreach {class arguments} $class_paths {
+  set handle [open $path_file a]
+  puts $handle "==== worst of class $class"
+  close $handle
+  report_checks -path_delay max {*}$arguments -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $path_file
+}
+
 puts "PERIOD_STUDY done: $out"

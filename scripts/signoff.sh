@@ -38,7 +38,7 @@ check slvt_share env STAGE=6_final openroad -exit -no_init -threads 2 scripts/sl
 check utilization env STAGE=6_final openroad -exit -no_init -threads 2 scripts/utilization.tcl
 check clock_report env STAGE=6_final openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 check view_check env THREADS=4 scripts/view_check.sh
-check hold_cells env STAGE=6_final HOLD_CELLS_MAX=6000 openroad -exit -no_init -threads 4 scripts/hold_cells.tcl
+check hold_cells env STAGE=6_final HOLD_CELLS_MAX=3000 openroad -exit -no_init -threads 4 scripts/hold_cells.tcl
 # The floorplan check reads the placed database: the final one also holds
 # fill, tree and repair cells, which the starting utilization leaves out.
 check floorplan env CHECK_DB=build/aisle_demod/3_place.odb openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl

@@ -134,25 +134,25 @@ to = ["u_ring.response_data"]
 modes = ["func"]
 reason = "the read data is held in clk_dsp from before the acknowledge toggle until the next request, and clk_ring takes it only after the synchronized acknowledge changes"
 
-# Release 1.2 targets. Release 1.1 ended with 17,140.8 um2 of cells,
-# 112,553 placed cells, 792,333 um of wire and 77.34 mW (estimate) on the
-# workload at TT; the hold cells taken out at their cause must bring area
-# and cell count down without costing wire or power.
+# Release 1.3 targets, the 1.2 GHz grade. Release 1.2 ended with
+# 16,408.1 um2 of cells, 102,449 placed cells, 790,649 um of wire and
+# 77.06 mW (estimate) on the workload at TT at 1.1 GHz; the faster clock
+# may cost some of each, within these bounds.
 [[goal]]
 figure = "cell_area_um2"
-max = 16750
+max = 17700
 
 [[goal]]
 figure = "placed_cells"
-max = 106000
+max = 110000
 
 [[goal]]
 figure = "wire_length_um"
-max = 800000
+max = 830000
 
 [[goal]]
 figure = "power_mw"
-max = 77.34
+max = 84.0
 
 [power]
 mode = "func"

@@ -1,15 +1,4 @@
-# Scan chains reordered on the built clock tree
-#
-# Each chain keeps the flops that the placement stage gave it, in one clock
-# tree. A hop between flops on different leaf nets loses the CRPR credit on
-# the clock path they do not share (about 10 ps at FF), and a hop whose
-# capturing flop is clocked later than its launching flop loses the
-# difference, so both take hold buffers. Each chain therefore runs depth
-# first through its own tree: at every fork the branches within
-# scan_window ps of the latest one left are candidates and the nearest goes
-# next, and inside a leaf net the flops follow their nearest neighbour,
-# shortened by 2-opt. Both ends are flops near the chain's median arrival,
-# since they are port registers, each the nearest to its port buffer.
+# Scan chains reordered along their built clock trees
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -191,7 +180,12 @@ proc subtree_arrival {net} {
   dict set subtree_time $net [expr {$count ? $sum / $count : -1e9}]
 }
 
-# Appends the flops below a clock net to the order, later branches first
+# Appends the flops below a clock net to the order, later branches first.
+# A hop between leaf nets loses the CRPR credit of the clock path they do
+# not share (about 10 ps at FF), and a hop into a later-clocked flop loses
+# the difference, so the walk goes depth first through the chain's own
+# tree: at each fork the branches within scan_window ps of the latest one
+# left are candidates and the nearest goes next.
 proc tree_walk {net} {
   global clusters children cluster_time subtree_time order here scan_window
   set items {}
@@ -258,7 +252,8 @@ proc branch_distance {net own} {
   return $best
 }
 
-# 2-opt on a path from a fixed point, its far end free
+# 2-opt on a path from a fixed point, its far end free. Inside a leaf net
+# the flops follow their nearest neighbour, shortened by this.
 proc shortened {path from} {
   set points [concat [list $from] [lmap inst $path {flop_xy $inst}]]
   set count [llength $points]

@@ -85,12 +85,13 @@ foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
 
-# Gates are mapped by ABC's default script. A delay-driven script
-# (strash, dch, map -D) shortened a lone 27-bit adder from 24 levels to 13,
-# but on the whole design it added 20% cells and placed 80 ps worse before
-# repair (fifth placement), so the default stands and setup repair at
-# placement takes the remaining paths.
-abc -D [expr {round(0.6 * $clock_period)}] {*}$liberty_args {*}$dont_use_args
+# Gates are mapped by ABC without its choice computation (&dch) and with
+# level-keeping rewriting. ABC's default script rebuilt the prefix adders
+# as ripple carries of MAJ cells wherever they fitted its unit-delay depth
+# of 23 levels, which at the slow corner made a 27-bit add take 700 to
+# 900 ps; this script keeps the prefix trees (depth 18) and maps 2,100
+# fewer cells. &nf takes no delay target in picoseconds.
+abc -script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2,-l;strash;&get,-n;&nf;&put" {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
