@@ -817,3 +817,98 @@ and arrivals in the cases are assumed where the review had no layout.
      - The walk takes each word's subtree whole, and the LVT return comes
        ahead of the ECO's hold repair.
      - hold at sign-off
+
+Review of release 1.3's speed plan
+----------------------------------
+
+Release 1.3 moves clk_dsp to 833 ps with a new ABC script, an SRAM clock
+arrival set per macro from its slacks, and the soft-bit output registers
+clocked after the mean (run record ``speed1``). The plan was reviewed
+from the requirements, the plan and the flow changes, with the trial
+reports; nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R13-1. The macro rule only pads, and the hang step still aims at
+       the region mean less 50 ps, so no macro later than its target moves
+       earlier: in trial C the FFT banks stood 7 to 8 ps ahead of FFT
+       with -25.7 and -20.5 ps of input hold before repair, and release
+       1.2's macros stood 11 to 73 ps ahead, not 25.
+     - serious
+     - Fixed before run23. A macro more than 8 ps later than its target
+       moves its own BUFx8 to an earlier net of its region's tree within
+       40 um, and is padded only after that; tried on trial A's clock
+       database, where 6 of 13 pins moved 14 to 30 ps earlier.
+     - ``reports/4_cts.macros.rpt`` and hold cells by class on run23
+   * - R13-2. The skew clamp wins over the 30 ps setup guard: trial C's
+       ``u_var_table1`` (read setup 45.0 ps) was padded two stages later.
+     - serious
+     - Fixed before run23. The setup guards are applied after the
+       window clamp.
+     - SRAM read class in the period study on run23
+   * - R13-3. The soft-bit gap was read from late- and early-derated
+       arrivals; undone, the packer registers sit about 13 ps before the
+       mean, so 15 ps after the mean gives about 18 ps, not 50.
+     - serious
+     - No further change. The new netlist's sb_ready path is shorter: on
+       trial C's clock stage it had +8.1 ps (trial B without the pad
+       +7.6 ps). The plan's text is corrected.
+     - ``sb_ready`` at sign-off on run23
+   * - R13-4. A hold buffer on the shared ``sb_ready`` select net adds
+       about 38 ps to every ``sb_data`` path, and padding the other port
+       registers raises the hold need of ``sb_valid``, ``read_pointer``
+       and ``symbol_sent``.
+     - serious if traced
+     - Not traced before run23. The sb_ready paths are judged by
+       sign-off on run23; a trace is listed as open if they fail.
+     - setup and hold at sign-off
+   * - R13-5. Sign-off's port skew bar is 5% of the period (41.65 ps at
+       833 ps) around the mean of every clk_dsp register, while the flow
+       measures the port registers around their own mean.
+     - serious
+     - No change to the flow. Trial C's port registers sit within about
+       25 ps of the all-register mean at SS; sign-off judges run23.
+     - ``port_skew`` at sign-off
+   * - R13-6. Macro pins up to 50 ps ahead of their region can widen the
+       skew beyond the expected 70 ps, up to about 79 ps.
+     - minor
+     - The expectation in the plan is widened to 80 ps.
+     - own clock report on run23
+   * - R13-7. The two clock pins of an FFT bank get the same slacks,
+       slacks are the worst over both corners, and they are read before
+       branch padding.
+     - minor
+     - The report header says so. Branch padding moves a macro with its
+       region, so the offset from the region's mean is kept.
+     - ``reports/4_cts.macros.rpt``
+   * - R13-8. The ABC change keeps function, but the claim that ``-D``
+       did not bind rests on three identical netlists, not on the delay
+       unit; ``&nf`` still recovers area up to its own critical depth.
+     - minor
+     - The synthesis comment is reworded to what was measured.
+     - RTL against netlist at sign-off
+   * - R13-9. The packer pad moves the soft-bit arcs (``sb_data``,
+       ``sb_tag``, ``sb_last`` but not ``sb_valid``), and the count of chain
+       ends was wrong (28 ends, one of them in the packer group).
+     - minor
+     - The integration notes give 1.3's arcs against 1.2's views.
+     - own view check and ``scripts/lib_compare.py``
+   * - R13-10. The packer step divides by a fixed 16 ps step and runs
+       after the scan reorder, so a hop into the packer group loses the
+       pad in shift hold.
+     - minor
+     - No change. The clock stage's hold repair sees the pad.
+     - hold in shift at sign-off
+   * - R13-11. The 25.5 mW standard-cell figure and the setup expectation
+       had no derivation, and a comment in the sign-off configuration still
+       gave the scan port budget as a third of a period.
+     - minor
+     - The plan derives the power figure from 23.40 mW and the clock
+       ratio, and the comment is corrected.
+     - own idle-power figures on run23

@@ -6,6 +6,11 @@ channelizer, the soft-bit output to the deinterleaver, the register ring
 and the scan ports. The arithmetic behind them is in the Aisle-DEMOD
 specification.
 
+Both speed grades (clk_dsp at 909 ps and at 833 ps) have the same ports,
+protocols and latencies in cycles at every port, and give the same soft
+bits in the same order. Only the time of a cycle differs, and with it
+the timing arcs in the hand-off views (integration notes).
+
 Ports
 -----
 
@@ -23,7 +28,7 @@ Ports
      - 1
      -
      - south
-     - main clock, 909 ps
+     - main clock, 833 ps (1.2 GHz grade) or 909 ps (1.1 GHz grade)
    * - ``clk_fe``
      - in
      - 1

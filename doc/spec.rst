@@ -5,9 +5,11 @@ Aisle-DEMOD is the OFDM demodulator of an all-digital AM IBOC receiver.
 One engine is time-shared over up to 128 station streams. The channelizer
 hands it one symbol of one stream at a time (a burst), and the engine
 returns soft bits for the deinterleaver. The block is hardened flat in
-ASAP7 as one level, ``aisle_demod``, at 1.1 GHz, with 11 SRAM macros and
-about 97,000 standard cells at placement (116,475 placed at sign-off in
-run12), about twice the plan's estimate of 50,000.
+ASAP7 as one level, ``aisle_demod``, with 11 SRAM macros and about
+100,000 placed standard cells, about twice the plan's estimate of 50,000.
+It comes in two speed grades with the same outline, pins, function and
+soft bits: clk_dsp at 1.1 GHz (909 ps, release 1.2) and at 1.2 GHz
+(833 ps, 1.2 GHz rounded down to the picosecond, release 1.3).
 
 Pilot phase tracking follows "Design and Implementation of an All-CMOS
 802.11a Wireless LAN Chipset" (section Baseband Transceiver), and the
@@ -617,7 +619,7 @@ Clocks, resets and modes
      - period
      - contents
    * - ``clk_dsp``
-     - 909 ps
+     - 833 ps (1.2 GHz grade) or 909 ps (1.1 GHz grade)
      - all processing, five gated regions and two free-running branches
    * - ``clk_fe``
      - 2,712 ps (368.64 MHz, rounded down)
@@ -1152,6 +1154,8 @@ for the common part of the tree:
      - 551
      - 499
 
+At 833 ps the required times and slacks are 76 ps less (475 and 423 ps).
+
 The demand that decides the enable comes from busy flags, offers and SRAM
 requests all over the block. If it were gathered in the same cycle as the
 gate uses it, those paths would also start 195 ps behind and would cross
@@ -1640,7 +1644,9 @@ clock (the constraints reference the register nearest that mean), so
 insertion delay cancels and only the port register's offset from the
 mean counts. What is left inside the block is the period less the budget
 and the 27 ps setup uncertainty. The last column divides that by 1.05 for
-the 5% late derate.
+the 5% late derate. The budgets are the same in both grades, so the
+1.2 GHz grade leaves 76 ps less inside for clk_dsp ports (the 1.1 GHz
+figures in parentheses).
 
 .. list-table::
    :header-rows: 1
@@ -1661,25 +1667,25 @@ the 5% late derate.
      - 1,485 ps
      - 1,414 ps
    * - ``sb_valid``, ``sb_data``, ``sb_tag``, ``sb_last``
-     - clk_dsp, 909 ps
+     - clk_dsp, 833 ps (909 ps)
      - 450 ps out
-     - 432 ps
-     - 411 ps
+     - 356 ps (432 ps)
+     - 339 ps (411 ps)
    * - ``sb_ready``
-     - clk_dsp, 909 ps
+     - clk_dsp, 833 ps (909 ps)
      - 450 ps in
-     - 432 ps
-     - 411 ps
+     - 356 ps (432 ps)
+     - 339 ps (411 ps)
    * - ``ring_in_*``, ``ring_out_*``
      - clk_ring, 10 ns
      - 4,500 ps each way
      - 5,473 ps
      - 5,212 ps
    * - ``scan_in[15:2]``, ``scan_out[15:2]``, func
-     - clk_dsp, 909 ps
+     - clk_dsp, 833 ps (909 ps)
      - 300 ps each way
-     - 582 ps
-     - 554 ps
+     - 506 ps (582 ps)
+     - 482 ps (554 ps)
    * - ``scan_in[0]``, ``scan_out[0]``, func
      - clk_fe, 2,712 ps
      - 300 ps each way
@@ -1752,7 +1758,9 @@ against 909 - 27 = 882 ps less the flop's setup, so more than 600 ps
 remain for the wire after derate on the tree. The input path from a leaf
 flop has 909 - 25 - 27 - 50 = 807 ps less the 63 ps clock-to-Q, about 700
 ps after derate. Neither is a concern, and the advance costs the input
-side only what it lends the read side.
+side only what it lends the read side. At 833 ps each side has 76 ps
+less, still more than 500 ps for the read path's wire and about 620 ps for
+the input path.
 
 Hold on the SRAM inputs is the real cost. At the fast corner a flop's
 clock-to-Q is about 30 ps (28.5 ps with the early derate), while the

@@ -377,3 +377,30 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
        and the ECO's route, drc clean in 371 of 644 windows over six
        draws
      - 102,449 cells, 2,286 hold cells
+   * - speed1, trial A (``speed1.rst``)
+     - 50493c5 (run22's flow, constraints at 833 ps), clean clone
+     - clock stage, 8 threads
+     - -12.4 (clock stage, estimate)
+     - -86.2
+     - +11.8 (clock stage)
+     - not run
+     - not run
+     - 104,055 cells, 2,190 hold cells
+   * - speed1, trial B (``speed1.rst``)
+     - trial A and the new ABC script
+     - clock stage, 8 threads
+     - -3.9 (clock stage, estimate)
+     - -3.9
+     - +11.7 (clock stage)
+     - not run
+     - not run
+     - 101,434 cells, 2,595 hold cells
+   * - speed1, trial C (``speed1.rst``)
+     - trial B and the clock plan without the macro move, on B's tree
+     - clock stage, 8 threads
+     - -3.9 (clock stage, estimate)
+     - -3.9
+     - +11.9 (clock stage)
+     - not run
+     - not run
+     - 101,184 cells, 2,340 hold cells

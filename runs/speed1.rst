@@ -139,19 +139,21 @@ the launch and capture leaf arrivals.
 
 Two findings decide the plan. First, the carry chains: every one of the
 worst arithmetic paths ends in a ripple of MAJx2 cells, about 35 ps a bit
-at SS, although synthesis maps each adder to a Han-Carlson prefix tree.
-ABC rebuilds them. Its default script computes structural choices
-(``&dch``) and then maps for area under a unit-delay bound equal to the
-design's depth (23 levels), so that any ripple of up to 23 cells counts as
-free, and the delay target that the flow passed (``-D``, meant in
-picoseconds) does not bind it: the mapped netlist was the same for ``-D``
-333, 417 and 500. Second, the skew: 590 of the 642 failing endpoints
-capture in registers whose own outputs have more slack than the deficit
-plus 10 ps, so a later clock on them would close them, but the skew limit
-(80 ps over every clk_dsp flop and macro pin) and the insertion limit
-(350 ps) leave little room for designed skew on flops, and the chains in
-DEMAP's soft-bit pipeline (``row_pair`` to ``sum_z`` to ``metric_l1`` to
-``level_l2``) fail at every stage, so skew cannot close them.
+at SS, although synthesis maps each adder to a Han-Carlson prefix tree
+ahead of ABC. ABC's default script (``dc2``, ``dretime``, choices by
+``&dch`` and mapping by ``&nf``) rebuilds them, and the delay target that
+the flow passed did not change its result: the mapped netlist was the
+same, cell for cell, for ``-D`` 333, 417 and 500. With ``&nf -v`` the
+mapper reports a depth of 23.00 for the whole design both with and
+without a target, and it recovers area on every cone up to that depth,
+which a 16-bit ripple fits. Second, the skew: 590 of the 642 failing
+endpoints capture in registers whose own outputs have more slack than
+the deficit plus 10 ps, so a later clock on them would close them, but
+the skew limit (80 ps over every clk_dsp flop and macro pin) and the
+insertion limit (350 ps) leave little room for designed skew on flops,
+and the chains in DEMAP's soft-bit pipeline (``row_pair`` to ``sum_z`` to
+``metric_l1`` to ``level_l2``) fail at every stage, so skew cannot close
+them.
 
 Causes and fixes by class
 -------------------------
@@ -211,13 +213,19 @@ compare; the synthesis fix covers it.
 
 **Soft-bit port (128).** Cause: ``sb_ready`` arrives 450 ps after the
 registers' mean and drives the load select of every soft-bit output
-register, which the tree clocked about 50 ps before that mean. Fix:
-designed skew at the port. The packer's output gate gets delay stages
-until its registers sit about 15 ps after the mean at SS, and the
-port-register trim brings the other port registers (the clk_dsp scan chain
-ends) to the same time, so port skew stays as it was. The soft-bit
-outputs give up the same time and keep more than 90 ps. Cost: two or
-three clock buffers and the trim's stages on the 29 chain ends.
+register through a fan-out tree, behind a hold buffer on the shared
+select net. The study's 52 ps between the reference and the capture is
+mostly OCV (late against early derate); without the derates the packer's
+registers sat about 13 ps before the mean. Fix: designed skew at the
+port. The packer's output gate gets delay stages until its registers sit
+about 15 ps after the mean at SS, and the port-register trim brings the
+other port registers (27 clk_dsp scan chain ends and the packer's
+ungated ``sb_valid``, ``read_pointer`` and ``symbol_sent``) to the same
+time. Sign-off holds port registers to 5% of the period (41.65 ps)
+around the mean of every clk_dsp register. The soft-bit outputs give up
+the same time and keep more than 90 ps. Cost: one or two clock buffers
+and the trim's stages. The new netlist's path is shorter too: trial B,
+without the pad, had +7.6 ps on the clock stage, and trial C +8.1 ps.
 
 **SRAM read paths and inputs, regional enables, scan ports.** None fails
 at 833 ps on release 1.2's database (the nearest is ``scan_out[11]`` at
@@ -234,26 +242,35 @@ The tree keeps release 1.2's structure (SLVT clk_dsp cells, five
 regional gates, one-level local gating, branch and group padding, port
 register trim, leaf buffers moved to their loads). Two changes:
 
-* **Macro clock arrival from each macro's slacks.** Release 1.2 brought
-  every SRAM clock pin to 25 ps ahead of its region's mean. Release 1.3
-  reads, for each macro after it is hung on its region's tree, the worst
-  setup and hold slack at its inputs and on its read paths, and sets its
-  target so that the hold slack is split between its inputs and its read
-  paths, with 30 ps of setup slack kept on both sides and the target
-  between 10 and 50 ps ahead of the region's mean (the skew window). The
-  clock stage writes each macro's slacks, target and stages to
-  ``reports/4_cts.macros.rpt``. Every SRAM had more than 180 ps of setup
-  slack on both sides on trial A's clock stage and at most 22 ps of hold
-  slack at its inputs against 120 to 208 ps on its read paths, so each
-  target comes out at 50 ps ahead, against 25 in release 1.2. That moves
-  the FFT banks and the loop-state file ahead of their launching flops,
-  which is where release 1.2's five worst hold endpoints were.
+* **Macro clock arrival from each macro's slacks.** Release 1.2 aimed
+  every SRAM clock pin at 25 ps ahead of its region's mean; run22's
+  clock log has them 11 to 73 ps ahead after hanging, with no stages on
+  7 of the 13 pins, and the FFT banks 3.5 and 5.0 ps after their
+  launching flops. Release 1.3 reads, for each macro after it is hung on
+  its region's tree, the worst setup and hold slack at its inputs and on
+  its read paths (the worst over both corners), and sets its target so
+  that the hold slack is split between its inputs and its read paths,
+  between 10 and 50 ps ahead of the region's mean (the skew window), with
+  30 ps of setup slack kept on both sides; the setup guard wins over the
+  window. A macro more than 8 ps later than its target moves its own
+  BUFx8 to an earlier net of its region's tree within 40 um; the others
+  get delay stages. The clock stage writes each macro's slacks, target,
+  arrival and stages to ``reports/4_cts.macros.rpt``. On trial A's clock
+  database every SRAM had more than 180 ps of setup slack on both sides
+  and at most 22 ps of hold slack at its inputs against 120 to 208 ps on
+  its read paths, so most targets come out at 50 ps ahead; there, the
+  move put 6 of the 13 pins (the FFT bank 1 ports, a symbol buffer, two
+  CHEST banks and a variance table) 14 to 30 ps earlier, and the other 7
+  had no earlier net within 40 um. The move was added after the review
+  (rows R13-1 and R13-2 of the design review), so trial C ran without it
+  and run23 is its first full run.
 * **Soft-bit output registers 15 ps after the mean** (above).
 
-Insertion and skew stay within 350 and 80 ps: the macro pins move to at
-most 50 ps ahead of their region's mean and the packer's registers to
-15 ps after the mean, inside the window that release 1.2's leaves already
-span (265.9 to 328.7 ps at SS).
+Insertion and skew should stay within 350 and 80 ps: the macro pins
+move to at most 50 ps ahead of their region's mean and the packer's
+registers to 15 ps after the mean. With release 1.2's routed leaves
+(265.9 to 328.7 ps at SS) a macro 50 ps ahead of DEMAP's mean would sit
+at about 258 ps, so the skew can reach 70 to 80 ps (review row R13-6).
 
 Placement of DEMAP and CHEST
 ----------------------------
@@ -355,7 +372,7 @@ Expected figures
    * - clk_dsp insertion and skew, SS
      - 350, 80 ps
      - 328.7, 62.8 ps
-     - at most 340, at most 70 ps
+     - at most 340, 65 to 80 ps (macro pins up to 50 ps ahead of their region)
    * - ``synth_cells``
      - 100,000
      - 90,840
@@ -383,7 +400,7 @@ Expected figures
    * - standard-cell power, workload at TT
      - 25.5 mW
      - 23.40 mW at 1.1 GHz
-     - about 25.3 mW
+     - at most 25.5 mW: 23.40 mW scaled by 909/833 if all of it were dynamic, less the leakage share, which does not scale
    * - ``power_mw`` (estimate)
      - 84.0 mW
      - 77.06 mW

@@ -69,8 +69,8 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# In func the scan ports are timed against their chains' clocks with a
-# third of a clk_dsp period outside.
+# In func the scan ports are timed against their chains' clocks with
+# 300 ps outside, as in the 1.1 GHz grade.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

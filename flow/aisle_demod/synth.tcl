@@ -86,11 +86,11 @@ foreach lib $logic_libs {
 }
 
 # Gates are mapped by ABC without its choice computation (&dch) and with
-# level-keeping rewriting. ABC's default script rebuilt the prefix adders
-# as ripple carries of MAJ cells wherever they fitted its unit-delay depth
-# of 23 levels, which at the slow corner made a 27-bit add take 700 to
-# 900 ps; this script keeps the prefix trees (depth 18) and maps 2,100
-# fewer cells. &nf takes no delay target in picoseconds.
+# level-updating rewriting (dc2 -l). ABC's default script rebuilt the
+# prefix adders as ripple carries of MAJ cells, which put the soft-bit
+# pipeline's adds at 790 to 920 ps at the slow corner, and gave the same
+# netlist for -D 333, 417 and 500 ps. This script keeps the prefix trees
+# (&nf reports a depth of 18 against 23) and maps 2,100 fewer cells.
 abc -script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2,-l;strash;&get,-n;&nf;&put" {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
