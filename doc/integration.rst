@@ -94,6 +94,30 @@ and a top must take four things again:
   at SS and 209.0 ps at FF (run22, own clock report); the table per
   region is under Clocks, Release 1.2 below.
 
+Release 1.3 (the 1.2 GHz grade)
+-------------------------------
+
+Release 1.3 is to be the 1.2 GHz grade of release 1.2: clk_dsp at 833 ps
+with the same outline, pins, supplies, RTL, soft bits and latencies in
+cycles at every port (interface document), and the same port budgets.
+It is not signed off, and no database of it is for hand-off: run24's
+final netlist passes timing at 833 ps at every corner but fails the
+command's equivalence and gate-level checks on 27 registers whose logic
+the clock stage changed (run record "Release 1.3: clk_dsp at 833 ps").
+A top must keep release 1.2's views until a release 1.3 database
+passes. What it will have to take again, once it does:
+
+* **Port arcs.** The soft-bit output registers are clocked about 15 ps
+  after the clk_dsp mean on purpose (for ``sb_ready``), so ``sb_data``,
+  ``sb_tag`` and ``sb_last`` come out later than ``sb_valid`` by that
+  much, and every clk_dsp arc moves with the new tree. Run24's arcs were
+  not compared with release 1.2's views.
+* **Scan patterns.** The chains keep their flops and lengths (chain 0,
+  2,643 flops, the longest), but the order inside each follows the new
+  tree, so patterns come from release 1.3's netlist.
+* **Clock.** Run24's clk_dsp mean is 316.4 ps at SS and its spread
+  92.8 ps, above the 80 ps limit (own clock report).
+
 Hand-off views
 --------------
 

@@ -404,3 +404,33 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 101,184 cells, 2,340 hold cells
+   * - speed1, run23 (``speed1.rst``)
+     - c43a7a8, clean clone
+     - ``make signoff``, stopped after the global route: 19 register
+       clock pins over 60 ps at SS on the clock stage (141.9 ps worst)
+     - -3.6 (global route, estimate)
+     - -4.1
+     - +12.0 (global route)
+     - 0
+     - not run
+     - 101,401 cells, 2,464 hold cells
+   * - speed1, trial D (``speed1.rst``)
+     - 50dedf7's clock stage on run23's tree
+     - clock stage, 6 threads
+     - -3.9 (clock stage, estimate)
+     - -3.9
+     - +5.7 (clock stage)
+     - not run
+     - not run
+     - 100,861 cells, 1,996 hold cells
+   * - speed1, run24 (``speed1.rst``), release 1.3 attempt
+     - 50dedf7, clean clone, not pulled
+     - ``make signoff``: SIGNOFF FAIL (gatesim, equiv, rtl, power, ir,
+       goals); 27 registers' logic changed in the clock stage; own clock
+       report fails (352.3 / 92.8 ps at SS)
+     - +2.1 (sign-off, extracted)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - sign-off routing and drc clean, router's reports 0 markers
+     - 101,516 cells, 2,357 hold cells

@@ -240,3 +240,14 @@ coverage), the mutants (28 of 30 and 18 of 20 caught), the model's cases
 against the committed ``tests/cases`` (no difference), the flow through
 placement with the floorplan check, and the early sign-off on the
 placed database.
+
+Release 1.3 attempt
+-------------------
+
+``.ci/run`` at 50dedf7, in a fresh clone with an empty build folder, an
+empty HOME and a bare environment (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT
+and CI): 977.6 s (16 min 18 s, GNU time, 2.34 GB peak), ending
+``ci: 5 passed, 0 failed``. Three runs of the sign-off command's
+equivalence check on run24's stage databases and a layout picture ran
+beside it for most of that time, so the figure is not one of an idle
+machine.

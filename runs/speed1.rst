@@ -417,3 +417,142 @@ Expected figures
      - 15%, 32%, 3%
      - 6.5%, 2.45%, 1.77%
      - about 6.5%, 3 to 5%, about 1.9%
+
+ECO route memory, third attempt
+-------------------------------
+
+Release 1.1 held the route around its ECO and release 1.2 routed the ECO
+in a session of its own; both ECO routes peaked above their detailed
+routes (44.1 against 41.4 GB, and 42.27 against 40.45 GB). The router
+builds each pass as four checkerboard sets of route windows, up to 1,024
+windows a batch, and a window is 7 by 7 global-route cells, so at release
+1.2's cell of 0.57 um a set is about 980 windows and one batch. The third
+attempt made the windows smaller, so that a set would need four batches
+of a quarter of the die each: the global-route cell grid of release 1.2's
+repaired ECO database (run22's ``5_2_repair.odb``) was redrawn at
+0.285 um (950 by 794 lines) before the ECO's detailed route, with the
+route's own arguments and 6 threads (``/usr/bin/time``).
+
+The router's first pass then held 36.3 GB at 10% of its windows, where
+run22's own ECO route held 19.5 GB at 10% and 32.3 GB at 20%, and it had
+2,355 markers at 10% against none. The memory a window costs did not
+fall with its area, so smaller windows gave more of them in each batch
+for about the same memory each. The trial was stopped at 10% of the
+first pass, to keep the machine's memory for the release run, so its peak and its
+final markers were not read. The ECO route memory target therefore stays
+missed with three attempts, each of another kind (held route, separate
+session, smaller windows); the remaining fix needs the router's batch
+size or its window set to be a parameter, which this OpenROAD does not
+offer.
+
+Run23 and trial D
+-----------------
+
+Run23 was the first release run (``make signoff`` in a clean clone of
+c43a7a8). Its clock stage ended at -3.9 ps with 2,189 hold cells, as
+trial C, but its own clock-slew report listed 19 register clock pins over
+60 ps at SS, the worst 141.9 ps on ``u_demap.u_soft.row_tag[2]``. The
+tree builder had put four ``row_tag`` flops and 20 ``row_pair`` flops on
+one BUFx16f leaf that spanned 183.5 um (width plus height), although its
+clusters are limited to 60 um. Run20 had failed sign-off's clock slew
+check in the same way, so run23 was stopped after its global route
+(-3.6 ps, no overflow). The clock stage now cuts every register leaf
+wider than 60 um at its widest gap and puts the far part on a sibling
+buffer fed from the leaf's parent net (22 leaves on this tree). Trial D
+ran the new clock stage on run23's tree: no register or macro clock pin
+over 60 ps at SS, -3.9 ps, 1,996 hold cells.
+
+Run24
+-----
+
+``make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` in a
+clean clone of 50dedf7, started 14:28 with nothing beside it but a
+``free`` sampler (the clean-clone CI run and the stage checks below ran
+beside its sign-off step). It did not pass::
+
+    SIGNOFF FAIL aisle_demod (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir, goals
+
+Timing at 833 ps passes at every corner and in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run22, 909 ps)
+     - run24 (833 ps)
+   * - setup func SS / TT / FF (ps)
+     - +4.0 / +137.9 / +195.6
+     - +2.1 / +105.4 / +147.6
+   * - setup shift SS / TT / FF (ps)
+     - +6,516.8 / +6,656.9 / +6,729.7
+     - +6,490.6 / +6,638.4 / +6,715.9
+   * - hold, both modes, SS / TT / FF (ps)
+     - +26.8 / +15.7 / +6.7
+     - +13.5 / +8.4 / +4.7
+   * - clock slew TT, port skew SS (ps)
+     - 57.4, 16.2
+     - 47.5, 32.4 (bar 41.65)
+   * - ``synth_cells``, ``placed_cells``
+     - 90,840, 102,449
+     - 88,744, 101,516
+   * - ``cell_area_um2``, ``wire_length_um``
+     - 16,408.1, 790,649
+     - 16,517.7, 866,146 (goal 830,000: missed)
+   * - hold cells (cts, groute, ECO)
+     - 2,286 (2,029, 245, 12)
+     - 2,357 (1,996, 240, 121)
+   * - hold cells by class (a) / (b) / (c) / (d)
+     - 306 / 320 / 1,064 / 596
+     - 340 / 216 / 1,154 / 647
+   * - clk_dsp insertion, skew SS (own clock report)
+     - 328.7, 62.8 ps
+     - 352.3, 92.8 ps: missed
+   * - clk_dsp insertion, skew FF
+     - 232.4, 51.4 ps
+     - 240.5, 65.2 ps
+   * - SLVT share, starting utilization
+     - 2.45%, 56.13%
+     - 3.19%, 56.09%
+   * - bench cycles, tracking and scan
+     - 804, 2,336
+     - 878, 2,336 (the tracking figure counts clk_dsp cycles, which are shorter)
+   * - peak memory, detailed route / ECO route
+     - 40.45 / 42.27 GB
+     - 40.58 / 40.72 GB: ECO still above
+
+The failures have one cause that we located but did not find. The
+equivalence check found 27 registers whose next states differ from the
+synthesized netlist (``u_front.u_rotator.sine[15:1]``,
+``u_demap.u_soft.llr_data[19:16]``, ``u_fft.sum_delay[0][175:173]``,
+``u_fft.u_cmul0.operand_q[16:14]``, ``u_fft.write_data[1:0][46]``), the
+same 27 against the RTL, and 11 of the 24 gate-level runs of the final
+netlist fail on soft-bit data or ring registers; the synthesized
+netlist's runs pass. Without a passing workload run there is no power
+figure and no IR drop. The command's equivalence check alone, run on
+each stage's database (``--only equiv -D stage=...``), passes on
+``3_place``, finds only the detached SRAM clock pins on ``4_1_tree`` (as
+the flow intends), and finds the same 27 registers on ``4_cts``, so the
+clock stage's script changed data logic. The clock path of
+``u_front.u_rotator.sine[1]`` runs through the same two gates on both
+databases. The stage's data edits are the design and timing repairs
+(125 pin swaps and 8 gate clones in its setup repair, against 42 and 1
+in run22) and the hold repair; its new clock edits (leaf cuts, the SRAM
+clock move, the packer stages) touch only clock nets. Which edit changed
+the 27 registers' logic was not found before the session's end.
+
+The own clock report also misses: the latest clk_dsp leaf is CHEST's at
+352.3 ps and the earliest pin DEMAP's at 259.5 ps, where the SRAM clock
+pins now stand up to 50 ps ahead of their region, so the skew is 92.8 ps
+at SS (the review had put it at 70 to 79 ps). Wire length grew by 75,500
+um over release 1.2. ``--release`` was not run on run24's database,
+since its result would carry the same failures, and release 1.3 is not
+signed off.
+
+Not done in this session: the cause of the 27 registers, a run of the
+clock stage without each of its new edits, the ten worst paths of the
+routed database at SS (run24 passes setup with +2.1 ps), the port arcs
+against release 1.2's views, and a drc draw beyond sign-off's own.
+
+``runs/signoff.csv`` keeps run22's figures (release 1.2); run24's
+``--record`` wrote its own only in its clone, since run24 is not a
+release.

@@ -4,291 +4,105 @@ Aisle-DEMOD is the OFDM demodulator of an all-digital AM IBOC receiver,
 time-shared over up to 128 station streams. The channelizer hands it one
 symbol of one stream at a time on a 32-bit sample link (clk_fe,
 368.64 MHz), and it returns 8-bit soft bits for the deinterleaver, 21 words
-of 128 bits a symbol (clk_dsp, 1.1 GHz). A register ring (clk_ring,
-100 MHz) sets it up. The block is hardened flat in ASAP7 as `aisle_demod`,
-with 11 SRAM macros and five regional clock gates on the clk_dsp trunk.
+of 128 bits a symbol (clk_dsp). A register ring (clk_ring, 100 MHz) sets
+it up. The block is hardened flat in ASAP7 as `aisle_demod`, with 11 SRAM
+macros and five regional clock gates on the clk_dsp trunk. It comes in
+two speed grades with the same outline, pins, function and soft bits:
+clk_dsp at 1.1 GHz (909 ps, release 1.2) and at 1.2 GHz (833 ps, release
+1.3).
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of release 1.2's release run (`runs/hold1.rst`, run22,
-flow of e8e1974), fill not drawn: FRONT blue, FFT red, TRACK green,
-CHEST orange, DEMAP purple, packer magenta, other cells grey, macros
-dark blue.*
+*Final database of run24, release 1.3's attempt at 833 ps (`runs/speed1.rst`,
+flow of 50dedf7; not signed off), fill not drawn: FRONT blue, FFT red,
+TRACK green, CHEST orange, DEMAP purple, packer magenta, other cells grey,
+macros dark blue.*
+
+## Release 1.3 against release 1.2
+
+**Release 1.3 is not signed off.** Run24, `make signoff THREADS=12
+ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 50dedf7, read
+`SIGNOFF FAIL aisle_demod (not signed off): 21 passed; failed: gatesim,
+equiv, rtl, power, ir, goals`. Timing at 833 ps passes in both modes at
+every corner (setup +2.1 ps at SS, hold +4.7 ps at FF), and routing, drc,
+LVS, crossings, clocks, coverage, mutants and the RTL bench pass. The
+clock stage changed the next-state logic of 27 registers (equivalence
+passes on the placed database and fails on the clock stage's), so the
+final netlist fails the gate-level bench, and without a workload run
+there is no power or IR figure; the cause was not found in this session.
+The own clock report misses too (clk_dsp 352.3 ps of insertion and
+92.8 ps of skew at SS), and wire length is over its goal. `--release` was
+not run. Every miss stands in `signoff/pending`. Release 1.2 (e8e1974)
+remains the signed-off release, at 1.1 GHz.
+
+The 1.2 GHz grade keeps 1.2's RTL. Its flow differs in three places:
+ABC maps without choices, so the prefix adders stay prefix trees
+(2,096 fewer synthesized cells, the soft-bit pipeline's adds 80 to 235 ps
+shorter), the SRAM clock arrival is set per macro from its slacks, and
+the clock stage cuts register leaves wider than 60 um
+(`runs/speed1.rst`).
+
+| target | limit | release 1.2 (run22, 909 ps) | release 1.3 attempt (run24, 833 ps) | measured by |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS | **FAIL**: gatesim, equiv, rtl, power, ir, goals | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.1 / +105.4 / +147.6 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,516.8 ps | +6,490.6 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +13.5 / +8.4 / +4.7 ps | sign-off |
+| clk_dsp insertion / skew, SS | 350 / 80 ps | 328.7 / 62.8 ps | **352.3 / 92.8 ps** | own clock report |
+| clk_dsp insertion / skew, FF | 350 / 80 ps | 232.4 / 51.4 ps | 240.5 / 65.2 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 220.1 / 26.5, 87.0 / 5.2 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 41.65 ps at 833 | 57.4; 16.2 ps | 47.5; 32.4 ps | sign-off |
+| `synth_cells` | 100,000 | 90,840 | 88,744 | sign-off |
+| `cell_area_um2` | 17,700 | 16,408.1 | 16,517.7 | sign-off goal |
+| placed cells | 110,000 | 102,449 | 101,516 | sign-off goal |
+| `wire_length_um` | 830,000 | 790,649 | **866,146** | sign-off goal |
+| hold-repair cells | 3,000 | 2,286 | 2,357 (clock stage 1,996, global route 240, ECO 121) | own `scripts/hold_cells.tcl` |
+| starting utilization | 60% | 56.13% | 56.09% | own utilization script |
+| `power_mw` (estimate) | 84.0 mW | 77.06 | **not measured** (no passing workload run) | sign-off goal |
+| standard-cell power, workload at TT | 25.5 mW | 23.40 mW | 24.65 mW (estimate on a failing netlist) | own idle-power script |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.8% (check fails on the bench); 3.19% | own scripts |
+| static IR drop | 3% | 1.77% | **not measured** | sign-off |
+| bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 878, 2,336 | sign-off goals |
+| coverage; mutants | 100%; 28 of 30, 18 of 20 | 100%; 28/30, 18/20 | 100%; **27 of 30**, 18 of 20 (mutant 26 survives at 833 ps) | sign-off |
+| scan shift, 16 chains; longest chain | pass; 2,643 flops | pass; 2,643 | pass (19,396 flops); 2,643 | own scripts, flow report |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.58 / **40.72 GB** | GNU time |
+
+Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
+typical-only views and are estimates.
 
 ## Releases
 
-| | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|
-| commit | d6405ca (tag `v1.0`; its flow is that of 4ae13e6) | fdc697f (the ECO's scripts as run19 used them; later commits change documents and records only) | e8e1974 (run22's clean clone; later commits change documents, records and `signoff/pending` only) |
-| what it is | the block as built by the flow | 1.0's final database with the symmetric soft-bit clamp as an ECO: every LLR in -127..127 (specification, Soft bits) | 1.1's function folded into the sources (RTL, model, bench and cases) and the whole flow run again from them, with the scan chains ordered along their clock trees and hold repaired to measured margins: 2,286 hold-repair buffers for 1.1's 12,586 |
-| how it is built | `git checkout d6405ca`, then `make signoff THREADS=12 ROUTE_THREADS=8` for the database, views, sign-off and own checks, or `make gds THREADS=12 ROUTE_THREADS=8` for the database and GDS alone | `git checkout fdc697f`, then `make gds THREADS=12 ROUTE_THREADS=8` for 1.0's final database, then `make eco-layout eco-gds eco-views THREADS=12 ROUTE_THREADS=8` for the ECO's database, GDS and views; `make signoff THREADS=12 ROUTE_THREADS=8` at fdc697f does all of it and judges both releases | `git checkout e8e1974` (or a later commit), then `make signoff THREADS=12 ROUTE_THREADS=8`, or `make gds THREADS=12 ROUTE_THREADS=8` for the database and GDS alone |
-| sign-off configuration | `signoff/aisle_demod.toml` | `signoff/aisle_demod_eco.toml` at fdc697f (same limits, `[frozen]` on 1.0's final database, goals on the ECO) | `signoff/aisle_demod.toml` |
-| run record | `runs/route9.rst` (run14); rebuilt and signed off again in run17 (`runs/eco2.rst`) | `runs/eco2.rst` (run17 to run19), `runs/eco1.rst` (run16) | `runs/hold1.rst` (plan, run20 and run21, release run run22) |
-| sign-off | SIGNOFF PASS, 27 passed with `--record`, 28 without (run14); run17: SIGNOFF PASS, 28 passed with `--record` (the lock check ran) | run19: SIGNOFF PASS, 29 passed with `--record` (routing and drc clean, goals met with `nets_rerouted` 66 of 66); drc clean in 368 of 644 windows over six draws; run17 and run18 failed on corner-spacing pairs (`runs/eco2.rst`) | run22: SIGNOFF PASS, 27 passed with `--record`, every own check passing; `--release` on its database: see Status; run20 failed the clock slew check and is not a release |
-| hand-off views | `make views` at d6405ca | `make eco-views` at fdc697f (`build/aisle_demod_eco/views`) | `make views` (`build/aisle_demod/views`) |
-| changes at the ports | none | `sb_data` never carries 0x80 in a soft bit; port arcs move by at most 0.33 ps at SS and 0.29 ps at FF (integration notes, Release 1.1) | `sb_data` as in 1.1; new scan order (test patterns from 1.2's netlist), new port arcs and clock means (integration notes, Release 1.2) |
+| release | commit | what it is | how it is built | sign-off | run record |
+|---|---|---|---|---|---|
+| 1.0 | d6405ca (tag `v1.0`) | the block as first built by the flow, 1.1 GHz | `git checkout d6405ca`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run14: SIGNOFF PASS | `runs/route9.rst` |
+| 1.1 | fdc697f | 1.0's database with the symmetric soft-bit clamp as an ECO | `git checkout fdc697f`, then `make signoff THREADS=12 ROUTE_THREADS=8` (builds 1.0, then the ECO) | run19: SIGNOFF PASS (`signoff/aisle_demod_eco.toml`) | `runs/eco2.rst` |
+| 1.2 | e8e1974 | 1.1's function in the sources, rebuilt with 2,286 hold cells for 12,586, 1.1 GHz | `git checkout e8e1974`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run22: SIGNOFF PASS | `runs/hold1.rst` |
+| 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7 (not a release)` (or a later commit), then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL (not signed off) | `runs/speed1.rst` |
 
-Release 1.0's figures come from run14, the release run
-(`runs/route9.rst`): `make signoff THREADS=12 ROUTE_THREADS=8
-SIGNOFF_ARGS=--record` in a fresh clone of 4ae13e6. Run16 rebuilt the
-same database from an empty folder at bc2d15c, whose flow up to release
-1.0's final stage is unchanged, and its worst paths, hold cells and
-sign-off figures read as run14's (`runs/eco1.rst`); its release 1.0
-routing check was killed for memory by extra drc draws we ran beside it,
-so run16 gives no verdict of its own for release 1.0.
+`make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
+and `make views` the hand-off views under `build/aisle_demod/views`. A
+release built at its own commit is compared by the sign-off command's
+lock check with the limits locked now, which hold the 1.2 GHz grade, so
+at e8e1974 and earlier that one check reads a mismatch on the clk_dsp
+period. What changes at the ports between releases is in the
+integration notes, one section a release. Earlier status sections, with
+their figures and open items as they stood, are in `runs/history.md`.
 
-The sign-off line depends on `--record`. With `SIGNOFF_ARGS=--record`,
-as in the release runs, the command writes `runs/signoff.csv` and its
-record check is not applicable: `SIGNOFF PASS aisle_demod: 27 passed`.
-Without it, as a new user runs `make signoff`, the record check compares
-the figures with `runs/signoff.csv` and passes too: `28 passed`. Both are
-SIGNOFF PASS. `signoff run signoff/aisle_demod.toml --release` on run14's
-database read `SIGNOFF PASS aisle_demod: 28 passed`, with nothing
-pending.
+## Open items
 
-Release 1.1 also changes `flow/aisle_demod/views.tcl`, which writes the
-hand-off views: its fast Liberty model is now safe for hold (integration
-notes, Timing views). Release 1.0's delivered views are those built at
-d6405ca; `make views` at a later commit writes the new fast model for
-1.0's database too.
-
-## Status
-
-**Release 1.2 is signed off by the command: run22, `make signoff
-THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of
-e8e1974 with nothing beside it, read `SIGNOFF PASS aisle_demod: 27
-passed`, every own check passed, and `make signoff` exited 0 after
-2 h 42 min 39 s.** `signoff run signoff/aisle_demod.toml --release -j 4` on run22's database, from this checkout with the locked files beside it, read `SIGNOFF PASS aisle_demod: 29 passed` (the lock check passed, and the record check compared 21 figures with `runs/signoff.csv`); the two own rows in `signoff/pending` do not name a check of the command. Five more drc draws (seeds 2 to 6) were clean too, so the deck has covered 371 of the 644 windows of release 1.2's database. Two of the release's own targets are
-missed and stand in `signoff/pending`: the ECO's route peaked at
-42.27 GB, above the detailed route's 40.45 GB, and chain 0 keeps release
-1.1's 2,643 flops against a bound of 2,642.
-
-The chains are now ordered along each chain's own clock tree after the
-tree is built (`flow/aisle_demod/scan_order.tcl`), and hold is repaired
-to 12 ps at the clock stage and the global route, from the estimates'
-measured error (`runs/hold1.rst`). The final database holds 2,286 hold
-cells (release 1.1: 12,586): 306 on scan hops (9,854), 320 on SRAM inputs
-(654), 1,064 on buses between regions or units (1,521) and 596 elsewhere
-(557); the clock stage added 2,029, the global route 245 and the ECO 12.
-The first release run, run20, failed sign-off's clock slew check
-(71.2 ps at TT on one free_west leaf whose buffer stood 20.8 um from its
-32 loads); the clock stage now moves such leaf buffers to their loads,
-and its own slew report, which had counted no clock pin since it was
-written, reads pins one by one. Run22's worst clock pin reads 57.4 ps
-at TT (limit 60).
-
-| target of release 1.2 | limit | release 1.1 (run19) | release 1.2 (run22) | measured by |
-|---|---|---|---|---|
-| hold-repair cells, final database | at most 6,000 | 12,586 | 2,286 (clock stage 2,029, global route 245, ECO 12) | own `scripts/hold_cells.tcl` |
-| `cell_area_um2` | at most 16,750 | 17,140.8 | 16,408.1 | sign-off goal |
-| placed cells, final database | at most 106,000 | 112,553 | 102,449 | sign-off goal |
-| `wire_length_um` | at most 800,000 | 792,333 | 790,648.7 | sign-off goal |
-| `power_mw`, workload at TT (estimate) | at most 77.34 | 77.341 | 77.060; the hold cells 0.071 mW of it (0.09%), against 0.300 mW (0.39%) in 1.1 | sign-off goal; own `scripts/hold_power.sh` |
-| setup WNS func, SS / TT / FF | 0 | +3.6 / +140.4 / +201.7 ps | +4.0 / +137.9 / +195.6 ps | sign-off |
-| setup WNS shift, SS / TT / FF | 0 | +6,475.8 / +6,636.4 / +6,721.8 ps | +6,516.8 / +6,656.9 / +6,729.7 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +17.2 / +8.8 / +5.5 ps | +26.8 / +15.7 / +6.7 ps; TNS 0 | sign-off |
-| clk_dsp insertion, SS / FF | at most 350 ps | 335.7 / 237.0 ps | 328.7 / 232.4 ps | own clock report |
-| clk_dsp skew, SS / FF | at most 80 ps | 66.2 / 58.1 ps | 62.8 / 51.4 ps | own clock report |
-| clk_fe insertion and skew, SS / FF | 350 ps, 80 ps | 222.0 / 133.8 ps, 30.1 / 22.2 ps | 226.1 / 138.5 ps, 31.6 / 25.6 ps | own clock report |
-| clk_ring insertion and skew, SS / FF | 350 ps, 80 ps | 87.5 / 54.6 ps, 6.3 / 6.8 ps | 87.2 / 53.0 ps, 5.7 / 5.2 ps | own clock report |
-| clock slew at TT; clk_dsp port skew at SS | 60 ps; 45.5 ps | 53.1 ps; 16.3 ps | 57.4 ps; 16.2 ps | sign-off |
-| clk_dsp flops behind the regional gates; clocked every cycle | at least 85%; at most 5% | 94.1%; 0.5% | 94.1%; 0.5% | own clock report |
-| idle standard-cell power against the workload's, TT | at most 15% | 6.3% | 6.5% (1.533 / 23.399 mW) | own idle-power script |
-| SLVT share of placed cells | at most 32% | 2.08% | 2.45% (2,510 of 102,449) | own script |
-| static IR drop (estimate) | 3% | 1.72% | 1.77% | sign-off |
-| outline and pins, die area | unchanged, at most 61,240 um2 | 61,237 um2 | 61,237 um2; pins, grid and placement checks pass | sign-off goals and checks |
-| starting utilization | 56% | 56.11% | 56.13% (58.86% final) | own utilization script |
-| bench: tracking, scan cycles | at most 996, 2,560 | 804, 2,336 | 804, 2,336 | sign-off goals |
-| coverage; mutants, control mutants | 90%; 26 of 30, 14 of 20 | 100%; 28 of 30, 18 of 20 | 100% lines and branches; 28 of 30, 18 of 20 | sign-off |
-| scan shift through 16 chains; four-state | no mismatch; no unknown | pass | pass (19,396 flops); pass | own scripts |
-| Liberty and abstract against flat timing | within the check's tolerance | pass | pass at both corners | own view check |
-| DRC windows clean | at least 355 of 644 | 368 | 371 over six draws, all clean | sign-off drc draws |
-| peak memory, detailed route / ECO route | ECO below the route | 41.4 / 44.1 GB (run17) | 40.45 / 42.27 GB: **missed** (pending) | GNU time |
-| longest scan chain | at most 2,642 flops | 2,643 | 2,643: **missed** (pending; the same chain) | flow's scan report |
-
-Release 1.1's clock figures are release 1.0's tree (run14), which its ECO
-kept. Setup and hold per corner for release 1.1 are run19's. Details,
-the plan's figures against these and the worst paths are in
-`runs/hold1.rst`.
-
-**Release 1.1 is signed off by the command: run19 at fdc697f read
-`SIGNOFF PASS aisle_demod_eco: 29 passed`.** The ECO adds 18 cells,
-removes and moves none, and keeps ports, pins, outline, clock tree and
-placement (`[frozen]` passes). Its route holds every other wire
-(`eco/README.rst` at fdc697f), so only the 66 planned nets have new wiring
-(`nets_rerouted` 66; the bound was corrected from 48 to the plan's 66
-after run17 showed that the command counts new nets, as `runs/eco2.rst`
-records). The scratch route reads M2/M3 with a 20 nm diagonal spacing and
-a second pass keeps the nearly aligned corners apart, which cleared the
-corner-to-corner pairs of run17 (eight) and run18 (two). Setup WNS is
-+3.6 ps at SS (1.0 ps below release 1.0's, on lane 4's bit 0), hold +5.5 ps
-at FF, TNS 0 in both modes at every corner. Release 1.0, rebuilt from an
-empty folder in run17, read SIGNOFF PASS again. Every own check passes on
-run19's database, and `signoff run signoff/aisle_demod_eco.toml
---release` on it read `SIGNOFF PASS aisle_demod_eco: 30 passed`. Five
-further drc draws on run19's database (seeds 2 to 6) were clean too, so
-the deck has covered 368 of the 644 windows of release 1.1 (355 asked
-for). Details: `runs/eco2.rst` (run17 to run19), `runs/eco1.rst`
-(run16). The rest of this section is release 1.0's.
-
-**Signed off: SIGNOFF PASS and every own check passing on run14.**
-`signoff/pending` is empty. Run13 had missed the clk_dsp insertion limit
-by 1.1 ps at SS (351.1 ps), because CHEST kept three padding stages from
-placement and routed 9.5 ps after the next branch. Run14's ECO takes
-stages off the latest branch down to the next branch's mean and returns
-the clk_fe and clk_ring trees to LVT, which gives 335.7 ps and 66.2 ps
-at SS.
-
-What is closed since run12: clk_dsp insertion (543.5 to 335.7 ps at SS)
-and skew (152.8 to 66.2 ps at SS, 98.9 to 58.1 ps at FF), run9's
-gate-level failure (the bench sampled `sb_valid` one edge early, now
-stated in the interface), the coverage exclusion in `chest_update` (an
-exhaustive search, kept as `scripts/chest_clamp_search.py`), two
-surviving mutants (the rounding edge of `b` and the loop-state
-arbiter's repeated grant), CI time (18 min 38 s) and the
-specification's size figures.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| setup WNS, SS 0.63 V 100 C, 5% derate | 0 | +4.6 ps in func, +6.48 ns in shift; TT +138.8, FF +202.6 ps | sign-off, run14 |
-| hold WNS, SS / TT / FF | 0 | +17.2 / +8.8 / +5.5 ps in both modes; TNS 0 | sign-off, run14 |
-| clk_dsp insertion, slow / fast | at most 350 ps | 335.7 / 237.0 ps | own clock report, run14 |
-| clk_dsp skew over flops and macro pins, slow / fast | at most 80 ps | 66.2 / 58.1 ps | own clock report, run14 |
-| clk_fe insertion and skew, slow / fast | 350 ps, 80 ps | 222.0 / 133.8 ps, 30.1 / 22.2 ps | own clock report, run14 |
-| clk_ring insertion and skew, slow / fast | 350 ps, 80 ps | 87.5 / 54.6 ps, 6.3 / 6.8 ps | own clock report, run14 |
-| clk_dsp port skew at SS | 45.5 ps | 16.3 ps | sign-off, run14 |
-| clock slew at TT | 60 ps | 53.1 ps | sign-off, run14 |
-| clk_dsp flops behind the five regional gates | at least 85% | 94.1% (0.5% clocked every cycle) | own clock report, run14 |
-| idle standard-cell power against the workload's, TT | at most 15% | 6.3% (1.500 mW against 23.668 mW) | own idle-power script, run14 |
-| SLVT share of placed cells | at most 32% | 2.08% (2,337 of 112,535) | own script, run14 |
-| static IR drop, VDD / VSS | 3% | 1.72 / 1.37% (estimate) | sign-off, run14 |
-| DRC | clean | clean in the 129 of 644 windows that the deck ran | sign-off, run14 |
-| LVS, routing, crossings, RTL against netlist | pass | pass | sign-off, run14 |
-| gate-level bench, final netlist | passes | passes from all four starts | sign-off, run14 |
-| tracking, clk_dsp cycles a stream-symbol (bench) | at most 996 | 804 | sign-off goals, run14 |
-| scan, clk_dsp cycles a burst (bench) | at most 2,560 | 2,336 | sign-off goals, run14 |
-| RTL line and branch coverage | at least 90% each | 100% and 100% (ten points excluded with reasons) | sign-off, run14 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off, run14 |
-| scan shift through 16 chains, final netlist | no mismatch | 19,396 flops, no mismatch | own script, run14 |
-| Liberty port arcs against flat STA | within the check's tolerance | pass at both corners | own view check, run14 |
-| power, workload at TT | none | 77.3 mW (estimate) | sign-off, run14 |
-| starting utilization | 56% | 56.11%; 60.09% final | own utilization script, run14 |
-| die area | at most 61,240 um2 | 61,237 um2 (core 266.33 x 221.94 um, die 270.65 x 226.26 um) | sign-off goals, run14 |
-| placed cells | about 50,000 (plan's estimate) | 97,143 at placement, 112,535 final | run13 and run14 |
-| peak memory, detailed route / ECO | fits the machine without swap | 41.6 GB (run13) / 44.5 GB (run14) of 47 GB, swap at most 1 MB | run13, run14 |
-
-Figures that rest on the typical-only SRAM views (SRAM paths, power, IR
-drop) are estimates.
-
-### Clock tree
-
-The clock tree was the main open problem. Run12's tree, with LVT clock
-cells, missed at 543.5 ps of insertion and 152.8 ps of skew at SS. The
-second version of the clock structure (specification, Clock structure)
-makes every clk_dsp clock cell SLVT, drops the buffer in front of each
-regional gate, hangs large local gates on the root buffer of their
-region, matches the branches at M5 wire RC and re-pads them in the ECO
-on the routed extraction. FRONT's rotator gate no longer hangs below
-another local gate (RTL change 2a7b79f). The trials that led there are
-in `runs/cts5.rst`.
-
-| region | SS mean, max, skew (run12) | SS min, mean, max, skew (run14) | FF mean, max, skew (run12) | FF min, mean, max, skew (run14) |
-|---|---|---|---|---|
-| FRONT | 433.4, 475.9, 70.6 | 272.3, 299.6, 316.7, 44.3 | 272.1, 297.7, 41.7 | 185.4, 204.1, 217.0, 31.6 |
-| FFT | 460.1, 480.6, 42.6 | 274.0, 296.9, 313.4, 39.4 | 294.6, 316.4, 41.0 | 188.1, 209.1, 226.9, 38.8 |
-| TRACK | 456.6, 478.7, 45.5 | 280.5, 304.6, 328.0, 47.4 | 290.7, 309.8, 37.8 | 191.4, 212.2, 230.5, 39.1 |
-| CHEST | 492.7, 543.5, 89.2 | 269.5, 298.4, 335.7, 66.2 | 303.5, 343.1, 61.8 | 178.9, 200.4, 237.0, 58.1 |
-| DEMAP | 452.2, 480.4, 89.7 | 278.1, 301.9, 324.5, 46.4 | 279.8, 301.5, 57.4 | 184.8, 204.5, 221.7, 36.9 |
-| free | 452.3, 469.9, 76.2 | 286.5, 298.6, 309.3, 22.9 | 286.9, 298.0, 41.5 | 195.7, 205.6, 217.9, 22.2 |
-| all | 468.8, 543.5, 152.8 | 269.5, 299.6, 335.7, 66.2 | 293.2, 343.1, 98.9 | 178.9, 204.8, 237.0, 58.1 |
-
-*clk_dsp leaf insertion and skew in ps on the routed extractions of run12
-(`runs/route7.rst`, fedad4a) and run14 (`runs/route9.rst`, 4ae13e6), own
-clock report. Run13 (`runs/route8.rst`) read 351.1 and 78.9 ps at SS.*
-
-The limits hold with 14 ps of insertion and 14 ps of skew to spare at
-SS, but two budget lines of the specification do not: the trunk reaches
-its latest gate at 165.6 ps (budget 130), and the skew inside a region
-runs to 66.2 ps (budget 25), set by far leaf clusters such as CHEST's
-`u_chest.u_staging.lane_data`, 37 ps after CHEST's mean. The next
-version of the tree would shorten those clusters' paths.
-
-Other open weaknesses:
-
-* Release 1.2's ECO route (42.27 GB) does not stay below the detailed
-  route (40.45 GB), though it reads the repaired database in a session
-  of its own and 378 threshold swaps keep their wires (40 nets rerouted):
-  the router still builds every route window with the surrounding wires
-  loaded. Listed in `signoff/pending`.
-* Chain 0 (clk_fe) keeps release 1.1's 2,643 flops, against a bound of
-  2,642 for release 1.2. The chains keep the flops and ports that
-  placement gives them, and 2,642 is that chain's hop count in release
-  1.1, so nothing in it grew; the figure is listed as missed in
-  `signoff/pending` rather than met by moving a flop between trees.
-* Release 1.2's clock slew at TT is 57.4 ps, 2.6 ps inside the limit
-  (release 1.0: 53.1 ps). The clock stage now reads clock-pin slew pin by
-  pin, but only at SS on its placement estimate (worst register pin
-  58.0 ps); the routed figure is judged only by sign-off. The check it
-  replaces had counted no clock pin in any release, including 1.0 and
-  1.1.
-* Release 1.2 left hold classes (b) and (c) at their causes (the macro
-  clock advance missing on the FFT banks and the loop-state file, and
-  the derate on separate regional subtrees); they still hold 320 and
-  1,064 cells, and the five worst hold endpoints are SRAM inputs at
-  +6.7 to +6.9 ps at FF.
-* Release 1.1's Liberty views went with the machine that built them, so
-  release 1.2's port arcs were compared with them only through run20
-  (the same flow but for the leaf-buffer move) and through three arcs
-  that the integration notes give; the two hold endpoints that moved in
-  release 1.1 (`u_demap.u_soft.llr_tag[5]` SI and `u_demap.word_y[134]`)
-  were not traced, for the same reason, and stay put down to the
-  coupling of rerouted neighbours without a trace.
-* Release 1.1's held route keeps the M2/M3 corner-to-corner rule only
-  through measures of its own: the detailed router does not hold that
-  rule against the held (special) wiring, so the scratch route reads a
-  20 nm diagonal spacing and a second pass adds keepouts where
-  `eco/corner_probe.py` (at fdc697f) finds nearly aligned corners.
-  Run19 passed the routing and drc checks with it, but the probe is our
-  own geometry reading, not a proof that every corner is kept.
-* The drc deck ran on 371 of the 644 windows of release 1.2's run22
-  database over six draws (the sign-off draw and seeds 2 to 6;
-  `runs/hold1.rst`); the other windows were not checked by it. Release
-  1.1's run19 database was clean in 368 windows (`runs/eco2.rst`).
-* The detailed route and release 1.0's ECO need 41 to 44 GB of the
-  machine's 47 (run17: 41.4 GB in release 1.0's route, 44.1 GB in its
-  ECO; release 1.1's held route needs 7.8 GB, run16's free ECO route
-  43.6 GB), and nothing heavy may run beside them. The
-  router holds a whole checkerboard set of route windows, a quarter of
-  the die, until it writes the set back, at about 28 MiB a window, and
-  an ECO pass visits every window; the thread count does not change it.
-  The cause and the fixes for a later release are in `runs/eco1.rst`,
-  Memory of the detailed router.
-* The clock stage returns the clk_fe and clk_ring trees to LVT by
-  walking buffers only. The ECO stage returns the rest (371 buffers in
-  run14), so the final database follows the cell table, but the clock
-  stage's own figures still count those buffers as SLVT.
-* DEMAP keeps 31 local gates against the plan's eight, because no two
-  enables are equal and merging would need hold muxes.
-* The trunk routes on the clock layers M4 to M7, not on M6 and M7 alone,
-  because the global router takes one layer range for every clock net.
+* Release 1.3's clock stage changes the logic of 27 registers; until the
+  edit is found, the 1.2 GHz grade has no database to hand off
+  (`signoff/pending`, rows equiv, rtl, gatesim, power, ir).
+* clk_dsp skew (92.8 ps) and insertion (352.3 ps) at SS with the SRAM
+  clock pins up to 50 ps ahead of their region, and wire length 866,146
+  um against 830,000.
+* The ECO's route still peaks above the detailed route (40.72 against
+  40.58 GB) after three attempts of different kinds (`runs/speed1.rst`).
 * Mutants 18, 29, 91 and 96 survive (`tb/README.rst` gives the reasons),
-  and mutant 26's case depends on exact cycle alignment, so it must be
-  re-run after a latency change in FRONT, the FFT or TRACK.
-* The RTL-against-netlist check leaves 40 of 60,569 compare points to
-  20,000 random cycles rather than a proof.
-* `ring_in_valid` also feeds logic ahead of its input flop (interface
-  document, Ports).
-
-### RTL freeze
-
-The RTL was frozen at ffb6b58. One change followed, with its reason:
-2a7b79f moves FRONT's rotator gate onto the region clock with the pipe
-enable ANDed in (clock plan second version, design review rows E1 and
-E5, run record `cts4`), and `scripts/gating_equiv.sh` proves `front_end`
-against ffb6b58 (6,733 points). At 56% starting utilization the netlist
-gives a core of 266.33 x 221.94 um (59,109 um2) and a die of 270.65 x
-226.26 um (61,237 um2), with the 2.16 um margin, which the floorplan
-script keeps fixed and the limits hold as a goal (at most 61,240 um2).
+  and at 833 ps mutant 26 survives too (27 of 30 against 1.2's 28): its
+  case depends on the cycle alignment of clk_fe and clk_dsp, which the
+  faster grade changes; it needs a better test.
+* Release 1.2's weaknesses as they stood are in `runs/history.md`.
 
 ## Layout of the repository
 
@@ -326,18 +140,15 @@ model into `build/ci/cases`, beside the flow from synthesis through
 placement, then the early sign-off on the placed database beside the
 floorplan check, and ends with a line `ci: N passed, N failed` over the
 five jobs; the cases job fails when any case differs from the committed
-one in `tests/cases`. At 0fbbc79 (release 1.2) it took 11 min 6 s from a
-fresh clone with an empty HOME and a bare environment, nothing else
-running, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). At fa15023 it took 13 min 56 s from a fresh clone
-with an empty HOME (12 min 55 s at bc2d15c, at a mean load of 9 on 15
-cores; `runs/ci.rst`); the
-four-job script took 18 min 38 s at e353d9f on the earlier machine.
-`.ci/run` calls it. Build output goes to `build/`, which may be a link
-to a cache folder. `make cases` regenerates the test cases from the
-model. The flow stages run one by one as `make place`, `cts`, `route`,
-`eco`, `finish`, `gds` and `views`, and `make signoff` rebuilds
-everything to the hand-off views and runs the sign-off command and the
-own checks (`scan-shift`, `four-state`, `idle-power`, `slvt-share`,
-`utilization`, `clock-report`, `view-check`, `check-floorplan`). Each
-stage appends its wall time and peak memory to
+one in `tests/cases`. At 50dedf7 it took 16 min 18 s from a fresh clone with an empty HOME and a bare environment, with the command's equivalence checks and a layout picture running beside it, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
+`build/`, which may be a link to a cache folder. `make cases` regenerates
+the test cases from the model. The flow stages run one by one as
+`make place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, and
+`make signoff` rebuilds everything to the hand-off views and runs the
+sign-off command and the own checks (`scan-shift`, `four-state`,
+`idle-power`, `slvt-share`, `utilization`, `clock-report`, `view-check`,
+`hold-cells`, `check-floorplan`). With `SIGNOFF_ARGS=--record`, as in the
+release runs, the command writes `runs/signoff.csv` and its record check
+is not applicable; without it the record check compares the figures with
+`runs/signoff.csv`. Each stage appends its wall time and peak memory to
 `build/aisle_demod/logs/resources.txt`.
