@@ -52,8 +52,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "clk_fe",

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # clk_dsp
-create_clock -name clk_dsp -period 833 [get_ports clk_dsp]
+create_clock -name clk_dsp -period 909 [get_ports clk_dsp]
 
 # clk_fe, 368.64 MHz rounded down to the picosecond
 create_clock -name clk_fe -period 2712 [get_ports clk_fe]
@@ -59,13 +59,13 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # Resets are asynchronous pins that land only in two-flop synchronizers,
 # so they are bounded to one clk_dsp period and carry no hold check.
 set reset_inputs [get_ports {rst_dsp_n rst_fe_n rst_ring_n}]
-set_max_delay 833 -ignore_clock_latency -from $reset_inputs
+set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Scan ports in func: the chains still run from scan_in to scan_out
 # through the scan flops' SI pins, so each port is timed against its
 # chain's clock (chain 0 clk_fe, chain 1 clk_ring, chains 2 to 15 clk_dsp)
-# with 300 ps on the outside, as in the 1.1 GHz grade.
+# with a third of a clk_dsp period on the outside.
 set scan_fe_clock [at_mean_arrival clk_fe]
 set scan_ring_clock [at_mean_arrival clk_ring]
 set scan_dsp_inputs {}
@@ -90,14 +90,14 @@ set_output_delay {*}$output_clock -min 0 [get_ports $scan_dsp_outputs]
 # clk_fe and clk_dsp cross through the sample FIFO (Gray pointers and
 # words qualified by them), so each path is bounded to the faster period
 # and carries no hold check.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_dsp]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fe]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_dsp]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_fe]
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_fe]
 
 # clk_ring and clk_dsp cross by toggle handshake with held data, bounded
 # the same way.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_ring]

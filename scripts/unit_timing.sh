@@ -4,7 +4,7 @@
 set -euo pipefail
 
 top=$1
-period=${2:-833}
+period=${2:-909}
 out=build/unit_timing/$top
 mkdir -p "$out" build/kit/lib
 platform=$FLOW_HOME/platforms/asap7

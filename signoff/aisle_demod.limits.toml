@@ -18,11 +18,11 @@ top_supply_layer = "M9"
 macro_mw = { fakeram7_256x256 = 4.0, fakeram7_256x32 = 1.5, fakeram7_128x64 = 1.5, fakeregfile_128x64 = 1.5 }
 
 # functional clocks
-# clk_dsp: the 1.2 GHz speed grade, rounded down to the picosecond
+# clk_dsp: 1.1 GHz, rounded down to the picosecond
 [[timing.clock]]
 name = "clk_dsp"
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.027]
 
 # 368.64 MHz, rounded down to the picosecond

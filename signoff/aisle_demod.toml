@@ -69,8 +69,8 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# In func the scan ports are timed against their chains' clocks with
-# 300 ps outside, as in the 1.1 GHz grade.
+# In func the scan ports are timed against their chains' clocks with a
+# third of a clk_dsp period outside.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -134,25 +134,26 @@ to = ["u_ring.response_data"]
 modes = ["func"]
 reason = "the read data is held in clk_dsp from before the acknowledge toggle until the next request, and clk_ring takes it only after the synchronized acknowledge changes"
 
-# Release 1.3 targets, the 1.2 GHz grade. Release 1.2 ended with
-# 16,408.1 um2 of cells, 102,449 placed cells, 790,649 um of wire and
-# 77.06 mW (estimate) on the workload at TT at 1.1 GHz; the faster clock
-# may cost some of each, within these bounds.
+# Release 1.2.1 targets, the defect release at 1.1 GHz. Release 1.2 ended
+# with 16,408.1 um2 of cells, 102,449 placed cells, 790,649 um of wire and
+# 77.06 mW (estimate) on the workload at TT. The mends add a little logic
+# and the block is placed afresh, so cells, area and wire keep 1.2's
+# bounds and power gets 1% over 1.2's figure.
 [[goal]]
 figure = "cell_area_um2"
-max = 17700
+max = 16750
 
 [[goal]]
 figure = "placed_cells"
-max = 110000
+max = 106000
 
 [[goal]]
 figure = "wire_length_um"
-max = 830000
+max = 800000
 
 [[goal]]
 figure = "power_mw"
-max = 84.0
+max = 78.0
 
 [power]
 mode = "func"

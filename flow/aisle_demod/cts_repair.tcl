@@ -51,18 +51,6 @@ close $listing
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# Wide leaves split in two. The tree builder's clusters can run past their
-# 60 um diameter where a local gate's registers lie far apart: in run23's
-# clock stage a DEMAP row_clk leaf ran 167 um from 20 row_pair flops to
-# four row_tag flops and read 142 ps of clock slew at the slow corner.
-set cuts [split_wide_leaves 60.0]
-puts "register leaves cut in two: [llength $cuts]"
-foreach cut $cuts {
-  puts "  $cut"
-}
-detailed_placement
-estimate_parasitics -placement
-
 # Leaf buffers to their loads. A register leaf whose buffer stands more
 # than 8 um (Manhattan) from its loads' centroid gets the buffer moved
 # there, before any padding is measured; the net above it grows by the
@@ -206,7 +194,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # Each pin gets a BUFx8 of its own, because a macro clock pin loads 25 fF
 # and slowed every flop on a shared leaf net by about 30 ps. BUFx2 stages
 # then make up the rest.
-set earliest 50.0
+set advance 25.0
 set means [branch_means]
 set candidates {}
 foreach entry $detached {
@@ -230,7 +218,7 @@ foreach entry $detached {
 set macro_count 0
 foreach entry $detached {
   lassign $entry iterm old_net region
-  set target [expr {[dict get $means $region] - $earliest}]
+  set target [expr {[dict get $means $region] - $advance - 25.0}]
   lassign [iterm_xy $iterm] macro_x macro_y
   set best $old_net
   set best_cost ""
@@ -258,112 +246,20 @@ foreach entry $detached {
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock arrival, set for each macro from its own slacks. Moving a
-# macro's clock earlier by e gives its inputs e more hold slack and e less
-# setup slack, and its read paths e more setup slack and e less hold
-# slack. The SRAMs need 50 ps of hold at every input, so the target
-# splits the hold slack between inputs and read paths and stays between
-# 10 and 50 ps ahead of the region's mean, inside the skew window of the
-# flops; 30 ps of setup slack on both sides wins over the window. Slacks
-# are the worst over both corners. A macro later than its target moves to
-# an earlier net of its region's tree within 40 um, the rest get delay
-# stages. Branch padding comes later and moves a macro with its region.
-proc worst_pin_slack {inst direction property} {
-  set worst ""
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == $direction"] {
-    if {[get_property $pin is_register_clock]} {
-      continue
-    }
-    set slack [get_property $pin $property]
-    if {$slack eq "" || $slack eq "INF" || $slack > 1e6} {
-      continue
-    }
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc macro_arrival {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
-  if {![dict exists $arrivals clk_dsp slow]} {
-    error "$name has no clk_dsp arrival"
-  }
-  expr {[dict get $arrivals clk_dsp slow] * 1e12}
-}
-
+# SRAM clock advance: each macro clock pin is brought to about 25 ps ahead
+# of its branch's mean.
 set means [branch_means]
-set targets {}
-set slack_text {}
-set moved_macros 0
+set padding {}
 foreach entry $detached {
   lassign $entry iterm old_net region
-  set inst [$iterm getInst]
-  set arrival [macro_arrival $iterm]
-  set mean [dict get $means $region]
-  set slacks [list [worst_pin_slack $inst input slack_max] [worst_pin_slack $inst input slack_min] \
-    [worst_pin_slack $inst output slack_max] [worst_pin_slack $inst output slack_min]]
-  set target [expr {$mean - 25.0}]
-  if {"" ni $slacks} {
-    lassign $slacks input_setup input_hold read_setup read_hold
-    set target [expr {$arrival - ($read_hold - $input_hold) / 2.0}]
-    set target [expr {min($mean - 10.0, max($mean - 50.0, $target))}]
-    set target [expr {max($arrival - ($input_setup - 30.0), min($arrival + ($read_setup - 30.0), $target))}]
-  }
-  dict set targets $iterm $target
-  dict set slack_text $iterm [format "%.1f %.1f %s" $mean $arrival [lmap slack $slacks {format %.1f $slack}]]
-
-  # an earlier net for a late macro, its own BUFx8 kept
-  if {$arrival > $target + 8.0} {
-    set driver [new_driver $iterm]
-    lassign [iterm_xy $iterm] macro_x macro_y
-    set wanted [expr {$target - 20.0}]
-    set best ""
-    set best_cost ""
-    foreach candidate [dict get $candidates $region] {
-      lassign $candidate net net_arrival x y
-      if {$net_arrival > $wanted || [string match clk_dsp_macro* [$net getName]]} {
-        continue
-      }
-      set distance [expr {double(abs($x - $macro_x) + abs($y - $macro_y)) / $dbu}]
-      if {$distance > 40} {
-        continue
-      }
-      if {$best_cost eq "" || $wanted - $net_arrival < $best_cost} {
-        set best $net
-        set best_cost [expr {$wanted - $net_arrival}]
-      }
-    }
-    if {$best ne ""} {
-      set input [input_iterm $driver A]
-      $input disconnect
-      $input connect $best
-      incr moved_macros
-      puts [format "macro %s %s: %.1f ps against a target of %.1f, moves to %s" [$inst getName] [[$iterm getMTerm] getName] $arrival $target [$best getName]]
-    }
-  }
-}
-if {$moved_macros} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-# arrivals are read off the timing graph, which the moves leave stale
-sta::worst_slack_cmd max
-set padding {}
-set macro_report [open $build_dir/reports/4_cts.macros.rpt w]
-puts $macro_report "macro clock pin, region mean, first arrival, input setup, input hold, read setup, read hold, target, arrival, stages (ps, slow corner arrivals, slacks the worst over both corners, placement parasitics)"
-foreach entry $detached {
-  set iterm [lindex $entry 0]
-  set arrival [macro_arrival $iterm]
-  set target [dict get $targets $iterm]
-  set stages [expr {max(0, int(round(($target - $arrival) / $stage_delay)))}]
-  puts $macro_report [format "%s/%s %s %.1f %.1f %d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [dict get $slack_text $iterm] $target $arrival $stages]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set arrival [expr {[dict get $arrivals clk_dsp slow] * 1e12}]
+  set early [expr {[dict get $means $region] - $advance - $arrival}]
+  set stages [expr {int(round($early / $stage_delay))}]
+  puts [format "macro %s %s: %.1f ps ahead of its region, %d stages" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$early + $advance}] [expr {max(0, $stages)}]]
   lappend padding [list $iterm $stages]
 }
-close $macro_report
 set macro_count 0
 foreach entry $padding {
   lassign $entry iterm stages
@@ -440,35 +336,6 @@ show_means "after padding" [branch_means]
 source flow/aisle_demod/scan_order.tcl
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-
-# Soft-bit output registers, clocked after the mean on purpose. sb_ready
-# arrives 450 ps after the clk_dsp registers' mean and reaches every
-# soft-bit output register through the load select and its fan-out tree,
-# which missed by 23 ps at 833 ps on the clock stage of trial A, while
-# the output ports kept more than 100 ps. The packer's output gate gets
-# stages until its registers sit about 15 ps after the mean at the slow
-# corner. They are most of the port registers, so the trim below then
-# brings the others (the scan chain ends) to the same time.
-proc packer_mean {gate} {
-  dict for {key mean} [group_means] {
-    if {[lindex $key 1] eq $gate} {
-      return $mean
-    }
-  }
-  error "no clock group below [$gate getName]"
-}
-
-set packer_gate [$block findInst u_packer.u_cg_output.u_icg]
-set packer_target [expr {[mean_clock_arrival clk_dsp slow] + 15.0}]
-set packer_arrival [packer_mean $packer_gate]
-set packer_stages [expr {max(0, int(round(($packer_target - $packer_arrival) / 16.0)))}]
-puts [format "soft-bit output registers at %.1f ps against a target of %.1f ps: %d stages" $packer_arrival $packer_target $packer_stages]
-if {$packer_stages > 0} {
-  pad_pin [input_iterm $packer_gate CLK] $packer_stages clk_dsp_packer_pad
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "soft-bit output registers now at %.1f ps" [packer_mean $packer_gate]]
-}
 
 # Port registers
 # Sign-off holds the clk_dsp port registers (soft-bit outputs, ready and

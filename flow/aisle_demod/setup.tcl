@@ -2,7 +2,7 @@
 
 set design aisle_demod
 set build_dir build/$design
-set clock_period 833
+set clock_period 909
 
 # RTL, in compile order
 set rtl_files [concat rtl/demod_pkg.sv [lsort [glob rtl/*.sv]]]

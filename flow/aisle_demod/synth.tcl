@@ -85,13 +85,12 @@ foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
 
-# Gates are mapped by ABC without its choice computation (&dch) and with
-# level-updating rewriting (dc2 -l). ABC's default script rebuilt the
-# prefix adders as ripple carries of MAJ cells, which put the soft-bit
-# pipeline's adds at 790 to 920 ps at the slow corner, and gave the same
-# netlist for -D 333, 417 and 500 ps. This script keeps the prefix trees
-# (&nf reports a depth of 18 against 23) and maps 2,100 fewer cells.
-abc -script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2,-l;strash;&get,-n;&nf;&put" {*}$liberty_args {*}$dont_use_args
+# Gates are mapped by ABC's default script. A delay-driven script
+# (strash, dch, map -D) shortened a lone 27-bit adder from 24 levels to 13,
+# but on the whole design it added 20% cells and placed 80 ps worse before
+# repair (fifth placement), so the default stands and setup repair at
+# placement takes the remaining paths.
+abc -D [expr {round(0.6 * $clock_period)}] {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
