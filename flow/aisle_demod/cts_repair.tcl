@@ -373,7 +373,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
+repair_timing_held -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 
 # Hold is repaired to the global-route stage's 12 ps. Against run17's
 # routed extraction this estimate read hold optimistically by more than
@@ -381,7 +381,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 # endpoints below 30 ps. The global-route repair times every endpoint
 # again, so a lower margin here would only move the same buffers there.
 hold_profile "hold before repair" 12
-repair_timing -hold -hold_margin 12 -max_utilization 75
+repair_timing_held -hold -hold_margin 12 -max_utilization 75
 name_hold_cells cts
 hold_profile "hold after repair" 12
 detailed_placement

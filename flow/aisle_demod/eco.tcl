@@ -222,7 +222,7 @@ puts "port register trim: [llength $padded] registers padded"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -max_utilization 75
+repair_timing_held -setup -setup_margin 0 -max_utilization 75
 
 # This repair reads the routed extraction, which equals sign-off's, but
 # its new buffers are timed without wires and the branch re-pad above
@@ -231,7 +231,7 @@ repair_timing -setup -setup_margin 0 -max_utilization 75
 # 30 ps, and by up to 38.7 ps on CHEST pins behind the re-pad. A margin of
 # 5 ps left one SI pin at -0.2 ps after the fifth route's first ECO, so
 # 7 ps is kept.
-repair_timing -hold -hold_margin 7 -max_utilization 75
+repair_timing_held -hold -hold_margin 7 -max_utilization 75
 
 # Shift paths end on the SI pins, so scan_en is then left free. Their setup
 # check at the clk_dsp period binds in neither mode (scan_en is low in func,
@@ -240,7 +240,7 @@ repair_timing -hold -hold_margin 7 -max_utilization 75
 # therefore allowed in this round, and the report below is taken with
 # scan_en low again.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 7 -max_utilization 75 -allow_setup_violations
+repair_timing_held -hold -hold_margin 7 -max_utilization 75 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 puts "after the repair"
 show_ports "port registers after the ECO" $ports

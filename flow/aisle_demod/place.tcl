@@ -42,7 +42,7 @@ detailed_placement
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing_held -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 detailed_placement
 
 optimize_mirroring

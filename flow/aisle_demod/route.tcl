@@ -57,14 +57,14 @@ if {$step eq "global"} {
   # Repair at both corners
   set_dont_use [get_lib_cells $dont_use_cells]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100 -max_utilization 75
+  repair_timing_held -setup -repair_tns 100 -max_utilization 75
   # Hold is repaired to 12 ps on this estimate. Against run17's routed
   # extraction it read hold optimistically by more than 11.4 ps on 0.1% of
   # the SI pins and by more than 13.5 ps on 0.1% of the other endpoints
   # below 30 ps, so only a few tens of endpoints are left to the ECO, whose
   # routed buffers cost markers (run11: 333 buffers, 167 markers).
   hold_profile "hold before repair" 12
-  repair_timing -hold -hold_margin 12 -max_utilization 75
+  repair_timing_held -hold -hold_margin 12 -max_utilization 75
   name_hold_cells groute
 
   # Legalize and reroute

@@ -37,6 +37,16 @@ proc save_stage {name} {
   write_verilog $build_dir/$name.v
 }
 
+# Timing repair with the clock gates held. A gate cloned before the tree
+# drives its registers from a net that the clock stage never builds, and one
+# cloned after it from an unbalanced branch.
+proc repair_timing_held {args} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_dont_touch $gates
+  repair_timing {*}$args
+  unset_dont_touch $gates
+}
+
 # Slack and area of the stage, at both corners.
 proc report_stage {name} {
   global build_dir
