@@ -912,3 +912,81 @@ reports; nothing was run for the review.
      - The plan derives the power figure from 23.40 mW and the clock
        ratio, and the comment is corrected.
      - own idle-power figures on run23
+
+Review of release 1.2.1's acquisition change
+--------------------------------------------
+
+Release 1.2.1 ends acquisition with a timing pass and a phase pass, so
+that a found stream gets its symbol timing from the slope of the
+reference phases and takes its first phase error into ``theta`` alone
+(specification, Acquisition, Timing pass and Loop filter). The change
+was reviewed from the requirements and the changed rules, with the
+reviewer's own model of them. The rows below led to the alias checks,
+the held word and the host's order rule that the release has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R121-1. The eight-bin slope gives the timing modulo 32 samples.
+       Cuts 16 to 56 samples off lock about 31 samples off with
+       ``sync`` = 1 and 140 to 190 of 336 bits wrong, and a symbol whose
+       prefix starts at burst word 100 ends 65 samples off after three
+       host moves.
+     - serious
+     - The phase pass and every check pass before sync test the reference
+       spread, and a second spread of a sixteenth of a turn or more finds
+       no timing. In the model the word-100 case is demodulated in 20 of
+       20 runs at the model's levels and 19 of 20 at the fault report's,
+       and aliases still end about 1% of far cuts (specification, Loop
+       filter, where the limit is stated).
+     - the ``acquire`` and ``timing`` cases of the ``scan`` and ``sync``
+       runs
+   * - R121-2. A found decision clears ``tlim``, so a host reading every
+       second burst can miss every no-timing result at a cut 16 samples
+       off (7 found and 7 no-timing results in 14 bursts).
+     - serious
+     - A word in mode 1 with ``tlim`` set is not found again until the
+       host writes it.
+     - ``tests/unit/acq_track`` directed cases; ``timing`` case
+   * - R121-3. When the channelizer's move lands one burst after the host's
+       write, the pass on the unmoved burst clamps again and the host
+       moves twice, or a phase pass and a moved burst give a false sync.
+     - serious
+     - The host writes the word only once the move has taken effect, or
+       writes mode 0 first (specification, Loop filter).
+     - the ``timing`` case follows the rule
+   * - R121-4. A host written for release 1.2 writes bits 46:44 as 0, so
+       a clamp during the timing pass skips the phase pass and the false
+       frequency lock returns (3 of 40 streams cut 8 to 12 samples off).
+     - moderate
+     - The host writes ``acq`` back as it read it (specification, Loop
+       filter; interface, Register map). ``ID`` is not changed: it has
+       not changed between releases, and the loop-state rules are the
+       specification's.
+     - none
+   * - R121-5. At 5 dB a right cut finds no timing in 10 of 100 timing
+       passes, and the host then moves it away.
+     - moderate
+     - No change to the timing pass. The checks' false rates from 15 to
+       30 dB are in the specification, and 64-QAM is not demodulated
+       usefully below about 15 dB.
+     - model study in the specification
+   * - R121-6. A host that writes ``acq`` = 2 on a synchronized stream
+       gets every later symbol one training index behind.
+     - moderate
+     - A timing pass of a synchronized stream advances ``cnt``.
+     - ``tests/unit/acq_track`` directed cases
+   * - R121-7. ``acq`` = 3 had no meaning.
+     - minor
+     - 3 is the check pass.
+     - ``tests/unit/acq_track`` directed cases
+   * - R121-8. ``CNT_TLIM`` now counts no-timing results too, and once a
+       pass while a clamped timing pass repeats.
+     - minor
+     - The interface's register map says so.
+     - ``timing`` case's counter reads

@@ -752,13 +752,21 @@ release only delays the first transfer.
      - empties the FIFO, resets every setting and counter, drops every
        symbol in the engine, aborts a ring access in flight (answered
        aborted) and clears all 128 loop-state words to acquisition.
-       ``smp_ready`` falls within about six ``clk_fe`` cycles and stays
-       0 until the clear has ended (``STATUS[0]``).
+       ``smp_ready`` is 0 from the seventh ``clk_fe`` edge after
+       ``rst_dsp_n`` falls until the clear has ended (``STATUS[0]``), and
+       ``sb_valid`` is 0 from the fourth ``clk_dsp`` edge that sees the
+       pin low.
      - the first sample in the first cycle that ``smp_ready`` is 1; a ring
        request is answered in reset until the crossing has reopened
    * - ``rst_ring_n``
-     - abandons a ring access in progress without a response and leaves
-       the ring output idle. Every clk_dsp setting stays as it is.
+     - abandons a ring access in progress without a response. Every
+       clk_dsp setting stays as it is. The third ``clk_ring`` edge that
+       sees ``rst_ring_n`` low sends an idle slot (``ring_out_valid`` 0 at
+       the fourth edge) and drops the packet then at the node's input. A
+       packet that the node is sending then may be cut after its header,
+       which its addressee discards as a lone header. Through the rest of
+       the reset the node forwards other packets two cycles later and
+       answers requests to node 1 with status in reset.
      - a request in the first cycle after the release is answered, with
        status in reset until the crossing has reopened
 

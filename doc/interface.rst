@@ -223,8 +223,9 @@ Header word:
      - ``addr``
      - register number
 
-The data word carries the write data (requests) or the read data (read
-responses; 0 otherwise).
+The data word carries the write data (requests), the read data (a read
+response with status done), and 0 in every other response, so a refused
+or aborted read answers 0.
 
 The node forwards every packet that is not a request to node 1, unchanged,
 normally two cycles later. A response is inserted into the first two idle
@@ -239,13 +240,16 @@ reset, and in reset before no such register.
 - If the node holds an access in progress, or the clk_dsp side is in reset
   or not yet reopened, or the address is not in the map, the request is
   answered at once in its own two slots with status busy, in reset or no
-  such register.
+  such register. An access is in progress until its response header
+  leaves the node.
 - Otherwise the access crosses to clk_dsp and is carried out there, and
   the response (status done) is sent in the first two consecutive idle
   output slots.
 - If clk_dsp is reset while the access is in progress, the response is
   sent with status aborted. A write that was aborted may or may not have
-  been done.
+  been done. An access that clk_dsp completed before its reset is
+  answered done, and the reset then returns a written setting to its
+  reset value.
 - A clk_ring reset abandons an access in progress without a response and
   leaves every clk_dsp setting as it is.
 
@@ -273,7 +277,8 @@ word, so a write never changes a symbol already in the engine.
      - ``CTRL``
      - RW
      - 0x1
-     - [0] ``run``: FRONT takes bursts from the FIFO
+     - [0] ``run``: FRONT takes bursts from the FIFO. Cleared, FRONT
+       finishes a burst it has begun and stops at the next burst boundary.
    * - 0x002
      - ``LOOP_GAIN``
      - RW
@@ -320,12 +325,13 @@ word, so a write never changes a symbol already in the engine.
      - ``CNT_DROPPED``
      - RO
      - 0
-     - bursts dropped by framing
+     - bursts dropped by framing (a burst cut by a reset is not counted)
    * - 0x012
      - ``CNT_SYMBOLS``
      - RO
      - 0
-     - symbols sent at the output
+     - symbols sent at the output, counted when the word with ``sb_last``
+       is taken
    * - 0x013
      - ``CNT_FOUND``
      - RO
@@ -335,15 +341,17 @@ word, so a write never changes a symbol already in the engine.
      - ``CNT_TLIM``
      - RO
      - 0
-     - timing clamps
+     - timing clamps and passes that found no timing (specification,
+       Loop filter)
    * - 0x015
      - ``STATUS``
      - RO
      -
      - [0] loop-state clear done, [5:1] gate open FRONT..DEMAP
 
-A write to a read-only register is answered done and changes nothing.
-Addresses not listed are answered with status 4.
+Bits outside a register's fields read 0 and are ignored on write. A write
+to a read-only register is answered done and changes nothing. Addresses
+not listed are answered with status 4.
 
 Loop-state access
 ~~~~~~~~~~~~~~~~~
@@ -354,7 +362,9 @@ the next request may rely on it. The access waits while the stream is
 busy (a symbol of it is between FRONT's read and TRACK's write-back).
 While the access waits or runs, a burst of that stream waits at the FIFO
 head. If a burst and an access claim the same free stream in one cycle,
-the access goes first.
+the access goes first. A host that changes some fields of a word writes
+the others back as it read them, ``acq`` and ``strike`` included
+(specification, Loop-state word).
 
 Requests on one resource
 ------------------------
@@ -371,7 +381,9 @@ Requests on one resource
        and a burst of a busy stream waits
    * - FRONT read, TRACK write, ring access and clear on ``u_loop_state``
      - one port: clear, then TRACK write, then ring access, then FRONT
-       read; each loser waits a cycle
+       read; each loser waits a cycle. The clear writes all 128 words
+       before any other access is granted, so a loop-state access made
+       during the clear waits for its end and is kept.
    * - FFT load and FRONT writes on the symbol buffers
      - the FFT reads; FRONT waits and the FIFO absorbs the wait
    * - smoother read and its own pending write of one word
@@ -391,7 +403,9 @@ Each domain has its own active-low reset, asserted asynchronously and
 synchronized into its domain. A reset must last at least two cycles of
 its own clock. A reset of one domain alone flushes whatever crosses into
 or out of it, and each crossing reopens only after both sides have seen
-the other leave reset, so no access is invented or repeated.
+the other leave reset, so no access is invented or repeated. An edge
+count such as "0 from the fourth edge" gives the value sampled at that
+edge, so the port falls just after the third.
 
 .. list-table::
    :header-rows: 1
@@ -409,18 +423,20 @@ the other leave reset, so no access is invented or repeated.
      - empties the FIFO, resets settings and counters, drops every symbol
        in the engine, aborts a ring access, and clears every loop-state
        word to acquisition. The reset reaches clk_fe through two
-       synchronizers, so ``smp_ready`` falls within about six ``clk_fe``
-       cycles of the pin and stays 0 until the clear has ended. The FIFO's
+       synchronizers, and ``smp_ready`` is 0 from the seventh ``clk_fe``
+       edge after ``rst_dsp_n`` falls until the clear has ended. The FIFO's
        clk_fe side empties only once ``smp_ready`` is 0 in clk_fe; words
        taken before that are emptied with the rest of the FIFO, as the
-       symbols already in the engine are. ``sb_valid`` is 0 from the fifth
-       ``clk_dsp`` edge that sees ``rst_dsp_n`` low: the reset passes the
-       synchronizer's two flops and the packer's own reset copy before
-       it clears the output register, so on the fourth edge the port
-       still shows what that register loaded before the reset arrived.
+       symbols already in the engine are. ``sb_valid`` is taken from the
+       synchronizer's output, as ``smp_ready`` is for ``rst_fe_n``, so it
+       is 0 from the fourth ``clk_dsp`` edge that sees ``rst_dsp_n`` low.
    * - ``rst_ring_n``
-     - abandons a ring access in progress without a response; the ring
-       output is idle; clk_dsp settings stay as they are
+     - abandons a ring access in progress without a response and leaves
+       the clk_dsp settings as they are. ``ring_out_valid`` is 0 from the
+       fourth ``clk_ring`` edge that sees ``rst_ring_n`` low. A packet that
+       the node is sending then may be cut after its header, which its
+       addressee discards as a lone header. A packet whose header arrives
+       while ``rst_ring_n`` is low is lost whole.
 
 A clk_dsp reset shorter than one ``clk_ring`` period is still seen on
 the ring side: the reset request is held in clk_dsp until clk_ring

@@ -129,7 +129,8 @@ what a burst of that stream does.
      - the burst is framed and discarded; it is counted as accepted
    * - 1
      - acquire
-     - four trial FFT passes; TRACK decides found or not found; no output
+     - four trial FFT passes; TRACK decides found or not found (a word
+       with ``tlim`` set is left as it is); no output
    * - 2
      - track
      - one FFT pass; TRACK updates the loop; output once the stream is
@@ -347,8 +348,30 @@ loss of a quarter-bin error, and picked the wrong trial for about one
 stream in five in the model. After the fourth pass it takes the largest ``E``,
 scanning ``q`` from 0 to 3 and ``m`` from -4 to 3 and replacing only on a
 strictly larger value. If ``E_best >= ACQ_THRESH`` the stream is found:
-its loop-state word becomes ``mode`` = 2, ``f = (4*m + q) * 64``, and
-every other field 0. Otherwise the word is written back unchanged.
+its loop-state word becomes ``mode`` = 2, ``acq`` = 2,
+``f = (4*m + q) * 64``, and every other field 0. Otherwise the word is
+written back unchanged.
+
+A word in ``mode`` 1 with ``tlim`` = 1 says that the stream's timing was
+not found and waits for the host (Loop filter). Its bursts still get the
+four trial passes, but the decision leaves the word unchanged and
+``CNT_FOUND`` does not count, whatever ``E_best`` is, until the host
+writes the word.
+
+A found stream still has an unknown symbol timing and carrier phase, and
+``f`` may be up to 32 units (an eighth of a bin) from the signal. Its
+first tracking passes are therefore special, and ``acq`` names the next
+one. The timing pass (``acq`` = 2) sets ``t`` from the slope of the
+reference carriers' phases. The phase pass (``acq`` = 1) takes the
+carrier phase into ``theta`` alone. It and the check passes after it
+(``acq`` = 3) test that the window holds one symbol, until the stream
+synchronizes. From then on (``acq`` = 0) the loop tracks as below. The
+phase pass leaves ``f`` alone because the first phase error is mostly the
+carrier's own phase. Taken through ``KI`` it
+would move ``f`` by up to 64 units, the next phase step could exceed the
+quarter turn that the fit resolves, and the loop could settle 32768 / 270
+(about 121) units from the signal, where the reference carriers turn half
+a turn a burst and the training word is never matched.
 
 Phase fit
 ~~~~~~~~~
@@ -378,17 +401,68 @@ sign-extended to 22 bits.
    (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5).
 3. The result is ``z mod 2**16``.
 
+Timing pass
+~~~~~~~~~~~
+
+A tracking pass with ``acq`` = 2 runs the phase fit and keeps the eight
+phases ``c_r = cordic(R'_r)``. It forms the six differences between
+neighbours on one side of the band, eight bins apart, in which ``dbit``
+and the common phase cancel:
+
+- ``delta_j = signed16(c_(r+1) - c_r)`` for ``r`` = 0, 1, 2, 4, 5, 6
+- ``wsum = sum of the six delta_j`` (19 bits)
+- ``spread = max(delta_j) - min(delta_j)`` (17 bits)
+- ``bw = rnd(wsum * 85, 12)``
+
+85 / 2**12 is about 1/48, so ``bw`` is the mean slope in phase units per
+bin. Like ``b`` it is the timing error in 1/256 sample, with the same
+sign, and ``|bw|`` is at most 4,080. The pass ends in one of three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - loop-state word after the pass
+   * - ``spread >= 16384`` (no timing)
+     - the clear value with ``tlim`` = 1 (``mode`` 1, all else 0);
+       ``CNT_TLIM`` increments
+   * - ``t - bw`` within -1536..1535
+     - ``t' = t - bw``, ``acq' = 1``
+   * - ``t - bw`` outside -1536..1535
+     - ``t'`` clamped, ``tlim`` = 1, ``acq' = 2``; ``CNT_TLIM`` increments
+
+In the last two cases ``theta' = (theta + 270*f) mod 2**16``,
+``strike' = 0``, ``cnt`` advances as for a processed symbol
+(``cnt' = (cnt + 1) mod 8``) when ``sync`` = 1, and every other field
+keeps its value, ``hist`` included.
+``t - bw`` is computed at full width. The pass sends nothing to CHEST or
+DEMAP and counts no symbol. A synchronized stream gets a timing pass only
+when the host writes ``acq`` = 2 with ``sync`` = 1, and the advance
+keeps ``cnt`` in step with the training word.
+
+The slope over eight bins wraps once every 32 samples, so the pass
+measures the timing modulo 32 samples. In the model the first timing pass
+gives the right timing (within one sample) for every stream whose symbol
+body starts within 14 samples of burst word 7, that is ``t`` from about
+-3,600 to 3,600, the part outside -1536..1535 through the clamp
+procedure of the Loop filter section. From 18 to 44 samples off on
+either side it gives an alias 32 samples nearer for 38 to 40 streams of
+40, near 16 and 48 samples off it mostly finds no timing, and from 50
+to 60 samples off it gives an alias 64 samples nearer or no timing. The
+timing pass cannot tell an alias from the right timing. The passes after
+it check for one, and the host moves the stream on (Loop filter).
+
 Loop filter
 ~~~~~~~~~~~
 
 With gains ``KP``, ``KI`` and ``KT`` (shifts) from the settings, after a
-tracking pass:
+tracking pass with ``acq`` = 0:
 
 - ``theta' = (theta + 270*f + (a >>> KP)) mod 2**16``
 - ``f' = sat16(f + (a >>> KI))``
 - ``t' = t - (b >>> KT)``, computed at full width and clamped to
-  -1536..1535; a clamp sets ``tlim`` and increments the timing-limit
-  counter, and ``tlim`` stays set until the host writes the word
+  -1536..1535; a clamp sets ``tlim``, and ``tlim`` stays set until the
+  host writes the word
 
 ``a`` and ``b`` are taken as signed 16-bit values. Note that the
 integral step reaches the next ``theta`` multiplied by 270, so the loop is
@@ -396,19 +470,192 @@ stable only when ``2**KI`` is well above ``135 * 2**KP``. The reset gains
 (``KP`` 0, ``KI`` 8, ``KT`` 2) keep the residual phase at about 200 phase
 units RMS in the model's workload.
 
-The timing clamp keeps the window inside the burst. A stream whose timing
-reaches the clamp needs its burst start moved by the channelizer: the
-host reads ``t`` and ``tlim`` from the stream's loop-state word, asks the
-channelizer to move the stream's bursts by ``t_int`` whole samples, and
-writes the word back with ``t_int`` = 0, ``tlim`` = 0 and ``theta``
-advanced by ``t_int*f`` (the phase that the NCO would have gained over
-the moved samples).
+The phase pass (``acq`` = 1) and every check pass (``acq`` = 3) first
+form ``spread`` from their own eight reference bins, exactly as the timing
+pass does. An alias 32 samples nearer leaves at least 18 samples of the
+neighbouring symbol in the window (32 less the 14-sample prefix), and
+they scatter the reference phases. We call a ``spread`` of 4096 or more
+(a sixteenth of a turn) high. One high spread is not enough to turn a
+stream away, because a right cut at 20 dB can reach it in a single pass,
+most often in the phase pass, which runs before the loop has corrected
+``f``. The first high spread since the timing pass sets ``strike``, and
+the second finds no timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - loop-state word after the pass
+   * - high, ``strike`` = 1 and ``sync`` = 0 (no timing)
+     - the clear value with ``tlim`` = 1 (``mode`` 1, all else 0);
+       ``CNT_TLIM`` increments; nothing is output, even when the pass
+       would have matched the training word
+   * - otherwise, and ``sync'`` = 1
+     - ``acq' = 0``, ``strike' = 0``
+   * - otherwise, and ``sync'`` = 0
+     - ``acq' = 3``, ``strike' = strike | high``
+
+Except for no timing the pass is a tracking pass. The phase pass has its
+own phase rules, ``theta' = (theta + 270*f + a) mod 2**16`` with the whole
+of ``a`` whatever ``KP`` is and ``f' = f``, and a check pass uses the
+loop filter above. The timing step, clamp, training-word sync and output
+of both follow the rules of every tracking pass, and ``sync'`` is the
+result of that sync, so the checks end with the pass that synchronizes
+the stream. A pass with ``acq`` = 0 makes no check and leaves ``strike``
+as it was.
+
+``CNT_TLIM`` counts every pass that clamps the timing and every pass that
+finds no timing.
+
+The timing clamp keeps the window inside the burst, and the host moves a
+stream's bursts where the loop cannot. It reads the stream's loop-state
+word as often as it likes and acts when ``tlim`` is set:
+
+- ``mode`` 2: the timing reached its clamp, in tracking or in a timing
+  pass. The host asks the channelizer to move the stream's bursts by
+  ``t_int`` whole samples and writes the word back with ``t_int`` = 0,
+  ``tlim`` = 0, ``theta`` advanced by ``t_int*f`` (the phase that the NCO
+  would have gained over the moved samples) and every other field as
+  read, ``acq`` included. A timing pass that clamps leaves ``acq`` at 2,
+  so the first pass after the move is a timing pass again.
+- ``mode`` 1: a timing pass or a check found no timing. A station's
+  reference carriers were found, but the cut is far from its symbol. The
+  host asks the channelizer to move the stream's bursts 16 samples later
+  and writes the clear value. The timing pass finds the timing over about
+  29 samples, so a walk in steps of 16 cannot step over that range. The
+  word is held until the host writes it (Acquisition).
+
+The host writes the word only once the move has taken effect, when no
+burst of the stream cut at the old place is still to come, because such
+a burst would be processed with the new word. A host that cannot know
+this writes the word with ``mode`` 0 first, asks for the move, and writes
+the new word when the move is done.
+
+The checks do not catch every alias, and this is a known limit of
+acquisition. With about 18 samples of the neighbouring symbol in the
+window, the ``spread`` of some streams stays just under 4096 on most
+passes. The bound cannot be lowered without turning right cuts away.
+With a tilt of 0.15 and a curvature of 0.1 rad, right cuts found no
+timing before they synchronized in these numbers of streams:
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier offset
+     - 15 dB
+     - 20 dB
+     - 25 dB
+     - 30 dB
+   * - random, -3.5 to 3.5 bins
+     - 57 of 100
+     - 0 of 200
+     - 0 of 100
+     - 0 of 100
+   * - 0.12 bin from the acquisition grid
+     - 65 of 100
+     - 1 of 200
+     - 0 of 100
+     - 0 of 100
+
+At 15 dB the noise alone gives most streams two high spreads in the
+eight or so passes before sync, so acquisition turns most right cuts
+away there, and their walks then pass the aliases like a cut far off.
+The checks add no pass before sync. A found stream at a right cut
+synchronizes on its sixth to ninth tracking pass, as it would without
+them.
+
+A stream that passes the checks on an alias tracks it and synchronizes,
+but most of its LLRs are 0, and its loop-state word gives the host no
+sign that it needs another move. The table gives the end state in the
+model (50 streams at each even offset from -60 to 60 and every fourth
+from 62 to 110, 40 at 30 dB and 10 at 20 dB, random carrier offsets,
+phases, tilt and curvature, the host reading the word after every second
+burst, up to 160 bursts). A stream counts as demodulated when it is
+synchronized at the right timing and fewer than 1% of its LLRs after its
+20th symbol have the wrong sign (3% at 20 dB). Its first good symbol is
+the first with fewer than 5% of its LLRs of the wrong sign and fewer than
+10% at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - body offset (samples)
+     - demodulated, 30 dB
+     - demodulated, 20 dB
+     - ended on an alias
+     - host moves, median (largest)
+     - first good symbol, burst, median (largest)
+   * - -14 to 14
+     - 100%
+     - 100%
+     - 0
+     - 0 to 1 (2)
+     - 9 (37)
+   * - 16
+     - 100%
+     - 100%
+     - 0
+     - 1 (5)
+     - 11 (22)
+   * - 18 to 30
+     - 100%
+     - 99%
+     - 0.3%
+     - 4 (7)
+     - 17 (45)
+   * - 32 to 46
+     - 99%
+     - 99%
+     - 0.8%
+     - 6 (8)
+     - 24 (34)
+   * - 48 to 60
+     - 99%
+     - 99%
+     - 1.1%
+     - 8 (11)
+     - 30 (56)
+   * - 62 to 110
+     - 99%
+     - 99%
+     - 0.6%
+     - 10 (17)
+     - 38 (111)
+   * - -60 to -16
+     - 88%
+     - 91%
+     - 1.1%
+     - 19 (29)
+     - 65 (132)
+
+A body that starts more than 14 samples before burst word 7 is reached
+only through the next symbol, up to 256 samples later, so its walk is
+the longest. Of those streams 7% were still in acquisition after 160
+bursts, and 3% had the right timing but fewer than 28 symbols since the
+last move. A stream whose symbol prefix starts at burst word 100 (body
+107 samples off, noise 15 a component, flat channel) was demodulated in
+20 of 20 runs of 150 bursts after 12 to 14 host moves, its first good
+symbol 36 to 52 bursts after the start (44 in the median). With a QAM
+unit of 68 LSB, reference carriers at 20 units and noise 12.6 a
+component, 19 of 20 were demodulated (first good symbol 44 to 56 bursts),
+and one ended on the alias 32 samples early. Its ``spread`` there stayed
+between 2,960 and 4,836 and reached 4096 in only one of six checks.
+
+Streams found at a cut 10 to 16 samples off were sometimes given the
+neighbouring quarter bin, with ``f`` 36 to 48 units from the signal. The
+check passes pull ``f`` in, but such a stream can synchronize with a
+phase error of 20 to 28 degrees still left, and its first estimate and
+variances carry that error until smoothing has replaced them. In the
+model 2% of the demodulated streams at 30 dB still had 10% or more of
+their LLRs at 0 after their 20th symbol, and in one run of the word-100
+case about half of the LLRs were 0 for some 60 symbols.
 
 Training-word sync
 ~~~~~~~~~~~~~~~~~~
 
 ``hist`` keeps the last eight training-bit decisions, newest in bit 0
-(``1`` for ``dbit`` = -1). After each tracking pass
+(``1`` for ``dbit`` = -1). After each tracking pass other than a timing
+pass, or a pass that finds no timing,
 ``hist' = (hist << 1 | (dbit < 0)) & 0xFF``.
 
 - Not synchronized (``sync`` = 0): if ``hist'`` equals ``H(c)`` or its
@@ -417,8 +664,9 @@ Training-word sync
   ``c`` of the block. ``sync`` becomes 1 and this symbol is processed as
   symbol ``c``. ``TRAIN`` = 0x17 makes that ``c`` unique.
 - Synchronized: the symbol is symbol ``cnt`` of the block.
-- In both cases a processed symbol leaves ``cnt' = (c + 1) mod 8``. An
-  unsynchronized symbol with no match leaves ``cnt`` unchanged.
+- In both cases a processed symbol leaves ``cnt' = (c + 1) mod 8``, and
+  so does a timing pass of a synchronized stream. An unsynchronized
+  symbol with no match leaves ``cnt`` unchanged.
 
 Only a synchronized symbol goes on to CHEST and DEMAP. Sync is not lost
 by the engine; the host restarts a stream by writing its loop-state word.
@@ -568,10 +816,15 @@ Loop-state word
      - last eight training-bit decisions
    * - 47
      - ``tlim``
-     - the timing reached its clamp
-   * - 46:44
-     - reserved
-     - written 0
+     - the timing reached its clamp (``mode`` 2), or a pass found no
+       timing (``mode`` 1); set until the host writes the word
+   * - 46:45
+     - ``acq``
+     - the next tracking pass: 2 timing pass, 1 phase pass, 3 check
+       pass, 0 tracking
+   * - 44
+     - ``strike``
+     - a high ``spread`` was seen since the timing pass
    * - 43:32
      - ``t``
      - timing, signed, 1/256 sample

@@ -248,18 +248,32 @@ def cordic(x):
     return z & 0xFFFF
 
 
-def phase_fit(bins):
+def aligned_references(bins):
     refs = [bins[k % NFFT] for k in REF_FREQ]
     d_sum = sum(ref_sign(r) * refs[r][0] for r in range(8))
     dbit = 1 if d_sum >= 0 else -1
+    return dbit, [(ref_sign(r) * dbit * refs[r][0], ref_sign(r) * dbit * refs[r][1]) for r in range(8)]
 
-    aligned = [(ref_sign(r) * dbit * refs[r][0], ref_sign(r) * dbit * refs[r][1]) for r in range(8)]
+
+def phase_fit(bins):
+    dbit, aligned = aligned_references(bins)
     total = (sum(y[0] for y in aligned), sum(y[1] for y in aligned))
     a = cordic(total)
 
     b_sum = sum(REF_FREQ[r] * signed(cordic(aligned[r]) - a, 16) for r in range(8))
     b = sat(rnd(b_sum * 249, 22), 16)
     return dbit, signed(a, 16), b, b_sum
+
+
+def timing_fit(bins):
+    _, aligned = aligned_references(bins)
+    phases = [cordic(y) for y in aligned]
+
+    # neighbours on one side, 8 bins apart
+    delta = [signed(phases[r + 1] - phases[r], 16) for r in (0, 1, 2, 4, 5, 6)]
+    wsum = sum(delta)
+    spread = max(delta) - min(delta)
+    return wsum, spread, rnd(wsum * 85, 12)
 
 
 # CHEST
@@ -357,7 +371,7 @@ def pack_llrs(llrs):
 # loop-state word
 
 class LoopState:
-    FIELDS = ("mode", "est_valid", "var_valid", "sync", "cnt", "hist", "tlim", "t", "f", "theta")
+    FIELDS = ("mode", "est_valid", "var_valid", "sync", "cnt", "hist", "tlim", "acq", "strike", "t", "f", "theta")
 
     def __init__(self, **fields):
         for name in self.FIELDS:
@@ -372,6 +386,8 @@ class LoopState:
                    cnt=(word >> 56) & 7,
                    hist=(word >> 48) & 0xFF,
                    tlim=(word >> 47) & 1,
+                   acq=(word >> 45) & 3,
+                   strike=(word >> 44) & 1,
                    t=signed(word >> 32, 12),
                    f=signed(word >> 16, 16),
                    theta=word & 0xFFFF)
@@ -379,8 +395,8 @@ class LoopState:
     def word(self):
         return ((self.mode & 3) << 62 | (self.est_valid & 1) << 61 | (self.var_valid & 1) << 60
                 | (self.sync & 1) << 59 | (self.cnt & 7) << 56 | (self.hist & 0xFF) << 48
-                | (self.tlim & 1) << 47 | (self.t & 0xFFF) << 32 | (self.f & 0xFFFF) << 16
-                | (self.theta & 0xFFFF))
+                | (self.tlim & 1) << 47 | (self.acq & 3) << 45 | (self.strike & 1) << 44 | (self.t & 0xFFF) << 32
+                | (self.f & 0xFFFF) << 16 | (self.theta & 0xFFFF))
 
 
 CLEAR_WORD = LoopState(mode=MODE_ACQUIRE).word()
@@ -463,19 +479,48 @@ class Engine:
         window = self.front(state, samples)
         passes = [fft256(window, q) for q in range(4)]
         found, q, m, energy = acquisition(passes, settings["acq_thresh"])
-        self.trace.append({"tag": tag, "mode": MODE_ACQUIRE, "found": found, "q": q, "m": m, "energy": energy})
+
+        # A stream left with no timing keeps its word until the host has moved its bursts and cleared it.
+        held = found and state.tlim == 1
+        found = found and not held
+        self.trace.append({"tag": tag, "mode": MODE_ACQUIRE, "found": found, "held": held, "q": q, "m": m,
+                           "energy": energy})
         if found:
-            self.loop_state[tag] = LoopState(mode=MODE_TRACK, f=(4 * m + q) * 64).word()
+            self.loop_state[tag] = LoopState(mode=MODE_TRACK, acq=2, f=(4 * m + q) * 64).word()
             self.count(REG_CNT_FOUND)
 
     def track(self, tag, state, samples, settings):
         bins = fft256(self.front(state, samples))
         dbit, a, b, b_sum = phase_fit(bins)
+        if state.acq == 2:
+            self.timing_pass(tag, state, bins, dbit, a, b, b_sum)
+            return
+
+        # A timing 32 samples off puts part of the next symbol in the window and scatters the
+        # reference phases. Every pass from the phase pass until sync checks the spread at a
+        # sixteenth of a turn, and the second high spread ends in no timing, because one noisy
+        # pass alone can reach it.
+        check = {}
+        high = False
+        if state.acq in (1, 3):
+            wsum, spread, bw = timing_fit(bins)
+            check = {"wsum": wsum, "spread": spread, "bw": bw}
+            high = spread >= 4096
+            if high and state.strike and not state.sync:
+                new = LoopState(mode=MODE_ACQUIRE, tlim=1)
+                self.count(REG_CNT_TLIM)
+                self.trace.append({"tag": tag, "mode": MODE_TRACK, "acq": state.acq, "a": a, "b": b, "b_sum": b_sum,
+                                   "dbit": dbit, **check, "symbol": None, "before": state, "after": new})
+                self.loop_state[tag] = new.word()
+                return
 
         # loop filter
         new = LoopState(**{name: getattr(state, name) for name in LoopState.FIELDS})
-        new.theta = (state.theta + 270 * state.f + (a >> settings["kp"])) & 0xFFFF
-        new.f = sat(state.f + (a >> settings["ki"]), 16)
+        if state.acq == 1:
+            new.theta = (state.theta + 270 * state.f + a) & 0xFFFF
+        else:
+            new.theta = (state.theta + 270 * state.f + (a >> settings["kp"])) & 0xFFFF
+            new.f = sat(state.f + (a >> settings["ki"]), 16)
         timing = state.t - (b >> settings["kt"])
         if timing < -1536 or timing > 1535:
             new.tlim = 1
@@ -495,13 +540,50 @@ class Engine:
         if symbol is not None:
             new.cnt = (symbol + 1) % 8
 
-        self.trace.append({"tag": tag, "mode": MODE_TRACK, "a": a, "b": b, "b_sum": b_sum, "dbit": dbit,
-                           "symbol": symbol, "before": state, "after": new})
+        # check passes until sync
+        if state.acq in (1, 3):
+            if new.sync:
+                new.acq = 0
+                new.strike = 0
+            else:
+                new.acq = 3
+                new.strike = state.strike | high
+
+        self.trace.append({"tag": tag, "mode": MODE_TRACK, "acq": state.acq, "a": a, "b": b, "b_sum": b_sum,
+                           "dbit": dbit, **check, "symbol": symbol, "before": state, "after": new})
 
         if symbol is not None:
             self.emit(tag, symbol, bins, state, settings)
             new.var_valid = state.var_valid | state.est_valid
             new.est_valid = 1
+        self.loop_state[tag] = new.word()
+
+    def timing_pass(self, tag, state, bins, dbit, a, b, b_sum):
+        wsum, spread, bw = timing_fit(bins)
+        new = LoopState(**{name: getattr(state, name) for name in LoopState.FIELDS})
+
+        # A spread of a quarter turn or more means the differences do not share one slope, so the
+        # stream goes back to acquisition with tlim set for the host.
+        if spread >= 16384:
+            new = LoopState(mode=MODE_ACQUIRE, tlim=1)
+            self.count(REG_CNT_TLIM)
+        else:
+            timing = state.t - bw
+            if timing < -1536 or timing > 1535:
+                new.tlim = 1
+                new.acq = 2
+                self.count(REG_CNT_TLIM)
+            else:
+                new.acq = 1
+            new.strike = 0
+            new.t = min(max(timing, -1536), 1535)
+            new.theta = (state.theta + 270 * state.f) & 0xFFFF
+            if state.sync:
+                new.cnt = (state.cnt + 1) % 8
+
+        self.trace.append({"tag": tag, "mode": MODE_TRACK, "acq": state.acq, "a": a, "b": b, "b_sum": b_sum,
+                           "dbit": dbit, "wsum": wsum, "spread": spread, "bw": bw, "symbol": None,
+                           "before": state, "after": new})
         self.loop_state[tag] = new.word()
 
     def emit(self, tag, c, bins, state, settings):

@@ -9,7 +9,7 @@ import numpy as np
 
 import demod
 from demod import LoopState
-from transmit import Stream
+from transmit import CYCLIC_PREFIX, Stream
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -119,6 +119,28 @@ class Case:
 
         emitted = self.engine.outputs[before:]
         if not emitted:
+            return
+        llrs = [value for _, _, word in emitted for value in llr_values(word)]
+        errors = int(np.sum((np.array(llrs) < 0) != stream.bits(k)))
+        if getattr(stream, "emitted", False):
+            self.errors += errors
+            self.checked_bits += len(llrs)
+            self.llrs.extend(llrs)
+        else:
+            self.first_errors += errors
+            stream.emitted = True
+
+    def send_cut(self, tag, words, k):
+        """Sends a burst cut from the stream's waveform; bit errors count only while the host has not moved it."""
+        stream = self.streams[tag]
+        before = len(self.engine.outputs)
+        passes = len(self.engine.trace)
+        for j, data in enumerate(words):
+            self.engine.sample(data, tag, j == len(words) - 1)
+        for entry in self.engine.trace[passes:]:
+            entry["index"] = k
+        emitted = self.engine.outputs[before:]
+        if not emitted or getattr(stream, "moved", False):
             return
         llrs = [value for _, _, word in emitted for value in llr_values(word)]
         errors = int(np.sum((np.array(llrs) < 0) != stream.bits(k)))
@@ -537,9 +559,185 @@ checks read every loop-state word and the counters, CNT_TLIM included.""")
     return case
 
 
+def reset_cut():
+    case = Case("reset_cut", 10, """
+A burst cut by a clk_fe reset at its last word: stream 115 tracked, two
+symbols. The bench sends the first burst, cuts the second three times so that
+its last word is taken on the first, second and third clk_fe edge after
+rst_fe_n falls, and then sends it whole. Only the two whole bursts reach the
+model. The final checks read the loop-state word only, because the counters
+depend on the run.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_FAST)
+    tracked(case, 115)
+    case.send(115)
+    case.send(115)
+    case.check_state(115)
+    return case
+
+
+def discard():
+    case = Case("discard", 11, """
+Discarded bursts whose window ends late: streams 80 (mode 0) and 82 (mode 3)
+are preloaded with t at 1535 and every other field 0, and 84 (mode 3) with t at
+173. Streams 81 and 83 are tracked, and 85 is left in acquisition. The bench
+sends every burst alone and waits until every region gate has closed before
+the next, in every second pair of bursts 3,000 clk_fe cycles more. The soft
+bits and loop-state words must be as if the bursts of 80, 82 and 84 had not
+been sent. The final checks read every loop-state word and the counters.""")
+    case.write(demod.REG_LOOP_GAIN, GAIN_FAST)
+    for tag in (81, 83):
+        tracked(case, tag)
+    idle = {80: LoopState(mode=demod.MODE_OFF, t=1535),
+            82: LoopState(mode=3, t=1535),
+            84: LoopState(mode=3, t=173)}
+    for tag, state in idle.items():
+        case.add(random_stream(case.rng, tag, case.seed * 1000 + tag), state)
+    residual = case.rng.uniform(-0.03, 0.03)
+    case.add(random_stream(case.rng, 85, case.seed * 1000 + 85, frequency=(-0.75 + residual) * 256))
+
+    for tag in (81, 80, 81, 80, 83, 82, 83, 82, 83, 84, 85, 81):
+        case.send(tag)
+    for tag in (80, 81, 82, 83, 84, 85):
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_ACCEPTED, demod.REG_CNT_DROPPED, demod.REG_CNT_SYMBOLS, demod.REG_CNT_FOUND)
+    return case
+
+
+# The host's procedure of the specification's Loop filter section: a stream at
+# the timing clamp has its bursts moved by t_int and its word written back, and
+# a stream whose timing pass found no timing has them moved 16 samples later
+# and its word cleared. The bench does the same from the words it reads.
+HOST_MOVE_NO_TIMING = 16
+ACQUIRE_BURSTS = 12
+ACQUIRE_FAR_BURSTS = 24
+
+# Generator seeds of streams 2 to 7 of the acquire case, found by a search in
+# which release 1.2's loop (found word with theta 0, first phase error taken
+# through KI) left each of them unsynchronized after 16 bursts, locked 119 to
+# 124 units from its carrier.
+FALSE_LOCK_SEEDS = (7, 14, 17, 28, 53, 80)
+
+
+def host_procedure(engine, tag):
+    """Move of the stream's bursts in samples (later is positive) after the host has read its word."""
+    state = LoopState.from_word(engine.loop_state[tag])
+    if not state.tlim:
+        return 0
+    if state.mode == demod.MODE_ACQUIRE:
+        word = demod.CLEAR_WORD
+        move = HOST_MOVE_NO_TIMING
+    else:
+        move = state.t >> 8
+        state.t -= move * 256
+        state.tlim = 0
+        state.theta = (state.theta + move * state.f) & 0xFFFF
+        word = state.word()
+    engine.ring_write(demod.REG_LS_DATA_LO, word & 0xFFFFFFFF)
+    engine.ring_write(demod.REG_LS_DATA_HI, word >> 32)
+    engine.ring_write(demod.REG_LS_CMD, 0x100 | tag)
+    return move
+
+
+def host_case(case, plan):
+    """Sends the planned streams round by round with the host's procedure after every second round."""
+    waveforms = {}
+    for tag, (stream, count) in plan.items():
+        case.add(stream)
+        waveforms[tag] = [word for k in range(count + 1) for word in stream.burst(k)]
+        case.words.extend((False, tag, word) for word in waveforms[tag])
+
+    offsets = {tag: 0 for tag in plan}
+    moves = {tag: [] for tag in plan}
+    for r in range(max(count for _, count in plan.values())):
+        for tag, (stream, count) in plan.items():
+            if r < count:
+                first = r * demod.BURST_LEN + offsets[tag]
+                if first < 0:
+                    raise ValueError(f"tag {tag}: the host's moves run before the start of its waveform")
+                case.send_cut(tag, waveforms[tag][first:first + demod.BURST_LEN], r)
+        if r % 2 == 0:
+            continue
+        for tag, (stream, count) in plan.items():
+            if r < count - 1:
+                move = host_procedure(case.engine, tag)
+                if move:
+                    offsets[tag] += move
+                    moves[tag].append((r, move))
+                    stream.moved = True
+                    if offsets[tag] > demod.BURST_LEN:
+                        raise ValueError(f"tag {tag}: the host's moves run past the end of its waveform")
+
+    for tag, (stream, _) in plan.items():
+        state = LoopState.from_word(case.engine.loop_state[tag])
+        llrs = np.array([value for _, word_tag, word in case.engine.outputs if word_tag == tag
+                         for value in llr_values(word)])
+        zero = f", {np.mean(llrs == 0):.0%} of its LLRs 0" if len(llrs) else ""
+        case.notes.append(f"tag {tag}: moves (round/samples) "
+                          f"{' '.join(f'{r}/{m:+d}' for r, m in moves[tag]) or 'none'}, "
+                          f"{len(llrs) // 336} symbols{zero}, final word {state.word():016x}")
+    for tag in plan:
+        case.check_state(tag)
+    case.check_counters(demod.REG_CNT_FOUND, demod.REG_CNT_TLIM, demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+
+
+def require_demodulated(case, tags):
+    for tag in tags:
+        state = LoopState.from_word(case.engine.loop_state[tag])
+        symbols = sum(1 for last, word_tag, _ in case.engine.outputs if last and word_tag == tag)
+        if not state.sync or symbols < 2:
+            raise ValueError(f"{case.name} tag {tag}: not synchronized and demodulated ({symbols} symbols)")
+
+
+def acquire():
+    case = Case("acquire", 12, """
+Acquisition at the grid's worst residual: streams 2 to 7, 0.12 bin from a
+quarter bin, with random carrier phases and a flat channel, from generator
+seeds at which release 1.2's loop locked falsely. All start from the clear
+word with reset settings. bursts.hex holds each stream's samples as one
+waveform, its bursts back to back and one more, without smp_last. Every round
+sends the next burst of each stream, and after every second round the host
+reads each stream's word and follows the procedure of the Loop filter
+section. Each stream must end synchronized and demodulated. The final checks
+read every loop-state word and the counters.""")
+    plan = {}
+    for tag, seed in zip(range(2, 8), FALSE_LOCK_SEEDS):
+        rng = np.random.default_rng(seed)
+        quarter = int(rng.integers(-14, 13))
+        residual = 0.12 if rng.integers(2) else -0.12
+        plan[tag] = (Stream(tag, seed, frequency=(quarter / 4 + residual) * 256,
+                            gain=rng.uniform(0.85, 1.15), phase=rng.uniform(-np.pi, np.pi),
+                            start=7 + rng.uniform(-0.6, 0.6), first_index=int(rng.integers(8))),
+                     ACQUIRE_BURSTS)
+    host_case(case, plan)
+    require_demodulated(case, plan)
+    return case
+
+
+def timing():
+    case = Case("timing", 13, """
+Symbol timing found by acquisition: streams 20 to 25 are cut so that the
+symbol body starts 5, 3.8 or 1.5 samples before burst word 7, or 1.5, 3.9 or
+5 samples after it, and stream 26 so that each symbol's prefix starts at
+burst word 100. All start from the clear word with reset settings and are sent
+as in the acquire case, the host following the procedure of the Loop filter
+section after every second round. Streams 20 to 25 must end synchronized and
+demodulated. The final checks read every loop-state word and the counters.""")
+    rng = case.rng
+    plan = {}
+    for tag, offset in zip(range(20, 26), (-5.0, -3.8, -1.5, 1.5, 3.9, 5.0)):
+        plan[tag] = (random_stream(rng, tag, case.seed * 1000 + tag, start=7 + offset, drift=0.0,
+                                   frequency=rng.uniform(-3.5, 3.5) * 256), ACQUIRE_BURSTS)
+    plan[26] = (random_stream(rng, 26, case.seed * 1000 + 26, start=100 + CYCLIC_PREFIX, drift=0.0),
+                ACQUIRE_FAR_BURSTS)
+    host_case(case, plan)
+    require_demodulated(case, range(20, 26))
+    return case
+
+
 def main():
     root = sys.argv[1] if len(sys.argv) > 1 else CASES
-    for make in (workload, scan, tags, malformed, reset_pre, reset_post, sync, busy, limits):
+    for make in (workload, scan, tags, malformed, reset_pre, reset_post, sync, busy, limits, reset_cut,
+                 discard, acquire, timing):
         print(make().save(root))
 
 

@@ -1,8 +1,10 @@
 // Acquisition and tracking. Every FFT pass is taken as it streams by: an
 // acquisition pass feeds the energy search, a tracking pass the phase fit,
-// loop filter and training-word sync. When a pass ends its stream's
-// loop-state word is written back and FRONT is told, and a tracking pass
-// also hands CHEST its decision. The unit owns the loop-state memory.
+// loop filter and training-word sync. A found stream first gets a timing
+// pass, a phase pass and then check passes until sync, as the word's acq
+// field says. When a pass ends its stream's loop-state word is written back
+// and FRONT is told, and a tracking pass also hands CHEST its decision. The
+// unit owns the loop-state memory.
 module acq_track
   import demod_pkg::*;
 (
@@ -84,12 +86,16 @@ module acq_track
   logic [15:0]      phase;
   logic [10:0]      slope;
   logic             bit_negative;
+  logic [12:0]      mean_slope;
+  logic             incoherent;
+  logic             scattered;
 
   logic             loop_done;
   logic [63:0]      loop_state;
   logic             loop_emit;
   logic [2:0]       loop_symbol;
   logic             loop_clamp;
+  logic             loop_lost;
 
   logic             port_active_next;
   logic [63:0]      port_read_data;
@@ -142,7 +148,10 @@ module acq_track
     .done         (phase_done),
     .phase        (phase),
     .slope        (slope),
-    .bit_negative (bit_negative)
+    .bit_negative (bit_negative),
+    .mean_slope   (mean_slope),
+    .incoherent   (incoherent),
+    .scattered    (scattered)
   );
 
   track_loop u_loop (
@@ -156,11 +165,15 @@ module acq_track
     .phase        (phase),
     .slope        (slope),
     .bit_negative (bit_negative),
+    .mean_slope   (mean_slope),
+    .incoherent   (incoherent),
+    .scattered    (scattered),
     .done         (loop_done),
     .next_state   (loop_state),
     .emit         (loop_emit),
     .symbol       (loop_symbol),
-    .clamp        (loop_clamp)
+    .clamp        (loop_clamp),
+    .lost         (loop_lost)
   );
 
   // A pass of a stream that is neither acquiring nor tracking is returned
@@ -200,10 +213,12 @@ module acq_track
     end
   end
 
+  // An acquiring word with tlim set is a stream left without timing, and it
+  // is not found again until the host has moved its bursts and cleared it.
   always_ff @(posedge clk_gated) begin
     if (write_start) begin
-      found_flag <= pass_acquire && acquire_done && acquire_found;
-      clamp_flag <= loop_done && loop_clamp;
+      found_flag <= pass_acquire && acquire_done && acquire_found && !pass_state[LS_TLIM];
+      clamp_flag <= loop_done && (loop_clamp || loop_lost);
     end
   end
 
@@ -222,7 +237,7 @@ module acq_track
   assign go_var_shift = pass_settings.var_shift;
 
   // word written back
-  assign found_state = {MODE_TRACK, 30'd0, {5{acquire_offset[4]}}, acquire_offset, 6'd0, 16'd0};
+  assign found_state = {MODE_TRACK, 15'd0, ACQ_TIMING, 13'd0, {5{acquire_offset[4]}}, acquire_offset, 6'd0, 16'd0};
 
   always_comb begin
     if (pass_track)

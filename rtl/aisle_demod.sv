@@ -58,7 +58,9 @@ module aisle_demod
   // Each unit gets its own flop copy of the clk_dsp reset, so that its reset
   // net stays local instead of one tree spanning the die. All units leave
   // reset in the same cycle, one cycle after the synchronizer, and gate_ctrl
-  // times its reset hold from its own copy.
+  // times its reset hold from its own copy. Only sb_valid takes the
+  // synchronizer's output, so the soft-bit port closes a cycle before the
+  // packer behind it resets.
   logic rst_front_n;
   logic rst_fft_n;
   logic rst_track_n;
@@ -466,6 +468,7 @@ module aisle_demod
   out_packer u_packer (
     .clk         (clk_dsp),
     .rst_dsp_n   (rst_packer_n),
+    .rst_port_n  (rst_dsp_sync_n),
     .test_enable (scan_en),
     .llr_valid   (llr_valid),
     .llr_ready   (llr_ready),

@@ -49,6 +49,9 @@ package demod_pkg;
   localparam int LS_HIST_HI = 55;
   localparam int LS_HIST_LO = 48;
   localparam int LS_TLIM = 47;
+  localparam int LS_ACQ_HI = 46;
+  localparam int LS_ACQ_LO = 45;
+  localparam int LS_STRIKE = 44;
   localparam int LS_T_HI = 43;
   localparam int LS_T_LO = 32;
   localparam int LS_F_HI = 31;
@@ -60,7 +63,14 @@ package demod_pkg;
   localparam logic [1:0] MODE_ACQUIRE = 2'd1;
   localparam logic [1:0] MODE_TRACK = 2'd2;
 
+  // kind of tracking pass, from the acq field
+  localparam logic [1:0] ACQ_NONE = 2'd0;
+  localparam logic [1:0] ACQ_PHASE = 2'd1;
+  localparam logic [1:0] ACQ_TIMING = 2'd2;
+  localparam logic [1:0] ACQ_CHECK = 2'd3;
+
   localparam logic [63:0] LS_CLEAR_WORD = {MODE_ACQUIRE, 62'd0};
+  localparam logic [63:0] LS_NO_TIMING_WORD = {MODE_ACQUIRE, 14'd0, 1'b1, 47'd0};
 
   // settings carried with each stream-symbol
   typedef struct packed {

@@ -46,7 +46,7 @@ module front_control
   input  logic             half,
   input  logic             advance,
   input  logic             pipe_empty,
-  output logic             pop,
+  output logic             feed,
   output logic             pop_produce,
   output logic             start_stream,
   output logic             flush,
@@ -105,6 +105,7 @@ module front_control
   assign claim_held_next = grant | (claim_held & !ring_claim_release);
 
   // burst state
+  logic        pop;
   logic        cancel;
   logic        bad;
   logic        bad_next;
@@ -123,7 +124,10 @@ module front_control
                & !(claim_held & (claim_tag == head_tag)) & !(ring_claim_req & (ring_claim_tag == head_tag));
   assign ls_done = (state == LOOKUP) & ls_rd_ack;
 
-  assign pop = head_valid & !cut & (((state == STREAM) & !half & advance) | (state == DISCARD));
+  // Words popped in DISCARD never enter the rotator, because its pipeline
+  // would carry them into the next burst's slot.
+  assign feed = head_valid & !cut & (state == STREAM) & !half & advance;
+  assign pop = feed | (head_valid & !cut & (state == DISCARD));
   assign take = open & pop;
   assign cut_taken = open & cut;
 

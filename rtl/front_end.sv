@@ -91,7 +91,7 @@ module front_end
   logic        half;
   logic        advance;
   logic        pipe_empty;
-  logic        pop;
+  logic        feed;
   logic        pop_produce;
   logic        start_stream;
   logic        flush;
@@ -129,7 +129,7 @@ module front_end
     .half               (half),
     .advance            (advance),
     .pipe_empty         (pipe_empty),
-    .pop                (pop),
+    .feed               (feed),
     .pop_produce        (pop_produce),
     .start_stream       (start_stream),
     .flush              (flush),
@@ -171,7 +171,7 @@ module front_end
     .start_stream (start_stream),
     .theta        (stream_ls[LS_THETA_HI:LS_THETA_LO]),
     .frequency    (stream_ls[LS_F_HI:LS_F_LO]),
-    .pop          (pop),
+    .pop          (feed),
     .pop_produce  (pop_produce),
     .pop_data     (head_data),
     .half         (half),

@@ -133,13 +133,22 @@ module front_fifo
   // The pointer has no reset of its own. It is cleared only by the flush,
   // while the read side is closed, so it never jumps under a reader.
   always_ff @(posedge clk_fe) begin
-    if (write_clear) begin
+    if (write_clear)
       write_ptr <= '0;
-      write_gray <= '0;
-    end else if (write) begin
+    else if (write)
       write_ptr <= write_ptr + 7'd1;
-      write_gray <= to_gray(write_ptr + 7'd1);
-    end
+  end
+
+  // A word is shown to the read side one cycle after it is written, and only
+  // while rst_fe_sync_n is still high then. That tells whether the edge that
+  // took the word saw rst_fe_n low, so a word taken on the first edges of a
+  // reset stays hidden until the flush clears it, and the burst it ends is
+  // cut like any other.
+  always_ff @(posedge clk_fe) begin
+    if (write_clear)
+      write_gray <= '0;
+    else if (rst_fe_sync_n && !write_flush)
+      write_gray <= to_gray(write_ptr);
   end
 
   // ready, with room for the word in the port register and one more

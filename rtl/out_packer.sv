@@ -9,6 +9,7 @@ module out_packer
 (
   input  logic             clk,
   input  logic             rst_dsp_n,
+  input  logic             rst_port_n,
   input  logic             test_enable,
 
   input  logic             llr_valid,
@@ -139,14 +140,21 @@ module out_packer
   assign load = sb_ready | ~sb_valid;
   assign take = load & ~skid_empty;
 
+  // sb_valid is cleared by the synchronizer's output, one cycle ahead of our
+  // own reset copy, so the port takes no word on the edge where that copy
+  // resets the packer.
+  always_ff @(posedge clk) begin
+    if (!rst_port_n)
+      sb_valid <= 1'b0;
+    else if (load)
+      sb_valid <= ~skid_empty;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
-      sb_valid <= 1'b0;
       read_pointer <= 2'd0;
       symbol_sent <= 1'b0;
     end else begin
-      if (load)
-        sb_valid <= ~skid_empty;
       if (take)
         read_pointer <= read_pointer + 2'd1;
       symbol_sent <= sb_valid & sb_ready & sb_last;

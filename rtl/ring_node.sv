@@ -31,16 +31,18 @@ module ring_node
   input  logic        dsp_clear_ack
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACC_IDLE,
     ACC_HEADER,
+    ACC_SEND,
     ACC_WAIT,
     ACC_RESPOND
   } access_state_t;
 
-  // The input flops and the word history capture through reset, so that a
-  // request sent in the first cycle after rst_ring_n rises is still seen
-  // whole once the synchronized reset ends.
+  // The input flops, the word history, the framing and the pass-through all
+  // keep working in reset. The synchronized reset ends a cycle after the word
+  // sent in the first cycle after rst_ring_n rises has reached the input
+  // flops, so that word is framed and answered like any later one.
   logic        in_valid;
   logic [31:0] in_data;
   logic        prev_valid;
@@ -142,15 +144,27 @@ module ring_node
   assign refuse = is_request && refuse_status != ST_DONE;
   assign accept = is_request && refuse_status == ST_DONE;
 
-  // A packet cut by the reset is taken off, so its data word is never
-  // passed on as a header.
+  // The reset acts on the output once, at its first edge, where the packet at
+  // the input is taken off so that its data word is never passed on as a
+  // header.
+  logic reset_held;
+  logic reset_edge;
+
+  always_ff @(posedge clk_ring)
+    reset_held <= !rst_ring_n;
+
+  assign reset_edge = !rst_ring_n && !reset_held;
+
   always_ff @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
+    if (reset_edge) begin
       packet_taken <= 1'b1;
       packet_refused <= 1'b0;
     end else if (is_header) begin
       packet_taken <= is_request;
       packet_refused <= refuse;
+    end else if (!rst_ring_n) begin
+      packet_taken <= 1'b1;
+      packet_refused <= 1'b0;
     end
   end
 
@@ -209,6 +223,15 @@ module ring_node
           if (!is_data)
             state <= ACC_IDLE;
           else if (dsp_clear_seen)
+            state <= ACC_RESPOND;
+          else
+            state <= ACC_SEND;
+        end
+        // The request crosses a cycle after its data word, when the reset
+        // seen here is that of the edge that took the word. A data word taken
+        // on an edge that saw rst_ring_n low therefore never starts an access.
+        ACC_SEND: begin
+          if (dsp_clear_seen)
             state <= ACC_RESPOND;
           else begin
             cross_req <= !cross_req;
@@ -271,16 +294,17 @@ module ring_node
   assign insert = state == ACC_RESPOND && !delayed && !ring_out_valid && !out_was_valid;
   assign resume = delayed && insert_step == 2'd0 && line_valid == 4'b0000 && !ring_out_valid && !out_was_valid;
 
+  // In reset the delay line is dropped and the words pass straight through,
+  // except on the reset's first edge, which sends an idle slot.
   always_ff @(posedge clk_ring) begin
+    out_was_valid <= ring_out_valid;
     if (!rst_ring_n) begin
       line_valid <= '0;
       delayed <= 1'b0;
       insert_step <= 2'd0;
-      out_was_valid <= 1'b0;
-      ring_out_valid <= 1'b0;
+      ring_out_valid <= pass_valid && !reset_edge;
     end else begin
       line_valid <= {line_valid[2:0], pass_valid};
-      out_was_valid <= ring_out_valid;
 
       if (insert) begin
         delayed <= 1'b1;
@@ -311,7 +335,7 @@ module ring_node
   // Idle words carry zero data so that the port never shows unknown bits.
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n)
-      ring_out_data <= '0;
+      ring_out_data <= (pass_valid && !reset_edge) ? pass_data : '0;
     else if (insert)
       ring_out_data <= response_header;
     else if (insert_step == 2'd1)

@@ -1,7 +1,13 @@
 // Loop filter and training-word sync for one tracking pass. One shifter
 // serves the three gains in turn (a by KP, a by KI, b by KT), so the new
-// phase, frequency and timing follow on consecutive cycles. The updated
-// loop-state word is held in flops until the next pass.
+// phase, frequency and timing follow on consecutive cycles. The passes
+// after an acquisition use the same steps with other values in the
+// shifter: the timing pass moves t by the mean slope alone, and the phase
+// pass takes the whole of a into theta and leaves f. The timing pass sends
+// the stream back to acquisition when the neighbour differences spread a
+// quarter turn, and the phase and check passes do so at the second spread
+// of a sixteenth seen before sync. The updated loop-state word is held in
+// flops until the next pass.
 module track_loop
   import demod_pkg::*;
 (
@@ -16,12 +22,16 @@ module track_loop
   input  logic [15:0]        phase,
   input  logic signed [10:0] slope,
   input  logic               bit_negative,
+  input  logic signed [12:0] mean_slope,
+  input  logic               incoherent,
+  input  logic               scattered,
 
   output logic               done,
   output logic [63:0]        next_state,
   output logic               emit,
   output logic [2:0]         symbol,
-  output logic               clamp
+  output logic               clamp,
+  output logic               lost
 );
 
   localparam logic signed [16:0] T_MIN = -17'sd1536;
@@ -35,6 +45,11 @@ module track_loop
   logic               step_ki;
   logic               step_kt;
   logic               step_t;
+  logic               timing_pass;
+  logic               phase_pass;
+  logic               checking;
+  logic               hold_step;
+  logic               timing_step;
   logic signed [15:0] shift_in;
   logic [3:0]         shift_amount;
   logic signed [15:0] shifted;
@@ -52,6 +67,8 @@ module track_loop
   logic [2:0]         count_next;
   logic               est_valid_next;
   logic               var_valid_next;
+  logic [1:0]         acq_next;
+  logic               strike_next;
 
   logic signed [16:0] frequency_sum;
   logic signed [16:0] timing_sum;
@@ -63,6 +80,10 @@ module track_loop
   assign frequency = state[LS_F_HI:LS_F_LO];
   assign timing = state[LS_T_HI:LS_T_LO];
   assign history = state[LS_HIST_HI:LS_HIST_LO];
+
+  assign timing_pass = state[LS_ACQ_HI:LS_ACQ_LO] == ACQ_TIMING;
+  assign phase_pass = state[LS_ACQ_HI:LS_ACQ_LO] == ACQ_PHASE;
+  assign checking = state[LS_ACQ_LO];
 
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
@@ -80,10 +101,20 @@ module track_loop
 
   // shared gain shifter
   assign shift_in = step_kt ? 16'(slope) : signed'(phase);
-  assign shift_amount = start ? kp : (step_ki ? ki : kt);
+  assign shift_amount = start ? (phase_pass ? 4'd0 : kp) : (step_ki ? ki : kt);
+
+  // The timing pass steps neither theta nor f and moves t by bw, and the
+  // phase pass leaves f.
+  assign hold_step = (start && timing_pass) || (step_ki && (timing_pass || phase_pass));
+  assign timing_step = step_kt && timing_pass;
 
   always_ff @(posedge clk) begin
-    shifted <= shift_in >>> shift_amount;
+    if (hold_step)
+      shifted <= '0;
+    else if (timing_step)
+      shifted <= 16'(mean_slope);
+    else
+      shifted <= shift_in >>> shift_amount;
   end
 
   // 270 * f is 256 f + 16 f - 2 f
@@ -105,7 +136,8 @@ module track_loop
     end
   end
 
-  // t is 12 bits and b >>> KT 16, so the difference needs 17 before the clamp
+  // t is 12 bits and the step (b >>> KT or bw) 16, so the difference needs
+  // 17 before the clamp
   assign timing_sum = 17'(timing) - 17'(shifted);
 
   always_ff @(posedge clk) begin
@@ -134,24 +166,57 @@ module track_loop
     end
   end
 
+  // A timing pass keeps hist and emits nothing, but counts its symbol on a
+  // synchronized stream. Without a clamp the phase pass follows, and a
+  // clamped one is repeated after the host has moved the bursts. The phase
+  // pass and the check passes after it keep a strike for a high spread
+  // until sync, and a second high spread before sync finds no timing, even
+  // on the pass that would have matched.
   always_ff @(posedge clk) begin
     if (step_t) begin
       logic synchronized;
       logic [2:0] current;
+      logic       limited;
+      logic       struck;
       synchronized = state[LS_SYNC] || matched;
       current = state[LS_SYNC] ? state[LS_CNT_HI:LS_CNT_LO] : matched_symbol;
-      history_next <= history_new;
-      tlim_next <= state[LS_TLIM] || timing_sum > T_MAX || timing_sum < T_MIN;
-      sync_next <= synchronized;
-      count_next <= synchronized ? current + 3'd1 : state[LS_CNT_HI:LS_CNT_LO];
-      est_valid_next <= state[LS_EST_VALID] || synchronized;
-      var_valid_next <= state[LS_VAR_VALID] || (synchronized && state[LS_EST_VALID]);
-      emit <= synchronized;
-      symbol <= synchronized ? current : 3'd0;
+      limited = timing_sum > T_MAX || timing_sum < T_MIN;
+      struck = checking && scattered && state[LS_STRIKE] && !state[LS_SYNC];
+      tlim_next <= state[LS_TLIM] || limited;
+      if (timing_pass) begin
+        history_next <= history;
+        sync_next <= state[LS_SYNC];
+        count_next <= state[LS_CNT_HI:LS_CNT_LO] + 3'(state[LS_SYNC]);
+        est_valid_next <= state[LS_EST_VALID];
+        var_valid_next <= state[LS_VAR_VALID];
+        acq_next <= limited ? ACQ_TIMING : ACQ_PHASE;
+        strike_next <= 1'b0;
+        emit <= 1'b0;
+        symbol <= 3'd0;
+      end else begin
+        history_next <= history_new;
+        sync_next <= synchronized;
+        count_next <= synchronized ? current + 3'd1 : state[LS_CNT_HI:LS_CNT_LO];
+        est_valid_next <= state[LS_EST_VALID] || synchronized;
+        var_valid_next <= state[LS_VAR_VALID] || (synchronized && state[LS_EST_VALID]);
+        if (checking) begin
+          acq_next <= synchronized ? ACQ_NONE : ACQ_CHECK;
+          strike_next <= !synchronized && (state[LS_STRIKE] || scattered);
+        end else begin
+          acq_next <= ACQ_NONE;
+          strike_next <= state[LS_STRIKE];
+        end
+        emit <= synchronized && !struck;
+        symbol <= synchronized && !struck ? current : 3'd0;
+      end
+      lost <= (timing_pass && incoherent) || struck;
     end
   end
 
-  assign next_state = {state[LS_MODE_HI:LS_MODE_LO], est_valid_next, var_valid_next, sync_next, count_next,
-                       history_next, tlim_next, 3'b000, timing_next, frequency_next, theta_next};
+  // A pass that finds no timing sends the stream back to acquisition with
+  // tlim set for the host.
+  assign next_state = lost ? LS_NO_TIMING_WORD
+                           : {state[LS_MODE_HI:LS_MODE_LO], est_valid_next, var_valid_next, sync_next, count_next,
+                              history_next, tlim_next, acq_next, strike_next, timing_next, frequency_next, theta_next};
 
 endmodule

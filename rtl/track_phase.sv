@@ -2,8 +2,10 @@
 // their own lanes, then summed with their signs to give the training-bit
 // decision and the common vector S. S and the eight sign-corrected bins go
 // through the CORDIC, and the slope b is the least-squares fit of the
-// carrier phases about the common phase a. Wide sums are kept as split or
-// carry-save values and resolved over a few extra cycles.
+// carrier phases about the common phase a. The differences between
+// neighbouring carrier phases on each side give the mean slope and its
+// spread for the passes that follow an acquisition. Wide sums are
+// kept as split or carry-save values and resolved over a few extra cycles.
 module track_phase
   import demod_pkg::*;
 (
@@ -19,7 +21,10 @@ module track_phase
   output logic             done,
   output logic [15:0]      phase,
   output logic [10:0]      slope,
-  output logic             bit_negative
+  output logic             bit_negative,
+  output logic [12:0]      mean_slope,
+  output logic             incoherent,
+  output logic             scattered
 );
 
   localparam int SLOPE_W = 26;
@@ -88,7 +93,29 @@ module track_phase
   logic [12:0]        scaled_middle;
   logic [10:0]        scaled_top_save;
   logic [10:0]        scaled_top_carry;
-  logic [1:0]         scaled_low_bits;
+
+  logic [15:0]        previous;
+  logic               neighbour_valid;
+  logic               neighbour_first;
+  logic [8:0]         neighbour_low;
+  logic [7:0]         neighbour_high_a;
+  logic [7:0]         neighbour_high_b;
+  logic               delta_valid;
+  logic               delta_first;
+  logic signed [15:0] delta;
+  logic signed [15:0] delta_max;
+  logic signed [15:0] delta_min;
+  logic [9:0]         total_low;
+  logic [8:0]         total_high;
+  logic               total_carry;
+  logic               spread_carry;
+  logic [8:0]         spread_high_a;
+  logic [8:0]         spread_high_b;
+  logic [24:0]        mean_save;
+  logic [24:0]        mean_carry;
+  logic [1:0]         mean_carry_12;
+  logic [12:0]        mean_high_save;
+  logic [12:0]        mean_high_carry;
 
   function automatic logic [7:0] reference_bin(input int r);
     reference_bin = 8'(ref_freq(r));
@@ -397,6 +424,93 @@ module track_phase
 
   assign bit_negative = sum_i[19];
 
+  // Differences of neighbouring carrier phases, c_(r+1) - c_r, come with
+  // results 2 to 8 except 5, which would pair the two sides across zero.
+  always_ff @(posedge clk) begin
+    if (!rst_dsp_n) begin
+      neighbour_valid <= 1'b0;
+      delta_valid <= 1'b0;
+    end else begin
+      neighbour_valid <= result_valid && result_count >= 4'd2 && result_count != 4'd5;
+      delta_valid <= neighbour_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      previous <= result;
+      neighbour_low <= {1'b0, result[7:0]} + {1'b0, ~previous[7:0]} + 9'd1;
+      neighbour_high_a <= result[15:8];
+      neighbour_high_b <= ~previous[15:8];
+      neighbour_first <= result_count == 4'd2;
+    end
+    if (neighbour_valid) begin
+      delta <= {neighbour_high_a + neighbour_high_b + 8'(neighbour_low[8]), neighbour_low[7:0]};
+      delta_first <= neighbour_first;
+    end
+  end
+
+  // Sum and extremes of the six differences. The last difference is taken
+  // in the cycle of the last slope term, so both resolve on finish.
+  always_ff @(posedge clk) begin
+    if (delta_valid) begin
+      logic [18:0] term;
+      logic [10:0] low;
+      term = 19'(delta);
+      low = 11'(delta_first ? 10'd0 : total_low) + 11'(term[9:0]);
+      total_low <= low[9:0];
+      total_carry <= low[10];
+      total_high <= (delta_first ? 9'd0 : total_high) + term[18:10] + 9'(!delta_first && total_carry);
+      if (delta_first || delta > delta_max)
+        delta_max <= delta;
+      if (delta_first || delta < delta_min)
+        delta_min <= delta;
+    end else if (finish[0]) begin
+      total_carry <= 1'b0;
+      total_high <= total_high + 9'(total_carry);
+    end
+  end
+
+  // spread = max - min in two halves, compared with a quarter turn and a
+  // sixteenth
+  always_ff @(posedge clk) begin
+    if (finish[0]) begin
+      spread_carry <= delta_max[7:0] >= delta_min[7:0];
+      spread_high_a <= {delta_max[15], delta_max[15:8]};
+      spread_high_b <= ~{delta_min[15], delta_min[15:8]};
+    end
+    if (finish[1]) begin
+      logic [8:0] high;
+      high = spread_high_a + spread_high_b + 9'(spread_carry);
+      incoherent <= |high[8:6];
+      scattered <= |high[8:4];
+    end
+  end
+
+  // bw = rnd(wsum * 85, 12) with 85 = 64 + 16 + 4 + 1; |wsum| <= 6 * 2**15
+  // keeps bw within 13 bits.
+  always_ff @(posedge clk) begin
+    if (finish[1]) begin
+      logic [SLOPE_W-1:0]   value;
+      logic [2*SLOPE_W-1:0] first;
+      logic [2*SLOPE_W-1:0] second;
+      value = SLOPE_W'(signed'({total_high, total_low}));
+      first = compress(value << 6, value << 4, value << 2);
+      second = compress(first[2*SLOPE_W-1:SLOPE_W], first[SLOPE_W-1:0], value);
+      mean_save <= second[2*SLOPE_W-2:SLOPE_W];
+      mean_carry <= second[SLOPE_W-2:0];
+    end
+    if (finish[2]) begin
+      logic [13:0] low;
+      low = 14'(mean_save[11:0]) + 14'(mean_carry[11:0]) + 14'd2048;
+      mean_carry_12 <= low[13:12];
+      mean_high_save <= mean_save[24:12];
+      mean_high_carry <= mean_carry[24:12];
+    end
+    if (finish[3])
+      mean_slope <= mean_high_save + mean_high_carry + 13'(mean_carry_12);
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (rst_dsp_n && enable && bin_valid) begin
@@ -404,6 +518,8 @@ module track_phase
         assert (bin_index[lane][7] == lane[1] && bin_index[lane][0] == lane[0])
           else $error("bin %0d on lane %0d", bin_index[lane], lane);
     end
+    assert (!(rst_dsp_n && finish[0] && (delta_valid || neighbour_valid)))
+      else $error("neighbour differences still running at the end of the slope sum");
   end
 `endif
 

@@ -19,14 +19,11 @@ module aisle_demod_tb;
   localparam logic [31:0] ACQ_THRESH_DEFAULT = {12'd0, ACQ_THRESH_RESET};
   localparam logic [31:0] GATE_CFG_DEFAULT = 32'h100;
 
-  // smp_ready is cleared from the reset synchronizer's output, which
-  // follows the pin two edges late, and leaves through a port register.
-  // The soft-bit outputs are cleared by the logic's own reset, one flop
-  // later, so sb_valid is judged from the fifth edge. With test_mode at 1
-  // the synchronizers pass the pins straight through, so a reset shows at
-  // every port from the second edge.
+  // smp_ready and sb_valid are cleared from the reset synchronizer's
+  // output, which follows the pin two edges late, and leave through a port
+  // register. With test_mode at 1 the synchronizers pass the pins straight
+  // through, so a reset shows at every port from the second edge.
   localparam int RESET_SEEN_EDGE = 4;
-  localparam int SOFT_BIT_RESET_SEEN_EDGE = 5;
   localparam int TEST_RESET_SEEN_EDGE = 2;
 
   typedef struct packed {
@@ -99,10 +96,6 @@ module aisle_demod_tb;
 
   function automatic int reset_seen_edge();
     return test_mode ? TEST_RESET_SEEN_EDGE : RESET_SEEN_EDGE;
-  endfunction
-
-  function automatic int soft_bit_reset_seen_edge();
-    return test_mode ? TEST_RESET_SEEN_EDGE : SOFT_BIT_RESET_SEEN_EDGE;
   endfunction
 
   // soft-bit range
@@ -336,6 +329,7 @@ module aisle_demod_tb;
   int bursts_taken = 0;
   int words_taken = 0;
   int fe_refused_run = 0;
+  int last_word_reset_edge = 0;
   realtime burst_first_time [MAX_BURSTS];
 
   function automatic bit sample_port_closed();
@@ -380,6 +374,7 @@ module aisle_demod_tb;
       drive_next = offered_index + 1;
       if (smp_last) begin
         bursts_taken++;
+        last_word_reset_edge = rst_fe_n ? 0 : fe_low_run;
         if (drive_stop_at_last)
           drive_enable = 1'b0;
       end
@@ -474,7 +469,7 @@ module aisle_demod_tb;
     word = {sb_last, sb_tag, sb_data};
 
     // port rules
-    if (sb_valid && dsp_low_run >= soft_bit_reset_seen_edge())
+    if (sb_valid && dsp_low_run >= reset_seen_edge())
       fail("sb_valid is 1 during a clk_dsp reset");
     if (hold_pending && rst_dsp_n && dsp_high_run > 4) begin
       if (!sb_valid)
@@ -486,7 +481,7 @@ module aisle_demod_tb;
       last_valid_time = $realtime;
 
     // word taken at this edge
-    if (dsp_low_run >= soft_bit_reset_seen_edge())
+    if (dsp_low_run >= reset_seen_edge())
       dsp_reset_acted = 1'b1;
     if (sb_valid && sb_ready && dsp_reset_acted) begin
       if (expect_index >= expect_count) begin
@@ -688,7 +683,7 @@ module aisle_demod_tb;
       ring_high_run = 0;
     end
 
-    if (ring_out_valid && (ring_low_run >= reset_seen_edge() || (rst_ring_n && ring_high_run <= 3)))
+    if (ring_out_valid && (ring_low_run >= reset_seen_edge() || (rst_ring_n && ring_high_run <= 2)))
       fail("ring output valid during a clk_ring reset");
 
     // The node may still send for three edges after the pin falls.
@@ -1138,13 +1133,133 @@ module aisle_demod_tb;
       fail("soft-bit output active in the idle window");
   endtask
 
+  // every region gate closed
+  task automatic wait_regions_closed();
+    logic [31:0] status_word;
+    int polls;
+    polls = 0;
+    do begin
+      wait_dsp_cycles(200);
+      ring_read(REG_STATUS, status_word);
+      polls++;
+    end while (status_word[5:1] != 5'd0 && polls < 100);
+    if (status_word[5:1] != 5'd0)
+      fail($sformatf("region gates still open between bursts: STATUS %h", status_word));
+  endtask
+
+  // acquisition with the host's procedure
+  // The acquire and timing cases hold each stream's samples as one
+  // waveform without smp_last, its bursts back to back and one more. Every
+  // round cuts the next burst of each stream that still has one. After
+  // every second round the bench waits for the engine, reads each stream's
+  // word and does what the host would: a stream at the timing clamp is
+  // moved by t_int and written back, and one whose timing pass found no
+  // timing is moved 16 samples later and cleared. A move later starts the
+  // stream's next bursts further into its waveform.
+  localparam int HOST_STREAMS = 16;
+  localparam int HOST_MOVE_NO_TIMING = 16;
+
+  task automatic host_step(input int stream, inout int offset);
+    logic [63:0] word;
+    int whole;
+    read_loop_state(stream, word);
+    if (!word[47])
+      return;
+    $display("host reads stream %0d as %h", stream, word);
+    if (word[63:62] == MODE_ACQUIRE) begin
+      whole = HOST_MOVE_NO_TIMING;
+      word = LS_CLEAR_WORD;
+    end else begin
+      whole = int'($signed(word[43:32])) >>> 8;
+      word[43:32] = word[43:32] - 12'(whole * 256);
+      word[47] = 1'b0;
+      word[15:0] = word[15:0] + 16'(whole * int'($signed(word[31:16])));
+    end
+    write_loop_state(stream, word);
+    offset += whole;
+  endtask
+
+  task automatic run_host_case(input case_t source);
+    int tags [HOST_STREAMS];
+    int bases [HOST_STREAMS];
+    int counts [HOST_STREAMS];
+    int offsets [HOST_STREAMS];
+    int streams;
+    int rounds;
+    int scratch;
+    int first;
+    case_t round_bursts;
+
+    // one waveform a stream
+    streams = 0;
+    for (int index = 0; index < source.burst_count; index++)
+      if (index == 0 || burst_mem[source.burst_base + index][38:32] != burst_mem[source.burst_base + index - 1][38:32]) begin
+        if (streams == HOST_STREAMS) begin
+          fail("the case holds more streams than the bench follows");
+          return;
+        end
+        tags[streams] = int'(burst_mem[source.burst_base + index][38:32]);
+        bases[streams] = index;
+        offsets[streams] = 0;
+        streams++;
+      end
+    rounds = 0;
+    for (int stream = 0; stream < streams; stream++) begin
+      counts[stream] = ((stream + 1 < streams ? bases[stream + 1] : source.burst_count) - bases[stream]) / BURST_LEN - 1;
+      if (counts[stream] > rounds)
+        rounds = counts[stream];
+    end
+
+    run_script(source.ring_base, source.ring_count);
+    start_receiver(source);
+    scratch = burst_fill;
+    for (int round = 0; round < rounds; round++) begin
+      burst_fill = scratch;
+      round_bursts = '0;
+      round_bursts.burst_base = burst_fill;
+      for (int stream = 0; stream < streams; stream++) begin
+        if (round >= counts[stream])
+          continue;
+        first = bases[stream] + round * BURST_LEN + offsets[stream];
+        if (offsets[stream] < -round * BURST_LEN || offsets[stream] > BURST_LEN) begin
+          fail($sformatf("stream %0d moved %0d samples, outside its waveform", tags[stream], offsets[stream]));
+          return;
+        end
+        for (int index = 0; index < BURST_LEN; index++) begin
+          burst_mem[burst_fill] = {index == BURST_LEN - 1, 7'(tags[stream]), burst_mem[source.burst_base + first + index][31:0]};
+          burst_fill++;
+        end
+      end
+      round_bursts.burst_count = burst_fill - round_bursts.burst_base;
+      start_driver(round_bursts);
+      wait_driver_done();
+      if (round % 2 == 1) begin
+        wait_regions_closed();
+        for (int stream = 0; stream < streams; stream++)
+          if (round < counts[stream] - 1)
+            host_step(tags[stream], offsets[stream]);
+      end
+    end
+    for (int stream = 0; stream < streams; stream++)
+      if (offsets[stream] != 0)
+        $display("stream %0d moved %0d samples by the host", tags[stream], offsets[stream]);
+    wait_all_expected();
+    settle();
+    run_script(source.final_base, source.final_count);
+  endtask
+
   task automatic test_scan();
     case_t scan;
+    case_t acquire;
     load_case("scan", scan);
-    arm_watchdog(case_time(scan) * 2.0);
+    load_case("acquire", acquire);
+    arm_watchdog(case_time(scan) * 2.0 + case_time(acquire));
     reset_all();
     run_case(scan);
     print_scan_figure(scan);
+
+    pulse_dsp_reset();
+    run_host_case(acquire);
   endtask
 
   // A setting is changed and restored while a burst is 100 words in, so
@@ -1201,6 +1316,46 @@ module aisle_demod_tb;
     arm_watchdog(case_time(source));
     reset_all();
     run_case(source);
+  endtask
+
+  // bursts one at a time
+  // Each burst of the discard case is sent alone once every region gate has
+  // closed, and in every second pair of bursts 3,000 clk_fe cycles later
+  // still, so that a discarded burst is followed by an idle engine.
+  localparam int GAP_FE_CYCLES = 3000;
+
+  task automatic run_case_alone_bursts(input case_t source);
+    run_script(source.ring_base, source.ring_count);
+    start_receiver(source);
+    start_driver(source);
+    for (int burst = 0; burst < burst_total(source); burst++) begin
+      if (burst > 0) begin
+        @(negedge clk_fe);
+        resume_driver(burst_start(source, burst));
+      end
+      drive_stop_at_last = 1'b1;
+      wait_driver_done();
+      wait_regions_closed();
+      if ((burst / 2) % 2 == 1)
+        repeat (GAP_FE_CYCLES)
+          @(posedge clk_fe);
+    end
+    wait_all_expected();
+    settle();
+    run_script(source.final_base, source.final_count);
+    ring_check(REG_CNT_TLIM, 32'd0);
+  endtask
+
+  task automatic test_malformed();
+    case_t source;
+    case_t discard;
+    load_case("malformed", source);
+    load_case("discard", discard);
+    arm_watchdog(case_time(source) + case_time(discard) + 200000.0);
+    reset_all();
+    run_case(source);
+    pulse_dsp_reset();
+    run_case_alone_bursts(discard);
   endtask
 
   // timing clamp
@@ -1276,6 +1431,7 @@ module aisle_demod_tb;
     case_t source;
     case_t moved;
     case_t limits;
+    case_t found;
     logic [63:0] word;
     logic [31:0] count;
     int frequency;
@@ -1283,7 +1439,8 @@ module aisle_demod_tb;
 
     load_case("sync", source);
     load_case("limits", limits);
-    arm_watchdog(case_time(source) + case_time(limits) + 40000.0);
+    load_case("timing", found);
+    arm_watchdog(case_time(source) + case_time(limits) + case_time(found) + 40000.0);
     reset_all();
     run_case(source);
 
@@ -1322,6 +1479,10 @@ module aisle_demod_tb;
     // arithmetic limits, from reset values
     pulse_dsp_reset();
     run_case(limits, 1'b0);
+
+    // symbol timing found by acquisition
+    pulse_dsp_reset();
+    run_host_case(found);
   endtask
 
   // gate patterns
@@ -1507,15 +1668,76 @@ module aisle_demod_tb;
       fail("smp_ready stayed 0 after a clk_fe reset");
   endtask
 
+  // clk_fe cuts at the last word of a tracked burst
+  // The second burst of the reset_cut case is cut so that its last word is
+  // taken on the first, second or third clk_fe edge after rst_fe_n falls.
+  // Each time the burst must be dropped, with no symbol and the counter and
+  // loop state unchanged. It is then sent whole and must match the model.
+  localparam int LAST_WORD_CUTS = 3;
+  localparam int LAST_WORD_RESET_EDGES = 6;
+
+  task automatic cuts_at_last_word(input case_t source);
+    logic [63:0] word;
+    logic [31:0] accepted;
+    int stream;
+    int second;
+    int symbols_before;
+    run_script(source.ring_base, source.ring_count);
+    start_receiver(source);
+    start_driver(source);
+    drive_stop_at_last = 1'b1;
+    wait_driver_done();
+    settle();
+    if (symbols_received != 1)
+      fail($sformatf("%0d symbols after the first burst of reset_cut, expected 1", symbols_received));
+    second = burst_start(source, 1);
+    stream = int'(burst_mem[source.burst_base + second][38:32]);
+    read_loop_state(stream, word);
+    ring_read(REG_CNT_ACCEPTED, accepted);
+
+    for (int reset_edge = 1; reset_edge <= LAST_WORD_CUTS; reset_edge++) begin
+      symbols_before = symbols_received;
+      @(negedge clk_fe);
+      resume_driver(second);
+      drive_stop_at_last = 1'b1;
+      wait (drive_next >= second + BURST_LEN - reset_edge);
+      #(0.3 + random_below(2100) / 1000.0);
+      rst_fe_n = 1'b0;
+      last_word_reset_edge = -1;
+      repeat (LAST_WORD_RESET_EDGES)
+        @(posedge clk_fe);
+      drive_enable = 1'b0;
+      if (last_word_reset_edge != reset_edge)
+        fail($sformatf("the last word of the cut burst was not taken on clk_fe edge %0d of the reset", reset_edge));
+      release_fe_reset();
+      wait_sample_port_open();
+      settle();
+      if (symbols_received != symbols_before)
+        fail($sformatf("a burst whose last word was taken on clk_fe edge %0d of a reset gave a symbol", reset_edge));
+      ring_check(REG_CNT_ACCEPTED, accepted);
+      check_loop_state(stream, word);
+    end
+
+    @(negedge clk_fe);
+    resume_driver(second);
+    drive_stop_at_last = 1'b1;
+    wait_all_expected();
+    wait_driver_done();
+    settle();
+    run_script(source.final_base, source.final_count);
+  endtask
+
   task automatic test_reset_fe();
     case_t pre;
     case_t post;
     case_t cut_burst;
+    case_t last_cut;
     logic [31:0] accepted;
     int resume_burst;
     load_case("reset_pre", pre);
     load_case("reset_post", post);
-    arm_watchdog(case_time(pre) + 2.0 * case_time(post) + 40000.0);
+    load_case("reset_cut", last_cut);
+    arm_watchdog(case_time(pre) + 2.0 * case_time(post) + 4.0 * case_time(last_cut) + 40000.0);
     reset_all();
     run_script(pre.ring_base, pre.ring_count);
     start_receiver(pre);
@@ -1555,6 +1777,7 @@ module aisle_demod_tb;
     wait_dsp_cycles(300);
     ring_check(REG_CNT_ACCEPTED, accepted);
     check_loop_state(CUT_STREAM, CUT_STREAM_WORD);
+    cuts_at_last_word(last_cut);
 
     // prepare the second case while clk_fe is in reset
     rst_fe_n = 1'b0;
@@ -1599,12 +1822,23 @@ module aisle_demod_tb;
     start_receiver(pre);
     start_driver(pre);
 
-    // clk_dsp reset mid-burst with a ring write in flight
+    // clk_dsp reset mid-burst with a ring write in flight. The output is
+    // held once two symbols have left, so that the third waits on the port.
+    // sb_ready rises after the first edge of the reset, so that the output
+    // register and the skid buffer still offer words up to the fourth.
+    wait (expect_index >= 2 * WORDS_PER_SYMBOL);
+    ready_hold = 1'b1;
     cut_in_mid_burst(pre);
     ring_send(OP_WRITE, REG_LOOP_GAIN, 32'h517, seq);
     #(0.2 + random_below(300) / 100.0);
+    if (!sb_valid)
+      fail("no soft-bit word waiting on the port when the clk_dsp reset falls");
     rst_dsp_n = 1'b0;
     drive_stop_at_last = 1'b1;
+    @(posedge clk_dsp);
+    #0.1;
+    ready_hold = 1'b0;
+    sb_ready = 1'b1;
     tail_stream = int'(smp_tag);
     $display("clk_dsp reset at %0.3f ns, %0d bursts sent, %0d soft-bit words received",
              $realtime, bursts_taken, expect_index);
@@ -1669,13 +1903,22 @@ module aisle_demod_tb;
 
   // clk_ring reset with the request seq in progress; it must be abandoned
   // without a response unless it was answered before the reset acted.
-  task automatic ring_reset_in_access(input logic [7:0] seq, input bit may_finish);
+  // The pin rises between two edges, and the packet that follows is driven
+  // on the falling edge, so the node captures its header at the first edge
+  // after the release.
+  localparam logic [31:0] NODE_3_HEADER = {4'd3, OP_WRITE, 8'hC3, 4'd0, 12'h0A5};
+  localparam logic [31:0] NODE_3_DATA = 32'h3C3C_5A5A;
+
+  task automatic ring_reset_in_access(input logic [7:0] seq, input bit may_finish, input bit foreign_first);
     logic [3:0] status;
     logic [31:0] data;
     int abandoned_before;
+    int forwards_before;
     abandoned_before = abandoned_requests;
     rst_ring_n = 1'b0;
     #(40.0 + random_below(3000) / 100.0);
+    @(posedge clk_ring);
+    #(0.3 + random_below(400) / 100.0);
     rst_ring_n = 1'b1;
     if (response_seen[seq] && !may_finish)
       fail("a ring access waiting in clk_dsp was answered across a clk_ring reset");
@@ -1685,8 +1928,17 @@ module aisle_demod_tb;
     if (response_seen[seq])
       $display("the ring write finished before the clk_ring reset took effect");
 
-    // a request in the first cycle after the reset
-    @(posedge clk_ring);
+    // a packet for node 3 in the first cycle after the reset
+    if (foreign_first) begin
+      forwards_before = forwards_checked;
+      ring_put(NODE_3_HEADER, NODE_3_DATA);
+      repeat (FORWARD_DELAY_MAX)
+        @(posedge clk_ring);
+      if (forwards_checked != forwards_before + 1)
+        fail("packet for node 3 in the first cycle after a clk_ring reset was not forwarded");
+    end
+
+    // a request in the first cycle after the reset, or just after the packet
     ring_access(OP_READ, REG_ID, 32'd0, status, data);
     if (status != ST_RESET && !(status == ST_DONE && data == ID_VALUE))
       fail($sformatf("ring read of ID just after a clk_ring reset answered status %0d data %h", status, data));
@@ -1722,7 +1974,7 @@ module aisle_demod_tb;
     ring_send(OP_WRITE, REG_GATE_CFG, 32'h11F, seq);
     #(0.2 + random_below(150) / 100.0);
     $display("clk_ring reset at %0.3f ns, soft-bit word %0d", $realtime, expect_index);
-    ring_reset_in_access(seq, 1'b1);
+    ring_reset_in_access(seq, 1'b1, 1'b0);
 
     // settings kept
     for (int index = 0; index < 5; index++) begin
@@ -1746,7 +1998,7 @@ module aisle_demod_tb;
     repeat (8)
       @(posedge clk_ring);
     $display("clk_ring reset at %0.3f ns with a loop-state write to stream %0d waiting", $realtime, stream);
-    ring_reset_in_access(seq, 1'b0);
+    ring_reset_in_access(seq, 1'b0, 1'b1);
     ring_check(REG_LS_DATA_LO, word[31:0]);
     ring_check(REG_LS_DATA_HI, word[63:32]);
 
@@ -2056,7 +2308,7 @@ module aisle_demod_tb;
       "scan": test_scan();
       "backpressure": test_backpressure();
       "tags": test_plain("tags");
-      "malformed": test_plain("malformed");
+      "malformed": test_malformed();
       "sync": test_sync();
       "busy": test_plain("busy");
       "gates": test_gates();

@@ -13,7 +13,7 @@ module tb_acq_track;
   // vectors
   logic [112:0] headers [MAX_PASSES + 1];
   logic [159:0] bin_lines [MAX_PASSES * 64 + 1];
-  logic [106:0] expects [MAX_PASSES + 1];
+  logic [121:0] expects [MAX_PASSES + 1];
   int           pass_count;
 
   // unit ports
@@ -97,6 +97,9 @@ module tb_acq_track;
   logic [TAG_W-1:0] last_wb_tag;
   logic [15:0] seen_phase;
   logic [10:0] seen_slope;
+  logic [12:0] seen_mean_slope;
+  logic        seen_incoherent;
+  logic        seen_scattered;
   logic [23:0] seen_go;
   int wb_cycle;
   int last_bin_cycle;
@@ -139,6 +142,9 @@ module tb_acq_track;
     if (dut.u_phase.done) begin
       seen_phase <= dut.u_phase.phase;
       seen_slope <= dut.u_phase.slope;
+      seen_mean_slope <= dut.u_phase.mean_slope;
+      seen_incoherent <= dut.u_phase.incoherent;
+      seen_scattered <= dut.u_phase.scattered;
     end
   end
 
@@ -239,7 +245,7 @@ module tb_acq_track;
 
   // expected results of a pass
   task automatic run_pass(input int pass);
-    logic [106:0] expect_line;
+    logic [121:0] expect_line;
     logic [63:0]  word;
     logic [TAG_W-1:0] tag;
     logic [39:0]  settings;
@@ -289,6 +295,13 @@ module tb_acq_track;
       if (16'(signed'(seen_slope)) !== expect_line[105:90])
         fail($sformatf("pass %0d: b = %0d, expected %0d", pass, $signed(seen_slope),
                        $signed(expect_line[105:90])));
+      if (seen_mean_slope !== expect_line[119:107])
+        fail($sformatf("pass %0d: bw = %0d, expected %0d", pass, $signed(seen_mean_slope),
+                       $signed(expect_line[119:107])));
+      if (seen_incoherent !== expect_line[120])
+        fail($sformatf("pass %0d: incoherent %0d, expected %0d", pass, seen_incoherent, expect_line[120]));
+      if (seen_scattered !== expect_line[121])
+        fail($sformatf("pass %0d: scattered %0d, expected %0d", pass, seen_scattered, expect_line[121]));
     end
     if (expect_line[64]) begin
       front_read(tag, word);

@@ -12,6 +12,10 @@ CORDIC_ANGLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 MODE_ACQUIRE = 1
 MODE_TRACK = 2
 LS_CLEAR_WORD = MODE_ACQUIRE << 62
+LS_NO_TIMING_WORD = LS_CLEAR_WORD | 1 << 47
+ACQ_PHASE = 1
+ACQ_TIMING = 2
+ACQ_CHECK = 3
 T_MIN = -1536
 T_MAX = 1535
 
@@ -68,6 +72,8 @@ def unpack(word):
         "cnt": (word >> 56) & 7,
         "hist": (word >> 48) & 0xFF,
         "tlim": (word >> 47) & 1,
+        "acq": (word >> 45) & 3,
+        "strike": (word >> 44) & 1,
         "t": signed(word >> 32, 12),
         "f": signed(word >> 16, 16),
         "theta": word & 0xFFFF,
@@ -82,6 +88,8 @@ def pack(fields):
     word |= fields["cnt"] << 56
     word |= fields["hist"] << 48
     word |= fields["tlim"] << 47
+    word |= fields["acq"] << 45
+    word |= fields["strike"] << 44
     word |= (fields["t"] & 0xFFF) << 32
     word |= (fields["f"] & 0xFFFF) << 16
     word |= fields["theta"] & 0xFFFF
@@ -108,9 +116,11 @@ def acquire(trial_bins, thresh, word):
             if best is None or energy > best[0]:
                 best = (energy, q, m)
     energy, q, m = best
-    if energy >= thresh:
+    # a stream left without timing is held until the host clears its word
+    if energy >= thresh and not unpack(word)["tlim"]:
         fields = unpack(0)
         fields["mode"] = MODE_TRACK
+        fields["acq"] = ACQ_TIMING
         fields["f"] = (4 * m + q) * 64
         return pack(fields), True, table
     return word, False, table
@@ -127,16 +137,54 @@ def track(word, kp, ki, kt, bins):
     s_i = sum(v[0] for v in rotated)
     s_q = sum(v[1] for v in rotated)
     a = cordic(s_i, s_q)
-    phi = [signed(cordic(*rotated[r]) - a, 16) for r in range(8)]
+    phases = [cordic(*rotated[r]) for r in range(8)]
+    phi = [signed(phases[r] - a, 16) for r in range(8)]
     bsum = sum(REF_FREQ[r] * phi[r] for r in range(8))
     b = sat(rnd(bsum * 249, 22), 16)
 
+    # neighbour differences on one side, for the timing pass and the alias check
+    delta = [signed(phases[r + 1] - phases[r], 16) for r in (0, 1, 2, 4, 5, 6)]
+    wsum = sum(delta)
+    spread = max(delta) - min(delta)
+    bw = rnd(wsum * 85, 12)
+    timing_pass = ls["acq"] == ACQ_TIMING
+    phase_pass = ls["acq"] == ACQ_PHASE
+    checking = ls["acq"] in (ACQ_PHASE, ACQ_CHECK)
+    high = spread >= 4096
+    fit = {"a": a, "b": b & 0xFFFF, "bw": bw & 0x1FFF, "incoherent": int(spread >= 16384),
+           "scattered": int(high), "wsum": wsum, "spread": spread, "dbit": dbit}
+
+    # no timing: a quarter turn in the timing pass, or a second high spread before sync
+    if (timing_pass and spread >= 16384) or (checking and high and ls["strike"] and not ls["sync"]):
+        return dict(fit, word=LS_NO_TIMING_WORD, emit=False, cnt=0, est_valid=ls["est_valid"],
+                    var_valid=ls["var_valid"], clamp=True, lost=True)
+
     a_signed = signed(a, 16)
-    theta = (ls["theta"] + 270 * ls["f"] + (a_signed >> kp)) & 0xFFFF
-    f = sat(ls["f"] + (a_signed >> ki), 16)
-    t = ls["t"] - (b >> kt)
+    if timing_pass:
+        theta = (ls["theta"] + 270 * ls["f"]) & 0xFFFF
+        f = ls["f"]
+        t = ls["t"] - bw
+    elif phase_pass:
+        theta = (ls["theta"] + 270 * ls["f"] + a_signed) & 0xFFFF
+        f = ls["f"]
+        t = ls["t"] - (b >> kt)
+    else:
+        theta = (ls["theta"] + 270 * ls["f"] + (a_signed >> kp)) & 0xFFFF
+        f = sat(ls["f"] + (a_signed >> ki), 16)
+        t = ls["t"] - (b >> kt)
     clamp = t < T_MIN or t > T_MAX
     t = min(max(t, T_MIN), T_MAX)
+
+    if timing_pass:
+        new = dict(ls)
+        new["theta"] = theta
+        new["t"] = t
+        new["tlim"] = ls["tlim"] | int(clamp)
+        new["acq"] = ACQ_TIMING if clamp else ACQ_PHASE
+        new["strike"] = 0
+        new["cnt"] = (ls["cnt"] + ls["sync"]) % 8
+        return dict(fit, word=pack(new), emit=False, cnt=0, est_valid=ls["est_valid"],
+                    var_valid=ls["var_valid"], clamp=clamp, lost=False)
 
     hist = ((ls["hist"] << 1) | (dbit < 0)) & 0xFF
     if ls["sync"]:
@@ -154,21 +202,15 @@ def track(word, kp, ki, kt, bins):
     new["tlim"] = ls["tlim"] | int(clamp)
     new["hist"] = hist
     new["sync"] = int(emit)
+    if checking:
+        new["acq"] = 0 if emit else ACQ_CHECK
+        new["strike"] = 0 if emit else ls["strike"] | int(high)
     if emit:
         new["cnt"] = (c + 1) % 8
         new["est_valid"] = 1
         new["var_valid"] = ls["var_valid"] | ls["est_valid"]
-    return {
-        "word": pack(new),
-        "a": a,
-        "b": b & 0xFFFF,
-        "dbit": dbit,
-        "emit": emit,
-        "cnt": c if emit else 0,
-        "est_valid": ls["est_valid"],
-        "var_valid": ls["var_valid"],
-        "clamp": clamp,
-    }
+    return dict(fit, word=pack(new), emit=emit, cnt=c if emit else 0, est_valid=ls["est_valid"],
+                var_valid=ls["var_valid"], clamp=clamp, lost=False)
 
 
 # test vectors
@@ -205,11 +247,11 @@ class Vectors:
                     handle.write(f"{entry:0{digits}x}\n")
         dump("headers.hex", self.headers, 29)
         dump("bins.hex", self.bins, 40)
-        dump("expect.hex", self.expects, 27)
+        dump("expect.hex", self.expects, 31)
 
 
 def expect_word(word=0, write=False, go=False, emit=False, cnt=0, est_valid=0, var_valid=0,
-                found=False, clamp=False, a=0, b=0, check_phase=False):
+                found=False, clamp=False, a=0, b=0, check_phase=False, bw=0, incoherent=0, scattered=0):
     value = word
     value |= int(write) << 64
     value |= int(go) << 65
@@ -222,6 +264,9 @@ def expect_word(word=0, write=False, go=False, emit=False, cnt=0, est_valid=0, v
     value |= a << 74
     value |= b << 90
     value |= int(check_phase) << 106
+    value |= bw << 107
+    value |= incoherent << 120
+    value |= scattered << 121
     return value
 
 
@@ -258,6 +303,39 @@ def slope_bins(rng, sign):
     return bins
 
 
+def spread_bins(rng, target):
+    """Clean reference bins whose neighbour differences spread by exactly target."""
+    while True:
+        offset = rng.randint(-20000, 20000)
+        slope = rng.uniform(-200, 200)
+        bins = reference_bins(rng, 20000, offset, slope, 1, 0)
+        for step in range(-160, 160):
+            angle = 2 * math.pi * (offset + slope * REF_FREQ[0] - target - step / 4) / 65536
+            gain = 20000 * ref_sign(0)
+            bins[REF_FREQ[0] % 256] = (clip(gain * math.cos(angle)), clip(gain * math.sin(angle)))
+            if track(MODE_TRACK << 62, 0, 0, 0, bins)["spread"] == target:
+                return bins
+
+
+def tie_bins(rng, sign):
+    """Clean reference bins whose bw is a rounding tie, wsum * 85 = 2048 modulo 4096."""
+    while True:
+        bins = reference_bins(rng, 20000, rng.randint(-20000, 20000), sign * rng.uniform(1, 3000), 1, 0)
+        result = track(MODE_TRACK << 62, 0, 0, 0, bins)
+        if result["spread"] < 16384 and result["wsum"] * 85 % 4096 == 2048:
+            return bins
+
+
+def history_for(rng, bit_negative, match):
+    """A hist that the next training bit turns into a match, or one that no next bit can."""
+    patterns = [w for c in range(8) for w in (train_window(c), train_window(c) ^ 0xFF)]
+    if match:
+        choices = [h for h in range(256) if ((h << 1) | bit_negative) & 0xFF in patterns]
+    else:
+        choices = [h for h in range(256) if all(((h << 1) | bit) & 0xFF not in patterns for bit in (0, 1))]
+    return rng.choice(choices)
+
+
 def add_acquisition(vectors, rng, tag, word, thresh, energy_at, level, tie=False, full_scale=False):
     settings = settings_value(2, 6, 2, 2, 3, thresh)
     trial_bins = []
@@ -289,7 +367,8 @@ def add_tracking(vectors, rng, tag, word, gains, bins, check_phase=True):
     result = track(word, kp, ki, kt, bins)
     expect = expect_word(result["word"], write=True, go=True, emit=result["emit"], cnt=result["cnt"],
                          est_valid=result["est_valid"], var_valid=result["var_valid"],
-                         clamp=result["clamp"], a=result["a"], b=result["b"], check_phase=check_phase)
+                         clamp=result["clamp"], a=result["a"], b=result["b"], check_phase=check_phase,
+                         bw=result["bw"], incoherent=result["incoherent"], scattered=result["scattered"])
     vectors.add_pass(tag, word, settings, 0, bins, expect)
     return result
 
@@ -381,6 +460,136 @@ def build(rng):
         fields["t"] = t
         result = add_tracking(vectors, rng, tag, pack(fields), (0, 8, 0), slope_bins(rng, sign))
         assert signed(result["b"], 16) * sign > 500, result["b"]
+
+    # timing passes: slopes up to a half turn between neighbours, t anywhere, and noise alone
+    for tag in list(range(57, 64)) * 4:
+        fields = unpack(rng.getrandbits(64))
+        fields["mode"] = MODE_TRACK
+        fields["acq"] = ACQ_TIMING
+        fields["t"] = rng.randint(-1536, 1535)
+        slope = rng.uniform(-4000, 4000) if tag % 3 else rng.uniform(-200, 200)
+        if tag == 63:
+            bins = noise_bins(rng, rng.choice([300, 32767]))
+        else:
+            bins = reference_bins(rng, rng.randint(3000, 20000), rng.randint(-30000, 30000), slope,
+                                  rng.choice([-1, 1]), 200)
+        gains = (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
+        add_tracking(vectors, rng, tag, pack(fields), gains, bins)
+
+    # spread on either side of a quarter turn (CORDIC phases share one parity, so spreads are even), and
+    # every difference a half turn
+    for tag, target in [(16, 16382), (17, 16384), (18, 16382), (19, 16384)]:
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["acq"] = ACQ_TIMING
+        fields["strike"] = 1
+        fields["theta"] = rng.randint(0, 0xFFFF)
+        fields["f"] = rng.randint(-2048, 2047)
+        result = add_tracking(vectors, rng, tag, pack(fields), (2, 6, 2), spread_bins(rng, target))
+        assert result["incoherent"] == (target >= 16384), result
+        assert result["lost"] or unpack(result["word"])["strike"] == 0, result
+    for tag, sign in [(18, 1), (19, -1)]:
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["acq"] = ACQ_TIMING
+        add_tracking(vectors, rng, tag, pack(fields), (2, 6, 2), tie_bins(rng, sign))
+    for tag, sign in [(0, 1), (1, -1)]:
+        bins = noise_bins(rng, 0)
+        for r, k in enumerate(REF_FREQ):
+            bins[k % 256] = (sign * 30000 * ref_sign(r) * (-1) ** r, 0)
+        fields = unpack(0)
+        fields["mode"] = MODE_TRACK
+        fields["acq"] = ACQ_TIMING
+        fields["strike"] = 1
+        fields["t"] = -1536 if sign > 0 else 1535
+        result = add_tracking(vectors, rng, tag, pack(fields), (2, 6, 2), bins)
+        assert result["clamp"] and unpack(result["word"])["acq"] == ACQ_TIMING, result
+        assert unpack(result["word"])["strike"] == 0, result
+
+    # phase and check passes from random words
+    for tag in list(range(57, 64)) * 2:
+        fields = unpack(rng.getrandbits(64))
+        fields["mode"] = MODE_TRACK
+        fields["acq"] = rng.choice([ACQ_PHASE, ACQ_CHECK])
+        bins = reference_bins(rng, rng.randint(3000, 20000), rng.randint(-32768, 32767), rng.uniform(-60, 60),
+                              rng.choice([-1, 1]), 200)
+        gains = (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
+        add_tracking(vectors, rng, tag, pack(fields), gains, bins)
+
+    # the alias check on either side of a sixteenth of a turn, with and without a strike, on passes that
+    # match the training word and passes that cannot, before and after sync
+    checks = [(ACQ_PHASE, strike, target, False, 0) for strike in (0, 1) for target in (4094, 4096)]
+    checks += [(ACQ_CHECK, strike, target, False, 0) for strike in (0, 1) for target in (4094, 4096)]
+    checks += [(acq, strike, target, True, 0) for acq in (ACQ_PHASE, ACQ_CHECK) for strike in (0, 1)
+               for target in (4094, 4096)]
+    checks += [(ACQ_PHASE, 1, 4096, False, 1), (ACQ_CHECK, 1, 4096, False, 1), (ACQ_CHECK, 1, 4096, True, 1)]
+    for number, (acq, strike, target, match, sync) in enumerate(checks):
+        tag = 20 + number
+        fields = unpack(rng.getrandbits(64))
+        fields["mode"] = MODE_TRACK
+        fields["acq"] = acq
+        fields["strike"] = strike
+        fields["sync"] = sync
+        bins = spread_bins(rng, target)
+        fields["hist"] = history_for(rng, int(track(pack(fields), 0, 0, 0, bins)["dbit"] < 0), match)
+        gains = (rng.randint(0, 6), rng.randint(2, 10), rng.randint(0, 4))
+        result = add_tracking(vectors, rng, tag, pack(fields), gains, bins)
+        new = unpack(result["word"])
+        high = target >= 4096
+        assert result["scattered"] == high, result
+        if high and strike and not sync:
+            assert result["lost"] and result["clamp"] and not result["emit"] and result["word"] == LS_NO_TIMING_WORD
+        else:
+            assert not result["lost"] and result["emit"] == (match or bool(sync)), (checks[number], result)
+            assert new["acq"] == (0 if result["emit"] else ACQ_CHECK), (checks[number], new)
+            assert new["strike"] == (0 if result["emit"] else strike | high), (checks[number], new)
+
+    # a stream left without timing is not found again, whatever its energy
+    for tag in (61, 62):
+        word, found = add_acquisition(vectors, rng, tag, LS_NO_TIMING_WORD | rng.getrandbits(47), 0x2000,
+                                      (rng.randint(0, 3), rng.randint(-4, 3)), 9000)
+        assert not found
+
+    # found, then the timing pass, the phase pass and check passes up to sync
+    for tag in (2, 16, 17):
+        word, found = add_acquisition(vectors, rng, tag, LS_CLEAR_WORD, 0x2000, (rng.randint(0, 3), rng.randint(-4, 3)),
+                                      9000)
+        assert found and unpack(word)["acq"] == ACQ_TIMING
+        start = rng.randint(0, 7)
+        for symbol in range(12):
+            acq = unpack(word)["acq"]
+            c = (start + symbol) % 8
+            bit = -1 if (TRAIN >> c) & 1 else 1
+            bins = reference_bins(rng, rng.randint(3000, 20000), rng.randint(-3000, 3000), rng.uniform(-300, 300),
+                                  bit, 100)
+            result = add_tracking(vectors, rng, tag, word, (2, 6, 2), bins)
+            word = result["word"]
+            following = {ACQ_TIMING: (ACQ_TIMING, ACQ_PHASE), ACQ_PHASE: (0, ACQ_CHECK), ACQ_CHECK: (0, ACQ_CHECK),
+                         0: (0,)}[acq]
+            assert not result["lost"] and unpack(word)["acq"] in following, (acq, unpack(word))
+        ls = unpack(word)
+        assert ls["sync"] and ls["acq"] == 0 and ls["strike"] == 0, ls
+
+    # found, a high spread in the phase pass and again in the next check pass: no timing, and the stream
+    # is not found again
+    for tag in (18, 19):
+        word, found = add_acquisition(vectors, rng, tag, LS_CLEAR_WORD, 0x2000, (rng.randint(0, 3), rng.randint(-4, 3)),
+                                      9000)
+        assert found
+        bins = reference_bins(rng, 15000, rng.randint(-3000, 3000), rng.uniform(-100, 100), 1, 0)
+        word = add_tracking(vectors, rng, tag, word, (2, 6, 2), bins)["word"]
+        assert unpack(word)["acq"] == ACQ_PHASE
+        for acq in (ACQ_PHASE, ACQ_CHECK):
+            if tag == 19 and acq == ACQ_CHECK:
+                # a low spread between the two keeps the strike
+                result = add_tracking(vectors, rng, tag, word, (2, 6, 2), spread_bins(rng, 4094))
+                word = result["word"]
+                assert unpack(word)["acq"] == ACQ_CHECK and unpack(word)["strike"] == 1, unpack(word)
+            result = add_tracking(vectors, rng, tag, word, (2, 6, 2), spread_bins(rng, 4096))
+            word = result["word"]
+        assert result["lost"] and word == LS_NO_TIMING_WORD, result
+        word, found = add_acquisition(vectors, rng, tag, word, 0x2000, (rng.randint(0, 3), rng.randint(-4, 3)), 9000)
+        assert not found and word == LS_NO_TIMING_WORD
 
     # extremes: full-scale bins, all-zero bins, random words
     extreme = [(-32768, -32768)] * 256
