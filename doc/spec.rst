@@ -223,7 +223,7 @@ Interpolator
 
 The loop-state timing ``t`` is a signed 12-bit value in units of 1/256
 sample, ``t_int = t >>> 8`` (range -6 to 5) and ``mu = t & 255``. The
-symbol window starts at ``w0 = 7 + t_int``. Output sample ``i`` (0..255)
+host writes ``t`` only within -1536..1535. The symbol window starts at ``w0 = 7 + t_int``. Output sample ``i`` (0..255)
 is the piecewise-parabolic Farrow interpolation (alpha = 1/2) at
 ``n = w0 + i`` and fraction ``mu``, done separately on I and Q:
 
@@ -732,6 +732,12 @@ of the group ``8w..8w+7`` is written back as:
 
 The LLRs of a data subcarrier use ``U_d = var_valid ? V_d : E`` (the
 stored value before this symbol, or the new group value).
+
+The variances start from the second emitted symbol's estimate error, and
+each moves by ``2**-VAR_SHIFT`` of its error once every eight symbols, when
+its group's training subcarrier comes round. They therefore settle with a
+time constant of about ``8 * 2**VAR_SHIFT`` symbols after sync (64 at the
+reset value), and until then the LLRs are smaller than in steady state.
 
 Soft bits
 ~~~~~~~~~

@@ -200,11 +200,13 @@ class Case:
             phase = [abs(entry["a"]) for entry in last.values()]
             timing = []
             for tag, entry in last.items():
+                if getattr(self.streams[tag], "moved", False):
+                    continue
                 k = entry["index"] + 1
                 target = (self.streams[tag].symbol_start(k) - k * demod.BURST_LEN - 7) * 256
                 timing.append(abs(entry["after"].t - target))
             line += (f", last pass of each stream |a| {np.mean(phase):.0f} mean {max(phase)} largest,"
-                     f" timing error {max(timing):.0f}/256 sample largest")
+                     f" timing error {max(timing, default=0):.0f}/256 sample largest")
         return line
 
 
@@ -608,8 +610,13 @@ been sent. The final checks read every loop-state word and the counters.""")
 # a stream whose timing pass found no timing has them moved 16 samples later
 # and its word cleared. The bench does the same from the words it reads.
 HOST_MOVE_NO_TIMING = 16
-ACQUIRE_BURSTS = 12
-ACQUIRE_FAR_BURSTS = 24
+
+# bursts a stream in the acquire and timing cases
+# Forty leave every near stream 20 symbols past the errors of its first
+# estimates, and the far stream needs about 14 host moves before its first
+# good symbol.
+ACQUIRE_BURSTS = 40
+ACQUIRE_FAR_BURSTS = 150
 
 # Generator seeds of streams 2 to 7 of the acquire case, found by a search in
 # which release 1.2's loop (found word with theta 0, first phase error taken
@@ -648,13 +655,17 @@ def host_case(case, plan):
 
     offsets = {tag: 0 for tag in plan}
     moves = {tag: [] for tag in plan}
+    symbols = {tag: [] for tag in plan}
     for r in range(max(count for _, count in plan.values())):
         for tag, (stream, count) in plan.items():
             if r < count:
                 first = r * demod.BURST_LEN + offsets[tag]
                 if first < 0:
                     raise ValueError(f"tag {tag}: the host's moves run before the start of its waveform")
+                before = len(case.engine.outputs)
                 case.send_cut(tag, waveforms[tag][first:first + demod.BURST_LEN], r)
+                if len(case.engine.outputs) > before:
+                    symbols[tag].append((r, offsets[tag], case.engine.outputs[before:]))
         if r % 2 == 0:
             continue
         for tag, (stream, count) in plan.items():
@@ -678,14 +689,54 @@ def host_case(case, plan):
     for tag in plan:
         case.check_state(tag)
     case.check_counters(demod.REG_CNT_FOUND, demod.REG_CNT_TLIM, demod.REG_CNT_ACCEPTED, demod.REG_CNT_SYMBOLS)
+    return {tag: end_state(case.engine, stream, symbols[tag], count, offsets[tag])
+            for tag, (stream, count) in plan.items()}
 
 
-def require_demodulated(case, tags):
-    for tag in tags:
-        state = LoopState.from_word(case.engine.loop_state[tag])
-        symbols = sum(1 for last, word_tag, _ in case.engine.outputs if last and word_tag == tag)
-        if not state.sync or symbols < 2:
-            raise ValueError(f"{case.name} tag {tag}: not synchronized and demodulated ({symbols} symbols)")
+# A host-case stream counts as demodulated when it ends synchronized in mode 2
+# within one sample of its symbol body and its last DEMODULATED_SYMBOLS symbols
+# have fewer than 1% of their LLRs of the wrong sign and fewer than 10% at 0.
+# The zero bound keeps out a stream that tracks an alias, whose LLRs are
+# mostly 0. The first good symbol, as in the specification's figures, is the
+# first with under 5% of the wrong sign and under 10% at 0.
+DEMODULATED_SYMBOLS = 20
+
+
+def end_state(engine, stream, symbols, count, offset):
+    """Final timing error and the wrong and zero LLRs of the stream's last symbols against the sent bits."""
+    state = LoopState.from_word(engine.loop_state[stream.tag])
+    period = demod.BURST_LEN + stream.drift
+    position = count * demod.BURST_LEN + offset + 7
+    nearest = round((position - stream.start) / period)
+    timing = state.t - (stream.symbol_start(nearest) - position) * 256
+    counts = []
+    for r, moved, words in symbols:
+        m = round((r * demod.BURST_LEN + moved + 7 - stream.start) / period)
+        llrs = np.array([value for _, _, word in words for value in llr_values(word)])
+        wrong = int(np.sum((llrs != 0) & ((llrs < 0) != stream.bits(m).astype(bool))))
+        counts.append((r, wrong, int(np.sum(llrs == 0)), len(llrs)))
+    good = [r for r, wrong, zeros, size in counts if wrong < 0.05 * size and zeros < 0.1 * size]
+    last = counts[-DEMODULATED_SYMBOLS:]
+    return {"state": state, "symbols": len(symbols), "timing": timing, "first_good": good[0] if good else None,
+            "last": len(last), "wrong": sum(x[1] for x in last), "zeros": sum(x[2] for x in last),
+            "checked": sum(x[3] for x in last)}
+
+
+def require_demodulated(case, ends):
+    failed = []
+    for tag, end in ends.items():
+        state = end["state"]
+        figures = (f"tag {tag}: end state mode {state.mode}, sync {state.sync}, t {state.t}, "
+                   f"timing error {end['timing']:+.0f}/256 sample, {end['symbols']} symbols, "
+                   f"first good symbol in round {end['first_good']}, over the last {end['last']} symbols "
+                   f"{end['wrong']} of {end['checked']} LLRs of the wrong sign and {end['zeros']} at 0")
+        case.notes.append(figures)
+        if (state.mode != demod.MODE_TRACK or not state.sync or abs(end["timing"]) > 256
+                or end["last"] < DEMODULATED_SYMBOLS or end["wrong"] >= 0.01 * end["checked"]
+                or end["zeros"] >= 0.1 * end["checked"]):
+            failed.append(figures)
+    if failed:
+        raise ValueError(f"{case.name} not demodulated: " + "; ".join(failed))
 
 
 def acquire():
@@ -697,8 +748,10 @@ word with reset settings. bursts.hex holds each stream's samples as one
 waveform, its bursts back to back and one more, without smp_last. Every round
 sends the next burst of each stream, and after every second round the host
 reads each stream's word and follows the procedure of the Loop filter
-section. Each stream must end synchronized and demodulated. The final checks
-read every loop-state word and the counters.""")
+section. Each stream gets 40 bursts and must end demodulated: synchronized
+within one sample of its symbol body, and over its last 20 symbols under 1% of
+its LLRs of the wrong sign against the sent bits and under 10% at 0. The final
+checks read every loop-state word and the counters.""")
     plan = {}
     for tag, seed in zip(range(2, 8), FALSE_LOCK_SEEDS):
         rng = np.random.default_rng(seed)
@@ -708,8 +761,8 @@ read every loop-state word and the counters.""")
                             gain=rng.uniform(0.85, 1.15), phase=rng.uniform(-np.pi, np.pi),
                             start=7 + rng.uniform(-0.6, 0.6), first_index=int(rng.integers(8))),
                      ACQUIRE_BURSTS)
-    host_case(case, plan)
-    require_demodulated(case, plan)
+    ends = host_case(case, plan)
+    require_demodulated(case, ends)
     return case
 
 
@@ -720,8 +773,11 @@ symbol body starts 5, 3.8 or 1.5 samples before burst word 7, or 1.5, 3.9 or
 5 samples after it, and stream 26 so that each symbol's prefix starts at
 burst word 100. All start from the clear word with reset settings and are sent
 as in the acquire case, the host following the procedure of the Loop filter
-section after every second round. Streams 20 to 25 must end synchronized and
-demodulated. The final checks read every loop-state word and the counters.""")
+section after every second round. Streams 20 to 25 get 40 bursts and stream 26
+gets 150, and each must end demodulated by the acquire case's rule. Stream 26
+keeps the generator seed of the case's own scheme (13 * 1000 + tag), the first
+tried, because the model demodulates it. The final checks read every
+loop-state word and the counters.""")
     rng = case.rng
     plan = {}
     for tag, offset in zip(range(20, 26), (-5.0, -3.8, -1.5, 1.5, 3.9, 5.0)):
@@ -729,8 +785,8 @@ demodulated. The final checks read every loop-state word and the counters.""")
                                    frequency=rng.uniform(-3.5, 3.5) * 256), ACQUIRE_BURSTS)
     plan[26] = (random_stream(rng, 26, case.seed * 1000 + 26, start=100 + CYCLIC_PREFIX, drift=0.0),
                 ACQUIRE_FAR_BURSTS)
-    host_case(case, plan)
-    require_demodulated(case, range(20, 26))
+    ends = host_case(case, plan)
+    require_demodulated(case, ends)
     return case
 
 
