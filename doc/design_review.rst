@@ -944,7 +944,7 @@ the held word and the host's order rule that the release has.
        20 runs at the model's levels and 19 of 20 at the fault report's,
        and aliases still end about 1% of far cuts (specification, Loop
        filter, where the limit is stated).
-     - the ``acquire`` and ``timing`` cases of the ``scan`` and ``sync``
+     - the ``acquire`` and ``timing`` cases of the ``scan`` and ``busy``
        runs
    * - R121-2. A found decision clears ``tlim``, so a host reading every
        second burst can miss every no-timing result at a cut 16 samples

@@ -1431,7 +1431,6 @@ module aisle_demod_tb;
     case_t source;
     case_t moved;
     case_t limits;
-    case_t found;
     logic [63:0] word;
     logic [31:0] count;
     int frequency;
@@ -1439,8 +1438,7 @@ module aisle_demod_tb;
 
     load_case("sync", source);
     load_case("limits", limits);
-    load_case("timing", found);
-    arm_watchdog(case_time(source) + case_time(limits) + case_time(found) + 40000.0);
+    arm_watchdog(case_time(source) + case_time(limits) + 40000.0);
     reset_all();
     run_case(source);
 
@@ -1479,6 +1477,18 @@ module aisle_demod_tb;
     // arithmetic limits, from reset values
     pulse_dsp_reset();
     run_case(limits, 1'b0);
+  endtask
+
+  // The timing case runs behind the busy case rather than in the sync run,
+  // so that no run holds more than about 300 us of simulated time.
+  task automatic test_busy();
+    case_t source;
+    case_t found;
+    load_case("busy", source);
+    load_case("timing", found);
+    arm_watchdog(case_time(source) + case_time(found) + 40000.0);
+    reset_all();
+    run_case(source);
 
     // symbol timing found by acquisition
     pulse_dsp_reset();
@@ -2310,7 +2320,7 @@ module aisle_demod_tb;
       "tags": test_plain("tags");
       "malformed": test_malformed();
       "sync": test_sync();
-      "busy": test_plain("busy");
+      "busy": test_busy();
       "gates": test_gates();
       "reset_fe": test_reset_fe();
       "reset_dsp": test_reset_dsp();
