@@ -944,22 +944,22 @@ the held word and the host's order rule that the release has.
        20 runs at the model's levels and 19 of 20 at the fault report's,
        and aliases still end about 1% of far cuts (specification, Loop
        filter, where the limit is stated).
-     - the ``acquire`` and ``timing`` cases of the ``scan`` and ``busy``
-       runs
+     - the ``acquire``, ``timing`` and ``search`` cases of the ``scan``,
+       ``sync`` and ``busy`` runs
    * - R121-2. A found decision clears ``tlim``, so a host reading every
        second burst can miss every no-timing result at a cut 16 samples
        off (7 found and 7 no-timing results in 14 bursts).
      - serious
      - A word in mode 1 with ``tlim`` set is not found again until the
        host writes it.
-     - ``tests/unit/acq_track`` directed cases; ``timing`` case
+     - ``tests/unit/acq_track`` directed cases; ``timing`` and ``search`` cases
    * - R121-3. When the channelizer's move lands one burst after the host's
        write, the pass on the unmoved burst clamps again and the host
        moves twice, or a phase pass and a moved burst give a false sync.
      - serious
      - The host writes the word only once the move has taken effect, or
        writes mode 0 first (specification, Loop filter).
-     - the ``timing`` case follows the rule
+     - the ``timing`` and ``search`` cases follow the rule
    * - R121-4. A host written for release 1.2 writes bits 46:44 as 0, so
        a clamp during the timing pass skips the phase pass and the false
        frequency lock returns (3 of 40 streams cut 8 to 12 samples off).
@@ -989,4 +989,4 @@ the held word and the host's order rule that the release has.
        pass while a clamped timing pass repeats.
      - minor
      - The interface's register map says so.
-     - ``timing`` case's counter reads
+     - counter reads of the ``timing`` and ``search`` cases

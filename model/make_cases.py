@@ -770,21 +770,32 @@ def timing():
     case = Case("timing", 13, """
 Symbol timing found by acquisition: streams 20 to 25 are cut so that the
 symbol body starts 5, 3.8 or 1.5 samples before burst word 7, or 1.5, 3.9 or
-5 samples after it, and stream 26 so that each symbol's prefix starts at
-burst word 100. All start from the clear word with reset settings and are sent
-as in the acquire case, the host following the procedure of the Loop filter
-section after every second round. Streams 20 to 25 get 40 bursts and stream 26
-gets 150, and each must end demodulated by the acquire case's rule. Stream 26
-keeps the generator seed of the case's own scheme (13 * 1000 + tag), the first
-tried, because the model demodulates it. The final checks read every
+5 samples after it. All start from the clear word with reset settings and are
+sent as in the acquire case, the host following the procedure of the Loop
+filter section after every second round. Each gets 40 bursts and must end
+demodulated by the acquire case's rule. The final checks read every
 loop-state word and the counters.""")
     rng = case.rng
     plan = {}
     for tag, offset in zip(range(20, 26), (-5.0, -3.8, -1.5, 1.5, 3.9, 5.0)):
         plan[tag] = (random_stream(rng, tag, case.seed * 1000 + tag, start=7 + offset, drift=0.0,
                                    frequency=rng.uniform(-3.5, 3.5) * 256), ACQUIRE_BURSTS)
-    plan[26] = (random_stream(rng, 26, case.seed * 1000 + 26, start=100 + CYCLIC_PREFIX, drift=0.0),
-                ACQUIRE_FAR_BURSTS)
+    ends = host_case(case, plan)
+    require_demodulated(case, ends)
+    return case
+
+
+def search():
+    case = Case("search", 14, """
+A symbol timing beyond the window: stream 26 is cut so that each symbol's
+prefix starts at burst word 100. It starts from the clear word with reset
+settings and is sent as in the acquire case, the host following the procedure
+of the Loop filter section after every second round. It gets 150 bursts and
+must end demodulated by the acquire case's rule. It has the generator seed of
+the cases' scheme (14 * 1000 + tag), the first tried. The final checks read
+its loop-state word and the counters.""")
+    plan = {26: (random_stream(case.rng, 26, case.seed * 1000 + 26, start=100 + CYCLIC_PREFIX, drift=0.0),
+                 ACQUIRE_FAR_BURSTS)}
     ends = host_case(case, plan)
     require_demodulated(case, ends)
     return case
@@ -793,7 +804,7 @@ loop-state word and the counters.""")
 def main():
     root = sys.argv[1] if len(sys.argv) > 1 else CASES
     for make in (workload, scan, tags, malformed, reset_pre, reset_post, sync, busy, limits, reset_cut,
-                 discard, acquire, timing):
+                 discard, acquire, timing, search):
         print(make().save(root))
 
 

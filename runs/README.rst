@@ -434,3 +434,14 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - sign-off routing and drc clean, router's reports 0 markers
      - 101,516 cells, 2,357 hold cells
+   * - defect1, trial (``defect1.rst``)
+     - working-tree RTL on 692e19c (one-strike acquisition checks),
+       clean copy
+     - clock stage, 8 threads: stopped on a register clocked by a cloned
+       clock gate
+     - +9.7 (placement, estimate)
+     - 0
+     - -15.7 (placement)
+     - not run
+     - not run
+     - 98,933 cells

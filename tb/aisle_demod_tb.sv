@@ -1431,6 +1431,7 @@ module aisle_demod_tb;
     case_t source;
     case_t moved;
     case_t limits;
+    case_t found;
     logic [63:0] word;
     logic [31:0] count;
     int frequency;
@@ -1438,7 +1439,8 @@ module aisle_demod_tb;
 
     load_case("sync", source);
     load_case("limits", limits);
-    arm_watchdog(case_time(source) + case_time(limits) + 40000.0);
+    load_case("timing", found);
+    arm_watchdog(case_time(source) + case_time(limits) + case_time(found) + 40000.0);
     reset_all();
     run_case(source);
 
@@ -1477,22 +1479,26 @@ module aisle_demod_tb;
     // arithmetic limits, from reset values
     pulse_dsp_reset();
     run_case(limits, 1'b0);
-  endtask
-
-  // The timing case runs behind the busy case rather than in the sync run,
-  // so that no run holds more than about 300 us of simulated time.
-  task automatic test_busy();
-    case_t source;
-    case_t found;
-    load_case("busy", source);
-    load_case("timing", found);
-    arm_watchdog(case_time(source) + case_time(found) + 40000.0);
-    reset_all();
-    run_case(source);
 
     // symbol timing found by acquisition
     pulse_dsp_reset();
     run_host_case(found);
+  endtask
+
+  // The search case runs behind the busy case rather than in the sync run,
+  // so that no run holds much more than 300 us of simulated time.
+  task automatic test_busy();
+    case_t source;
+    case_t far;
+    load_case("busy", source);
+    load_case("search", far);
+    arm_watchdog(case_time(source) + case_time(far) + 40000.0);
+    reset_all();
+    run_case(source);
+
+    // a symbol timing beyond the window, found by the host's moves
+    pulse_dsp_reset();
+    run_host_case(far);
   endtask
 
   // gate patterns
