@@ -51,6 +51,18 @@ close $listing
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# Wide leaves split in two. The tree builder's clusters can run past their
+# 60 um diameter where a local gate's registers lie far apart: a DEMAP
+# leaf behind u_cg_word read 90 ps of clock slew at TT at sign-off with
+# its 12 registers spread over one such cluster.
+set cuts [split_wide_leaves 60.0]
+puts "register leaves cut in two: [llength $cuts]"
+foreach cut $cuts {
+  puts "  $cut"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Leaf buffers to their loads. A register leaf whose buffer stands more
 # than 8 um (Manhattan) from its loads' centroid gets the buffer moved
 # there, before any padding is measured; the net above it grows by the

@@ -43,10 +43,14 @@ proc scan_loads {net} {
   list $pins $buffers $port
 }
 
-# The buffer input on the last flop's QN net that leads to scan output N
+# The input of the buffer nearest the last flop on the way to scan output N
+# whose buffers drive nothing else. The restitch moves this pin to the new
+# last flop, so a buffer that also drives the old flop's logic must stay
+# where it is.
 proc port_tail {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
   set pin ""
+  set own 1
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -62,8 +66,15 @@ proc port_tail {chain} {
     if {![is_plain_buffer $inst]} {
       error "scan_out\[$chain\] is driven through [[$inst getMaster] getName]"
     }
-    set pin [input_iterm $inst A]
-    set net [$pin getNet]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads != 1} {
+      set own 0
+    }
+    set input [input_iterm $inst A]
+    if {$own} {
+      set pin $input
+    }
+    set net [$input getNet]
   }
 }
 
@@ -96,7 +107,11 @@ proc chain_walk {chain} {
         error "chain $chain goes on past $port"
       }
       set tail [port_tail $chain]
-      if {[[$tail getNet] getName] ne [$qn_net getName]} {
+      set path_nets [list [$qn_net getName]]
+      foreach item $crossed {
+        lappend path_nets [[output_net [lindex $item 1]] getName]
+      }
+      if {[lsearch -exact $path_nets [[$tail getNet] getName]] < 0} {
         error "chain $chain: scan_out\[$chain\] is not reached from [$inst getName] by buffers alone"
       }
       break

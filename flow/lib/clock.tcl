@@ -702,3 +702,88 @@ proc far_leaf_drivers {threshold} {
   }
   return $found
 }
+
+# Register leaves whose loads span more than `span` um (width plus
+# height) are cut at the widest gap along their longer side. The part
+# away from the driver gets a buffer of the driver's master at its
+# centroid, fed from the leaf's parent net, and the driver moves to the
+# centroid of the part it keeps. Dummy loads stay on the driver. Returns
+# {net loads_kept loads_moved span_before} for each leaf cut.
+proc split_wide_leaves {span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cuts {}
+  set count 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set registers {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![regexp {^ICG} [$master getName]]} {
+        lappend registers $iterm
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        set other 1
+      }
+    }
+    if {$other || [llength $registers] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [iterm_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$width + $height <= $span} {
+      continue
+    }
+
+    # widest gap along the longer side
+    set axis [expr {$height > $width ? 1 : 0}]
+    set sorted [lsort -integer -index 1 [lmap iterm $registers {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
+    set gap 0
+    set at 1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set step [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+      if {$step > $gap} {
+        set gap $step
+        set at $index
+      }
+    }
+    set low [lmap entry [lrange $sorted 0 [expr {$at - 1}]] {lindex $entry 0}]
+    set high [lmap entry [lrange $sorted $at end] {lindex $entry 0}]
+    set driver_place [lindex [iterm_xy $driver] $axis]
+    set low_far [expr {abs($driver_place - [lindex [centroid $low] $axis]) > abs($driver_place - [lindex [centroid $high] $axis])}]
+    if {$low_far} {
+      set far $low
+      set near $high
+    } else {
+      set far $high
+      set near $low
+    }
+
+    set parent [[input_iterm [$driver getInst] A] getNet]
+    set name clk_dsp_leaf_split_$count
+    insert_driver $net $far [[[$driver getInst] getMaster] getName] [centroid $far] $name
+    set input [input_iterm [new_driver [lindex $far 0]] A]
+    $input disconnect
+    $input connect $parent
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    lassign [centroid $near] cx cy
+    $inst setLocation [expr {round($cx - [$master getWidth] / 2)}] [expr {round($cy - [$master getHeight] / 2)}]
+    lappend cuts [list [$net getName] [llength $near] [llength $far] [format %.1f [expr {$width + $height}]]]
+    incr count
+  }
+  return $cuts
+}
