@@ -9,7 +9,8 @@ clock, its reset and the scan ports at its south edge. These notes say how
 to place it, power it, clock it, reset it and constrain it at the top.
 
 Release 1.2 passes sign-off (run22; see the last section), with two of
-its own targets listed as missed. Release 1.2's own figures are in the
+its own targets listed as missed. Release 1.2.1, its defect release, is
+not signed off yet (section Release 1.2.1). Release 1.2's own figures are in the
 sections named Release 1.2 and in the view sizes; every other figure
 below is release 1.0's or release 1.1's and names the run that made it.
 For release 1.0 that is run14, the ninth
@@ -93,6 +94,34 @@ and a top must take four things again:
 * **Clock.** The clk_dsp mean that a top balances against is 306.7 ps
   at SS and 209.0 ps at FF (run22, own clock report); the table per
   region is under Clocks, Release 1.2 below.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 mends six faults of release 1.2 at the ports and in
+acquisition (run record "Release 1.2.1"). It is not signed off yet: its
+first database (run25) fails the equivalence check because the clock
+stage's scan reorder changed 32 registers' logic, so no database of it is
+for hand-off, and a top keeps release 1.2's views until one passes. What a
+top and its software must take from it:
+
+* **Resets.** ``sb_valid`` is 0 from the fourth ``clk_dsp`` edge of a
+  ``rst_dsp_n`` reset, one edge earlier than in release 1.2. Through a
+  ``clk_ring`` reset the node forwards other nodes' packets and answers
+  requests to node 1 with status in reset, where release 1.2 held its
+  output idle (Resets above).
+* **Latency.** A sample word reaches clk_dsp one ``clk_fe`` cycle later,
+  and every ring access takes one ``clk_ring`` cycle longer. No port's
+  rules change with it.
+* **Host software.** Acquisition ends with a timing pass and a phase pass,
+  and the loop-state word holds ``acq`` in bits 46:45 and ``strike`` in
+  bit 44. The host writes both back as it read them, and follows the
+  procedure of the specification's Loop filter section when ``tlim`` is
+  set in mode 1 (no timing: move the cut 16 samples later) or mode 2.
+  ``CNT_TLIM`` also counts passes that find no timing.
+* **Views, scan patterns and port arcs** come from the database that
+  passes. Release 1.2's views are not on this machine, so run25's arcs
+  were not compared with them.
 
 Release 1.3 (the 1.2 GHz grade)
 -------------------------------

@@ -445,3 +445,14 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - not run
      - not run
      - 98,933 cells
+   * - defect1, run25 (``defect1.rst``), release 1.2.1 attempt
+     - eb1da22, clean clone, pulled to e6d9e8b before sign-off
+     - ``make signoff``: SIGNOFF FAIL (gatesim, equiv, rtl, power, ir,
+       clocks, goals); the clock stage's scan reorder changed 32
+       registers' logic; clock slew 90.0 ps at TT
+     - +2.3 (sign-off, extracted)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - sign-off routing and drc clean
+     - 104,788 cells, 3,192 hold cells

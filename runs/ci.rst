@@ -251,3 +251,15 @@ and CI): 977.6 s (16 min 18 s, GNU time, 2.34 GB peak), ending
 equivalence check on run24's stage databases and a layout picture ran
 beside it for most of that time, so the figure is not one of an idle
 machine.
+
+Release 1.2.1
+-------------
+
+``.ci/run`` at e6d9e8b, in a fresh clone with an empty build folder, an
+empty HOME and a bare environment (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT
+and CI), at nice 5: 816 s (13 min 36 s), ending ``ci: 5 passed, 0
+failed``. The release run's finish stage, views and sign-off ran beside
+it, so the figure is not one of an idle machine. The function checks
+passed design, bench (17 of 17) and coverage (11 of 11), the mutants
+caught 27 of 30 and 18 of 20, the cases matched ``tests/cases``, and the
+flow through placement passed the floorplan check and the early sign-off.

@@ -1,0 +1,231 @@
+Release 1.2.1: six port faults mended, laid out at 1.1 GHz
+==========================================================
+
+Release 1.2 (e8e1974) was found to break the interface or the
+requirements in six places at the ports. Five of them lose, double or
+corrupt data. Release 1.2.1 mends each at its cause and is laid out once
+by the whole flow at clk_dsp 909 ps, from the mended sources. The
+outline, pins, SRAMs and every other rule of 1.2 stay. An ECO on 1.2's
+routed database was not an option, because two of the mends change
+TRACK's arithmetic (about 1,200 cells).
+
+The faults and their mends
+--------------------------
+
+Each test below fails on release 1.2's RTL and passes on 1.2.1's, run by
+the project's bench from a copy of 1.2's ``rtl`` and ``sim`` folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - fault
+     - cause
+     - mend, and the test that fails before and passes after
+   * - 1. The ring request in the first cycle after ``rst_ring_n`` is
+       released is lost, and so is a packet for another node.
+     - ``ring_node`` framed and forwarded on the synchronized reset, which
+       is still low at R2, so the header captured at R1 was taken off
+       and its data word dropped.
+     - Framing and pass-through run through the reset. Its first edge
+       sends an idle slot, drops the delay line and cuts the packet at the
+       input. After that packets pass two cycles later and requests are
+       refused with status in reset. The same cause let a request whose
+       data word was taken on the first edge of a reset start an access,
+       so the request now crosses a cycle after its data word (state
+       ``ACC_SEND``). Test: ``reset_ring``, header at R1 (before: "no ring
+       response to request 17").
+   * - 2. A burst of a stream in mode 0 or 3 shifts the next burst's
+       symbol.
+     - ``front_control`` popped every word in DISCARD and the rotator took
+       every pop as a datapath word, so the discarded window came out of
+       the interpolator into the symbol buffer, some of it after the next
+       burst had reset its sample count.
+     - The rotator is fed only by STREAM pops (``feed``). Test:
+       ``malformed`` with the new ``discard`` case (before: 110 wrong
+       soft-bit words from symbol 1).
+   * - 3. ``rst_fe_n`` keeps a burst whose last word is taken on the first
+       or second edge of the reset.
+     - The FIFO's write Gray pointer moved with the write, so the words of
+       the first two edges reached clk_dsp before the flush.
+     - The pointer is published a cycle after the write and only while
+       ``rst_fe_sync_n`` is high. Test: ``reset_fe`` with the new
+       ``reset_cut`` case, last word on edges 1, 2 and 3 (before: edge 1
+       gave a symbol on every seed, edge 2 on seed 1).
+   * - 4. A clean stream can end in a false frequency lock and is never
+       demodulated.
+     - The first tracking pass after found took the carrier's own phase
+       through ``KI`` into ``f``, up to 64 units, and the next phase step
+       could alias.
+     - The phase pass takes the first phase error into ``theta`` alone.
+       Test: ``scan`` with the new ``acquire`` case, six streams 0.12 bin
+       off the grid whose seeds false-locked under 1.2's rules (before:
+       the watchdog, no soft bits).
+   * - 5. Acquisition finds no symbol timing.
+     - ``t`` started at 0 and the phase fit pulls in about one sample.
+     - The timing pass sets ``t`` from the mean slope over neighbouring
+       reference carriers, which resolves the timing modulo 32 samples,
+       and the checks until sync turn away an alias. A stream with no
+       timing is held for the host, who moves the cut 16 samples later.
+       Tests: ``sync`` with the new ``timing`` case, cuts 1.5 to 5 samples
+       off both ways, and ``busy`` with the new ``search`` case, the stream
+       whose prefix starts at burst word 100, 150 bursts with the host
+       reading after every second burst. Before: ``busy`` gets wrong soft
+       bits from the first symbol of stream 26, and ``sync`` stops earlier,
+       at the ``limits`` case's read of a found stream's word (no ``acq``),
+       so the ``timing`` case was not reached there; run alone before the
+       split, the two cases gave 837 wrong soft-bit words.
+   * - 6. ``sb_valid`` is still 1 at the fourth clk_dsp edge of a reset.
+     - ``out_packer`` cleared it from its staged reset copy, a cycle after
+       the synchronizer.
+     - ``sb_valid`` is cleared by the synchronizer's output
+       (``rst_port_n``), and the bench's check is back at the fourth edge.
+       Test: every run, and ``reset_dsp`` with a symbol waiting on the port
+       (before: "sb_valid is 1 during a clk_dsp reset").
+
+The acquisition change and its review
+-------------------------------------
+
+The first rules for faults 4 and 5 (a timing pass, then a phase pass)
+were reviewed from the requirements and the rules alone (design review,
+rows R121-1 to R121-8). The reviewer showed that the eight-bin slope
+gives the timing only modulo 32 samples, so a cut 16 to 56 samples off
+locks 31 samples off with ``sync`` set and half its bits wrong, and that
+the fault report's own case (each prefix at burst word 100) then ends 65
+samples off. Two further rounds in the model followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules
+     - word-100 case demodulated (20 seeds, host every second burst, 150
+       bursts)
+     - right cuts with no timing at 20 dB, worst residual
+   * - timing and phase pass
+     - 0 of 20
+     - not measured
+   * - plus a spread check in the phase pass (one strike)
+     - 10 of 20
+     - 14 of 100
+   * - plus checks on every pass until sync, two strikes (released)
+     - 20 of 20 (model levels), 19 of 20 (the fault report's levels)
+     - 1 of 200
+
+A cyclic-prefix correlation over burst words 0..13 against 256..269 was
+tried in the model as the alias test and rejected: the strong reference
+carriers are periodic over 256 samples, so the ratio stayed near half of
+its full-overlap value at 100 samples off. The limits that remain (about
+1% of far cuts end on an alias, and at 15 dB most right cuts are turned
+away) are stated in the specification's Loop filter section.
+
+The placement trial
+-------------------
+
+A clean copy of the RTL as it stood with the one-strike rules was taken
+through placement at 8 threads to see the new logic in the flow:
+placement closed at +9.7 ps (setup, estimate) with 98,933 cells, and the
+clock stage stopped::
+
+    Error: cts_repair.tcl, 336 u_demap.u_soft.level_l2_q\[18\]$_DFF_P_ in chain 7 has no clock arrival
+
+Placement's setup repair had cloned the clock gate
+``u_demap.u_soft.u_cg_level.u_icg``, and the clone's net
+(``clonenet_1_u_demap.u_soft.level_clk``) drove that register outside every
+clock tree. Every ``repair_timing`` of the flow now runs with the clock
+gates held (``repair_timing_held`` in ``flow/lib/stage.tcl``). Release
+1.2's run made no such clone, by chance of its paths.
+
+Run25
+-----
+
+Run25 is ``make views THREADS=12 ROUTE_THREADS=8`` in a clean clone of
+eb1da22, then, once the views were written, the clone pulled to e6d9e8b
+(cases, bench and documents only; no flow, RTL or constraint file
+differs) and ``make signoff THREADS=12 ROUTE_THREADS=8
+SIGNOFF_ARGS=--record``, which found every stage up to date. It read::
+
+    SIGNOFF FAIL aisle_demod (not signed off): 20 passed; failed: gatesim, equiv, rtl, power, ir, clocks, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run22)
+     - run25
+   * - setup WNS func, SS / TT / FF
+     - +4.0 / +137.9 / +195.6 ps
+     - +2.3 / +123.4 / +176.2 ps
+   * - setup WNS shift, SS
+     - +6,516.8 ps
+     - +6,435.7 ps
+   * - hold WNS, both modes, SS / TT / FF
+     - +26.8 / +15.7 / +6.7 ps
+     - +26.1 / +16.6 / +7.5 ps
+   * - clock slew at TT (limit 60 ps)
+     - 57.4 ps
+     - **90.0 ps** (8 pins of ``u_demap``'s ``u_cg_word`` leaves)
+   * - clk_dsp insertion / skew, SS; FF (own clock report)
+     - 328.7 / 62.8; 232.4 / 51.4 ps
+     - 343.7 / 70.6; 241.8 / 58.8 ps
+   * - synthesized cells; placed cells; cell area
+     - 90,840; 102,449; 16,408.1 um2
+     - 92,087; 104,788; 16,705.6 um2
+   * - wire (goal 800,000 um)
+     - 790,649 um
+     - **815,895 um**
+   * - hold cells (own bound 3,000)
+     - 2,286
+     - **3,192** (clock stage 2,872, global route 306, ECO 14)
+   * - starting utilization (56% within 0.5 point)
+     - 56.13%
+     - 56.46%
+   * - peak memory, detailed route / ECO route
+     - 40.45 / 42.27 GB
+     - 40.93 / 41.18 GB
+   * - mutants
+     - 28 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+Routing, drc, LVS, crossings, slack, coverage (99.9% of lines and
+branches), the RTL bench (17 of 17), scan shift (16 chains, 19,621 flops),
+four-state, SLVT share, utilization, the view check and the floorplan
+check pass. The failures have two causes:
+
+* **The clock stage changed logic.** The equivalence check finds 32
+  registers whose next states differ from the synthesized netlist
+  (``u_front.u_rotator.sine`` and ``cosine`` [15:8],
+  ``u_demap.u_soft.spread`` [298:291] and [333:326]); run on the stage
+  databases it passes on ``3_place`` and fails from ``4_cts`` on. A
+  connection-by-connection comparison of ``3_place.v`` and ``4_cts.v``
+  (inputs resolved through buffers) shows, besides commutative pin swaps
+  of the setup repair, six inputs moved to another register: the loads of
+  ``u_sincos.far[8]`` now read ``u_rotator.word_reflected[1]`` and those
+  of ``u_soft.level_l1_q[19]`` read ``level_l1_q[12]``. The scan reorder
+  had moved the first buffer on the way from a chain's old last flop to
+  ``scan_out`` to the chain's new last flop, and that buffer also drove
+  the old flop's logic. The same cause explains the 27 registers of
+  release 1.3's run24 (``sine[15:1]`` among them), which had stayed
+  unfound. Because the final netlist computes other soft bits, 11 of the
+  24 gate-level runs fail, the workload run gives no power, and so the
+  IR check and the ``power_mw`` goal have nothing to judge (the idle-power
+  ratio reads 6.5%, 1.529 against 23.688 mW, and fails only for the same
+  reason). Commit 893584b moves only port-side buffers that drive nothing
+  else. Its clock stage on run25's own tree passes the equivalence check
+  on ``4_cts`` (6 of 6).
+* **Clock slew.** Two leaves below DEMAP's ``u_cg_word`` gate
+  (``clknet_1_1_0`` and ``clknet_1_0_0_u_demap.u_cg_word.gated_clk``, 12
+  and 6 pins) read up to 128.6 ps at TT on placement parasitics and 90.0
+  ps at sign-off. Commit 893584b also brings release 1.3's cut of leaves
+  wider than 60 um (21 leaves on run25's tree), but these two are not
+  among them, so the cause on that leaf is still to be found.
+
+Wire (815,895 um against 800,000) and hold cells (3,192 against 3,000)
+miss their goals as well. The TRACK logic added 1,247 synthesized cells
+and the clock stage added 843 more hold cells than run22's;
+neither was analysed further in this session.
+
+The run took 78 s for synthesis, 10 min for placement, 10 min for the
+clock stage, 7 min for the global route, 48 min for the detailed route,
+38 min for the ECO and 58 min for the sign-off and own checks. Release
+1.2.1 is therefore not signed off. The next run starts from the clock
+stage of 893584b with the ``u_cg_word`` leaf understood.

@@ -6,66 +6,74 @@ symbol of one stream at a time on a 32-bit sample link (clk_fe,
 368.64 MHz), and it returns 8-bit soft bits for the deinterleaver, 21 words
 of 128 bits a symbol (clk_dsp). A register ring (clk_ring, 100 MHz) sets
 it up. The block is hardened flat in ASAP7 as `aisle_demod`, with 11 SRAM
-macros and five regional clock gates on the clk_dsp trunk. It comes in
-two speed grades with the same outline, pins, function and soft bits:
-clk_dsp at 1.1 GHz (909 ps, release 1.2) and at 1.2 GHz (833 ps, release
-1.3).
+macros and five regional clock gates on the clk_dsp trunk, at clk_dsp
+1.1 GHz (909 ps).
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of run24, release 1.3's attempt at 833 ps (`runs/speed1.rst`,
-flow of 50dedf7; not signed off), fill not drawn: FRONT blue, FFT red,
+*Final database of run25, release 1.2.1's attempt (`runs/defect1.rst`,
+flow of eb1da22; not signed off), fill not drawn: FRONT blue, FFT red,
 TRACK green, CHEST orange, DEMAP purple, packer magenta, other cells grey,
 macros dark blue.*
 
-## Release 1.3 against release 1.2
+## Release 1.2.1
 
-**Release 1.3 is not signed off.** Run24, `make signoff THREADS=12
-ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 50dedf7, read
-`SIGNOFF FAIL aisle_demod (not signed off): 21 passed; failed: gatesim,
-equiv, rtl, power, ir, goals`. Timing at 833 ps passes in both modes at
-every corner (setup +2.1 ps at SS, hold +4.7 ps at FF), and routing, drc,
-LVS, crossings, clocks, coverage, mutants and the RTL bench pass. The
-clock stage changed the next-state logic of 27 registers (equivalence
-passes on the placed database and fails on the clock stage's), so the
-final netlist fails the gate-level bench, and without a workload run
-there is no power or IR figure; the cause was not found in this session.
-The own clock report misses too (clk_dsp 352.3 ps of insertion and
-92.8 ps of skew at SS), and wire length is over its goal. `--release` was
-not run. Every miss stands in `signoff/pending`. Release 1.2 (e8e1974)
-remains the signed-off release, at 1.1 GHz.
+Release 1.2.1 mends six faults of release 1.2 at the ports, each at its
+cause, with a test in the project's bench that fails on 1.2's RTL and
+passes now (`runs/defect1.rst`):
 
-The 1.2 GHz grade keeps 1.2's RTL. Its flow differs in three places:
-ABC maps without choices, so the prefix adders stay prefix trees
-(2,096 fewer synthesized cells, the soft-bit pipeline's adds 80 to 235 ps
-shorter), the SRAM clock arrival is set per macro from its slacks, and
-the clock stage cuts register leaves wider than 60 um
-(`runs/speed1.rst`).
+| fault | mend | test |
+|---|---|---|
+| a ring request in the first cycle after `rst_ring_n` is released was lost | the ring node frames and forwards through its reset | `reset_ring` |
+| a burst of a stream in mode 0 or 3 shifted the next burst's symbol | only STREAM words feed the rotator | `malformed` (`discard` case) |
+| `rst_fe_n` kept a burst whose last word was taken on its first or second edge | the FIFO publishes its write pointer a cycle late, and only outside reset | `reset_fe` (`reset_cut` case) |
+| a clean stream could end in a false frequency lock | acquisition ends with a timing pass and a phase pass that takes the first phase error into `theta` alone | `scan` (`acquire` case) |
+| acquisition found no symbol timing | the timing pass sets `t` from the reference slope, checks until sync turn an alias away, and the host moves a far cut | `sync` (`timing` case), `busy` (`search` case) |
+| `sb_valid` was still 1 at the fourth clk_dsp edge of a reset | cleared from the reset synchronizer's output | every run, `reset_dsp` |
 
-| target | limit | release 1.2 (run22, 909 ps) | release 1.3 attempt (run24, 833 ps) | measured by |
+The loop-state word gains `acq` (bits 46:45) and `strike` (bit 44). The
+specification states the timing range that acquisition finds, the host's
+procedure beyond it and the alias limit that remains (Acquisition, Timing
+pass, Loop filter); the review of the change is in the design review's
+rows R121-1 to R121-8.
+
+**Release 1.2.1 is not signed off.** Run25, `make signoff THREADS=12
+ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of eb1da22 (pulled
+to e6d9e8b, tests and documents only, before the sign-off), read
+`SIGNOFF FAIL aisle_demod (not signed off): 20 passed; failed: gatesim,
+equiv, rtl, power, ir, clocks, goals`. Timing passes at every corner in
+both modes, and routing, drc, LVS, crossings, coverage, mutants and the
+RTL bench pass. The clock stage's scan reorder moved a buffer that also
+drove two registers' logic, so 32 registers compute other values and the
+final netlist fails the gate-level bench, which leaves no power or IR
+figure; 893584b mends the reorder (its clock stage passes the
+equivalence check on run25's tree) but has not been routed. Clock slew
+reads 90.0 ps at TT on one DEMAP leaf, whose cause is not found yet, and
+wire and hold cells miss their goals. Every miss stands in
+`signoff/pending`. Release 1.2 (e8e1974) remains the signed-off release.
+
+| target | limit | release 1.2 (run22) | release 1.2.1 attempt (run25) | measured by |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | **FAIL**: gatesim, equiv, rtl, power, ir, goals | sign-off |
-| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.1 / +105.4 / +147.6 ps | sign-off |
-| setup WNS shift, SS | 0 | +6,516.8 ps | +6,490.6 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +13.5 / +8.4 / +4.7 ps | sign-off |
-| clk_dsp insertion / skew, SS | 350 / 80 ps | 328.7 / 62.8 ps | **352.3 / 92.8 ps** | own clock report |
-| clk_dsp insertion / skew, FF | 350 / 80 ps | 232.4 / 51.4 ps | 240.5 / 65.2 ps | own clock report |
-| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 220.1 / 26.5, 87.0 / 5.2 ps | own clock report |
-| clock slew TT; port skew SS | 60 ps; 41.65 ps at 833 | 57.4; 16.2 ps | 47.5; 32.4 ps | sign-off |
-| `synth_cells` | 100,000 | 90,840 | 88,744 | sign-off |
-| `cell_area_um2` | 17,700 | 16,408.1 | 16,517.7 | sign-off goal |
-| placed cells | 110,000 | 102,449 | 101,516 | sign-off goal |
-| `wire_length_um` | 830,000 | 790,649 | **866,146** | sign-off goal |
-| hold-repair cells | 3,000 | 2,286 | 2,357 (clock stage 1,996, global route 240, ECO 121) | own `scripts/hold_cells.tcl` |
-| starting utilization | 60% | 56.13% | 56.09% | own utilization script |
-| `power_mw` (estimate) | 84.0 mW | 77.06 | **not measured** (no passing workload run) | sign-off goal |
-| standard-cell power, workload at TT | 25.5 mW | 23.40 mW | 24.65 mW (estimate on a failing netlist) | own idle-power script |
-| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.8% (check fails on the bench); 3.19% | own scripts |
+| sign-off | SIGNOFF PASS | PASS | **FAIL**: gatesim, equiv, rtl, power, ir, clocks, goals | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.3 / +123.4 / +176.2 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,516.8 ps | +6,435.7 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +26.1 / +16.6 / +7.5 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 328.7 / 62.8; 232.4 / 51.4 ps | 343.7 / 70.6; 241.8 / 58.8 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 235.0 / 41.7, 88.1 / 7.3 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 57.4; 16.2 ps | **90.0**; 23.9 ps | sign-off |
+| `synth_cells` | 100,000 | 90,840 | 92,087 | sign-off |
+| `cell_area_um2` | 16,750 | 16,408.1 | 16,705.6 | sign-off goal |
+| placed cells | 106,000 | 102,449 | 104,788 | sign-off goal |
+| `wire_length_um` | 800,000 | 790,649 | **815,895** | sign-off goal |
+| hold-repair cells | 3,000 | 2,286 | **3,192** (clock stage 2,872, global route 306, ECO 14) | own `scripts/hold_cells.tcl` |
+| starting utilization | 56% | 56.13% | 56.46% | own utilization script |
+| `power_mw` (estimate) | 78.0 mW | 77.06 | **not measured** (no passing workload run) | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.5% (check fails on the bench); passes | own scripts |
 | static IR drop | 3% | 1.77% | **not measured** | sign-off |
-| bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 878, 2,336 | sign-off goals |
-| coverage; mutants | 100%; 28 of 30, 18 of 20 | 100%; 28/30, 18/20 | 100%; **27 of 30**, 18 of 20 (mutant 26 survives at 833 ps) | sign-off |
-| scan shift, 16 chains; longest chain | pass; 2,643 flops | pass; 2,643 | pass (19,396 flops); 2,643 | own scripts, flow report |
-| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.58 / **40.72 GB** | GNU time |
+| bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 805, 2,336 | sign-off goals |
+| coverage; mutants | 90%; 28 of 30, 18 of 20 | 100%; 28/30, 18/20 | 99.9%; **27 of 30**, 18 of 20 | sign-off |
+| scan shift, 16 chains | pass | pass | pass (19,621 flops) | own script |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.93 / **41.18 GB** | GNU time |
 
 Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
 typical-only views and are estimates.
@@ -75,34 +83,34 @@ typical-only views and are estimates.
 | release | commit | what it is | how it is built | sign-off | run record |
 |---|---|---|---|---|---|
 | 1.0 | d6405ca (tag `v1.0`) | the block as first built by the flow, 1.1 GHz | `git checkout d6405ca`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run14: SIGNOFF PASS | `runs/route9.rst` |
-| 1.1 | fdc697f | 1.0's database with the symmetric soft-bit clamp as an ECO | `git checkout fdc697f`, then `make signoff THREADS=12 ROUTE_THREADS=8` (builds 1.0, then the ECO) | run19: SIGNOFF PASS (`signoff/aisle_demod_eco.toml`) | `runs/eco2.rst` |
+| 1.1 | fdc697f | 1.0's database with the symmetric soft-bit clamp as an ECO | `git checkout fdc697f`, then `make signoff THREADS=12 ROUTE_THREADS=8` (builds 1.0, then the ECO; its scripts and patches are kept in `eco/`, which runs at fdc697f only) | run19: SIGNOFF PASS | `runs/eco2.rst` |
 | 1.2 | e8e1974 | 1.1's function in the sources, rebuilt with 2,286 hold cells for 12,586, 1.1 GHz | `git checkout e8e1974`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run22: SIGNOFF PASS | `runs/hold1.rst` |
-| 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7 (not a release)` (or a later commit), then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL (not signed off) | `runs/speed1.rst` |
+| 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL | `runs/speed1.rst` |
+| 1.2.1 | eb1da22 (not a release yet) | 1.2 with six port and acquisition faults mended, 1.1 GHz | `git checkout eb1da22` (or the head of main, with the mended clock stage), then `make signoff THREADS=12 ROUTE_THREADS=8` | run25: SIGNOFF FAIL | `runs/defect1.rst` |
 
 `make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
 and `make views` the hand-off views under `build/aisle_demod/views`. A
 release built at its own commit is compared by the sign-off command's
-lock check with the limits locked now, which hold the 1.2 GHz grade, so
-at e8e1974 and earlier that one check reads a mismatch on the clk_dsp
-period. What changes at the ports between releases is in the
-integration notes, one section a release. Earlier status sections, with
-their figures and open items as they stood, are in `runs/history.md`.
+lock check with the limits locked now (clk_dsp at 909 ps), so at 1.3's
+commit that one check reads a mismatch on the clk_dsp period. What
+changes at the ports between releases is in the integration notes, one
+section a release. Earlier status sections are in `runs/history.md`.
 
 ## Open items
 
-* Release 1.3's clock stage changes the logic of 27 registers; until the
-  edit is found, the 1.2 GHz grade has no database to hand off
-  (`signoff/pending`, rows equiv, rtl, gatesim, power, ir).
-* clk_dsp skew (92.8 ps) and insertion (352.3 ps) at SS with the SRAM
-  clock pins up to 50 ps ahead of their region, and wire length 866,146
-  um against 830,000.
-* The ECO's route still peaks above the detailed route (40.72 against
-  40.58 GB) after three attempts of different kinds (`runs/speed1.rst`).
-* Mutants 18, 29, 91 and 96 survive (`tb/README.rst` gives the reasons),
-  and at 833 ps mutant 26 survives too (27 of 30 against 1.2's 28): its
-  case depends on the cycle alignment of clk_fe and clk_dsp, which the
-  faster grade changes; it needs a better test.
-* Release 1.2's weaknesses as they stood are in `runs/history.md`.
+* Release 1.2.1 has no passing database (`signoff/pending`): the mended
+  clock stage of 893584b must be routed and signed off, and the clock
+  slew of DEMAP's `u_cg_word` leaves (90.0 ps at TT) explained and mended.
+* Wire length (815,895 um) and hold cells (3,192) are over their goals.
+* Release 1.3's run24 failed its equivalence check for the same scan
+  reorder cause; the 1.2 GHz grade waits for 1.2.1.
+* The ECO's route peaks above the detailed route (41.18 against 40.93 GB).
+* Mutant 2 (`track_phase`, `scattered` inverted) survives unexplained, and
+  mutants 18, 29, 92 and 97 survive for the reasons in `tb/README.rst`.
+* Acquisition cannot tell a cut 32 samples off from the right one by the
+  reference phases alone; the checks leave about 1% of far cuts on an
+  alias in the model, and at 15 dB turn most right cuts away
+  (specification, Loop filter).
 
 ## Layout of the repository
 
@@ -140,7 +148,7 @@ model into `build/ci/cases`, beside the flow from synthesis through
 placement, then the early sign-off on the placed database beside the
 floorplan check, and ends with a line `ci: N passed, N failed` over the
 five jobs; the cases job fails when any case differs from the committed
-one in `tests/cases`. At 50dedf7 it took 16 min 18 s from a fresh clone with an empty HOME and a bare environment, with the command's equivalence checks and a layout picture running beside it, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
+one in `tests/cases`. At e6d9e8b it took 13 min 36 s from a fresh clone with an empty HOME and a bare environment, with release 1.2.1's sign-off running beside it, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
 `build/`, which may be a link to a cache folder. `make cases` regenerates
 the test cases from the model. The flow stages run one by one as
 `make place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, and

@@ -242,3 +242,56 @@ gives a core of 266.33 x 221.94 um (59,109 um2) and a die of 270.65 x
 226.26 um (61,237 um2), with the 2.16 um margin, which the floorplan
 script keeps fixed and the limits hold as a goal (at most 61,240 um2).
 
+
+## Status of release 1.3 (the 1.2 GHz grade attempt, as it stood after run24)
+
+**Release 1.3 is not signed off.** Run24, `make signoff THREADS=12
+ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 50dedf7, read
+`SIGNOFF FAIL aisle_demod (not signed off): 21 passed; failed: gatesim,
+equiv, rtl, power, ir, goals`. Timing at 833 ps passes in both modes at
+every corner (setup +2.1 ps at SS, hold +4.7 ps at FF), and routing, drc,
+LVS, crossings, clocks, coverage, mutants and the RTL bench pass. The
+clock stage changed the next-state logic of 27 registers (equivalence
+passes on the placed database and fails on the clock stage's), so the
+final netlist fails the gate-level bench, and without a workload run
+there is no power or IR figure; the cause was not found in this session.
+The own clock report misses too (clk_dsp 352.3 ps of insertion and
+92.8 ps of skew at SS), and wire length is over its goal. `--release` was
+not run. Every miss stands in `signoff/pending`. Release 1.2 (e8e1974)
+remains the signed-off release, at 1.1 GHz.
+
+The 1.2 GHz grade keeps 1.2's RTL. Its flow differs in three places:
+ABC maps without choices, so the prefix adders stay prefix trees
+(2,096 fewer synthesized cells, the soft-bit pipeline's adds 80 to 235 ps
+shorter), the SRAM clock arrival is set per macro from its slacks, and
+the clock stage cuts register leaves wider than 60 um
+(`runs/speed1.rst`).
+
+| target | limit | release 1.2 (run22, 909 ps) | release 1.3 attempt (run24, 833 ps) | measured by |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS | **FAIL**: gatesim, equiv, rtl, power, ir, goals | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.1 / +105.4 / +147.6 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,516.8 ps | +6,490.6 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +13.5 / +8.4 / +4.7 ps | sign-off |
+| clk_dsp insertion / skew, SS | 350 / 80 ps | 328.7 / 62.8 ps | **352.3 / 92.8 ps** | own clock report |
+| clk_dsp insertion / skew, FF | 350 / 80 ps | 232.4 / 51.4 ps | 240.5 / 65.2 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 220.1 / 26.5, 87.0 / 5.2 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 41.65 ps at 833 | 57.4; 16.2 ps | 47.5; 32.4 ps | sign-off |
+| `synth_cells` | 100,000 | 90,840 | 88,744 | sign-off |
+| `cell_area_um2` | 17,700 | 16,408.1 | 16,517.7 | sign-off goal |
+| placed cells | 110,000 | 102,449 | 101,516 | sign-off goal |
+| `wire_length_um` | 830,000 | 790,649 | **866,146** | sign-off goal |
+| hold-repair cells | 3,000 | 2,286 | 2,357 (clock stage 1,996, global route 240, ECO 121) | own `scripts/hold_cells.tcl` |
+| starting utilization | 60% | 56.13% | 56.09% | own utilization script |
+| `power_mw` (estimate) | 84.0 mW | 77.06 | **not measured** (no passing workload run) | sign-off goal |
+| standard-cell power, workload at TT | 25.5 mW | 23.40 mW | 24.65 mW (estimate on a failing netlist) | own idle-power script |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.8% (check fails on the bench); 3.19% | own scripts |
+| static IR drop | 3% | 1.77% | **not measured** | sign-off |
+| bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 878, 2,336 | sign-off goals |
+| coverage; mutants | 100%; 28 of 30, 18 of 20 | 100%; 28/30, 18/20 | 100%; **27 of 30**, 18 of 20 (mutant 26 survives at 833 ps) | sign-off |
+| scan shift, 16 chains; longest chain | pass; 2,643 flops | pass; 2,643 | pass (19,396 flops); 2,643 | own scripts, flow report |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.58 / **40.72 GB** | GNU time |
+
+Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
+typical-only views and are estimates.
+
