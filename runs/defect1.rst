@@ -217,7 +217,13 @@ check pass. The failures have two causes:
   and 6 pins) read up to 128.6 ps at TT on placement parasitics and 90.0
   ps at sign-off. Commit 893584b also brings release 1.3's cut of leaves
   wider than 60 um (21 leaves on run25's tree), but these two are not
-  among them, so the cause on that leaf is still to be found.
+  among them. They are not register leaves: on run25's final database
+  both are the tree builder's second level below the gate, whose
+  BUFx16f drivers feed 12 and 7 leaf buffers spread over about 90 and
+  75 um, and ``clknet_1_0_0`` also feeds one register,
+  ``u_demap.word_g[126]``, 54 um (Manhattan) from its driver, the pin
+  that sign-off reads at 90.0 ps. No stage of the flow cuts or buffers a
+  net of that level, and the mend was not written in this session.
 
 Wire (815,895 um against 800,000) and hold cells (3,192 against 3,000)
 miss their goals as well. The TRACK logic added 1,247 synthesized cells
@@ -228,4 +234,5 @@ The run took 78 s for synthesis, 10 min for placement, 10 min for the
 clock stage, 7 min for the global route, 48 min for the detailed route,
 38 min for the ECO and 58 min for the sign-off and own checks. Release
 1.2.1 is therefore not signed off. The next run starts from the clock
-stage of 893584b with the ``u_cg_word`` leaf understood.
+stage of 893584b once the clock stage also hangs registers such as
+``word_g[126]`` on a leaf net and buffers the long second-level nets.

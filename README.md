@@ -48,8 +48,9 @@ drove two registers' logic, so 32 registers compute other values and the
 final netlist fails the gate-level bench, which leaves no power or IR
 figure; 893584b mends the reorder (its clock stage passes the
 equivalence check on run25's tree) but has not been routed. Clock slew
-reads 90.0 ps at TT on one DEMAP leaf, whose cause is not found yet, and
-wire and hold cells miss their goals. Every miss stands in
+reads 90.0 ps at TT on a DEMAP register hung on a long second-level
+tree net, which no stage mends yet, and wire and hold cells miss their
+goals. Every miss stands in
 `signoff/pending`. Release 1.2 (e8e1974) remains the signed-off release.
 
 | target | limit | release 1.2 (run22) | release 1.2.1 attempt (run25) | measured by |
@@ -100,7 +101,8 @@ section a release. Earlier status sections are in `runs/history.md`.
 
 * Release 1.2.1 has no passing database (`signoff/pending`): the mended
   clock stage of 893584b must be routed and signed off, and the clock
-  slew of DEMAP's `u_cg_word` leaves (90.0 ps at TT) explained and mended.
+  slew of the register on DEMAP's long `u_cg_word` second-level net (90.0
+  ps at TT) mended.
 * Wire length (815,895 um) and hold cells (3,192) are over their goals.
 * Release 1.3's run24 failed its equivalence check for the same scan
   reorder cause; the 1.2 GHz grade waits for 1.2.1.
