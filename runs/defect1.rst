@@ -223,7 +223,14 @@ check pass. The failures have two causes:
   75 um, and ``clknet_1_0_0`` also feeds one register,
   ``u_demap.word_g[126]``, 54 um (Manhattan) from its driver, the pin
   that sign-off reads at 90.0 ps. No stage of the flow cuts or buffers a
-  net of that level, and the mend was not written in this session.
+  net of that level. The clock stage now moves a register on such a net
+  to the nearest leaf below it (``registers_off_inner_nets``). On run25's
+  tree, with the reorder mend and the leaf cut, that stage moved
+  ``word_g[126]`` to ``clknet_leaf_17`` (8.3 um), read no register clock
+  pin over 60 ps at TT on placement parasitics (16 on two nets before),
+  setup +7.8 ps and hold +11.0 ps (estimates) with 2,707 hold cells at
+  the stage (2,872 in run25), and passed the equivalence check on
+  ``4_cts``. Nothing after the clock stage was run with it.
 
 Wire (815,895 um against 800,000) and hold cells (3,192 against 3,000)
 miss their goals as well. The TRACK logic added 1,247 synthesized cells
@@ -234,5 +241,4 @@ The run took 78 s for synthesis, 10 min for placement, 10 min for the
 clock stage, 7 min for the global route, 48 min for the detailed route,
 38 min for the ECO and 58 min for the sign-off and own checks. Release
 1.2.1 is therefore not signed off. The next run starts from the clock
-stage of 893584b once the clock stage also hangs registers such as
-``word_g[126]`` on a leaf net and buffers the long second-level nets.
+stage of the head of main, whose clock stage holds all three mends.

@@ -60,6 +60,15 @@ puts "register leaves cut in two: [llength $cuts]"
 foreach cut $cuts {
   puts "  $cut"
 }
+
+# Registers on nets above the leaves. Run25's u_cg_word tree left
+# u_demap.word_g[126] on a second-level net whose BUFx16f drove seven leaf
+# buffers over about 75 um, and its clock pin read 90 ps of slew at TT.
+set inner_moves [registers_off_inner_nets]
+puts "registers moved off inner tree nets: [llength $inner_moves]"
+foreach move $inner_moves {
+  puts "  $move"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -787,3 +787,66 @@ proc split_wide_leaves {span} {
   }
   return $cuts
 }
+
+# Registers that the tree builder left on a net of clock buffers (a net
+# above the leaves) move to the nearest leaf net below it, whose buffer
+# stands among registers. Returns {register net_before net_after
+# distance_um} for each register moved.
+proc registers_off_inner_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_clock_buffer $inst]} {
+        set below [output_net $inst]
+        if {$below eq "NULL"} {
+          continue
+        }
+        set below_registers 0
+        foreach load [$below getITerms] {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && ![[[$load getInst] getMaster] isBlock]} {
+            incr below_registers
+          }
+        }
+        if {$below_registers} {
+          lappend leaves $inst
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![is_clock_gate $inst]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers] || ![llength $leaves]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [iterm_xy $iterm] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign [iterm_xy [input_iterm $leaf A]] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set target [output_net $best]
+      $iterm disconnect
+      $iterm connect $target
+      lappend moves [list [[$iterm getInst] getName] [$net getName] [$target getName] [format %.1f [expr {$best_distance / double($dbu)}]]]
+    }
+  }
+  return $moves
+}

@@ -49,8 +49,8 @@ final netlist fails the gate-level bench, which leaves no power or IR
 figure; 893584b mends the reorder (its clock stage passes the
 equivalence check on run25's tree) but has not been routed. Clock slew
 reads 90.0 ps at TT on a DEMAP register hung on a long second-level
-tree net, which no stage mends yet, and wire and hold cells miss their
-goals. Every miss stands in
+tree net, which the head's clock stage now moves to a leaf (checked at
+that stage only), and wire and hold cells miss their goals. Every miss stands in
 `signoff/pending`. Release 1.2 (e8e1974) remains the signed-off release.
 
 | target | limit | release 1.2 (run22) | release 1.2.1 attempt (run25) | measured by |
@@ -99,10 +99,10 @@ section a release. Earlier status sections are in `runs/history.md`.
 
 ## Open items
 
-* Release 1.2.1 has no passing database (`signoff/pending`): the mended
-  clock stage of 893584b must be routed and signed off, and the clock
-  slew of the register on DEMAP's long `u_cg_word` second-level net (90.0
-  ps at TT) mended.
+* Release 1.2.1 has no passing database (`signoff/pending`): the head's
+  clock stage (scan reorder mend, leaf cut, registers off inner tree nets)
+  passes the equivalence check and reads no clock pin over 60 ps at TT on
+  run25's tree, but must still be routed and signed off.
 * Wire length (815,895 um) and hold cells (3,192) are over their goals.
 * Release 1.3's run24 failed its equivalence check for the same scan
   reorder cause; the 1.2 GHz grade waits for 1.2.1.
