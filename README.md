@@ -107,8 +107,9 @@ section a release. Earlier status sections are in `runs/history.md`.
 * Release 1.3's run24 failed its equivalence check for the same scan
   reorder cause; the 1.2 GHz grade waits for 1.2.1.
 * The ECO's route peaks above the detailed route (41.18 against 40.93 GB).
-* Mutant 2 (`track_phase`, `scattered` inverted) survives unexplained, and
-  mutants 18, 29, 92 and 97 survive for the reasons in `tb/README.rst`.
+* Mutants 2, 18, 29, 92 and 97 survive for the reasons in `tb/README.rst`
+  (2, 92 and 97 change no output, by hand arguments that are not formal
+  proofs; 18 and 29 change only the cycle in which a word moves).
 * Acquisition cannot tell a cut 32 samples off from the right one by the
   reference phases alone; the checks leave about 1% of far cuts on an
   alias in the model, and at 15 dB turn most right cuts away
