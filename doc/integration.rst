@@ -100,10 +100,10 @@ Release 1.2.1
 
 Release 1.2.1 mends six faults of release 1.2 at the ports and in
 acquisition (run record "Release 1.2.1"). It is not signed off yet: its
-first database (run25) fails the equivalence check because the clock
-stage's scan reorder changed 32 registers' logic, so no database of it is
-for hand-off, and a top keeps release 1.2's views until one passes. What a
-top and its software must take from it:
+latest database (run26) passes every check of the sign-off command but
+the goal on wire length (815,749 against 800,000 um), so no database of
+it is for hand-off, and a top keeps release 1.2's views until one passes.
+What a top and its software must take from it:
 
 * **Resets.** ``sb_valid`` is 0 from the fourth ``clk_dsp`` edge of a
   ``rst_dsp_n`` reset, one edge earlier than in release 1.2. Through a
@@ -120,7 +120,7 @@ top and its software must take from it:
   set in mode 1 (no timing: move the cut 16 samples later) or mode 2.
   ``CNT_TLIM`` also counts passes that find no timing.
 * **Views, scan patterns and port arcs** come from the database that
-  passes. Release 1.2's views are not on this machine, so run25's arcs
+  passes. Release 1.2's views are not on this machine, so run26's arcs
   were not compared with them.
 
 Release 1.3 (the 1.2 GHz grade)

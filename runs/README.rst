@@ -456,3 +456,14 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - sign-off routing and drc clean
      - 104,788 cells, 3,192 hold cells
+   * - defect1, run26 (``defect1.rst``), release 1.2.1 attempt
+     - b9256b1, clean clone, not pulled
+     - ``make signoff``: SIGNOFF FAIL (goals: wire 815,749 um against
+       800,000); every other check passes; own hold-cell bound missed
+       (3,035 against 3,000)
+     - +2.2 (sign-off, extracted)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - sign-off routing and drc clean
+     - 104,647 cells, 3,035 hold cells

@@ -242,3 +242,121 @@ clock stage, 7 min for the global route, 48 min for the detailed route,
 38 min for the ECO and 58 min for the sign-off and own checks. Release
 1.2.1 is therefore not signed off. The next run starts from the clock
 stage of the head of main, whose clock stage holds all three mends.
+
+Run26
+-----
+
+Run26 is ``make views THREADS=12 ROUTE_THREADS=8`` and then ``make
+signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` in a clean
+clone of b9256b1, not pulled, nothing heavy beside it. Its clock stage
+holds the three mends (scan reorder moves only port-side buffers, leaves
+wider than 60 um cut, registers moved off inner tree nets). The synthesized
+netlist equals run25's byte for byte; the placement differs in one
+mirrored instance (HPWL 662,449.4 um). It read::
+
+    SIGNOFF FAIL aisle_demod (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+            fail wire_length_um: 8.1575e+05 (at most 8e+05)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run22)
+     - run25
+     - run26
+   * - setup WNS func, SS / TT / FF
+     - +4.0 / +137.9 / +195.6 ps
+     - +2.3 / +123.4 / +176.2 ps
+     - +2.2 / +133.1 / +182.3 ps
+   * - setup WNS shift, SS / TT / FF
+     - +6,516.8 ps (SS)
+     - +6,435.7 ps (SS)
+     - +6,435.4 / +6,608.4 / +6,700.5 ps
+   * - hold WNS, both modes, SS / TT / FF
+     - +26.8 / +15.7 / +6.7 ps
+     - +26.1 / +16.6 / +7.5 ps
+     - +26.8 / +15.7 / +7.0 ps
+   * - clock slew at TT (limit 60 ps); port skew
+     - 57.4; 16.2 ps
+     - **90.0**; 23.9 ps
+     - 49.3; 16.7 ps
+   * - clk_dsp insertion / skew, SS; FF (own clock report)
+     - 328.7 / 62.8; 232.4 / 51.4 ps
+     - 343.7 / 70.6; 241.8 / 58.8 ps
+     - 340.3 / 61.9; 241.8 / 53.6 ps
+   * - clk_fe, clk_ring insertion / skew, SS
+     - 226.1 / 31.6, 87.2 / 5.7 ps
+     - 235.0 / 41.7, 88.1 / 7.3 ps
+     - 222.3 / 31.8, 88.7 / 8.2 ps
+   * - synthesized cells; placed cells; cell area
+     - 90,840; 102,449; 16,408.1 um2
+     - 92,087; 104,788; 16,705.6 um2
+     - 92,087; 104,647; 16,701.5 um2
+   * - wire (goal 800,000 um)
+     - 790,649 um
+     - **815,895 um**
+     - **815,749 um**
+   * - hold cells (own bound 3,000)
+     - 2,286
+     - **3,192** (2,872, 306, 14)
+     - **3,035** (clock stage 2,707, global route 318, ECO 10)
+   * - ``power_mw`` at TT on the workload (estimate; goal 78.0)
+     - 77.06 mW
+     - not measured
+     - 77.45 mW
+   * - static IR drop (estimate; limit 3%)
+     - 1.77%
+     - not measured
+     - 1.81% (12.6 mV)
+   * - idle share; SLVT share; starting utilization
+     - 6.5%; 2.45%; 56.13%
+     - 6.5% (fails on the bench); 56.46%
+     - 6.5% (1.544 against 23.788 mW); 2.40%; 56.5%
+   * - peak memory, detailed route / ECO route
+     - 40.45 / 42.27 GB
+     - 40.93 / 41.18 GB
+     - 40.73 / **41.51 GB**
+   * - mutants; coverage
+     - 28 of 30, 18 of 20; 100%
+     - 27 of 30, 18 of 20; 99.9%
+     - 27 of 30, 18 of 20; 99.9% of lines and branches
+
+Equivalence (6 of 6, and on ``4_cts`` alone before routing: 6 of 6 in
+47 s), the RTL comparison, all 24 gate-level runs, power, IR, clocks,
+routing, drc (3 of 3), LVS, crossings, slack (36 of 36), the RTL bench
+(17 of 17), coverage and mutants pass. So do the own scan shift (16
+chains, 19,621 flops), four-state, idle power, SLVT share, utilization,
+clock report (every region within 350 / 80 ps at SS and FF), view check
+and floorplan check. The worst setup path at SS is CHEST's
+``update_select[1]`` to ``u_update.diff_q_q[15]``; the worst hold path at
+FF is ``u_fft.write_data[0][34]`` to ``u_chest.u_staging.lane_data[34]``.
+
+Three figures miss:
+
+* **Wire**, 815,749 um against the goal of 800,000, which release 1.2's
+  targets set and this release kept. The global route read 1,014,256 um
+  (run25: 1,014,291), so the clock-stage mends did not change it. A sum
+  of each net's routed length on run25's final database (OpenDB, own
+  script, not committed) read 816,842 um: 738,575 on signal nets,
+  60,140 on clock nets and 18,127 on nets of hold cells. The mended
+  TRACK logic added 1,247 synthesized cells (1.4%) and the wire grew
+  3.2% over run22's. Release 1.2's sources (e8e1974) placed again in a
+  clean clone at 12 threads after run26 read 642,564.7 um of HPWL after
+  detailed placement with 97,358 standard cells, against run26's
+  662,449.4 um with 98,741: 3.1% more wire already at placement, for
+  1.4% more cells, so the excess comes in with the mended netlist and its
+  placement, not with the clock stage or the router. Which nets carry it
+  was not traced, and no change to reduce the wire was tried.
+* **Hold cells**, 3,035 against the own bound of 3,000 (release 1.3's
+  bound, kept; release 1.2's target was 6,000). By class: (a) scan shift
+  330, (b) SRAM inputs 491, (c) buses between regions 1,803, (d) other
+  411. Class (c) from CHEST to DEMAP takes 1,241, against 456 in run22;
+  its cause was not traced.
+* **ECO route memory**, 41.51 GB against 40.73 GB in the detailed
+  route, where the target is below it.
+
+Run time: synthesis 94 s, floorplan 33 s, placement 12.3 min, clock
+stage 12.4 min, global route 8.4 min, detailed route 52.7 min, ECO 47.2
+min (extraction, repair 4.6 min, route 41.8 min), finish and GDS 5.6 min,
+views 5.3 min, sign-off command 59.3 min (11.9 GB) with the own checks
+beside it. Release 1.2.1 is not signed off, and ``--release`` was not run.

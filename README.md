@@ -11,8 +11,8 @@ macros and five regional clock gates on the clk_dsp trunk, at clk_dsp
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of run25, release 1.2.1's attempt (`runs/defect1.rst`,
-flow of eb1da22; not signed off), fill not drawn: FRONT blue, FFT red,
+*Final database of run26, release 1.2.1's attempt (`runs/defect1.rst`,
+b9256b1; not signed off), fill not drawn: FRONT blue, FFT red,
 TRACK green, CHEST orange, DEMAP purple, packer magenta, other cells grey,
 macros dark blue.*
 
@@ -37,44 +37,41 @@ procedure beyond it and the alias limit that remains (Acquisition, Timing
 pass, Loop filter); the review of the change is in the design review's
 rows R121-1 to R121-8.
 
-**Release 1.2.1 is not signed off.** Run25, `make signoff THREADS=12
-ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of eb1da22 (pulled
-to e6d9e8b, tests and documents only, before the sign-off), read
-`SIGNOFF FAIL aisle_demod (not signed off): 20 passed; failed: gatesim,
-equiv, rtl, power, ir, clocks, goals`. Timing passes at every corner in
-both modes, and routing, drc, LVS, crossings, coverage, mutants and the
-RTL bench pass. The clock stage's scan reorder moved a buffer that also
-drove two registers' logic, so 32 registers compute other values and the
-final netlist fails the gate-level bench, which leaves no power or IR
-figure; 893584b mends the reorder (its clock stage passes the
-equivalence check on run25's tree) but has not been routed. Clock slew
-reads 90.0 ps at TT on a DEMAP register hung on a long second-level
-tree net, which the head's clock stage now moves to a leaf (checked at
-that stage only), and wire and hold cells miss their goals. Every miss stands in
-`signoff/pending`. Release 1.2 (e8e1974) remains the signed-off release.
+**Release 1.2.1 is not signed off.** Run26, `make signoff THREADS=12
+ROUTE_THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of b9256b1 (not
+pulled), read `SIGNOFF FAIL aisle_demod (not signed off): 26 passed;
+failed: goals`. The one failing item is the goal `wire_length_um`:
+815,749 um against at most 800,000, release 1.2's goal kept for this
+release. Timing passes at every corner in both modes, and equivalence,
+the RTL comparison, the gate-level runs, power, IR drop, clocks, routing,
+drc, LVS, crossings, coverage, mutants and the RTL bench pass. Of the own
+checks, the hold-cell bound fails (3,035 against 3,000) and the rest
+pass. The ECO's route peaked above the detailed route (41.51 against
+40.73 GB). Every miss stands in `signoff/pending`. Release 1.2 (e8e1974)
+remains the signed-off release.
 
-| target | limit | release 1.2 (run22) | release 1.2.1 attempt (run25) | measured by |
+| target | limit | release 1.2 (run22) | release 1.2.1 attempt (run26, b9256b1) | measured by |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | **FAIL**: gatesim, equiv, rtl, power, ir, clocks, goals | sign-off |
-| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.3 / +123.4 / +176.2 ps | sign-off |
-| setup WNS shift, SS | 0 | +6,516.8 ps | +6,435.7 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +26.1 / +16.6 / +7.5 ps | sign-off |
-| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 328.7 / 62.8; 232.4 / 51.4 ps | 343.7 / 70.6; 241.8 / 58.8 ps | own clock report |
-| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 235.0 / 41.7, 88.1 / 7.3 ps | own clock report |
-| clock slew TT; port skew SS | 60 ps; 45.45 ps | 57.4; 16.2 ps | **90.0**; 23.9 ps | sign-off |
+| sign-off | SIGNOFF PASS | PASS | **FAIL**: goals (wire) | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.2 / +133.1 / +182.3 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,516.8 ps | +6,435.4 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +26.8 / +15.7 / +7.0 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 328.7 / 62.8; 232.4 / 51.4 ps | 340.3 / 61.9; 241.8 / 53.6 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 222.3 / 31.8, 88.7 / 8.2 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 57.4; 16.2 ps | 49.3; 16.7 ps | sign-off |
 | `synth_cells` | 100,000 | 90,840 | 92,087 | sign-off |
-| `cell_area_um2` | 16,750 | 16,408.1 | 16,705.6 | sign-off goal |
-| placed cells | 106,000 | 102,449 | 104,788 | sign-off goal |
-| `wire_length_um` | 800,000 | 790,649 | **815,895** | sign-off goal |
-| hold-repair cells | 3,000 | 2,286 | **3,192** (clock stage 2,872, global route 306, ECO 14) | own `scripts/hold_cells.tcl` |
-| starting utilization | 56% | 56.13% | 56.46% | own utilization script |
-| `power_mw` (estimate) | 78.0 mW | 77.06 | **not measured** (no passing workload run) | sign-off goal |
-| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.5% (check fails on the bench); passes | own scripts |
-| static IR drop | 3% | 1.77% | **not measured** | sign-off |
+| `cell_area_um2` | 16,750 | 16,408.1 | 16,701.5 | sign-off goal |
+| placed cells | 106,000 | 102,449 | 104,647 | sign-off goal |
+| `wire_length_um` | 800,000 | 790,649 | **815,749** | sign-off goal |
+| hold-repair cells | 3,000 | 2,286 | **3,035** (clock stage 2,707, global route 318, ECO 10) | own `scripts/hold_cells.tcl` |
+| starting utilization | 56% | 56.13% | 56.5% | own floorplan check |
+| `power_mw` (estimate) | 78.0 mW | 77.06 | 77.45 | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.5%; 2.40% | own scripts |
+| static IR drop (estimate) | 3% | 1.77% | 1.81% | sign-off |
 | bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 805, 2,336 | sign-off goals |
-| coverage; mutants | 90%; 28 of 30, 18 of 20 | 100%; 28/30, 18/20 | 99.9%; **27 of 30**, 18 of 20 | sign-off |
+| coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28/30, 18/20 | 99.9%; 27 of 30, 18 of 20 | sign-off |
 | scan shift, 16 chains | pass | pass | pass (19,621 flops) | own script |
-| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.93 / **41.18 GB** | GNU time |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.73 / **41.51 GB** | GNU time |
 
 Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
 typical-only views and are estimates.
@@ -87,7 +84,7 @@ typical-only views and are estimates.
 | 1.1 | fdc697f | 1.0's database with the symmetric soft-bit clamp as an ECO | `git checkout fdc697f`, then `make signoff THREADS=12 ROUTE_THREADS=8` (builds 1.0, then the ECO; its scripts and patches are kept in `eco/`, which runs at fdc697f only) | run19: SIGNOFF PASS | `runs/eco2.rst` |
 | 1.2 | e8e1974 | 1.1's function in the sources, rebuilt with 2,286 hold cells for 12,586, 1.1 GHz | `git checkout e8e1974`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run22: SIGNOFF PASS | `runs/hold1.rst` |
 | 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL | `runs/speed1.rst` |
-| 1.2.1 | eb1da22 (not a release yet) | 1.2 with six port and acquisition faults mended, 1.1 GHz | `git checkout eb1da22` (or the head of main, with the mended clock stage), then `make signoff THREADS=12 ROUTE_THREADS=8` | run25: SIGNOFF FAIL | `runs/defect1.rst` |
+| 1.2.1 | b9256b1 (not a release yet) | 1.2 with six port and acquisition faults mended, 1.1 GHz | `git checkout b9256b1`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run26: SIGNOFF FAIL (wire goal); run25 at eb1da22: SIGNOFF FAIL | `runs/defect1.rst` |
 
 `make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
 and `make views` the hand-off views under `build/aisle_demod/views`. A
@@ -99,14 +96,15 @@ section a release. Earlier status sections are in `runs/history.md`.
 
 ## Open items
 
-* Release 1.2.1 has no passing database (`signoff/pending`): the head's
-  clock stage (scan reorder mend, leaf cut, registers off inner tree nets)
-  passes the equivalence check and reads no clock pin over 60 ps at TT on
-  run25's tree, but must still be routed and signed off.
-* Wire length (815,895 um) and hold cells (3,192) are over their goals.
+* Release 1.2.1 is not signed off: run26 misses the wire goal (815,749
+  against 800,000 um), whose excess over release 1.2 is already in the
+  placement (HPWL 3.1% over 1.2's sources placed again, for 1.4% more
+  cells) and was not traced to nets, and
+  the own hold-cell bound (3,035 against 3,000; CHEST-to-DEMAP buses take
+  1,241, against 456 in 1.2).
 * Release 1.3's run24 failed its equivalence check for the same scan
   reorder cause; the 1.2 GHz grade waits for 1.2.1.
-* The ECO's route peaks above the detailed route (41.18 against 40.93 GB).
+* The ECO's route peaks above the detailed route (41.51 against 40.73 GB).
 * Mutants 2, 18, 29, 92 and 97 survive for the reasons in `tb/README.rst`
   (2, 92 and 97 change no output, by hand arguments that are not formal
   proofs; 18 and 29 change only the cycle in which a word moves).
