@@ -467,3 +467,13 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - sign-off routing and drc clean
      - 104,647 cells, 3,035 hold cells
+   * - defect1, 1.2 placed again (``defect1.rst``, Run26)
+     - e8e1974 (release 1.2), clean clone, 12 threads
+     - global route, for release 1.2's wire at placement (HPWL 642,565
+       um) and global route (985,559 um) against run26's
+     - -2.2 (global route, estimate)
+     - -2.3
+     - +11.8 (global route, estimate)
+     - 0
+     - not run
+     - 97,358 cells at placement, 2,274 hold cells

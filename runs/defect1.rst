@@ -344,9 +344,19 @@ Three figures miss:
   clean clone at 12 threads after run26 read 642,564.7 um of HPWL after
   detailed placement with 97,358 standard cells, against run26's
   662,449.4 um with 98,741: 3.1% more wire already at placement, for
-  1.4% more cells, so the excess comes in with the mended netlist and its
-  placement, not with the clock stage or the router. Which nets carry it
-  was not traced, and no change to reduce the wire was tried.
+  1.4% more cells, and its global route read 985,559 um against
+  1,014,256 (2.9% less), so the excess comes in with the mended netlist and its
+  placement, not with the clock stage or the router. Grouped by the
+  driving instance's unit (own OpenDB script, not committed), the 19,885
+  um of extra HPWL lie in TRACK's phase fit (+3,083, 219 more nets), in
+  DEMAP (+2,961, same nets), in placement's repair buffers (+5,373) and
+  in flat logic cells outside any unit name (+5,230), and in CHEST
+  (+1,911); FFT reads 606 um less. So about a sixth is the mended logic
+  itself and the rest a different placement of unchanged units. No change
+  to reduce the wire was tried. The same clone's clock stage (release
+  1.2's flow) added 2,029 hold cells (run22: 2,029), against run26's
+  2,707 on the mended netlist with the head's clock stage; which of the
+  two makes the difference was not separated.
 * **Hold cells**, 3,035 against the own bound of 3,000 (release 1.3's
   bound, kept; release 1.2's target was 6,000). By class: (a) scan shift
   330, (b) SRAM inputs 491, (c) buses between regions 1,803, (d) other
