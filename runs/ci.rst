@@ -263,3 +263,8 @@ it, so the figure is not one of an idle machine. The function checks
 passed design, bench (17 of 17) and coverage (11 of 11), the mutants
 caught 27 of 30 and 18 of 20, the cases matched ``tests/cases``, and the
 flow through placement passed the floorplan check and the early sign-off.
+
+``.ci/run`` at 3e6abff, in a fresh clone with an empty build folder, an
+empty HOME and a bare environment (PATH only; FLOW_HOME and PYTHON_EXE
+from the script's defaults), on an otherwise idle machine: 887 s (14 min
+47 s), ending ``ci: 5 passed, 0 failed``.
