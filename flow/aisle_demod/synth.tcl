@@ -33,7 +33,8 @@ flatten
 # with the same input nor assumes their power-up value. The RTL copies some
 # flops on purpose (u_rst_*.staged_n, u_chest.bank_address), and the rtl
 # check starts each RTL flop from any value. Without FSM recoding the state
-# registers keep their RTL encoding.
+# registers keep their RTL encoding. The one exception is the SAT pass on
+# registers below, which leaves those copies out.
 opt_expr -keepdc
 opt_clean
 check
@@ -65,6 +66,18 @@ opt -fast -keepdc
 # SHIFT_16 and the rtl check can neither prove nor simulate what it selects.
 select -set folded {t:*DFF*} {w:u_fft.u_cmul0.*_shift} {%ci1:+[Q]} %d
 opt_dff @folded
+opt_clean
+
+# A register that never leaves its reset value becomes a constant, and one
+# that always equals another is merged with it, both proved by SAT
+# (opt_dff -sat). On 7a3c662's RTL this takes 74 registers: the constant
+# and repeated bits of u_fft.bin_index, the paired bits of
+# u_chest.u_staging.hit, u_fft.u_cmul2's valid chain, and constant bits of
+# the FFT's rotation and twiddle registers. The FIFO's crossings, the ring,
+# the gate controller and the reset stages keep every register, because
+# the crossing and gating checks name them; so do the deliberate copies.
+select -set proved @folded {w:u_front.u_fifo.*} {w:u_ring.*} {w:u_gate_ctrl.*} {w:u_rst_*} {w:u_chest.bank_address*} %u %u %u %u {%ci1:+[Q]} %d
+opt_dff -sat @proved
 opt_clean
 
 synth -top $design -flatten -noabc -run check:
