@@ -487,3 +487,78 @@ about 45 minutes. The lock check passed (2 of 2), the record check
 compared 21 figures with run27's rows. ``flow/aisle_demod/views.tcl`` changed to 07f5594's in the
 checkout during the run; the command reads no view.
 
+
+Area trials after run27: the starting utilization
+--------------------------------------------------
+
+Run27's netlist gave 15,052 um2 of cells after scan replacement, 56.57%
+of the fixed core with the macros, where the plan asks for 56% within
+0.5 point; 15,013 um2 or less passes. The outline stays, so the cells
+have to shrink. Each trial below is a clean clone of df1cf8f with one
+change to ``flow/aisle_demod/synth.tcl``, run to the floorplan (cell area
+after scan replacement, as ``scripts/utilization.tcl`` and the floorplan
+script count it) and, where the area served, to placement with 5 to 7
+threads. The placement column gives the worst setup slack and the failing
+endpoints before the first repair; run27's placement started at -123.0
+ps with 122 endpoints and ended at +10.9 ps after repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - change
+     - cells after scan (um2)
+     - placement
+   * - ABC's delay target at 0.7, 0.8 or 0.9 of the period (0.6 now)
+     - 15,052
+     - not run: the netlist is the same, since ABC reaches none of these
+       targets and maps for delay throughout
+   * - Brent-Kung carry trees (Yosys's own map) for every adder
+     - 14,983
+     - -365.9 ps, 301 endpoints, worst in ``u_track.u_acquire.square_i``
+   * - Sklansky carry trees for every adder
+     - 15,025
+     - not run
+   * - Han-Carlson at 12, 16, 20 or 28 bits and more, Brent-Kung below
+     - 14,977 to 14,992
+     - -327.4 to -366.6 ps, 266 to 311 endpoints; at 16 bits -94.5 ps
+       after repair
+   * - the same split at 8 or 12 bits, with TRACK's acquisition and the
+       multi-operand sums kept on Han-Carlson
+     - 15,027; 15,057
+     - not run
+   * - ABC's area relaxation (``&nf -R 5``, ``-R 10``)
+     - 15,038; 15,028
+     - not run
+   * - ``share -aggressive``
+     - 15,041
+     - not run
+   * - ``opt_dff -sat`` on every register but u_cmul0's shift code
+     - 14,904 (19,576 flops)
+     - not run: it merged ``u_front.u_fifo.read_gray[6]`` into
+       ``read_ptr[6]``, which renames a crossing's source
+   * - ``opt_dff -sat`` without the FIFO, ring, gate controller, reset
+       stages and bank address copies (commit b89f17e)
+     - 14,893 (19,575 flops)
+     - -79.8 ps, 122 endpoints; +10.9 ps after repair (run28)
+
+The split trials map each adder's carry unit by its width. In those of
+the fourth row the final adders of the multi-operand sums (Yosys's
+``$macc_v2``, mapped later by a plain pass) took Brent-Kung whatever
+their width; in those of the fifth row they took Han-Carlson and the area
+came back. Almost all of the saving therefore lay in those final adders,
+which are also where the worst paths end: TRACK's squarers and the FFT's
+and DEMAP's multipliers. Carry trees
+therefore stay as they were.
+
+The SAT pass proves 74 registers constant or equal to another and
+removes them: the constant and repeated bits of ``u_fft.bin_index``
+(lane 0 to 3 share the middle six bits), the paired bits of
+``u_chest.u_staging.hit`` (two lanes compare the same bin bits),
+``u_fft.u_cmul2``'s valid chain, and constant bits of the FFT's rotation
+and twiddle registers. Before the layout, ``signoff run ... -D
+stage=2_floorplan --only crossings,structure,rtl,equiv -j 3`` on run28's
+floorplan database passed equiv (6 of 6), crossings (7 of 7) and rtl (7 of
+7, 89 of 61,388 compare points on random cycles, in the squarers); structure
+failed there only on the scan ports and scan inputs, which are stitched
+at placement.
