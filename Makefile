@@ -85,7 +85,7 @@ groute: $(BUILD)/3_place.odb
 	cat $(BUILD)/reports/4_groute.rpt
 
 # routing, fill and hand-off views after the clock tree
-.PHONY: route eco finish gds views
+.PHONY: route eco drc finish gds views
 
 $(BUILD)/stamps/global_route: $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb $(LIB) $(FLOW_SDC) flow/aisle_demod/route.tcl
@@ -96,8 +96,10 @@ $(BUILD)/stamps/detailed_route: $(BUILD)/5_1_groute.odb FORCE
 $(BUILD)/stamps/eco: $(BUILD)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/5_route.odb $(LIB) $(FLOW_SDC) flow/lib/clock.tcl flow/aisle_demod/eco.tcl
 
-$(BUILD)/stamps/finish: $(BUILD)/5_2_eco.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/5_2_eco.odb $(LIB) $(FLOW_SDC) flow/aisle_demod/finish.tcl flow/aisle_demod/finish_swap.tcl
+$(BUILD)/stamps/drc: $(BUILD)/5_2_eco.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_2_eco.odb $(BUILD)/reports/5_2_eco_drc.rpt $(LIB) flow/aisle_demod/drc_repair.tcl
+$(BUILD)/stamps/finish: $(BUILD)/5_3_drc.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_3_drc.odb $(LIB) $(FLOW_SDC) flow/aisle_demod/finish.tcl flow/aisle_demod/finish_swap.tcl
 
 $(BUILD)/stamps/gds: $(BUILD)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/6_final.def scripts/gds.py
@@ -122,6 +124,9 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/stamps/eco
 	ECO_STEP=route $(call MEASURE,5_3_eco_route) $(OPENROAD_ROUTE) flow/aisle_demod/eco.tcl > $(BUILD)/logs/5_3_eco_route.log 2>&1 || (tail -20 $(BUILD)/logs/5_3_eco_route.log; false)
 	grep "DRT-0199" $(BUILD)/logs/5_3_eco_route.log | tail -1
 
+$(BUILD)/5_3_drc.odb: $(BUILD)/stamps/drc
+	$(call MEASURE,5_4_drc) $(OPENROAD_ROUTE) flow/aisle_demod/drc_repair.tcl > $(BUILD)/logs/5_4_drc.log 2>&1 || (tail -20 $(BUILD)/logs/5_4_drc.log; false)
+	grep -E "^route repair|DRT-0199" $(BUILD)/logs/5_4_drc.log | tail -2
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish
 	$(call MEASURE,6_finish) $(OPENROAD) flow/aisle_demod/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 || (tail -20 $(BUILD)/logs/6_finish.log; false)
 	cat $(BUILD)/reports/6_final.rpt
@@ -159,6 +164,7 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_2_eco.odb
+drc: $(BUILD)/5_3_drc.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(VIEW_FILES)

@@ -9,7 +9,7 @@ if {[info exists ::env(BUILD_DIR)]} {
 read_views $repair_flavours
 
 # FINISH_FROM=5_route finishes the routed database without the ECO.
-set source_stage 5_2_eco
+set source_stage 5_3_drc
 if {[info exists ::env(FINISH_FROM)]} {
   set source_stage $::env(FINISH_FROM)
 }
