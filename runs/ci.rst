@@ -275,3 +275,11 @@ clone with an empty build folder, an empty HOME and a bare environment
 ending ``ci: 5 passed, 0 failed``. Run27's finish stage and views and the
 first 16 minutes of its sign-off ran beside it, so the figure is not one
 of an idle machine.
+
+``.ci/run`` at e660778 (synthesis with the SAT pass on registers), in a
+fresh clone with an empty build folder, an empty HOME and a bare
+environment (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT and CI): 1,070 s (17
+min 50 s), ending ``ci: 5 passed, 0 failed``. Run28's detailed route (8
+threads) ran beside it, so the figure is not one of an idle machine. The
+placement read +10.9 ps and 97,577 cells with 8 threads, as run28's did
+with 12, and the floorplan check read a starting utilization of 56.3%.

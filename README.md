@@ -152,7 +152,7 @@ model into `build/ci/cases`, beside the flow from synthesis through
 placement, then the early sign-off on the placed database beside the
 floorplan check, and ends with a line `ci: N passed, N failed` over the
 five jobs; the cases job fails when any case differs from the committed
-one in `tests/cases`. At 8f56419 it took 16 min 31 s from a fresh clone with an empty HOME and a bare environment, beside a sign-off run, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
+one in `tests/cases`. At e660778 it took 17 min 50 s from a fresh clone with an empty HOME and a bare environment, beside a detailed route, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
 `build/`, which may be a link to a cache folder. `make cases` regenerates
 the test cases from the model. The flow stages run one by one as
 `make place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, and
