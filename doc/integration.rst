@@ -10,7 +10,7 @@ to place it, power it, clock it, reset it and constrain it at the top.
 
 Release 1.2 passes sign-off (run22; see the last section), with two of
 its own targets listed as missed. Release 1.2.1, its defect release,
-passes sign-off on run27 with one own target missed (section Release
+passes sign-off on run28 with every own check (section Release
 1.2.1). Release 1.2's own figures are in the
 sections named Release 1.2 and in the view sizes; every other figure
 below is release 1.0's or release 1.1's and names the run that made it.
@@ -100,8 +100,8 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 mends six faults of release 1.2 at the ports and in
-acquisition (run record "Release 1.2.1"). It is signed off on run27's
-database (SIGNOFF PASS, commit 07f5594), whose views are the hand-off
+acquisition (run record "Release 1.2.1"). It is signed off on run28's
+database (SIGNOFF PASS, commit 8444769), whose views are the hand-off
 views. What a top and its software must take from it:
 
 * **Resets.** ``sb_valid`` is 0 from the fourth ``clk_dsp`` edge of a
@@ -121,10 +121,13 @@ views. What a top and its software must take from it:
   to a timing pass by itself, with ``sync`` 0, and then sets ``tlim`` in
   mode 2 like any clamp, so the host needs no new procedure for it.
   ``CNT_TLIM`` also counts passes that find no timing.
-* **Views, scan patterns and port arcs** come from run27's database. Its
+* **Views, scan patterns and port arcs** come from run28's database. Its
   fast view gives each output's earliest clock-to-output less 2 ps.
-  Release 1.2's views are not on this machine, so run27's arcs were not
-  compared with them.
+  Synthesis removes 74 registers that never leave their reset value or
+  always equal another (run record "Release 1.2.1", Area trials), so the
+  16 chains hold 19,575 flops, 74 fewer than run27's, in the order and
+  lengths of run28's netlist. Release 1.2's views are not
+  on this machine, so run28's arcs were not compared with them.
 
 Release 1.3 (the 1.2 GHz grade)
 -------------------------------

@@ -498,3 +498,28 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - sign-off routing and drc clean
      - 104,742 cells, 2,781 hold cells
+   * - synthesis area trials (``defect1.rst``, Area trials after run27)
+     - df1cf8f with one synthesis change each, clean clones, 5 to 7
+       threads
+     - floorplan, and placement for five of them; carry trees, ABC
+       settings and resource sharing left the area above 15,013 um2 or
+       placed at -327 to -367 ps before repair
+     - -79.8 to -366.6 (placement before repair)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,893 to 15,057 um2 cells after scan
+   * - defect1, run28 (``defect1.rst``), release 1.2.1
+     - b89f17e in a clean clone, pulled to f378b5b after the ECO; sign-off
+       from 8444769
+     - ``signoff run --record``: SIGNOFF PASS (28 passed); ``--release``:
+       SIGNOFF PASS (29 passed); all own checks pass (starting utilization 56.30%);
+       route repair stage peaks 0.14 GB over the detailed route
+     - +16.5 (sign-off, extracted)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - sign-off routing and drc clean; the ECO route left 81 markers,
+       which the route repair stage cleared
+     - 103,244 cells, 2,826 hold cells

@@ -562,3 +562,114 @@ floorplan database passed equiv (6 of 6), crossings (7 of 7) and rtl (7 of
 7, 89 of 61,388 compare points on random cycles, in the squarers); structure
 failed there only on the scan ports and scan inputs, which are stitched
 at placement.
+
+Run28: the registers proved by SAT, and a route repair after the ECO
+--------------------------------------------------------------------
+
+Run28 is ``make views THREADS=12 ROUTE_THREADS=8`` in a clean clone of
+b89f17e (the SAT pass on registers), pulled to f378b5b after the ECO
+(the route repair stage; ``make`` redid the repair, finish, GDS and views
+only). Sign-off ran from the working checkout at 8444769 with
+``build/`` linked to run28's build and the locked files beside it:
+``signoff run signoff/aisle_demod.toml --record -j 8`` read::
+
+    SIGNOFF PASS aisle_demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and, at the same time from a second clone of 8444769 that still held
+run27's ``runs/signoff.csv``, ``signoff run signoff/aisle_demod.toml
+--release -j 7`` read::
+
+    SIGNOFF PASS aisle_demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its lock check passed 2 of 2, and its record check compared 21 figures
+with run27's row, all within 2%; it was not run again against run28's
+row. The make target with ``SIGNOFF_ARGS="--release --record"`` had stopped
+at once (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``); its own checks ran on and all
+nine pass.
+
+**The ECO route's markers.** The ECO route stopped in its second pass
+on a pin without an access point (``u_front.u_fifo.g_word[19].value[38]``
+SI), cleared the four nets of that cell and started again, as
+``eco.tcl`` does. The second start ended its six passes with 81 markers
+(42 spacing, 25 shorts, 10 cut spacing, 4 end-of-line), 39 of them within
+30 um of the clk_dsp trunk's centre beside the ECO's new buffers, and
+its last three passes moved none. Run27's single start had ended clean.
+The flow went on to finish and views, because neither route stage
+stops on markers. The new stage ``flow/aisle_demod/drc_repair.tcl``
+(``5_3_drc.odb``) takes the 50 signal nets named in the markers,
+destroys their wires, gives them guides by the incremental global route
+and routes them again: 328, 43, 20, 3, 3 and 0 markers in six passes,
+38.6 minutes, 39.99 GB. The finish stage reads its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run27
+     - run28
+   * - cells after scan replacement; starting utilization
+     - 15,052 um2; **56.57%**
+     - 14,893 um2; 56.30%
+   * - synthesized cells; flops
+     - 92,688; 19,649
+     - 91,209; 19,575
+   * - HPWL after detailed placement; placed cells
+     - 620,243 um; 99,183
+     - 607,375 um; 97,577
+   * - placement slack before repair; after
+     - -123.0; +10.9 ps
+     - -79.8; +10.9 ps
+   * - global-route wire; routed wire
+     - 958,501; 766,864 um
+     - 945,700; 755,255 um (detailed route), 755,428 um (sign-off)
+   * - hold cells (own bound 3,000)
+     - 2,781 (2,465, 295, 21)
+     - 2,826 (clock stage 2,472, global route 332, ECO 22)
+   * - setup WNS func, SS / TT / FF
+     - +2.4 / +151.9 / +215.1 ps
+     - +16.5 / +126.5 / +173.7 ps
+   * - setup WNS shift, SS
+     - +6,442.6 ps
+     - +6,441.0 ps
+   * - hold WNS, both modes, SS / TT / FF
+     - +27.6 / +15.6 / +6.4 ps
+     - +29.3 / +18.0 / +7.2 ps
+   * - clock slew at TT (limit 60 ps); port skew
+     - 47.2; 18.4 ps
+     - 38.7; 25.8 ps
+   * - clk_dsp insertion / skew, SS; FF (own clock report)
+     - 328.5 / 64.3; 230.1 / 49.3 ps
+     - 329.6 / 61.7; 227.3 / 49.6 ps
+   * - clk_fe, clk_ring insertion / skew, SS
+     - 230.6 / 26.3, 86.2 / 4.1 ps
+     - 225.0 / 33.5, 85.9 / 4.1 ps
+   * - cell area; placed cells (sign-off)
+     - 16,683.3 um2; 104,742
+     - 16,539.7 um2; 103,244
+   * - ``power_mw`` at TT (estimate; goal 78.0); IR drop (estimate)
+     - 77.20 mW; 1.86%
+     - 77.04 mW; 2.14% (15.0 mV)
+   * - idle share; SLVT share
+     - 6.3%; 2.26%
+     - 6.5%; 2.25%
+   * - peak memory: detailed route / ECO route / route repair
+     - 40.14 / 40.13 GB / none
+     - 39.85 / 39.84 / **39.99 GB**
+   * - mutants; coverage
+     - 27 of 30, 17 of 20; 11 of 11 items
+     - 27 of 30, 17 of 20; 11 of 11 items
+
+Of the own checks, scan shift (16 chains, 19,575 flops), four-state,
+idle power (1.518 against 23.388 mW), SLVT share, utilization (56.30%
+at the floorplan, 59.08% final, no limit), clock report (94.2% of clk_dsp
+flops behind the five regional gates), view check, hold cells and the
+floorplan check pass. The route repair stage peaks 0.14 GB above the
+detailed route, so the memory target, written for the ECO's route,
+is not met by the flow as a whole; the ECO route itself stays 10 MB
+below the detailed route as in run27. It stands in ``signoff/pending``.
+
+Run time: synthesis 107 s, floorplan 35 s, placement 8.0 min, clock stage
+12.8 min, global route 7.6 min, detailed route 55.5 min, ECO 73.6 min
+(extraction 0.8, repair 3.4, route 69.4 with its two starts), route
+repair 38.6 min, finish and GDS 5.0 min, views 6.0 min.

@@ -11,8 +11,8 @@ macros and five regional clock gates on the clk_dsp trunk, at clk_dsp
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of run27, release 1.2.1 (`runs/defect1.rst`, layout of
-7a3c662), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
+*Final database of run28, release 1.2.1 (`runs/defect1.rst`, layout of
+b89f17e with f378b5b's route repair), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
 DEMAP purple, packer magenta, other cells grey, macros dark blue.*
 
 ## Release 1.2.1
@@ -35,45 +35,48 @@ specification states the rules, the host's procedure for a far cut and
 the model's figures (Acquisition, Timing pass, Loop filter); the reviews
 of the change are in the design review's rows R121-1 to R121-16.
 
-**Release 1.2.1 is signed off.** Run27 built the layout with `make views
-THREADS=12 ROUTE_THREADS=8` in a clean clone of 7a3c662, pulled it to
-8f56419 (specification, model, cases, bench and documents only; `make`
-rebuilt nothing) and ran `make signoff THREADS=12 ROUTE_THREADS=8
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`, which read `SIGNOFF PASS
-aisle_demod: 27 passed`. The release commit is 07f5594: 8f56419's tree
-with the fast view's 2 ps guard, after which the own view check passes on
-run27's database. The own checks pass but one: the starting utilization
-reads 56.57% against 56% within 0.5 point, because the side step's cells
-went into the fixed outline; it stands in `signoff/pending`. The wire
-goal is met by placing without the placer's routability mode (766,864
-um, was 815,749). After the run, `signoff run signoff/aisle_demod.toml
---release -j 8` from this checkout with the locked files beside it and
-`build/` linked to run27's build read `SIGNOFF PASS aisle_demod: 29
-passed` (lock 2 of 2, record 21 of 21 against run27's figures).
+**Release 1.2.1 is signed off, and every own check passes.** Run28
+built the layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean
+clone of b89f17e, whose synthesis turns 74 registers that SAT proves
+constant or equal to another into constants or one register, so that the
+netlist starts at 56.30% of the fixed core (run27: 56.57%). Its ECO route
+left 81 markers, and the clone was pulled to f378b5b, whose route repair
+stage routes the nets in them again; `make` redid only that stage,
+finish, GDS and views. From this checkout at 8444769, with `build/`
+linked to run28's build and the locked files beside it, `signoff run
+signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS aisle_demod: 28 passed`, and
+`--release -j 7` from a second clone of 8444769, run at the same time
+against run27's recorded figures, read `SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). The own checks
+(`make signoff`'s list) all pass. The release commit is 8444769, the
+checkout that was signed off: its layout inputs are run28's (b89f17e, and
+f378b5b for the route repair), and later commits change records and
+documents only. The route repair stage peaks 0.14 GB above the detailed
+route, so the memory target written for the ECO's route is missed by the
+flow as a whole (`signoff/pending`).
 
-| target | limit | release 1.2 (run22) | release 1.2.1 (run27, 07f5594) | measured by |
+| target | limit | release 1.2 (run22) | release 1.2.1 (run28, 8444769) | measured by |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | PASS (27 passed) | sign-off |
-| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +2.4 / +151.9 / +215.1 ps | sign-off |
-| setup WNS shift, SS | 0 | +6,516.8 ps | +6,442.6 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +27.6 / +15.6 / +6.4 ps | sign-off |
-| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 328.7 / 62.8; 232.4 / 51.4 ps | 328.5 / 64.3; 230.1 / 49.3 ps | own clock report |
-| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 230.6 / 26.3, 86.2 / 4.1 ps | own clock report |
-| clock slew TT; port skew SS | 60 ps; 45.45 ps | 57.4; 16.2 ps | 47.2; 18.4 ps | sign-off |
-| `synth_cells` | 100,000 | 90,840 | 92,688 | sign-off |
-| `cell_area_um2` | 16,750 | 16,408.1 | 16,683.3 | sign-off goal |
-| placed cells | 106,000 | 102,449 | 104,742 | sign-off goal |
-| `wire_length_um` | 800,000 | 790,649 | 766,864 | sign-off goal |
-| hold-repair cells | 3,000 | 2,286 | 2,781 (clock stage 2,465, global route 295, ECO 21) | own `scripts/hold_cells.tcl` |
-| starting utilization | 56% | 56.13% | **56.57%** (pending) | own `scripts/utilization.tcl` |
-| `power_mw` (estimate) | 78.0 mW | 77.06 | 77.20 | sign-off goal |
-| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.3%; 2.26% | own scripts |
-| static IR drop (estimate) | 3% | 1.77% | 1.86% | sign-off |
+| sign-off | SIGNOFF PASS | PASS | PASS (28 passed; `--release`: SIGNOFF PASS (29 passed)) | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +16.5 / +126.5 / +173.7 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,516.8 ps | +6,441.0 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +29.3 / +18.0 / +7.2 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 328.7 / 62.8; 232.4 / 51.4 ps | 329.6 / 61.7; 227.3 / 49.6 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 225.0 / 33.5, 85.9 / 4.1 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 57.4; 16.2 ps | 38.7; 25.8 ps | sign-off |
+| `synth_cells` | 100,000 | 90,840 | 91,209 | sign-off |
+| `cell_area_um2` | 16,750 | 16,408.1 | 16,539.7 | sign-off goal |
+| placed cells | 106,000 | 102,449 | 103,244 | sign-off goal |
+| `wire_length_um` | 800,000 | 790,649 | 755,428 | sign-off goal |
+| hold-repair cells | 3,000 | 2,286 | 2,826 (clock stage 2,472, global route 332, ECO 22) | own `scripts/hold_cells.tcl` |
+| starting utilization | 56% | 56.13% | 56.30% | own `scripts/utilization.tcl` |
+| `power_mw` (estimate) | 78.0 mW | 77.06 | 77.04 | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.5%; 2.25% | own scripts |
+| static IR drop (estimate) | 3% | 1.77% | 2.14% | sign-off |
 | bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 805, 2,336 | sign-off goals |
 | coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28/30, 18/20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
-| scan shift, 16 chains | pass | pass | pass (19,649 flops) | own script |
-| fast view early against flat timing | at most 1 ps late | pass | pass with 07f5594's guard | own view check |
-| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 40.14 / 40.13 GB | GNU time |
+| scan shift, 16 chains | pass | pass | pass (19,575 flops) | own script |
+| fast view early against flat timing | at most 1 ps late | pass | pass (with the fast view's 2 ps guard) | own view check |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 39.85 / 39.84 GB; route repair **39.99 GB** (pending) | GNU time |
 
 Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
 typical-only views and are estimates.
@@ -86,7 +89,7 @@ typical-only views and are estimates.
 | 1.1 | fdc697f | 1.0's database with the symmetric soft-bit clamp as an ECO | `git checkout fdc697f`, then `make signoff THREADS=12 ROUTE_THREADS=8` (builds 1.0, then the ECO; its scripts and patches are kept in `eco/`, which runs at fdc697f only) | run19: SIGNOFF PASS | `runs/eco2.rst` |
 | 1.2 | e8e1974 | 1.1's function in the sources, rebuilt with 2,286 hold cells for 12,586, 1.1 GHz | `git checkout e8e1974`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run22: SIGNOFF PASS | `runs/hold1.rst` |
 | 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL | `runs/speed1.rst` |
-| 1.2.1 | 07f5594 | 1.2 with six port and acquisition faults mended and the timing alias resolved, 1.1 GHz | `git checkout 07f5594`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run27: SIGNOFF PASS (layout of 7a3c662, same layout inputs), `--release` PASS; run26 at b9256b1: SIGNOFF FAIL | `runs/defect1.rst` |
+| 1.2.1 | 8444769 | 1.2 with six port and acquisition faults mended and the timing alias resolved, 1.1 GHz | `git checkout 8444769`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run28: SIGNOFF PASS (layout of b89f17e and f378b5b, same layout inputs), `--release` SIGNOFF PASS (29 passed); run27 at 07f5594: SIGNOFF PASS with the starting utilization missed; run26 at b9256b1: SIGNOFF FAIL | `runs/defect1.rst` |
 
 `make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
 and `make views` the hand-off views under `build/aisle_demod/views`. A
@@ -98,12 +101,17 @@ section a release. Earlier status sections are in `runs/history.md`.
 
 ## Open items
 
-* The starting utilization of release 1.2.1 reads 56.57% against 56%
-  within 0.5 point (own check; 14,990 um2 of cells at the floorplan in
-  run26, 15,052 in run27 with the side step, in the fixed outline).
-* The ECO's route peaks within 10 MB of the detailed route (40.13 against
-  40.14 GB in run27; above it in every earlier run), so the margin is
-  not one a repeat can count on.
+* The route repair stage after the ECO peaks at 39.99 GB, 0.14 GB above
+  the detailed route (39.85 GB in run28), so the memory target written
+  for the ECO's route is missed by the flow as a whole
+  (`signoff/pending`). The ECO's route itself peaks within 10 MB of the
+  detailed route (39.84 against 39.85 GB; 40.13 against 40.14 in run27),
+  a margin a repeat cannot count on.
+* The ECO's route can end with markers when it starts again after a pin
+  without an access point (run28: 81); the route repair stage then
+  routes their nets again (run28: 0 left after six passes). No stage
+  stops on markers that remain: the sign-off command's routing and drc
+  checks are what catch them.
 * Release 1.3's run24 failed its equivalence check for the same scan
   reorder cause; the 1.2 GHz grade waits for 1.2.1.
 * Mutants 2, 18, 29, 92, 97 and 103 survive for the reasons in
