@@ -1022,8 +1022,8 @@ review's findings and one from the measurement (R121-16).
        one echo of 0.1 to 0.2 at 20 and 30 dB the final rules demodulate
        about as many right cuts as the rules before the step (49 and 58
        against 49 and 59 of 60 at 0.1), and most losses come from the
-       spread bound of the checks. The specification states these figures
-       and that the other figures have no echo.
+       spread bound of the checks. The leakage test of the rows R122-1 to
+       R122-9 lifts that limit.
      - echo part of ``model/timing_study.py``
    * - R121-10. A synchronized stream walked off an alias keeps estimates
        and variances made 31 samples off, which carry wrong-sign LLRs for
@@ -1076,3 +1076,96 @@ review's findings and one from the measurement (R121-16).
      - end-state table of ``model/timing_study.py``; ``tests/unit/acq_track``
        early steps at the clamp
 
+
+Review of the leakage test
+--------------------------
+
+The spread and step tests of release 1.2.1 also respond to a channel echo
+inside the prefix, so right cuts through such a channel were turned away
+and a tracked stream whose channel gained one was dropped. Every tracking
+pass now measures the power in 35 empty bins near the reference carriers
+against the power of the carriers, and a side step or a high pass counts
+only where that shows leakage (specification, Leakage, Timing pass and
+Loop filter). The rules were reviewed from the requirements and the
+changed specification with the reviewer's own signal model, whose
+reference signs and training word were guesses, and then measured with
+the project's model. R122-9 comes from building the ``echo`` case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R122-1. A weak stream (reference carriers at 74 LSB, ``eref``
+       about 40) rounds every empty bin's power to 0, shows no leakage 32
+       samples off, and synchronizes on the alias for good.
+     - serious
+     - None in the RTL. Such a stream lies 200 times below what the reset
+       ``ACQ_THRESH`` finds. In the project's model windows 32 samples off
+       still leak in 80% of passes or more down to an ``eref`` of about
+       140, and right cuts never do. The specification states that level
+       and that ``eref`` = 0 shows leakage.
+     - none (model probe only)
+   * - R122-2. With some reference sign patterns a late alias whose
+       training bit does not change leaks on no pass, so its timing pass
+       misses the 32-sample move half the time.
+     - moderate
+     - With the block's ``REF_SIGN`` and ``TRAIN`` the project's model at
+       noise 15 reads ``16*enull/eref`` of at least 0.82 at a late alias
+       without a change of the bit and 1.72 with one, and 1.51 at an early
+       alias, so every such pass leaks. Windows 20 to 28 samples before
+       the body without a change leak on 3% to 22% of passes, which
+       R122-3's rule covers.
+     - end-state table of ``model/timing_study.py``
+   * - R122-3. A window 15 to 26 samples before the body leaks too little
+       for its late step to count, its slope reads 6 to 15 samples early,
+       and the walk can cycle between clamps (61 host moves in the
+       reviewer's walk). In the project's model the walks of bodies 18 to
+       110 samples after word 7 took up to 32 moves, against 19 before.
+     - moderate
+     - A late step also counts without leakage where ``t - bw`` lies below
+       -1536, which no right cut with an echo reaches. Bodies 18 to 110
+       samples after word 7 then take 3 to 9 moves in the median and 17
+       at most, as before the leakage test.
+     - end-state table and word-100 sets of ``model/timing_study.py``;
+       ``tests/unit/acq_track`` late steps without leakage
+   * - R122-4. A cut 10 to 16 samples off that acquisition gives the
+       neighbouring quarter bin runs its first passes with ``f`` 36 to 48
+       units off. With an echo of 0.3 the leakage of that offset makes
+       about 4% of such streams at 20 dB walk round the symbol in the
+       reviewer's model.
+     - moderate
+     - None. Such a stream is found after its walk, and the project's
+       end-state table (no echo) shows none. Listed as open, not measured
+       with the project's model.
+     - none
+   * - R122-5. An echo 12 or 13 samples late with the window 1 or 2
+       samples early puts the echo's tail in the window.
+     - none
+     - It reads at most 0.28 at 20 dB against the bound of 0.75.
+     - echo part of ``model/timing_study.py``
+   * - R122-6. Strong streams from 60 samples before to 107 after burst
+       word 7, with and without an echo.
+     - none
+     - All ended at their timing in the reviewer's walk (3,600 streams).
+     - end-state table
+   * - R122-7. ``eref`` and ``enull`` widths.
+     - minor
+     - The specification gives 25 and 27 bits, as the RTL has.
+     - ``tests/unit/acq_track`` bound cases
+   * - R122-8. At low SNR the noise adds to the leakage of an alias.
+     - none
+     - It only helps to turn the alias away.
+     - none
+   * - R122-9. Right cuts with an echo of 0.3 at 9 to 11 samples can keep
+       11% to 22% of their LLRs at 0 after sync (one draw in the model),
+       none of them of the wrong sign, while the timing is right.
+     - moderate
+     - None in this release. CHEST's three-tap average across neighbours
+       does not follow the channel's ripple, and the variances grow. The
+       ``echo`` case uses 0.25 at 10 samples for that draw, and the README
+       lists the limit.
+     - none

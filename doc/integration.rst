@@ -119,7 +119,8 @@ views. What a top and its software must take from it:
   set in mode 1 (no timing: move the cut 16 samples later) or mode 2.
   A tracked stream whose window lies 32 samples off its symbol goes back
   to a timing pass by itself, with ``sync`` 0, and then sets ``tlim`` in
-  mode 2 like any clamp, so the host needs no new procedure for it.
+  mode 2 (window before the symbol) or finds no timing (window after it),
+  so the host's existing procedure brings it back.
   ``CNT_TLIM`` also counts passes that find no timing.
 * **Views, scan patterns and port arcs** come from run28's database. Its
   fast view gives each output's earliest clock-to-output less 2 ps.

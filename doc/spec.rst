@@ -403,6 +403,47 @@ sign-extended to 22 bits.
    (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5).
 3. The result is ``z mod 2**16``.
 
+Leakage
+~~~~~~~
+
+Every tracking pass also measures the power that the FFT puts into bins
+that carry nothing. With ``power(k) = rnd(Y.I**2 + Y.Q**2, 10)``, exactly
+as in acquisition, TRACK forms:
+
+- ``eref``, the sum of ``power`` over the eight reference bins (25 bits)
+- ``enull``, the sum over the 35 empty bins that lie two to four bins from
+  a reference carrier, 35 to 39, 43 to 47, 51 to 55, 59 and 60, and -35
+  to -39, -43 to -47, -51 to -55 and -59 to -61 (27 bits)
+
+The pass shows leakage when ``64*enull >= 3*eref``, computed at full
+width, so a pass with no reference power at all (``eref`` = 0) shows
+leakage.
+
+A window that starts no later than the symbol body, and late enough in
+the prefix that an echo of the previous symbol has died out, holds one
+whole period of every carrier, each multiplied by the channel. The FFT
+then puts only noise into the empty bins, whatever echo the channel has.
+A window that holds part of the neighbouring symbol is not one period.
+Every carrier jumps at the symbol boundary and spreads into the empty
+bins, and a window 32 samples off holds at least 18 samples of the
+neighbour. Leakage therefore tells a window off its symbol from an echo
+inside the prefix. The phases cannot, because an echo of amplitude A,
+d samples late, turns the 8-bin differences by up to about
+2A sin(pi d / 32) rad and puts an odd phase across the band, which
+moves ``spread`` and ``step`` (below) as far as a wrong window does.
+
+The bins next to a reference carrier are left out, because a carrier
+offset of up to an eighth of a bin, which acquisition leaves for the
+first passes, puts most of its own leakage there. In the model, right
+cuts with an echo of 0.3 and such an offset read ``16*enull/eref`` up to
+0.41 at 30 dB and 0.71 at 20 dB, and windows 32 samples off read 0.97 to
+1.9 at the fifth percentile, against the bound of 0.75 (60 streams each,
+random offsets, phases, tilt and curvature). The rounding of ``power`` is
+coarse for a weak stream, but down to an ``eref`` of about 140, a
+sixtieth of what the reset ``ACQ_THRESH`` finds, windows 32 samples off
+still showed leakage in 80% of their passes or more and right cuts in
+none (40 streams at each level, noise 15 a component).
+
 Timing pass
 ~~~~~~~~~~~
 
@@ -440,12 +481,18 @@ cancels as well. ``step`` is therefore near 0 at the right timing, near
 -16384 when the symbol body starts 32 samples later than the slope says
 (a late alias), near +16384 when it starts 32 samples earlier (an early
 alias) and near a half turn 64 samples off. We call a ``step`` outside
--12288..12287 (``step[15:12]`` in 0011..1100) a side step. The bound lies
-three quarters of the way to an alias because an echo inside the prefix
-adds an odd phase across the band, which ``step`` amplifies.
+-12288..12287 (``step[15:12]`` in 0011..1100) in a pass that shows
+leakage a side step. The bound lies three quarters of the way to an
+alias. A pass without leakage shows no side step, whatever its ``step``.
 
 The pass takes ``bw' = bw - 8192`` for a late alias (``step`` in
--24576..-12289, ``step[15:12]`` in 1010..1100) and ``bw' = bw`` otherwise.
+-24576..-12289, ``step[15:12]`` in 1010..1100, in a pass that shows
+leakage or whose ``t - bw`` lies below -1536) and ``bw' = bw``
+otherwise. A window 15 to 26 samples before the body holds too little of
+the previous symbol to leak, but its slope reads 6 to 15 samples early
+(the timing modulo 32), so that the slope alone would clamp it earlier.
+No right cut reads that far early with an echo, so there ``step`` alone
+decides.
 It ends in one of three ways:
 
 .. list-table::
@@ -453,7 +500,7 @@ It ends in one of three ways:
 
    * - condition
      - loop-state word after the pass
-   * - ``spread >= 16384``, or ``step`` in 12288..32767 or
+   * - ``spread >= 16384``, or leakage and ``step`` in 12288..32767 or
        -32768..-24577 with ``t - bw`` at -1536 or more (no timing)
      - the clear value with ``tlim`` = 1 (``mode`` 1, all else 0);
        ``CNT_TLIM`` increments
@@ -479,10 +526,11 @@ clamps the timing earlier (``t - bw`` below -1536). Such a pass clamps
 as for a right reading, because the next symbol in a window more than 6
 samples late can show a side step. Every move that a timing pass or a
 check asks for is then later, except for a right reading of -16 to -6
-samples, which clamps earlier by about 12 samples at most in all. That
-is less than the 16 samples of a no-timing move, so the host's walk
-always makes progress and cannot cycle between later no-timing moves and
-earlier clamps.
+samples, whose clamps move the cut earlier by about 12 samples at most in
+all (the rest of the reading stays in ``t``, which a no-timing move
+clears). That is less than the 16 samples of a no-timing move, so the
+host's walk always makes progress and cannot cycle between later
+no-timing moves and earlier clamps.
 
 Loop filter
 ~~~~~~~~~~~
@@ -502,8 +550,8 @@ stable only when ``2**KI`` is well above ``135 * 2**KP``. The reset gains
 (``KP`` 0, ``KI`` 8, ``KT`` 2) keep the residual phase at about 200 phase
 units RMS in the model's workload.
 
-Every tracking pass other than a timing pass also forms ``spread`` and
-``step`` from its own eight reference bins, exactly as the timing pass
+Every tracking pass other than a timing pass also forms ``spread``,
+``step`` and the leakage from its own bins, exactly as the timing pass
 does. A window 32 samples off holds at least 18 samples of the
 neighbouring symbol (32 less the 14-sample prefix), and most of its
 passes show a side step. With ``acq`` = 0 a side step with ``strike`` =
@@ -519,8 +567,9 @@ timing, phase and check passes as a found stream does and synchronizes
 afresh, so estimates and variances made on an alias are never reused.
 
 The phase pass (``acq`` = 1) and every check pass (``acq`` = 3) call the
-pass high when ``spread`` is 4096 or more (a sixteenth of a turn) or when
-it shows a side step. One high pass is not enough to turn a stream away,
+pass high when it shows leakage and either ``spread`` is 4096 or more (a
+sixteenth of a turn) or ``step`` lies outside -12288..12287. One high
+pass is not enough to turn a stream away,
 because a right cut at 20 dB can reach a high ``spread`` in a single
 pass, most often in the phase pass, which runs before the loop has
 corrected ``f``. The first high pass since the timing pass sets
@@ -575,11 +624,10 @@ a burst would be processed with the new word. A host that cannot know
 this writes the word with ``mode`` 0 first, asks for the move, and writes
 the new word when the move is done.
 
-The figures below are from ``python3 model/timing_study.py --workers 6``,
-which runs the model on 5,461 streams in about seven and a half minutes.
-Except in the last paragraph the channels have a gain, phase, tilt and
-curvature but no echo. Right cuts (body within half a sample of burst
-word 7) with a tilt of 0.15 and a curvature of 0.1 rad found no timing
+The figures below are from ``python3 model/timing_study.py --workers 8``,
+which runs the model on 5,521 streams in about five minutes. Their
+channels have a gain, phase, tilt and curvature but no echo. Right cuts
+(body within half a sample of burst word 7) with a tilt of 0.15 and a curvature of 0.1 rad found no timing
 before they synchronized in these numbers of streams:
 
 .. list-table::
@@ -591,19 +639,20 @@ before they synchronized in these numbers of streams:
      - 25 dB
      - 30 dB
    * - random, -3.5 to 3.5 bins
-     - 57 of 100
+     - 50 of 100
      - 0 of 200
      - 0 of 100
      - 0 of 100
    * - 0.12 bin from the acquisition grid
-     - 65 of 100
-     - 1 of 200
+     - 60 of 100
+     - 0 of 200
      - 0 of 100
      - 0 of 100
 
-At 15 dB the noise alone gives most streams two high passes in the eight
-or so passes before sync, so acquisition turns most right cuts away
-there, and their walks then pass the aliases like a cut far off. The
+At 15 dB the noise alone gives about half the streams two high passes
+in the eight or so passes before sync, so acquisition turns about half
+the right cuts away there, and their walks then pass the aliases like a
+cut far off. The
 checks add no pass before sync. A found stream at a right cut
 synchronizes on its sixth to ninth tracking pass.
 
@@ -645,7 +694,7 @@ than 10% at 0.
      - 100%
      - 0
      - 3 (9)
-     - 15 (36)
+     - 15 (29)
    * - 32 to 46
      - 100%
      - 100%
@@ -657,18 +706,18 @@ than 10% at 0.
      - 100%
      - 0
      - 7 (15)
-     - 24 (40)
+     - 24 (38)
    * - 62 to 110
      - 100%
      - 100%
      - 0
-     - 9 (19)
-     - 30 (100)
+     - 9 (17)
+     - 30 (102)
    * - -60 to -16
      - 88.7%
-     - 91.3%
+     - 91.7%
      - 0
-     - 19 (27)
+     - 19 (26)
      - 57 (159)
 
 Every alias was turned away before sync, so no stream of the table went
@@ -680,7 +729,7 @@ found no timing, and none needed more than two moves. A body that starts
 more than 14 samples before burst word 7 is reached only through the
 next symbol, up to 256 samples later, so its walk is the longest. Of
 those 1,150 streams 81 (7%) were still in acquisition after 160 bursts,
-and 30 (3%) had the right timing but fewer than 28 symbols since the
+and 29 (3%) had the right timing but fewer than 28 symbols since the
 last move.
 
 A stream whose symbol prefix starts at burst word 100 (body 106.95
@@ -690,7 +739,7 @@ bursts) is demodulated after 12 host moves, its first good symbol at
 burst 31. Of two sets of 200 streams cut like it (QAM units 70 to 95,
 random carrier offsets, phases and first training indices, noise 15)
 every one was demodulated, after 10 host moves in the median and 16 at
-most, its first good symbol at burst 31 in the median and 50 at the
+most, its first good symbol at burst 31 in the median and 70 at the
 latest. One of them went back from tracking to a timing pass once and
 was demodulated at its timing after that.
 
@@ -699,15 +748,8 @@ neighbouring quarter bin, with ``f`` 36 to 48 units from the signal. The
 check passes pull ``f`` in, but such a stream can synchronize with a
 phase error of 20 to 28 degrees still left, and its first estimate and
 variances carry that error until smoothing has replaced them. Of the
-3,576 demodulated streams of the end-state table, 119 (3.3%) still had
+3,577 demodulated streams of the end-state table, 121 (3.4%) still had
 10% or more of their LLRs at 0 after their 20th symbol.
-
-An echo inside the prefix is harder on the checks. Of right cuts with one
-echo 1 to 12 samples late at a random phase (60 streams at each of 20
-and 30 dB), 49 and 58 were demodulated with an echo of 0.1, 28 and 37
-with 0.15 and 14 and 21 with 0.2, and most of the others were turned
-away by the ``spread`` bound of the check passes and walked round the
-symbol.
 
 Training-word sync
 ~~~~~~~~~~~~~~~~~~
@@ -891,9 +933,8 @@ Loop-state word
        pass, 0 tracking
    * - 44
      - ``strike``
-     - before sync, a high ``spread`` or a side step was seen since the
-       timing pass; in tracking (``acq`` 0), the last pass showed a side
-       step
+     - before sync, a high pass (Loop filter) was seen since the timing
+       pass; in tracking (``acq`` 0), the last pass showed a side step
    * - 43:32
      - ``t``
      - timing, signed, 1/256 sample

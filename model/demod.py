@@ -218,14 +218,17 @@ def fft256(samples, trial=None):
 
 # TRACK
 
+def power(y):
+    return rnd(y[0] * y[0] + y[1] * y[1], 10)
+
+
 def acquisition(passes, threshold):
     best = None
     for q in range(4):
         for m in range(-4, 4):
             energy = 0
             for k in REF_FREQ:
-                y = passes[q][(k + m) % NFFT]
-                energy += rnd(y[0] * y[0] + y[1] * y[1], 10)
+                energy += power(passes[q][(k + m) % NFFT])
             if best is None or energy > best[0]:
                 best = (energy, q, m)
     energy, q, m = best
@@ -287,6 +290,18 @@ def timing_fit(bins):
 
 def side_step(step):
     return not -12288 <= step <= 12287
+
+
+# empty bins two to four bins from a reference carrier, data bins left out
+NULL_FREQ = tuple(sorted({k + m for k in REF_FREQ for m in (-4, -3, -2, 2, 3)} - set(range(-32, 33))))
+
+
+# The bins next to a reference carrier are left out, because a residual carrier offset of up to
+# an eighth of a bin puts most of its own leakage there.
+def leakage(bins):
+    eref = sum(power(bins[k % NFFT]) for k in REF_FREQ)
+    enull = sum(power(bins[k % NFFT]) for k in NULL_FREQ)
+    return 64 * enull >= 3 * eref, eref, enull
 
 
 # CHEST
@@ -509,16 +524,19 @@ class Engine:
             self.timing_pass(tag, state, bins, dbit, a, b, b_sum)
             return
 
-        # A timing 32 samples off puts part of the next symbol in the window and shows a side step.
-        # Every pass from the phase pass until sync also checks the spread at a sixteenth of a
-        # turn, and the second high pass ends in no timing, because one noisy pass alone can be
-        # high. In tracking two side steps in a row send the stream back to a timing pass.
+        # A timing 32 samples off puts part of the next symbol in the window, which leaks into the
+        # empty bins and shows a side step. An echo inside the prefix moves the phases as well but
+        # leaks nothing, so the phase tests count only in a pass with leakage. Every pass from the
+        # phase pass until sync also checks the spread at a sixteenth of a turn, and the second
+        # high pass ends in no timing, because one noisy pass alone can be high. In tracking two
+        # side steps in a row send the stream back to a timing pass.
         wsum, spread, bw, step = timing_fit(bins)
-        check = {"step": step}
-        high = side_step(step)
+        leak, eref, enull = leakage(bins)
+        check = {"step": step, "leak": leak, "eref": eref, "enull": enull}
+        high = leak and side_step(step)
         if state.acq in (1, 3):
-            check = {"wsum": wsum, "spread": spread, "bw": bw, "step": step}
-            high = high or spread >= 4096
+            check = {"wsum": wsum, "spread": spread, "bw": bw, **check}
+            high = leak and (spread >= 4096 or side_step(step))
             if high and state.strike and not state.sync:
                 new = LoopState(mode=MODE_ACQUIRE, tlim=1)
                 self.count(REG_CNT_TLIM)
@@ -584,13 +602,16 @@ class Engine:
         wsum, spread, bw, step = timing_fit(bins)
         new = LoopState(**{name: getattr(state, name) for name in LoopState.FIELDS})
 
-        # A spread of a quarter turn or more means the differences do not share one slope. A step
-        # near a quarter turn below zero means the body lies 32 samples later than the slope says,
-        # and any other side step is taken as no timing, so every move of a walk is later or small.
-        # A slope that clamps earlier anyway still clamps, because the next symbol in a window
-        # more than 6 samples late can show a side step.
-        late = -24576 <= step <= -12289
-        if spread >= 16384 or (side_step(step) and not late and state.t - bw >= -1536):
+        # A spread of a quarter turn or more means the differences do not share one slope, with or
+        # without leakage. A step near a quarter turn below zero means the body lies 32 samples
+        # later than the slope says, and any other side step is taken as no timing, so every move
+        # of a walk is later or small. A slope that clamps earlier anyway still clamps, because the
+        # next symbol in a window more than 6 samples late can show a side step. A window 15 to 26
+        # samples before the body leaks too little, but its slope alone clamps earlier, which no
+        # right cut with an echo does, so there a late step counts without leakage.
+        leak, eref, enull = leakage(bins)
+        late = (leak or state.t - bw < -1536) and -24576 <= step <= -12289
+        if spread >= 16384 or (leak and side_step(step) and not late and state.t - bw >= -1536):
             new = LoopState(mode=MODE_ACQUIRE, tlim=1)
             self.count(REG_CNT_TLIM)
         else:
@@ -608,8 +629,8 @@ class Engine:
                 new.cnt = (state.cnt + 1) % 8
 
         self.trace.append({"tag": tag, "mode": MODE_TRACK, "acq": state.acq, "a": a, "b": b, "b_sum": b_sum,
-                           "dbit": dbit, "wsum": wsum, "spread": spread, "bw": bw, "step": step, "symbol": None,
-                           "before": state, "after": new})
+                           "dbit": dbit, "wsum": wsum, "spread": spread, "bw": bw, "step": step, "leak": leak,
+                           "eref": eref, "enull": enull, "symbol": None, "before": state, "after": new})
         self.loop_state[tag] = new.word()
 
     def emit(self, tag, c, bins, state, settings):

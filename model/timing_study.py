@@ -15,8 +15,8 @@ parser.add_argument("--quick", action="store_true", help="a few streams of every
 parser.add_argument("--workers", type=int, default=6)
 parser.add_argument("--model", default=os.path.dirname(os.path.abspath(__file__)),
                     help="folder of the demod.py to study")
-parser.add_argument("--parts", default="cuts,range,search,echo",
-                    help="comma-separated subset of cuts, range, search, echo")
+parser.add_argument("--parts", default="cuts,range,search,echo,gain",
+                    help="comma-separated subset of cuts, range, search, echo, gain")
 args = parser.parse_args()
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -40,31 +40,18 @@ class MovableStream(transmit.Stream):
     shift = 0
     study_unit = transmit.QAM_UNIT
     study_reference = transmit.REF_LEVEL
-    echo = 0j
-    delay = 0
 
     # Levels go through the module constants, which every stream of a worker sets for itself.
     def levels(self):
         transmit.QAM_UNIT = self.study_unit
         transmit.REF_LEVEL = self.study_reference
 
-    def signal_at(self, position):
-        x = np.zeros(len(position), dtype=complex)
-        m0 = int(np.floor((position[0] - self.start) / (demod.BURST_LEN + self.drift)))
-        for m in range(m0 - 1, m0 + 3):
-            local = position - self.symbol_start(m)
-            inside = (local >= -transmit.CYCLIC_PREFIX) & (local < demod.NFFT)
-            if inside.any():
-                x[inside] = self.waveform(m, local[inside])
-        return x
-
     def burst(self, k):
         self.levels()
         words = np.arange(demod.BURST_LEN)
         position = k * demod.BURST_LEN + words + self.shift
-        x = self.signal_at(position)
-        if self.echo:
-            x += self.echo * self.signal_at(position - self.delay)
+        m0 = int(np.floor((position[0] - self.start) / (demod.BURST_LEN + self.drift)))
+        x = self.received(position, range(m0 - 1, m0 + 3))
         x *= np.exp(2j * np.pi * self.frequency * position / 65536)
         return self.sample_words(x, k)
 
@@ -127,11 +114,9 @@ def noise_snr(unit, sigma):
 def make_stream(fields):
     fields = dict(fields)
     stream = MovableStream(TAG, fields.pop("seed"), **{name: value for name, value in fields.items()
-                                                       if name not in ("qam_unit", "ref_level", "echo", "delay")})
+                                                       if name not in ("qam_unit", "ref_level")})
     stream.study_unit = fields.get("qam_unit", MovableStream.study_unit)
     stream.study_reference = fields.get("ref_level", MovableStream.study_reference)
-    stream.echo = fields.get("echo", 0j)
-    stream.delay = fields.get("delay", 0)
     return stream
 
 
@@ -197,12 +182,16 @@ def walk_run(fields, bursts, stop):
     stream = make_stream(fields)
     engine = demod.Engine()
     moves = []
+    moved_at = []
+    silent = []
     since = wrong = zeros = checked = 0
     first_good = None
     for k in range(bursts):
         before = len(engine.outputs)
         send(engine, stream.burst(k))
         emitted = engine.outputs[before:]
+        if not emitted:
+            silent.append(k)
         if emitted:
             since += 1
             llrs = llrs_of(emitted)
@@ -219,6 +208,7 @@ def walk_run(fields, bursts, stop):
             move = host(engine, stream)
             if move:
                 moves.append(move)
+                moved_at.append(k)
                 since = wrong = zeros = checked = 0
         if stop and since >= SKIP + MEASURE:
             break
@@ -231,7 +221,7 @@ def walk_run(fields, bursts, stop):
                   and entry["after"].acq == 2)
     return {"bursts": k + 1, "mode": final.mode, "sync": final.sync, "t": final.t, "offset": offset,
             "kind": kind, "moves": moves, "since": since, "wrong": wrong, "zeros": zeros, "checked": checked,
-            "first_good": first_good, "returns": returns}
+            "first_good": first_good, "returns": returns, "moved_at": moved_at, "silent": silent}
 
 
 def demodulated(row, bound):
@@ -351,7 +341,7 @@ def search_table(results):
 
 # right cuts with one echo inside the prefix
 
-ECHO_SIZES = (0.1, 0.15, 0.2)
+ECHO_SIZES = (0.1, 0.2, 0.3)
 
 
 def echo_tasks(count_scale):
@@ -365,14 +355,14 @@ def echo_tasks(count_scale):
                               phase=rng.uniform(-np.pi, np.pi), tilt=rng.uniform(-0.15, 0.15),
                               curve=rng.uniform(-0.1, 0.1), start=7 + rng.uniform(-0.5, 0.5),
                               first_index=int(rng.integers(8)), snr_db=snr,
-                              echo=size * np.exp(1j * rng.uniform(-np.pi, np.pi)), delay=int(rng.integers(1, 13)))
+                              echo=size * np.exp(1j * rng.uniform(-np.pi, np.pi)), delay=int(rng.integers(1, 14)))
                 if n % count_scale == 0:
                     tasks.append((("echo", size, snr), fields))
     return tasks
 
 
 def echo_table(results):
-    print(f"Right cuts with one echo 1 to 12 samples late (host after every second burst, up to {RANGE_BURSTS} bursts)")
+    print(f"Right cuts with one echo 1 to 13 samples late (host after every second burst, up to {RANGE_BURSTS} bursts)")
     print(f"{'echo':>5s} {'SNR':>4s} {'n':>4s} {'demod':>6s} {'walked':>7s} {'acquire':>8s} {'moves':>9s} "
           f"{'first good':>11s} {'returns':>8s}")
     for size in ECHO_SIZES:
@@ -395,6 +385,56 @@ def echo_table(results):
     print()
 
 
+# synchronized right cuts whose channel gains an echo
+
+GAIN_BURSTS = 150
+GAIN_FROM = 40
+
+
+def gain_tasks(count_scale):
+    tasks = []
+    rng = np.random.default_rng([40, 1])
+    for n in range(60):
+        fields = dict(seed=40000 + n, qam_unit=85, ref_level=20, frequency=rng.uniform(-3.5, 3.5) * 256,
+                      phase=rng.uniform(-np.pi, np.pi), start=7 + rng.uniform(-0.5, 0.5),
+                      first_index=int(rng.integers(8)), noise=15,
+                      echo=rng.uniform(0.15, 0.35) * np.exp(1j * rng.uniform(-np.pi, np.pi)),
+                      delay=int(rng.integers(1, 14)), echo_start=GAIN_FROM * demod.BURST_LEN)
+        if n % count_scale == 0:
+            tasks.append((("gain",), dict(fields, index=n)))
+    return tasks
+
+
+def held(row):
+    """Synchronized before the echo, with no host move and a symbol from every burst after it."""
+    return (not any(k >= GAIN_FROM - 1 for k in row["moved_at"])
+            and not any(k >= GAIN_FROM - 1 for k in row["silent"]) and row["sync"])
+
+
+def gain_table(results):
+    rows = results.get(("gain",), [])
+    if not rows:
+        return
+    print(f"Synchronized right cuts whose channel gains one echo of 0.15 to 0.35, 1 to 13 samples late, at "
+          f"burst {GAIN_FROM} (QAM unit 85 LSB, reference carriers at 20 units, noise 15 a component, "
+          f"{GAIN_BURSTS} bursts)")
+    print(f"{'delay':>6s} {'n':>4s} {'held':>5s} {'demod':>6s} {'moves':>9s} {'returns':>8s}")
+    for low, high in ((1, 4), (5, 8), (9, 13)):
+        group = [row for row in rows if low <= row["delay"] <= high]
+        print(f"{low:>2d} to {high:<2d} {len(group):4d} {sum(held(row) for row in group):5d} "
+              f"{sum(search_demodulated(row) for row in group):6d} "
+              f"{median_largest(len(row['moves']) for row in group):>9s} {sum(row['returns'] for row in group):8d}")
+    print(f"all {len(rows)} streams: held {sum(held(row) for row in rows)}, "
+          f"demodulated {sum(search_demodulated(row) for row in rows)}")
+    for row in rows:
+        if not held(row) or not search_demodulated(row):
+            print(f"    stream {row['index']}, echo {row['size']:.2f} at {row['delay']}: {row['kind']}, "
+                  f"mode {row['mode']} sync {row['sync']}, moves {row['moves']} at bursts {row['moved_at']}, "
+                  f"{len([k for k in row['silent'] if k >= GAIN_FROM - 1])} bursts without a symbol after "
+                  f"the echo, {row['wrong']} wrong and {row['zeros']} at 0 of {row['checked']}")
+    print()
+
+
 def work(task):
     key, fields = task
     fields = {name: value for name, value in fields.items() if name != "index"}
@@ -402,6 +442,9 @@ def work(task):
         row = cut_run(fields)
     elif key[0] in ("range", "echo"):
         row = walk_run(fields, RANGE_BURSTS, stop=True)
+    elif key[0] == "gain":
+        row = walk_run(fields, GAIN_BURSTS, stop=False)
+        row["size"] = abs(fields["echo"])
     else:
         row = walk_run(fields, SEARCH_BURSTS, stop=False)
     row["index"] = task[1].get("index")
@@ -423,11 +466,13 @@ def main():
         tasks += search_tasks(scale_search)
     if "echo" in parts:
         tasks += echo_tasks(scale_range)
+    if "gain" in parts:
+        tasks += gain_tasks(scale_range)
     print(f"model {os.path.join(os.path.abspath(args.model), 'demod.py')}, {len(tasks)} streams, "
           f"{args.workers} workers")
 
     # longest walks first, to keep every worker busy to the end
-    order = {"search": 0, "range": 1, "echo": 2, "cuts": 3}
+    order = {"search": 0, "gain": 0, "range": 1, "echo": 2, "cuts": 3}
     tasks.sort(key=lambda task: (order[task[0][0]], -abs(task[0][1]) if task[0][0] == "range" else 0))
     results = {}
     with multiprocessing.Pool(args.workers) as pool:
@@ -444,6 +489,8 @@ def main():
         search_table(results)
     if "echo" in parts:
         echo_table(results)
+    if "gain" in parts:
+        gain_table(results)
     print(f"run time {time.time() - started:.0f} s")
 
 

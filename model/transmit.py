@@ -15,7 +15,7 @@ CYCLIC_PREFIX = 14
 class Stream:
     def __init__(self, tag, seed, frequency=0.0, gain=1.0, phase=0.0, tilt=0.0, curve=0.0,
                  start=7.0, drift=0.0, first_index=0, snr_db=30.0, signal=True,
-                 unit=None, reference=None, noise=None):
+                 unit=None, reference=None, noise=None, echo=0j, delay=0, echo_start=None):
         self.tag = tag
         self.seed = seed
         self.frequency = frequency
@@ -31,16 +31,23 @@ class Stream:
         self.unit = unit
         self.reference = reference
         self.noise = noise
+        self.echo = echo
+        self.delay = delay
+        self.echo_start = echo_start
 
     def parameters(self):
         levels = f"SNR {self.snr_db:.0f} dB" if self.noise is None else f"noise {self.noise:g} a component"
         if self.unit is not None or self.reference is not None:
             levels = f"QAM unit {self.qam_unit():g} LSB, reference carriers at {self.ref_level():g} units, {levels}"
+        echo = ""
+        if self.echo:
+            echo = (f", echo {abs(self.echo):.2f} at {np.angle(self.echo):+.3f} rad {self.delay} samples late"
+                    + ("" if self.echo_start is None else f" from sample {self.echo_start}"))
         return (f"tag {self.tag}: seed {self.seed}, frequency {self.frequency:+.3f} phase units a sample "
                 f"({self.frequency / 256:+.4f} bin), gain {self.gain:.2f}, phase {self.phase:+.3f} rad, "
                 f"tilt {self.tilt:+.2f}, curve {self.curve:+.2f} rad, symbol start word {self.start:.3f}, "
                 f"drift {self.drift:+.4f} sample a symbol, first training index {self.first_index}, "
-                + levels + ("" if self.signal else ", noise only"))
+                + levels + echo + ("" if self.signal else ", noise only"))
 
     # Levels left at None follow the module constants.
     def qam_unit(self):
@@ -97,17 +104,33 @@ class Stream:
             return 2 * self.noise ** 2
         return demod.NFFT * 42 * (self.qam_unit() * self.gain) ** 2 / 10 ** (self.snr_db / 10)
 
+    def signal_at(self, position, symbols):
+        """Clean baseband signal of the given symbols at the sample positions."""
+        x = np.zeros(len(position), dtype=complex)
+        for m in symbols:
+            local = position - self.symbol_start(m)
+            inside = (local >= -CYCLIC_PREFIX) & (local < demod.NFFT)
+            if inside.any():
+                x[inside] = self.waveform(m, local[inside])
+        return x
+
+    def received(self, position, symbols):
+        """Direct path and echo at the sample positions, before the carrier offset and noise."""
+        x = self.signal_at(position, symbols)
+        if self.echo:
+            late = self.signal_at(position - self.delay, range(min(symbols) - 1, max(symbols) + 1))
+            if self.echo_start is not None:
+                late = np.where(position >= self.echo_start, late, 0)
+            x += self.echo * late
+        return x
+
     def burst(self, k):
         """270 sample words of burst k, the stream's k-th symbol."""
         words = np.arange(demod.BURST_LEN)
         position = k * demod.BURST_LEN + words
         x = np.zeros(demod.BURST_LEN, dtype=complex)
         if self.signal:
-            for m in (k - 1, k, k + 1):
-                local = position - self.symbol_start(m)
-                inside = (local >= -CYCLIC_PREFIX) & (local < demod.NFFT)
-                if inside.any():
-                    x[inside] = self.waveform(m, local[inside])
+            x = self.received(position, (k - 1, k, k + 1))
             x *= np.exp(2j * np.pi * self.frequency * position / 65536)
         return self.sample_words(x, k)
 

@@ -81,6 +81,7 @@ module acq_track
   logic             acquire_found;
   logic [4:0]       acquire_offset;
   logic [63:0]      found_state;
+  logic             leak;
 
   logic             phase_done;
   logic [15:0]      phase;
@@ -127,6 +128,7 @@ module acq_track
     .clk       (clk_gated),
     .rst_dsp_n (rst_dsp_n),
     .enable    (bin_acquire),
+    .tracking  (bin_track),
     .bin_valid (bin_valid),
     .bin_first (bin_first),
     .bin_last  (bin_last),
@@ -136,7 +138,8 @@ module acq_track
     .threshold (pass_settings.acq_thresh),
     .done      (acquire_done),
     .found     (acquire_found),
-    .offset    (acquire_offset)
+    .offset    (acquire_offset),
+    .leak      (leak)
   );
 
   track_phase u_phase (
@@ -174,6 +177,7 @@ module acq_track
     .scattered    (scattered),
     .side_step    (side_step),
     .side_late    (side_late),
+    .leak         (leak),
     .done         (loop_done),
     .next_state   (loop_state),
     .emit         (loop_emit),

@@ -6,7 +6,9 @@
 // the odd lanes only the even ones, and each energy has a single source.
 // After each pass the eight energies are compared in turn with the best so
 // far, strictly larger replacing it, so the first of equal energies in trial
-// and shift order wins.
+// and shift order wins. A tracking pass fills the same energies without the
+// data carriers and reads them out to set leak when the empty bins two to
+// four bins from a carrier hold at least 3/64 of the power of the carriers.
 module track_acquire
   import demod_pkg::*;
 (
@@ -14,6 +16,7 @@ module track_acquire
   input  logic             rst_dsp_n,
 
   input  logic             enable,
+  input  logic             tracking,
   input  logic             bin_valid,
   input  logic             bin_first,
   input  logic             bin_last,
@@ -24,16 +27,27 @@ module track_acquire
 
   output logic             done,
   output logic             found,
-  output logic [4:0]       offset
+  output logic [4:0]       offset,
+  output logic             leak
 );
 
   // Eight powers of at most 2**21 each.
   localparam int ENERGY_W = 25;
 
+  // 35 powers of at most 2**21 each
+  localparam int NULL_W = 27;
+
   // Bins 29..60 and 195..226 are k_r + m for m = -4..3.
   function automatic logic near_reference(input logic [7:0] index);
     near_reference = (index >= 8'd29 && index <= 8'd60) || (index >= 8'd195 && index <= 8'd226);
   endfunction
+
+  function automatic logic data_carrier(input logic [7:0] index);
+    data_carrier = (index >= 8'd29 && index <= 8'd31) || index == 8'd225 || index == 8'd226;
+  endfunction
+
+  logic                   running;
+  logic                   measuring;
 
   logic [1:0]             pick_hit;
   logic [1:0][2:0]        pick_shift;
@@ -76,6 +90,10 @@ module track_acquire
   logic [1:0]             best_trial;
   logic [2:0]             best_shift;
 
+  logic [NULL_W-1:0]      null_energy;
+  logic [ENERGY_W:0]      reference_triple;
+  logic                   weigh;
+
   // |x|**2 from the shorter half of the partial products
   function automatic logic [30:0] square(input logic [15:0] value);
     logic [30:0] total;
@@ -84,6 +102,17 @@ module track_acquire
       total = total + ({31{value[k]}} & (((31'(value) >> (k + 1)) << (2 * k + 2)) | (31'd1 << (2 * k))));
     square = total;
   endfunction
+
+  assign running = (enable || tracking) && bin_valid;
+
+  // The kind of pass holds through its read-out, because the next pass
+  // starts only after this one has been written back.
+  always_ff @(posedge clk) begin
+    if (!rst_dsp_n)
+      measuring <= 1'b0;
+    else if (running && bin_first)
+      measuring <= tracking;
+  end
 
   // pick the lane near a reference carrier
   always_ff @(posedge clk) begin
@@ -94,7 +123,7 @@ module track_acquire
       upper = near_reference(bin_index[pair+2]);
       index = upper ? bin_index[pair+2] : bin_index[pair];
       value = upper ? bin_data[pair+2] : bin_data[pair];
-      pick_hit[pair] <= enable && bin_valid && (upper || near_reference(bin_index[pair]));
+      pick_hit[pair] <= running && (upper || near_reference(bin_index[pair])) && !(tracking && data_carrier(index));
       pick_shift[pair] <= index[7] ? 3'(index + 8'd5) : 3'(index + 8'd3);
       pick_i[pair] <= value[31] ? 16'(-value[31:16]) : value[31:16];
       pick_q[pair] <= value[15] ? 16'(-value[15:0]) : value[15:0];
@@ -128,9 +157,9 @@ module track_acquire
       stage_first <= '0;
       stage_last <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], enable && bin_valid};
-      stage_first <= {stage_first[1:0], enable && bin_valid && bin_first};
-      stage_last <= {stage_last[1:0], enable && bin_valid && bin_last};
+      stage_valid <= {stage_valid[1:0], running};
+      stage_first <= {stage_first[1:0], running && bin_first};
+      stage_last <= {stage_last[1:0], running && bin_last};
     end
   end
 
@@ -178,6 +207,7 @@ module track_acquire
       read_shift <= '0;
       scan_valid <= '0;
       done <= 1'b0;
+      weigh <= 1'b0;
     end else begin
       if (stage_last[2])
         reading <= 1'b1;
@@ -186,7 +216,8 @@ module track_acquire
       if (reading)
         read_shift <= read_shift + 3'd1;
       scan_valid <= {scan_valid[1:0], reading};
-      done <= scan_valid[2] && scan_shifts[2] == 3'd7;
+      done <= scan_valid[2] && scan_shifts[2] == 3'd7 && !measuring;
+      weigh <= scan_valid[2] && scan_shifts[2] == 3'd7 && measuring;
     end
   end
 
@@ -225,11 +256,11 @@ module track_acquire
   end
 
   always_ff @(posedge clk) begin
-    if (stage_first[2] && trial == 2'd0) begin
+    if (stage_first[2] && trial == 2'd0 && !measuring) begin
       best_energy <= '0;
       best_trial <= '0;
       best_shift <= '0;
-    end else if (scan_valid[2] && scan_better) begin
+    end else if (scan_valid[2] && scan_better && !measuring) begin
       best_energy <= scan_energy;
       best_trial <= trial;
       best_shift <= scan_shifts[2];
@@ -240,9 +271,27 @@ module track_acquire
   assign found = best_energy >= ENERGY_W'(threshold);
   assign offset = {~best_shift[2], best_shift[1:0], best_trial};
 
+  // leakage of a tracking pass, shift 4 being the carriers themselves
+  always_ff @(posedge clk) begin
+    if (scan_valid[2] && measuring) begin
+      case (scan_shifts[2])
+        3'd0: null_energy <= NULL_W'(scan_energy);
+        3'd1, 3'd2, 3'd6, 3'd7: null_energy <= null_energy + NULL_W'(scan_energy);
+        3'd4: reference_triple <= {scan_energy, 1'b0} + (ENERGY_W + 1)'(scan_energy);
+        default: ;
+      endcase
+    end
+  end
+
+  // The compare has a cycle of its own after the last sum.
+  always_ff @(posedge clk) begin
+    if (weigh)
+      leak <= {null_energy, 6'd0} >= (NULL_W + 6)'(reference_triple);
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_dsp_n && enable && bin_valid) begin
+    if (rst_dsp_n && running) begin
       for (int pair = 0; pair < 2; pair++)
         assert (!(near_reference(bin_index[pair]) && near_reference(bin_index[pair+2])))
           else $error("lanes %0d and %0d both carry a bin near a reference carrier", pair, pair + 2);

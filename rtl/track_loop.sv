@@ -4,10 +4,13 @@
 // after an acquisition use the same steps with other values in the shifter
 // (the timing pass moves t by the mean slope alone, 32 samples later on a
 // late side step, and the phase pass takes the whole of a into theta). A
-// spread of a quarter turn or an early side step in the timing pass, or a
-// second high spread or side step before sync, finds no timing, and two side
-// steps in a row in tracking drop sync and bring back a timing pass. The
-// updated loop-state word is held in flops until the next pass.
+// side step, and before sync a high spread, counts only in a pass that leaks
+// into the empty bins, because an echo inside the prefix turns the phases
+// without leaking. A spread of a quarter turn in the timing pass finds no
+// timing with or without leakage, and so does an early side step there or a
+// second high pass before sync. Two side steps in a row in tracking drop
+// sync and bring back a timing pass. The updated loop-state word is held in
+// flops until the next pass.
 module track_loop
   import demod_pkg::*;
 (
@@ -27,6 +30,7 @@ module track_loop
   input  logic               scattered,
   input  logic               side_step,
   input  logic               side_late,
+  input  logic               leak,
 
   output logic               done,
   output logic [63:0]        next_state,
@@ -52,6 +56,8 @@ module track_loop
   logic               checking;
   logic               hold_step;
   logic               timing_step;
+  logic               counted_step;
+  logic               counted_late;
   logic signed [15:0] shift_in;
   logic [3:0]         shift_amount;
   logic signed [15:0] shifted;
@@ -74,6 +80,7 @@ module track_loop
 
   logic signed [16:0] frequency_sum;
   logic signed [16:0] timing_sum;
+  logic signed [16:0] slope_sum;
   logic [7:0]         history_new;
   logic               matched;
   logic [2:0]         matched_symbol;
@@ -86,6 +93,13 @@ module track_loop
   assign timing_pass = state[LS_ACQ_HI:LS_ACQ_LO] == ACQ_TIMING;
   assign phase_pass = state[LS_ACQ_HI:LS_ACQ_LO] == ACQ_PHASE;
   assign checking = state[LS_ACQ_LO];
+
+  // A window 15 to 26 samples before the body leaks too little, but its
+  // slope alone clamps earlier, which no right cut with an echo does, so a
+  // late step there counts without leakage.
+  assign slope_sum = 17'(timing) - 17'(mean_slope);
+  assign counted_step = side_step && leak;
+  assign counted_late = side_late && (leak || slope_sum < T_MIN);
 
   always_ff @(posedge clk) begin
     if (!rst_dsp_n) begin
@@ -114,7 +128,7 @@ module track_loop
     if (hold_step)
       shifted <= '0;
     else if (timing_step)
-      shifted <= 16'(mean_slope) - {2'b00, side_late, 13'd0};
+      shifted <= 16'(mean_slope) - {2'b00, counted_late, 13'd0};
     else
       shifted <= shift_in >>> shift_amount;
   end
@@ -186,7 +200,7 @@ module track_loop
       synchronized = state[LS_SYNC] || matched;
       current = state[LS_SYNC] ? state[LS_CNT_HI:LS_CNT_LO] : matched_symbol;
       limited = timing_sum > T_MAX || timing_sum < T_MIN;
-      high = scattered || side_step;
+      high = leak && (scattered || side_step);
       struck = checking && high && state[LS_STRIKE] && !state[LS_SYNC];
       tlim_next <= state[LS_TLIM] || limited;
       if (timing_pass) begin
@@ -209,14 +223,14 @@ module track_loop
           acq_next <= synchronized ? ACQ_NONE : ACQ_CHECK;
           strike_next <= !synchronized && (state[LS_STRIKE] || high);
         end else begin
-          acq_next <= side_step && state[LS_STRIKE] ? ACQ_TIMING : ACQ_NONE;
-          strike_next <= side_step && !state[LS_STRIKE];
+          acq_next <= counted_step && state[LS_STRIKE] ? ACQ_TIMING : ACQ_NONE;
+          strike_next <= counted_step && !state[LS_STRIKE];
         end
 
         // The second side step in a row drops sync and the estimates, so
         // the stream synchronizes afresh after its timing pass and nothing
         // measured on an alias is reused.
-        if (!checking && side_step && state[LS_STRIKE]) begin
+        if (!checking && counted_step && state[LS_STRIKE]) begin
           history_next <= '0;
           sync_next <= 1'b0;
           count_next <= '0;
@@ -229,7 +243,7 @@ module track_loop
 
       // An early side step finds no timing unless the slope alone already
       // clamps earlier, since that clamp moves the window the same way.
-      lost <= (timing_pass && (incoherent || (side_step && !side_late && timing_sum >= T_MIN))) || struck;
+      lost <= (timing_pass && (incoherent || (counted_step && !counted_late && timing_sum >= T_MIN))) || struck;
     end
   end
 

@@ -1978,9 +1978,11 @@ module aisle_demod_tb;
     int target;
     int stream;
     int last_burst;
+    case_t echo;
     load_case("reset_pre", pre);
     load_case("reset_post", post);
-    arm_watchdog(case_time(pre) + case_time(post) + 40000.0);
+    load_case("echo", echo);
+    arm_watchdog(case_time(pre) + case_time(post) + case_time(echo) + 40000.0);
     reset_all();
     run_script(pre.ring_base, pre.ring_count);
     start_receiver(pre);
@@ -2033,6 +2035,10 @@ module aisle_demod_tb;
     start_receiver(post);
     start_driver(post);
     finish_post(post);
+
+    // right cuts through an echo inside the prefix, with the host's procedure
+    pulse_dsp_reset();
+    run_host_case(echo);
   endtask
 
   // register ring

@@ -13,7 +13,7 @@ module tb_acq_track;
   // vectors
   logic [112:0] headers [MAX_PASSES + 1];
   logic [159:0] bin_lines [MAX_PASSES * 64 + 1];
-  logic [123:0] expects [MAX_PASSES + 1];
+  logic [124:0] expects [MAX_PASSES + 1];
   int           pass_count;
 
   // unit ports
@@ -104,6 +104,12 @@ module tb_acq_track;
   logic        seen_side_late;
   logic [23:0] seen_go;
   int wb_cycle;
+  int streaming_pass;
+  int weigh_seen;
+  int weigh_cycle;
+  int acquire_seen;
+  int leak_margin;
+  int leak_wait;
   int last_bin_cycle;
   int longest_wait;
   int ring_ack_cycle;
@@ -141,6 +147,21 @@ module tb_acq_track;
     end
     if ((wb_valid || found || timing_limit || ls_rd_ack || ring_ls_ack || pass_ready) && !open)
       fail("pulse or ready while the gate is closed");
+    // leak of the pass in the loop, from the loop's start to its last step
+    if (dut.u_acquire.weigh) begin
+      weigh_seen <= weigh_seen + 1;
+      weigh_cycle <= cycle;
+      if (cycle - last_bin_cycle + 1 > leak_wait)
+        leak_wait <= cycle - last_bin_cycle + 1;
+    end
+    if (dut.acquire_done)
+      acquire_seen <= acquire_seen + 1;
+    if (dut.u_phase.done && cycle - weigh_cycle - 1 < leak_margin)
+      leak_margin <= cycle - weigh_cycle - 1;
+    if ((dut.u_loop.start || dut.u_loop.step_ki || dut.u_loop.step_kt || dut.u_loop.step_t)
+        && dut.u_loop.leak !== expects[streaming_pass + 1][124])
+      fail($sformatf("pass %0d: leak %0d in the loop, expected %0d", streaming_pass, dut.u_loop.leak,
+                     expects[streaming_pass + 1][124]));
     if (dut.u_phase.done) begin
       seen_phase <= dut.u_phase.phase;
       seen_slope <= dut.u_phase.slope;
@@ -226,6 +247,8 @@ module tb_acq_track;
       logic [159:0] line;
       if (c == stop_after)
         return;
+      if (c == 0)
+        streaming_pass = pass;
       line = bin_lines[1 + pass * 64 + c];
       bin_valid <= 1'b1;
       bin_first <= c == 0;
@@ -249,7 +272,7 @@ module tb_acq_track;
 
   // expected results of a pass
   task automatic run_pass(input int pass);
-    logic [123:0] expect_line;
+    logic [124:0] expect_line;
     logic [63:0]  word;
     logic [TAG_W-1:0] tag;
     logic [39:0]  settings;
@@ -257,8 +280,14 @@ module tb_acq_track;
     int go_before;
     int found_before;
     int limit_before;
+    int weigh_before;
+    int acquire_before;
+    logic acquiring;
     int waited;
     expect_line = expects[pass + 1];
+    acquiring = headers[pass + 1][103:102] == MODE_ACQUIRE;
+    weigh_before = weigh_seen;
+    acquire_before = acquire_seen;
     tag = headers[pass + 1][110:104];
     settings = headers[pass + 1][39:0];
     wb_before = wb_seen;
@@ -284,6 +313,12 @@ module tb_acq_track;
       fail($sformatf("pass %0d: found pulses %0d", pass, found_seen - found_before));
     if (limit_seen - limit_before != int'(expect_line[73]))
       fail($sformatf("pass %0d: timing-limit pulses %0d", pass, limit_seen - limit_before));
+    if (weigh_seen - weigh_before != int'(expect_line[65]))
+      fail($sformatf("pass %0d: %0d leakage results", pass, weigh_seen - weigh_before));
+    if (acquire_seen - acquire_before != int'(acquiring))
+      fail($sformatf("pass %0d: %0d acquisition results", pass, acquire_seen - acquire_before));
+    if (expect_line[65] && dut.u_acquire.leak !== expect_line[124])
+      fail($sformatf("pass %0d: leak %0d, expected %0d", pass, dut.u_acquire.leak, expect_line[124]));
     if (expect_line[64] && last_wb_tag != tag)
       fail($sformatf("pass %0d: write-back tag %0d", pass, last_wb_tag));
     if (expect_line[65]) begin
@@ -316,6 +351,61 @@ module tb_acq_track;
       if (word !== expect_line[63:0])
         fail($sformatf("pass %0d tag %0d: word %h, expected %h", pass, tag, word, expect_line[63:0]));
     end
+  endtask
+
+  // Passes of different streams sent as soon as the unit is ready, each
+  // acquisition with its four trials, and every word read back at the end.
+  task automatic run_back_to_back(input int first, input int groups);
+    bit used [128];
+    int starts [$];
+    int lengths [$];
+    int sent;
+    int wb_before;
+    int waited;
+    logic [63:0] word;
+    int pass;
+    pass = first;
+    while (pass < pass_count && starts.size() < groups) begin
+      logic [TAG_W-1:0] tag;
+      int length;
+      tag = headers[pass + 1][110:104];
+      length = 0;
+      if (expects[pass + 1][65])
+        length = 1;
+      else if (headers[pass + 1][103:102] == MODE_ACQUIRE && headers[pass + 1][112:111] == 2'd0
+               && pass + 3 < pass_count && headers[pass + 4][110:104] == tag && headers[pass + 4][112:111] == 2'd3)
+        length = 4;
+      if (length != 0 && !used[tag]) begin
+        used[tag] = 1'b1;
+        starts.push_back(pass);
+        lengths.push_back(length);
+      end
+      pass += length == 0 ? 1 : length;
+    end
+
+    wb_before = wb_seen;
+    sent = 0;
+    foreach (starts[g]) begin
+      for (int n = 0; n < lengths[g]; n++)
+        send_pass(starts[g] + n, 64);
+      sent++;
+    end
+    waited = 0;
+    while (waited < TIMEOUT && (busy || wb_seen - wb_before != sent)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (wb_seen - wb_before != sent)
+      fail($sformatf("back to back: %0d write-back notices for %0d streams", wb_seen - wb_before, sent));
+    foreach (starts[g]) begin
+      int last;
+      last = starts[g] + lengths[g] - 1;
+      front_read(headers[last + 1][110:104], word);
+      if (word !== expects[last + 1][63:0])
+        fail($sformatf("back to back: pass %0d tag %0d word %h, expected %h", last, headers[last + 1][110:104],
+                       word, expects[last + 1][63:0]));
+    end
+    $display("%0d streams back to back from pass %0d", sent, first);
   endtask
 
   task automatic reset_unit(input int length);
@@ -362,6 +452,12 @@ module tb_acq_track;
     bin_first = 1'b0;
     bin_last = 1'b0;
     wb_seen = 0;
+    weigh_seen = 0;
+    weigh_cycle = 0;
+    acquire_seen = 0;
+    leak_margin = 1000000;
+    leak_wait = 0;
+    streaming_pass = 0;
     found_seen = 0;
     limit_seen = 0;
     go_seen = 0;
@@ -464,8 +560,16 @@ module tb_acq_track;
     for (int pass = pass_count - 20; pass < pass_count; pass++)
       run_pass(pass);
 
+    // back to back, with and without gating jitter
+    for (int first = 0; first < pass_count; first += pass_count / 6) begin
+      gate_jitter = first % 2 == 1;
+      run_back_to_back(first, 32);
+    end
+
     $display("front acks %0d, ring acks %0d, write-backs %0d, decisions %0d", front_acks, ring_acks, wb_seen,
              go_seen);
+    $display("leak at most %0d cycles after bin_last, and at least %0d cycles before the loop's start", leak_wait,
+             leak_margin);
     $display("longest time from bin_last to the write-back notice: %0d cycles", longest_wait);
     if (errors == 0)
       $display("PASS");

@@ -20,6 +20,12 @@ T_MIN = -1536
 T_MAX = 1535
 STEP_WEIGHTS = (23, 28, 15, 15, 28, 23)
 
+# empty bins two to four bins from a reference carrier, and the data carriers among k_r - 4 .. k_r + 3
+DATA_NEAR = (29, 30, 31, -31, -30)
+NULL_FREQ = [k + m for k in REF_FREQ for m in (-4, -3, -2, 2, 3) if k + m not in DATA_NEAR]
+NEXT_FREQ = [k + m for k in REF_FREQ for m in (-1, 1)]
+assert len(NULL_FREQ) == 35
+
 # side steps at the bounds of their ranges, with the rounding residue that puts them next to the other
 # range
 BOUND_RESIDUE = {12287: 15, 12288: 1, -12288: 1, -12289: 15, -24576: 1, -24577: 15}
@@ -120,6 +126,17 @@ def step_residue(phases):
     return (16 * (phases[4] - phases[3]) - side_step(phases)[0] + 7) % 16
 
 
+def power(value):
+    return rnd(value[0] ** 2 + value[1] ** 2, 10)
+
+
+def leakage(bins):
+    """Returns (leak, enull, eref)."""
+    reference = sum(power(bins[k % 256]) for k in REF_FREQ)
+    null = sum(power(bins[k % 256]) for k in NULL_FREQ)
+    return 64 * null >= 3 * reference, null, reference
+
+
 def acquire(trial_bins, thresh, word):
     """trial_bins[q][k] is bin k of trial pass q. Returns (word, found, E)."""
     best = None
@@ -170,17 +187,23 @@ def track(word, kp, ki, kt, bins):
     side = not -12288 <= step <= 12287
     late = -24576 <= step <= -12289
 
+    # side and late are the phase fit's own flags, and they count only in a pass that leaks
+    leak, null, reference = leakage(bins)
+    counted = leak and side
+    counted_late = late and (leak or ls["t"] - bw < T_MIN)
+
     timing_pass = ls["acq"] == ACQ_TIMING
     phase_pass = ls["acq"] == ACQ_PHASE
     checking = ls["acq"] in (ACQ_PHASE, ACQ_CHECK)
-    high = spread >= 4096 or side
+    high = leak and (spread >= 4096 or side)
     fit = {"a": a, "b": b & 0xFFFF, "bw": bw & 0x1FFF, "incoherent": int(spread >= 16384),
            "scattered": int(spread >= 4096), "side": int(side), "late": int(late), "wsum": wsum,
-           "spread": spread, "step": step, "y": y, "dbit": dbit}
+           "spread": spread, "step": step, "y": y, "dbit": dbit, "leak": int(leak), "null": null,
+           "reference": reference, "high": high}
 
     # no timing: a quarter turn, or an early side step unless the slope alone clamps earlier, in the timing
     # pass, or a second high pass before sync
-    early = side and not late and ls["t"] - bw >= T_MIN
+    early = counted and not late and ls["t"] - bw >= T_MIN
     if (timing_pass and (spread >= 16384 or early)) or (checking and high and ls["strike"] and not ls["sync"]):
         return dict(fit, word=LS_NO_TIMING_WORD, emit=False, cnt=0, est_valid=ls["est_valid"],
                     var_valid=ls["var_valid"], clamp=True, lost=True)
@@ -189,7 +212,7 @@ def track(word, kp, ki, kt, bins):
     if timing_pass:
         theta = (ls["theta"] + 270 * ls["f"]) & 0xFFFF
         f = ls["f"]
-        t = ls["t"] - (bw - 8192 if late else bw)
+        t = ls["t"] - (bw - 8192 if counted_late else bw)
     elif phase_pass:
         theta = (ls["theta"] + 270 * ls["f"] + a_signed) & 0xFFFF
         f = ls["f"]
@@ -232,13 +255,13 @@ def track(word, kp, ki, kt, bins):
         new["acq"] = 0 if emit else ACQ_CHECK
         new["strike"] = 0 if emit else ls["strike"] | int(high)
     else:
-        new["acq"] = ACQ_TIMING if side and ls["strike"] else 0
-        new["strike"] = int(side and not ls["strike"])
+        new["acq"] = ACQ_TIMING if counted and ls["strike"] else 0
+        new["strike"] = int(counted and not ls["strike"])
     if emit:
         new["cnt"] = (c + 1) % 8
         new["est_valid"] = 1
         new["var_valid"] = ls["var_valid"] | ls["est_valid"]
-    if not checking and side and ls["strike"]:
+    if not checking and counted and ls["strike"]:
         new.update(hist=0, sync=0, cnt=0, est_valid=0, var_valid=0)
     return dict(fit, word=pack(new), emit=emit, cnt=c if emit else 0, est_valid=ls["est_valid"],
                 var_valid=ls["var_valid"], clamp=clamp, lost=False)
@@ -278,12 +301,12 @@ class Vectors:
                     handle.write(f"{entry:0{digits}x}\n")
         dump("headers.hex", self.headers, 29)
         dump("bins.hex", self.bins, 40)
-        dump("expect.hex", self.expects, 31)
+        dump("expect.hex", self.expects, 32)
 
 
 def expect_word(word=0, write=False, go=False, emit=False, cnt=0, est_valid=0, var_valid=0,
                 found=False, clamp=False, a=0, b=0, check_phase=False, bw=0, incoherent=0, scattered=0,
-                side=0, late=0):
+                side=0, late=0, leak=0):
     value = word
     value |= int(write) << 64
     value |= int(go) << 65
@@ -301,6 +324,7 @@ def expect_word(word=0, write=False, go=False, emit=False, cnt=0, est_valid=0, v
     value |= scattered << 121
     value |= side << 122
     value |= late << 123
+    value |= leak << 124
     return value
 
 
@@ -386,6 +410,81 @@ def tie_bins(rng, sign):
             return bins
 
 
+def point(rng, amplitude):
+    angle = rng.uniform(0, 2 * math.pi)
+    return clip(amplitude * math.cos(angle)), clip(amplitude * math.sin(angle))
+
+
+def loud_neighbours(rng, bins):
+    """The data carriers near the reference carriers and the bins next to them at the carriers' level,
+    enough to turn the leakage test if any of them counted."""
+    level = math.sqrt(leakage(bins)[2] * 1024 / 8)
+    for k in DATA_NEAR + tuple(NEXT_FREQ):
+        bins[k % 256] = point(rng, level * rng.uniform(0.8, 1.2))
+
+
+def set_leakage(rng, bins, leak):
+    """The empty bins at about a seventh of the carriers' power each with leak, and at about a
+    three-thousandth without."""
+    level = math.sqrt(leakage(bins)[2] * 1024 / 8)
+    scale = 0.35 if leak else 0.02
+    for k in NULL_FREQ:
+        bins[k % 256] = point(rng, level * scale * rng.uniform(0.5, 1.5))
+    loud_neighbours(rng, bins)
+    assert leakage(bins)[0] == leak, leakage(bins)
+    return bins
+
+
+def power_point(rng, p):
+    """A bin of power p whose I**2 + Q**2 lies as near as it can to one end of the rounding interval of
+    p, so that one unit more or less in I**2 + Q**2 would round to another power."""
+    low = max(1024 * p - 512, 0)
+    high = 1024 * p + 511
+    goals = [list(range(low, low + 64)), list(range(high, high - 64, -1))]
+    goals = goals[0] + goals[1] if rng.random() < 0.5 else goals[1] + goals[0]
+    for goal in goals:
+        first = min(math.isqrt(goal), 32767)
+        for value_i in range(first, -1, -1):
+            square_q = goal - value_i * value_i
+            value_q = math.isqrt(square_q)
+            if value_q > 32767:
+                break
+            if value_q * value_q == square_q:
+                return (rng.choice([-1, 1]) * value_i, rng.choice([-1, 1]) * value_q)
+    raise ValueError(p)
+
+
+def fill_null(rng, bins, total):
+    """The empty bins with powers summing to exactly total, each at an end of its rounding interval."""
+    weights = [rng.uniform(0.2, 1.0) for _ in NULL_FREQ]
+    shares = [int(total * w / sum(weights)) for w in weights]
+    shares[-1] = total - sum(shares[:-1])
+    for k, share in zip(NULL_FREQ, shares):
+        bins[k % 256] = power_point(rng, share)
+    loud_neighbours(rng, bins)
+    assert leakage(bins)[1] == total
+    return bins
+
+
+def bound_bins(rng, bins, residue, offset):
+    """bins with one reference carrier moved by a few units until eref is residue modulo 64, and the
+    empty bins at N + offset, N being the least enull that leaks (64 N >= 3 eref)."""
+    side = track(MODE_TRACK << 62, 0, 0, 0, bins)["side"]
+    while True:
+        trial = list(bins)
+        r = rng.randrange(8)
+        k = REF_FREQ[r] % 256
+        trial[k] = (sat(trial[k][0] + rng.randint(-4, 4), 16), sat(trial[k][1] + rng.randint(-4, 4), 16))
+        reference = leakage(trial)[2]
+        if reference % 64 == residue and track(MODE_TRACK << 62, 0, 0, 0, trial)["side"] == side:
+            break
+    least = -(-3 * reference // 64)
+    fill_null(rng, trial, least + offset)
+    leak, null, reference = leakage(trial)
+    assert leak == (offset >= 0) and 64 * null - 3 * reference == 64 * (least + offset) - 3 * reference
+    return trial
+
+
 def history_for(rng, bit_negative, match):
     """A hist that the next training bit turns into a match, or one that no next bit can."""
     patterns = [w for c in range(8) for w in (train_window(c), train_window(c) ^ 0xFF)]
@@ -429,7 +528,7 @@ def add_tracking(vectors, rng, tag, word, gains, bins, check_phase=True):
                          est_valid=result["est_valid"], var_valid=result["var_valid"],
                          clamp=result["clamp"], a=result["a"], b=result["b"], check_phase=check_phase,
                          bw=result["bw"], incoherent=result["incoherent"], scattered=result["scattered"],
-                         side=result["side"], late=result["late"])
+                         side=result["side"], late=result["late"], leak=result["leak"])
     vectors.add_pass(tag, word, settings, 0, bins, expect)
     return result
 
@@ -546,8 +645,9 @@ def build(rng):
         fields["strike"] = 1
         fields["theta"] = rng.randint(0, 0xFFFF)
         fields["f"] = rng.randint(-2048, 2047)
-        result = add_tracking(vectors, rng, tag, pack(fields), (2, 6, 2), spread_bins(rng, target))
-        assert result["incoherent"] == (target >= 16384), result
+        bins = set_leakage(rng, spread_bins(rng, target), tag % 2 == 1)
+        result = add_tracking(vectors, rng, tag, pack(fields), (2, 6, 2), bins)
+        assert result["incoherent"] == (target >= 16384) and result["lost"] >= result["incoherent"], result
         assert result["lost"] or unpack(result["word"])["strike"] == 0, result
     for tag, sign in [(18, 1), (19, -1)]:
         fields = unpack(0)
@@ -569,22 +669,26 @@ def build(rng):
 
     # timing passes with the side step on either side of each bound and typical steps of the right timing
     # and of either alias: right, late (bw less 8192, which always clamps at the top) and early (no timing
-    # unless the slope alone clamps earlier)
+    # unless the slope alone clamps earlier), all of it only with leakage
     targets = [12287, 12288, -12288, -12289, -24576, -24577, 32767, -32768, 0, 2500, -16384, -12000, 16384, 24000,
                9000, -10000]
     for number, target in enumerate(targets):
-        fields = unpack(rng.getrandbits(64))
-        fields["mode"] = MODE_TRACK
-        fields["acq"] = ACQ_TIMING
-        fields["t"] = rng.randint(-1536, 1535)
-        gains = (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
         bins = step_bins(rng, target, residue=BOUND_RESIDUE.get(target))
-        result = add_tracking(vectors, rng, 40 + number, pack(fields), gains, bins)
-        assert result["step"] == target and result["spread"] < 4096, result
-        late = -24576 <= target <= -12289
-        early = not -12288 <= target <= 12287 and not late
-        assert result["lost"] == (early and fields["t"] - signed(result["bw"], 13) >= T_MIN), result
-        assert not late or (result["clamp"] and unpack(result["word"])["t"] == T_MAX), result
+        for leak in (True, False):
+            fields = unpack(rng.getrandbits(64))
+            fields["mode"] = MODE_TRACK
+            fields["acq"] = ACQ_TIMING
+            fields["t"] = rng.randint(-1536, 1535)
+            gains = (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
+            result = add_tracking(vectors, rng, 40 + number, pack(fields), gains, set_leakage(rng, list(bins), leak))
+            assert result["step"] == target and result["spread"] < 4096 and result["leak"] == leak, result
+            bw = signed(result["bw"], 13)
+            late = -24576 <= target <= -12289 and (leak or fields["t"] - bw < T_MIN)
+            early = not -12288 <= target <= 12287 and not -24576 <= target <= -12289 and leak
+            assert result["lost"] == (early and fields["t"] - bw >= T_MIN), result
+            assert not late or (result["clamp"] and unpack(result["word"])["t"] == T_MAX), result
+            if not result["lost"] and not late:
+                assert unpack(result["word"])["t"] == min(max(fields["t"] - bw, T_MIN), T_MAX), result
 
     # an early side step where the slope alone clamps earlier: the pass clamps and finds no timing just
     # above the bound
@@ -593,7 +697,8 @@ def build(rng):
         fields["mode"] = MODE_TRACK
         fields["acq"] = ACQ_TIMING
         fields["t"] = t
-        result = add_tracking(vectors, rng, 58 + number, pack(fields), (2, 6, 2), step_bins(rng, target, along))
+        bins = set_leakage(rng, step_bins(rng, target, along), True)
+        result = add_tracking(vectors, rng, 58 + number, pack(fields), (2, 6, 2), bins)
         assert result["side"] and not result["late"], result
         assert result["lost"] == (t - signed(result["bw"], 13) >= T_MIN), result
         if not result["lost"]:
@@ -608,11 +713,19 @@ def build(rng):
         fields["acq"] = ACQ_TIMING
         fields["sync"] = number % 2
         fields["t"] = t
-        result = add_tracking(vectors, rng, 54 + number, pack(fields), (2, 6, 2),
-                              step_bins(rng, -16384 + rng.randint(-2000, 2000), along))
+        bins = step_bins(rng, -16384 + rng.randint(-2000, 2000), along)
+        result = add_tracking(vectors, rng, 54 + number, pack(fields), (2, 6, 2), set_leakage(rng, bins, True))
         assert result["late"] and not result["lost"] and abs(signed(result["bw"], 13)) > 3000, result
         new = unpack(result["word"])
         assert result["clamp"] and new["t"] == T_MAX and new["tlim"] and new["acq"] == ACQ_TIMING, new
+
+        # without leakage the late step moves only a slope that alone clamps earlier
+        result = add_tracking(vectors, rng, 54 + number, pack(fields), (2, 6, 2), set_leakage(rng, bins, False))
+        new = unpack(result["word"])
+        assert result["late"] and not result["lost"], result
+        bw = signed(result["bw"], 13)
+        step = bw - 8192 if fields["t"] - bw < T_MIN else bw
+        assert new["t"] == min(max(fields["t"] - step, T_MIN), T_MAX), (result, new)
 
     # phase and check passes from random words
     for tag in list(range(57, 64)) * 2:
@@ -621,30 +734,33 @@ def build(rng):
         fields["acq"] = rng.choice([ACQ_PHASE, ACQ_CHECK])
         bins = reference_bins(rng, rng.randint(3000, 20000), rng.randint(-32768, 32767), rng.uniform(-60, 60),
                               rng.choice([-1, 1]), 200)
+        if rng.random() < 0.5:
+            set_leakage(rng, bins, True)
         gains = (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
         add_tracking(vectors, rng, tag, pack(fields), gains, bins)
 
     # the alias check on either side of a sixteenth of a turn, with and without a strike, on passes that
-    # match the training word and passes that cannot, before and after sync
+    # match the training word and passes that cannot, before and after sync, high only with leakage
     checks = [(ACQ_PHASE, strike, target, False, 0) for strike in (0, 1) for target in (4094, 4096)]
     checks += [(ACQ_CHECK, strike, target, False, 0) for strike in (0, 1) for target in (4094, 4096)]
     checks += [(acq, strike, target, True, 0) for acq in (ACQ_PHASE, ACQ_CHECK) for strike in (0, 1)
                for target in (4094, 4096)]
     checks += [(ACQ_PHASE, 1, 4096, False, 1), (ACQ_CHECK, 1, 4096, False, 1), (ACQ_CHECK, 1, 4096, True, 1)]
-    for number, (acq, strike, target, match, sync) in enumerate(checks):
-        tag = 20 + number
+    checks = [check + (leak,) for check in checks for leak in (True, False)]
+    for number, (acq, strike, target, match, sync, leak) in enumerate(checks):
+        tag = 20 + number % 40
         fields = unpack(rng.getrandbits(64))
         fields["mode"] = MODE_TRACK
         fields["acq"] = acq
         fields["strike"] = strike
         fields["sync"] = sync
-        bins = spread_bins(rng, target)
+        bins = set_leakage(rng, spread_bins(rng, target), leak)
         fields["hist"] = history_for(rng, int(track(pack(fields), 0, 0, 0, bins)["dbit"] < 0), match)
         gains = (rng.randint(0, 6), rng.randint(2, 10), rng.randint(0, 4))
         result = add_tracking(vectors, rng, tag, pack(fields), gains, bins)
         new = unpack(result["word"])
-        high = target >= 4096
-        assert result["scattered"] == high, result
+        high = target >= 4096 and leak
+        assert result["scattered"] == (target >= 4096) and result["high"] == high, result
         if high and strike and not sync:
             assert result["lost"] and result["clamp"] and not result["emit"] and result["word"] == LS_NO_TIMING_WORD
         else:
@@ -653,34 +769,39 @@ def build(rng):
             assert new["strike"] == (0 if result["emit"] else strike | high), (checks[number], new)
 
     # the side step in phase and check passes, on either side of its bounds, with and without a strike,
-    # before and after sync, on passes that match the training word and passes that cannot
+    # before and after sync, on passes that match the training word and passes that cannot, with and
+    # without leakage
     checks = [(acq, strike, target, match, 0) for acq in (ACQ_PHASE, ACQ_CHECK) for strike in (0, 1)
               for target in (12287, 12288, -12288, -12289, 16384, -16384) for match in (False, True)]
     checks += [(acq, strike, target, False, 1) for acq in (ACQ_PHASE, ACQ_CHECK) for strike in (0, 1)
                for target in (-12289, 16384)]
     for number, (acq, strike, target, match, sync) in enumerate(checks):
-        tag = number % 40
-        fields = unpack(rng.getrandbits(64))
-        fields["mode"] = MODE_TRACK
-        fields["acq"] = acq
-        fields["strike"] = strike
-        fields["sync"] = sync
         bins = step_bins(rng, target, residue=BOUND_RESIDUE.get(target))
-        fields["hist"] = history_for(rng, int(track(pack(fields), 0, 0, 0, bins)["dbit"] < 0), match)
-        gains = (rng.randint(0, 6), rng.randint(2, 10), rng.randint(0, 4))
-        result = add_tracking(vectors, rng, tag, pack(fields), gains, bins)
-        new = unpack(result["word"])
-        side = not -12288 <= target <= 12287
-        assert result["side"] == side and not result["scattered"], result
-        if side and strike and not sync:
-            assert result["lost"] and not result["emit"] and result["word"] == LS_NO_TIMING_WORD, result
-        else:
-            assert not result["lost"] and result["emit"] == (match or bool(sync)), (checks[number], result)
-            assert new["strike"] == (0 if result["emit"] else strike | side), (checks[number], new)
+        for leak in (True, False):
+            tag = (2 * number + leak) % 40
+            fields = unpack(rng.getrandbits(64))
+            fields["mode"] = MODE_TRACK
+            fields["acq"] = acq
+            fields["strike"] = strike
+            fields["sync"] = sync
+            bins = set_leakage(rng, list(bins), leak)
+            fields["hist"] = history_for(rng, int(track(pack(fields), 0, 0, 0, bins)["dbit"] < 0), match)
+            gains = (rng.randint(0, 6), rng.randint(2, 10), rng.randint(0, 4))
+            result = add_tracking(vectors, rng, tag, pack(fields), gains, bins)
+            new = unpack(result["word"])
+            side = not -12288 <= target <= 12287
+            assert result["side"] == side and not result["scattered"], result
+            side = side and leak
+            if side and strike and not sync:
+                assert result["lost"] and not result["emit"] and result["word"] == LS_NO_TIMING_WORD, result
+            else:
+                assert not result["lost"] and result["emit"] == (match or bool(sync)), (checks[number], result)
+                assert new["strike"] == (0 if result["emit"] else strike | side), (checks[number], new)
 
-    # tracking passes (acq 0): side steps apart only strike, and two in a row drop sync and the estimates
-    # and send the stream to a timing pass, which is late and clamps, then right, and the phase pass and
-    # check passes lead back to tracking once the training word matches again
+    # tracking passes (acq 0): side steps with leakage apart only strike, and two in a row drop sync and
+    # the estimates and send the stream to a timing pass, which is late and clamps, then right, and the
+    # phase pass and check passes lead back to tracking once the training word matches again. A side step
+    # without leakage counts as none, with or without a strike.
     fields = unpack(0)
     fields["mode"] = MODE_TRACK
     fields["sync"] = 1
@@ -688,13 +809,15 @@ def build(rng):
     fields["cnt"] = rng.randint(0, 7)
     fields["t"] = rng.randint(-300, 300)
     word = pack(fields)
-    steps = [0, -16384, 0, 16384, 3000, -12000, 12288, -16384, -16384, 0]
-    for target in steps:
+    steps = [(0, True), (-16384, True), (0, True), (16384, True), (16384, False), (-16384, False), (3000, True),
+             (-12000, True), (12288, True), (-16384, True), (-16384, True), (0, True)]
+    for target, leak in steps:
         before = unpack(word)
-        result = add_tracking(vectors, rng, 1, word, (2, 6, 2), step_bins(rng, target, rng.uniform(5, 20)))
+        bins = set_leakage(rng, step_bins(rng, target, rng.uniform(5, 20)), leak)
+        result = add_tracking(vectors, rng, 1, word, (2, 6, 2), bins)
         word = result["word"]
         new = unpack(word)
-        side = not -12288 <= target <= 12287
+        side = not -12288 <= target <= 12287 and leak
         assert not result["lost"], result
         if before["acq"] == 0:
             assert result["emit"] == bool(before["sync"]), (target, before, new)
@@ -715,7 +838,8 @@ def build(rng):
         fields["strike"] = number % 2
         target = rng.choice([rng.randint(-32768, -12289), rng.randint(12288, 32767), rng.randint(-12288, 12287)])
         gains = (rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
-        add_tracking(vectors, rng, 2 + number, pack(fields), gains, step_bins(rng, target))
+        bins = set_leakage(rng, step_bins(rng, target), rng.random() < 0.5)
+        add_tracking(vectors, rng, 2 + number, pack(fields), gains, bins)
 
     # a stream left without timing is not found again, whatever its energy
     for tag in (61, 62):
@@ -755,14 +879,42 @@ def build(rng):
         for acq in (ACQ_PHASE, ACQ_CHECK):
             if tag == 19 and acq == ACQ_CHECK:
                 # a low spread between the two keeps the strike
-                result = add_tracking(vectors, rng, tag, word, (2, 6, 2), spread_bins(rng, 4094))
+                bins = set_leakage(rng, spread_bins(rng, 4094), True)
+                result = add_tracking(vectors, rng, tag, word, (2, 6, 2), bins)
                 word = result["word"]
                 assert unpack(word)["acq"] == ACQ_CHECK and unpack(word)["strike"] == 1, unpack(word)
-            result = add_tracking(vectors, rng, tag, word, (2, 6, 2), spread_bins(rng, 4096))
+            result = add_tracking(vectors, rng, tag, word, (2, 6, 2), set_leakage(rng, spread_bins(rng, 4096), True))
             word = result["word"]
         assert result["lost"] and word == LS_NO_TIMING_WORD, result
         word, found = add_acquisition(vectors, rng, tag, word, 0x2000, (rng.randint(0, 3), rng.randint(-4, 3)), 9000)
         assert not found and word == LS_NO_TIMING_WORD
+
+    # the leakage bound: eref a multiple of 64 with enull at N - 1, N and N + 1 (64 N = 3 eref), and eref one
+    # above or below a multiple of 64 with enull at N - 1 and N. Every empty bin lies at an end of its
+    # rounding interval, and the data carriers and the bins next to the carriers are loud. Each bound
+    # decides an early side step in a timing pass, a second side step on a tracking pass and a high check
+    # pass with a strike.
+    bounds = [(0, -1), (0, 0), (0, 1), (1, -1), (1, 0), (63, -1), (63, 0)]
+    for number, (residue, offset) in enumerate(bounds):
+        leak = offset >= 0
+        for acq in (ACQ_TIMING, 0, ACQ_CHECK):
+            fields = unpack(0)
+            fields["mode"] = MODE_TRACK
+            fields["acq"] = acq
+            fields["strike"] = int(acq != ACQ_TIMING)
+            fields["sync"] = int(acq == 0)
+            fields["est_valid"] = int(acq == 0)
+            fields["t"] = rng.randint(-200, 200)
+            bins = bound_bins(rng, step_bins(rng, rng.choice([16384, 20000, -9000 - 16384]), rng.uniform(-20, 20)),
+                              residue, offset)
+            result = add_tracking(vectors, rng, 30 + number, pack(fields), (2, 6, 2), bins)
+            new = unpack(result["word"])
+            assert result["side"] and not result["late"] and result["leak"] == leak, result
+            if acq == 0:
+                assert not result["lost"] and new["acq"] == (ACQ_TIMING if leak else 0), (result, new)
+                assert new["sync"] == int(not leak) and new["strike"] == 0, new
+            else:
+                assert result["lost"] == leak, result
 
     # extremes: full-scale bins, all-zero bins, random words
     extreme = [(-32768, -32768)] * 256
