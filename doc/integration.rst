@@ -130,6 +130,28 @@ views. What a top and its software must take from it:
   lengths of run28's netlist. Release 1.2's views are not
   on this machine, so run28's arcs were not compared with them.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 mends one acquisition fault of release 1.2.1 (run record
+"Release 1.2.2"). A channel echo inside the symbol prefix turned the
+reference phases as far as a window 32 samples off does, so right cuts
+through such a channel were turned away and a tracked stream whose
+channel gained one was dropped. Every tracking pass now also measures
+the power in the empty bins near the reference carriers, and the phase
+tests count only where it shows interference (specification, Leakage).
+Ports, registers, the loop-state word and its fields, the host's
+procedure and ``sb_data`` for every stream that release 1.2.1 kept are
+unchanged. What a top and its software must take from it:
+
+* **Host software.** Nothing new. A stream through an echo of up to 0.3
+  of the direct path inside the prefix is found at a right cut and kept
+  in tracking, and ``CNT_TLIM`` counts fewer passes for such streams.
+  ``strike`` (bit 44) is set by high passes and side steps as the
+  specification now defines them.
+* **Views, scan patterns and port arcs** come from run29's database, so
+  test patterns and the top's timing must be taken again.
+
 Release 1.3 (the 1.2 GHz grade)
 -------------------------------
 

@@ -1,0 +1,151 @@
+Release 1.2.2: a channel echo inside the prefix
+===============================================
+
+Release 1.2.1 (8444769) told a window 32 samples off its symbol from the
+right timing by two phase tests, ``spread`` (the scatter of the six
+8-bin differences) and ``step`` (the step between the two sides of the
+band). An echo inside the 14-sample prefix turns the reference phases as
+far as such a window does, without any intersymbol interference, so
+right cuts through an echo were turned away in acquisition and a
+tracked stream whose channel gained an echo was dropped. Release 1.2.2
+measures the interference itself and lets the phase tests count only
+where it is seen.
+
+The fault and its mend
+----------------------
+
+Fault 1 is a stream cut at its symbol (QAM unit 88.8 LSB, reference
+carriers at 20 units, noise 15 a component, carrier offset -1.424 bins)
+through one echo 10 samples late at 0.15 in phase. Release 1.2.1's
+check passes read ``spread`` 4,928 to 4,956 against the bound of 4096,
+found no timing on every return to the right cut, and walked the cut
+round the symbol for good. Fault 2 is a synchronized stream (QAM unit
+85) whose channel gains an echo of -0.25 at 6 samples at burst 40. Its
+tracking passes read ``step`` -18,699 and -18,646, two side steps in a
+row, which dropped sync, and the timing passes took the echo for a late
+alias.
+
+Every tracking pass now sums the power of the eight reference bins
+(``eref``) and of the 35 empty bins two to four bins from a carrier
+(``enull``), and shows leakage when ``64*enull >= 3*eref``. A window
+that holds part of the neighbouring symbol spreads every carrier into
+the empty bins; a window inside the symbol puts only noise there,
+whatever the echo. A side step, a late step and a high spread count
+only with leakage. A late step also counts where the slope alone clamps
+earlier (``t - bw`` below -1536), because a window 15 to 26 samples
+before the body leaks too little (R122-3). The rules are in the
+specification (Leakage, Timing pass, Loop filter).
+
+The bins and the bound were chosen on the model's study before the RTL
+was written. Each line is ``model/timing_study.py`` on 7 workers with
+the rule in a copy of the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bins, bound (``16*enull/eref``)
+     - word-100 sets on the alias (of 400)
+     - right cuts with an echo that walked (of 360)
+     - right cuts at 15 dB turned away (of 200)
+   * - 49 (next to the carriers too), 1.0
+     - 0
+     - 16
+     - 118
+   * - 49, 1.5
+     - 1
+     - 3
+     - 40
+   * - 49, 2.0
+     - 8
+     - 0
+     - 5
+   * - 35, 1.0
+     - 1
+     - 0
+     - 48
+   * - 35, 0.75 (chosen)
+     - 0
+     - 1
+     - 110
+
+The bins next to a carrier were left out because a carrier offset of an
+eighth of a bin, which acquisition leaves, puts most of its leakage
+there. On one right cut at 20 dB with that offset, the 14 bins next to
+the carriers gave 0.62 of a ratio of 1.21, which read 0.44 in all with
+the offset matched. With leakage
+alone as the high test of the checks (no ``spread`` or ``step`` term),
+172 of 200 right cuts at 20 dB, 0.12 bin from the grid, were turned
+away, so the checks keep their phase tests behind the leakage.
+
+Tests that fail before and pass after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - on 3820688's RTL (release 1.2.1)
+     - on 1ac9dd6
+   * - bench, ``reset_ring`` run (``echo`` case: fault 1, five right cuts
+       with echoes of 0.15 to 0.3 at 8 to 12 samples, fault 2 with -0.25
+       and -0.2 at 6 samples)
+     - fails: soft-bit word 0 carries tag 56 where tag 50 is due (16 of
+       17 runs pass)
+     - passes (17 of 17)
+   * - ``echo`` case plan in release 1.2.1's model
+     - every stream walked off its symbol (19 to 22 host moves, no symbol
+       for 50 to 55; 56 and 57 lose sync at round 43)
+     - every stream demodulated, no host move
+   * - ``tests/unit/acq_track`` (leakage, gated steps)
+     - not applicable (new vectors)
+     - PASS at seeds 1, 2 and 3
+
+Every other case is byte for byte the same, ``alias`` included, so the
+six faults of release 1.2.1 keep their tests.
+
+The study with the final rules (``python3 model/timing_study.py
+--workers 8``, 5,521 streams, 275 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2.1
+     - release 1.2.2
+   * - right cuts with one echo, 0.1 / 0.2 / 0.3 at 1 to 13 samples,
+       20 and 30 dB, demodulated (of 120 each)
+     - 107 / 35 / not run (0.1 and 0.2 at 1 to 12 samples)
+     - 120 / 120 / 120 (one walked, 0.2 at 20 dB)
+   * - synchronized streams that gain an echo of 0.15 to 0.35 at burst
+       40, kept (of 60)
+     - not run
+     - 60, all demodulated
+   * - end-state table, streams on an alias
+     - 0
+     - 0
+   * - word-100 stream and two sets of 200, demodulated; host moves,
+       median (largest)
+     - 401 of 401; 10 (16)
+     - 401 of 401; 10 (16)
+   * - right cuts at 15 dB turned away (random offset, grid)
+     - 57, 65 of 100
+     - 50, 60 of 100
+
+The review
+----------
+
+The changed rules went to a reviewer with the requirements and the
+specification's acquisition sections alone. Its own signal model (with
+guessed reference signs and training word) gave rows R122-1 to R122-8.
+R122-3, a walk that cycles between clamps when a window 15 to 26 samples
+before the body shows no leakage, was mended by counting the late step
+there without leakage; in the study the walks of bodies 18 to 110
+samples after burst word 7 came back from 26, 20, 32 and 25 moves at
+most to 9, 10, 15 and 17. R122-1 (a stream 200 times below the reset
+threshold) and R122-2 (other reference sign patterns) were measured on
+the project's model and need no change there. R122-4 (a cut 10 to 16
+samples off given the neighbouring quarter bin, with an echo of 0.3, 4%
+walking at 20 dB in the reviewer's model) was not measured with the
+project's model and is open. R122-9 came from building the case: with
+an echo of 0.3 at 9 to 11 samples one draw kept 11% to 22% of its LLRs
+at 0 after sync (none of the wrong sign), from CHEST's three-tap average
+across neighbours, and the case uses 0.25 at 10 samples for that draw.
