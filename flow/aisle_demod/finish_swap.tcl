@@ -86,7 +86,57 @@ for {set try 1} {$try <= 200 && [worst max] < $margin} {incr try} {
 }
 puts [format "after the swaps: %d cells to SLVT, setup %.2f ps, hold %.2f ps" $swapped [worst max] [worst min]]
 
-if {$swapped} {
+# Last hold misses, mended the same way: the register that launches the
+# worst path short of hold takes the RVT flavour of the same size, whose
+# clock-to-output is a few ps later. The final extraction can read hold a
+# little below the ECO's own estimate (run29: -0.24 ps at FF on SRAM write
+# data). A swap that leaves setup below its margin and worse than before is
+# taken back. Swaps stop 1 ps above zero, or after 100 tries.
+set hold_margin 1.0
+set held 0
+for {set try 1} {$try <= 100 && [worst min] < $hold_margin} {incr try} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  set candidate ""
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential] || [$master isBlock]} {
+      if {![dict exists $tried [$inst getName]] && [regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base]} {
+        set twin [$db findMaster ${base}R]
+        if {$twin ne "NULL"} {
+          set candidate [list $inst $master $twin]
+        }
+      }
+      break
+    }
+  }
+  if {$candidate eq ""} {
+    puts "no register left to swap on the worst hold path"
+    break
+  }
+  lassign $candidate inst old new
+  dict set tried [$inst getName] 1
+  set setup_before [worst max]
+  $inst swapMaster $new
+  set setup_now [worst max]
+  if {$setup_now < $margin && $setup_now < $setup_before} {
+    $inst swapMaster $old
+    puts [format "%s to RVT taken back: setup would be %.2f ps" [$inst getName] $setup_now]
+    continue
+  }
+  incr held
+  puts [format "%s %s to RVT: setup %.2f ps, hold %.2f ps" [$inst getName] [$old getName] [worst max] [worst min]]
+}
+puts [format "after the hold swaps: %d registers to RVT, setup %.2f ps, hold %.2f ps" $held [worst max] [worst min]]
+
+if {$swapped || $held} {
   set physical_cells {}
   foreach lib [$db getLibs] {
     foreach master [$lib getMasters] {
