@@ -11,7 +11,9 @@ to place it, power it, clock it, reset it and constrain it at the top.
 Release 1.2 passes sign-off (run22; see the last section), with two of
 its own targets listed as missed. Release 1.2.1, its defect release,
 passes sign-off on run28 with every own check (section Release
-1.2.1). Release 1.2's own figures are in the
+1.2.1). Release 1.2.2, which mends an acquisition fault of 1.2.1, passes
+sign-off on run29 (commit 996824d) with its hold-cell count and the ECO
+route's memory over the project's own targets (section Release 1.2.2). Release 1.2's own figures are in the
 sections named Release 1.2 and in the view sizes; every other figure
 below is release 1.0's or release 1.1's and names the run that made it.
 For release 1.0 that is run14, the ninth
@@ -149,8 +151,13 @@ unchanged. What a top and its software must take from it:
   in tracking, and ``CNT_TLIM`` counts fewer passes for such streams.
   ``strike`` (bit 44) is set by high passes and side steps as the
   specification now defines them.
-* **Views, scan patterns and port arcs** come from run29's database, so
-  test patterns and the top's timing must be taken again.
+* **Views, scan patterns and port arcs** come from run29's database
+  (SIGNOFF PASS, commit 996824d), so test patterns and the top's timing
+  must be taken again. The 16 chains hold 19,631 flops, 56 more than
+  run28's (the leakage sums), in the order and lengths of run29's
+  netlist. The clk_dsp mean that a top balances against is 279.5 ps
+  at SS and 189.0 ps at FF (run29, own clock report).
+  Run29's arcs were not compared table by table with run28's views.
 
 Release 1.3 (the 1.2 GHz grade)
 -------------------------------

@@ -523,3 +523,15 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - sign-off routing and drc clean; the ECO route left 81 markers,
        which the route repair stage cleared
      - 103,244 cells, 2,826 hold cells
+   * - defect2, run29 (``defect2.rst``), release 1.2.2
+     - 1ac9dd6 in a clean clone, pulled to 996824d after the views; sign-off
+       from 996824d
+     - ``signoff run --record``: SIGNOFF PASS (28 passed); ``--release``:
+       SIGNOFF PASS (29 passed); own checks pass except the hold-cell bound (3,105 of
+       3,000); ECO route peaks 0.14 GB over the detailed route
+     - +6.5 (sign-off, extracted)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - sign-off routing and drc clean; no marker after the ECO route
+     - 104,230 cells, 3,105 hold cells

@@ -283,3 +283,13 @@ min 50 s), ending ``ci: 5 passed, 0 failed``. Run28's detailed route (8
 threads) ran beside it, so the figure is not one of an idle machine. The
 placement read +10.9 ps and 97,577 cells with 8 threads, as run28's did
 with 12, and the floorplan check read a starting utilization of 56.3%.
+
+``.ci/run`` at 1ac9dd6 (the leakage test), in a fresh clone with an empty
+build folder, an empty HOME and a bare environment (PATH, FLOW_HOME,
+PYTHON_EXE, PDK_ROOT and CI): 1,310 s (21 min 50 s), ending ``ci: 5
+passed, 0 failed``. Run29's detailed route (8 threads) and a mutant run
+of the sign-off command (2 jobs) ran beside it, so the figure is not one
+of an idle machine. The placement read +10.7 ps and 98,322 cells with 8
+threads, as run29's did with 12, and the floorplan check read a starting
+utilization of 56.5% (56.43% to two places in the own utilization
+script).

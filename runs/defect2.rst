@@ -149,3 +149,110 @@ project's model and is open. R122-9 came from building the case: with
 an echo of 0.3 at 9 to 11 samples one draw kept 11% to 22% of its LLRs
 at 0 after sync (none of the wrong sign), from CHEST's three-tap average
 across neighbours, and the case uses 0.25 at 10 samples for that draw.
+
+Run29
+-----
+
+Run29 is ``make views THREADS=12 ROUTE_THREADS=8`` in a clean clone of
+1ac9dd6. Before placement the floorplan database passed the command's
+``--only crossings,structure,rtl,equiv -D stage=2_floorplan`` on
+equivalence, crossings and the RTL comparison (structure fails there
+because the chains are stitched at placement), and the starting
+utilization read 56.43% (56% within half a point). Synthesis gave 91,941
+cells, 732 more than run28's, and 19,631 scan flops (56 more, the
+leakage sums and flag).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run28
+     - run29
+   * - placement, WNS / HPWL after legalizing
+     - not kept / 661,824 um (clock stage)
+     - +10.7 ps / 669,943 um (clock stage)
+   * - clock stage, setup / hold (estimates); hold cells
+     - not kept; 2,472
+     - +8.5 / +11.0 ps; 2,805
+   * - global route, setup / TNS (estimates); overflow
+     - not kept; 0
+     - -0.4 / -0.6 ps; 0
+   * - detailed route, markers; peak memory
+     - 0; 39.85 GB
+     - 0; 40.26 GB
+   * - ECO: cells, threshold swaps, nets rerouted, hold cells
+     - not kept
+     - 112,783, 420, 56, 5
+   * - ECO route, markers; peak memory; time
+     - 81 (restarted after DRT-1231); 39.84 GB
+     - 0; 40.40 GB; 32.9 min
+   * - route repair stage
+     - 50 nets, 0 markers left, 39.99 GB
+     - no marker, 0.34 GB
+
+The finish stage's extraction then read hold -0.24 ps at FF on
+``u_chest.u_update.wdata[245]`` to ``u_est_bank2``'s write data, where the
+ECO's own estimate had read +8.3 ps::
+
+    before the swaps: setup 6.54 ps, hold -0.24 ps
+    after the swaps: 0 cells to SLVT, setup 6.54 ps, hold -0.24 ps
+
+On run28 the finish stage's report and the sign-off command, which
+judges one corner at a time with its own extraction, read the same hold
+at FF (+7.2 ps), so the sign-off run that had been started was stopped
+once the miss was seen (its lock, placement, size, structure,
+grid, design and equivalence checks had passed). 996824d adds hold to the
+finish stage's threshold swaps: the register that launches the worst
+path short of hold takes the RVT flavour of the same size, whose
+footprint and pins are the same, so wires and parasitics stay. The clone
+was pulled to 996824d, and ``make views`` redid finish, the swaps, GDS
+and views (11 min)::
+
+    u_chest.u_update.wdata\[245\]$_DFF_P_ SDFHx1_ASAP7_75t_L to RVT: setup 6.54 ps, hold 3.08 ps
+    after the hold swaps: 1 registers to RVT, setup 6.54 ps, hold 3.08 ps
+
+From the checkout at 996824d, with ``build/`` linked to run29's build and
+the locked files beside it, ``signoff run signoff/aisle_demod.toml
+--record -j 8`` read::
+
+    SIGNOFF PASS aisle_demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``--release -j 7`` from a second clone of 996824d, at the same time
+and against run28's recorded figures, read ``SIGNOFF PASS aisle_demod: 29 passed`` (lock 2 of 2, record 21 of 21). Setup is +6.5, +126.7
+and +184.5 ps at SS, TT and FF (shift +6,426.3 ps), hold +4.1, +6.4 and
++3.1 ps in both modes, clock slew 41.1 ps at TT, port skew 21.8 ps at
+SS, wire 762,560 um, cell area 16,631 um2, 104,230 placed cells, power
+76.97 mW and IR drop 2.11% (both estimates). The bench passed 17 of 17,
+coverage 11 of 11 items, and the mutants 27 of 30 and 17 of 20 with the
+same six survivors as release 1.2.1.
+
+The own checks, run beside the sign-off on the same database: scan shift
+(16 chains, 19,631 flops), four-state, idle power (6.0%), SLVT share
+(2.19%), utilization (56.43% at the floorplan), clock report (clk_dsp
+301.4 / 53.3 ps at SS, 213.1 / 44.9 ps at FF), view check and floorplan
+check pass. The hold-cell check fails: 3,105 hold cells against the
+bound of 3,000 (run28: 2,826)::
+
+    class               cts           eco        groute
+    (a)                 293             1            42
+    (b)                 730             2            69
+    (c)                1314             0           140
+    (d)                 468             2            44
+    HOLD_CELLS FAIL: 3105 hold cells, more than 3000
+
+Against run28 the clock stage's repair added 166 more on SRAM paths (b),
+98 more on buses (c) and 71 more elsewhere (d). The placement of the new
+logic differs (HPWL 1.2% longer at the clock stage), and the cause was
+not traced further; a second layout run did not fit in the time. The
+ECO route peaked 0.14 GB above the detailed route, so the memory target
+is missed as well. Both are rows of ``signoff/pending``.
+
+The layout picture (``runs/layout.png``) was drawn from run29's final
+database with ``make picture STAGE=6_final`` while the sign-off ran; it
+rewrites ``6_final.def`` from the same database and touches nothing else.
+CI at 1ac9dd6 took 21 min 50 s beside the detailed route and ended
+``ci: 5 passed, 0 failed`` (``ci.rst``).
+
+Run time: synthesis 80 s, floorplan 28 s, placement 7.9 min, clock
+stage 10.8 min, global route 6.6 min, detailed route 56.9 min (beside
+CI), ECO 37.0 min, finish and swaps 4.8 min, GDS and views 5.9 min.

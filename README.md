@@ -11,9 +11,69 @@ macros and five regional clock gates on the clk_dsp trunk, at clk_dsp
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of run28, release 1.2.1 (`runs/defect1.rst`, layout of
-b89f17e with f378b5b's route repair), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
+*Final database of run29, release 1.2.2 (`runs/defect2.rst`, layout of
+1ac9dd6 with 996824d's finish stage), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
 DEMAP purple, packer magenta, other cells grey, macros dark blue.*
+
+## Release 1.2.2
+
+Release 1.2.2 mends an acquisition fault of release 1.2.1 at its cause,
+with a test in the project's bench that fails on 1.2.1's RTL and passes
+now (`runs/defect2.rst`):
+
+| fault | mend | test |
+|---|---|---|
+| a right cut through a channel echo inside the prefix was turned away for good, and a tracked stream whose channel gained one was dropped | every tracking pass measures the leakage into the empty bins near the reference carriers, and the side-step and spread tests count only where it is seen | `reset_ring` (`echo` case) |
+
+The specification states the rule and the model's figures (Leakage,
+Timing pass, Loop filter); the review of the change is in the design
+review's rows R122-1 to R122-9. Ports, registers and the loop-state word
+are those of release 1.2.1.
+
+**Release 1.2.2 passes sign-off; two own targets are missed.** Run29
+built the layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean
+clone of 1ac9dd6. Its final extraction read hold -0.24 ps at FF on one
+SRAM write-data path, and the clone was pulled to 996824d, whose finish
+stage also mends hold by a threshold swap of the launching register;
+`make` redid only finish, GDS and views. From this checkout at 996824d,
+with `build/` linked to run29's build and the locked files beside it,
+`signoff run signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS
+aisle_demod: 28 passed`, and `--release -j 7` from a second clone of
+996824d, run at the same time against run28's recorded figures, read
+`SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). The release commit is 996824d, the checkout that was signed
+off; later commits change records and documents only. The own checks
+(`make signoff`'s list) pass except the hold-cell bound: the flow placed
+3,105 hold cells against the bound of 3,000 (run28: 2,826), most of the
+rise in the clock stage's repair on SRAM and bus paths
+(`signoff/pending`). The ECO's route peaks 0.14 GB above the detailed
+route, so the memory target is missed too (`signoff/pending`).
+
+| target | limit | release 1.2.1 (run28, 8444769) | release 1.2.2 (run29, 996824d) | measured by |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS (28 passed; `--release`: 29 passed) | PASS (28 passed; `--release`: 29 passed) | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +16.5 / +126.5 / +173.7 ps | +6.5 / +126.7 / +184.5 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,441.0 ps | +6,426.3 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +29.3 / +18.0 / +7.2 ps | +4.1 / +6.4 / +3.1 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 329.6 / 61.7; 227.3 / 49.6 ps | 301.4 / 53.3; 213.1 / 44.9 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 225.0 / 33.5, 85.9 / 4.1 ps | 235.1 / 37.1, 85.1 / 4.3 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 38.7; 25.8 ps | 41.1; 21.8 ps | sign-off |
+| `synth_cells` | 100,000 | 91,209 | 91,941 | sign-off |
+| `cell_area_um2` | 16,750 | 16,539.7 | 16,631 | sign-off goal |
+| placed cells | 106,000 | 103,244 | 104,230 | sign-off goal |
+| `wire_length_um` | 800,000 | 755,428 | 762,560 | sign-off goal |
+| hold-repair cells | 3,000 | 2,826 (clock stage 2,472, global route 332, ECO 22) | **3,105** (clock stage 2,805, global route 295, ECO 5; pending) | own `scripts/hold_cells.tcl` |
+| starting utilization | 56% | 56.30% | 56.43% | own `scripts/utilization.tcl` |
+| `power_mw` (estimate) | 78.0 mW | 77.04 | 76.97 | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.25% | 6.0%; 2.19% | own scripts |
+| static IR drop (estimate) | 3% | 2.14% | 2.11% | sign-off |
+| bench cycles, tracking and scan | 996, 2,560 | 805, 2,336 | 805, 2,336 | sign-off goals |
+| coverage; mutants | 90%; 85% of 30, 70% of 20 | 11 of 11 items; 27 of 30, 17 of 20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
+| scan shift, 16 chains | pass | pass (19,575 flops) | pass (19,631 flops) | own script |
+| fast view early against flat timing | at most 1 ps late | pass (with the fast view's 2 ps guard) | pass | own view check |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 39.85 / 39.84 GB; route repair 39.99 GB | 40.26 / **40.40 GB** (pending); route repair 0.34 GB | GNU time |
+
+Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
+typical-only views and are estimates.
 
 ## Release 1.2.1
 
@@ -35,52 +95,6 @@ specification states the rules, the host's procedure for a far cut and
 the model's figures (Acquisition, Timing pass, Loop filter); the reviews
 of the change are in the design review's rows R121-1 to R121-16.
 
-**Release 1.2.1 is signed off, and every own check passes.** Run28
-built the layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean
-clone of b89f17e, whose synthesis turns 74 registers that SAT proves
-constant or equal to another into constants or one register, so that the
-netlist starts at 56.30% of the fixed core (run27: 56.57%). Its ECO route
-left 81 markers, and the clone was pulled to f378b5b, whose route repair
-stage routes the nets in them again; `make` redid only that stage,
-finish, GDS and views. From this checkout at 8444769, with `build/`
-linked to run28's build and the locked files beside it, `signoff run
-signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS aisle_demod: 28 passed`, and
-`--release -j 7` from a second clone of 8444769, run at the same time
-against run27's recorded figures, read `SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). The own checks
-(`make signoff`'s list) all pass. The release commit is 8444769, the
-checkout that was signed off: its layout inputs are run28's (b89f17e, and
-f378b5b for the route repair), and later commits change records and
-documents only. The route repair stage peaks 0.14 GB above the detailed
-route, so the memory target written for the ECO's route is missed by the
-flow as a whole (`signoff/pending`).
-
-| target | limit | release 1.2 (run22) | release 1.2.1 (run28, 8444769) | measured by |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | PASS (28 passed; `--release`: SIGNOFF PASS (29 passed)) | sign-off |
-| setup WNS func, SS / TT / FF | 0 | +4.0 / +137.9 / +195.6 ps | +16.5 / +126.5 / +173.7 ps | sign-off |
-| setup WNS shift, SS | 0 | +6,516.8 ps | +6,441.0 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +26.8 / +15.7 / +6.7 ps | +29.3 / +18.0 / +7.2 ps | sign-off |
-| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 328.7 / 62.8; 232.4 / 51.4 ps | 329.6 / 61.7; 227.3 / 49.6 ps | own clock report |
-| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 226.1 / 31.6, 87.2 / 5.7 ps | 225.0 / 33.5, 85.9 / 4.1 ps | own clock report |
-| clock slew TT; port skew SS | 60 ps; 45.45 ps | 57.4; 16.2 ps | 38.7; 25.8 ps | sign-off |
-| `synth_cells` | 100,000 | 90,840 | 91,209 | sign-off |
-| `cell_area_um2` | 16,750 | 16,408.1 | 16,539.7 | sign-off goal |
-| placed cells | 106,000 | 102,449 | 103,244 | sign-off goal |
-| `wire_length_um` | 800,000 | 790,649 | 755,428 | sign-off goal |
-| hold-repair cells | 3,000 | 2,286 | 2,826 (clock stage 2,472, global route 332, ECO 22) | own `scripts/hold_cells.tcl` |
-| starting utilization | 56% | 56.13% | 56.30% | own `scripts/utilization.tcl` |
-| `power_mw` (estimate) | 78.0 mW | 77.06 | 77.04 | sign-off goal |
-| idle share; SLVT share | 15%; 32% | 6.5%; 2.45% | 6.5%; 2.25% | own scripts |
-| static IR drop (estimate) | 3% | 1.77% | 2.14% | sign-off |
-| bench cycles, tracking and scan | 996, 2,560 | 804, 2,336 | 805, 2,336 | sign-off goals |
-| coverage; mutants | 90%; 85% of 30, 70% of 20 | 100%; 28/30, 18/20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
-| scan shift, 16 chains | pass | pass | pass (19,575 flops) | own script |
-| fast view early against flat timing | at most 1 ps late | pass | pass (with the fast view's 2 ps guard) | own view check |
-| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.45 / 42.27 GB | 39.85 / 39.84 GB; route repair **39.99 GB** (pending) | GNU time |
-
-Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
-typical-only views and are estimates.
-
 ## Releases
 
 | release | commit | what it is | how it is built | sign-off | run record |
@@ -90,6 +104,7 @@ typical-only views and are estimates.
 | 1.2 | e8e1974 | 1.1's function in the sources, rebuilt with 2,286 hold cells for 12,586, 1.1 GHz | `git checkout e8e1974`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run22: SIGNOFF PASS | `runs/hold1.rst` |
 | 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL | `runs/speed1.rst` |
 | 1.2.1 | 8444769 | 1.2 with six port and acquisition faults mended and the timing alias resolved, 1.1 GHz | `git checkout 8444769`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run28: SIGNOFF PASS (layout of b89f17e and f378b5b, same layout inputs), `--release` SIGNOFF PASS (29 passed); run27 at 07f5594: SIGNOFF PASS with the starting utilization missed; run26 at b9256b1: SIGNOFF FAIL | `runs/defect1.rst` |
+| 1.2.2 | 996824d | 1.2.1 with the echo fault of acquisition mended (leakage test), 1.1 GHz | `git checkout 996824d`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run29: SIGNOFF PASS (28 passed; layout of 1ac9dd6 with 996824d's finish stage), `--release` SIGNOFF PASS (29 passed); own hold-cell bound missed (3,105) | `runs/defect2.rst` |
 
 `make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
 and `make views` the hand-off views under `build/aisle_demod/views`. A
@@ -101,28 +116,37 @@ section a release. Earlier status sections are in `runs/history.md`.
 
 ## Open items
 
-* The route repair stage after the ECO peaks at 39.99 GB, 0.14 GB above
-  the detailed route (39.85 GB in run28), so the memory target written
-  for the ECO's route is missed by the flow as a whole
-  (`signoff/pending`). The ECO's route itself peaks within 10 MB of the
-  detailed route (39.84 against 39.85 GB; 40.13 against 40.14 in run27),
-  a margin a repeat cannot count on.
+* The flow placed 3,105 hold cells in run29 against the own bound of
+  3,000 (run28: 2,826). The clock stage's repair added 2,805 (run28:
+  2,472), 166 more of them on SRAM paths and 98 more on buses, with the
+  new logic's placement; the cause was not traced further
+  (`signoff/pending`).
+* The ECO's detailed route peaks at 40.40 GB, 0.14 GB above the detailed
+  route (40.26 GB in run29), so the memory target written for the ECO's
+  route is missed (`signoff/pending`). In run28 the ECO route was 10 MB
+  below and the route repair stage 0.14 GB above.
 * The ECO's route can end with markers when it starts again after a pin
-  without an access point (run28: 81); the route repair stage then
-  routes their nets again (run28: 0 left after six passes). No stage
-  stops on markers that remain: the sign-off command's routing and drc
-  checks are what catch them.
+  without an access point (run28: 81; run29: none); the route repair
+  stage then routes their nets again. No stage stops on markers that
+  remain: the sign-off command's routing and drc checks are what catch
+  them.
 * Release 1.3's run24 failed its equivalence check for the same scan
-  reorder cause; the 1.2 GHz grade waits for 1.2.1.
+  reorder cause; the 1.2 GHz grade waits for 1.2.x.
 * Mutants 2, 18, 29, 92, 97 and 103 survive for the reasons in
   `tb/README.rst` (2, 92, 97 and 103 change no output, by hand arguments
   that are not formal proofs; 18 and 29 change only the cycle in which a
   word moves).
-* At 15 dB the spread checks of acquisition turn most right cuts away.
-  With one echo of 0.15 inside the prefix, 23 and 32 of 60 right cuts
-  (30 and 20 dB) were not demodulated in the model, most of them turned
-  away by the spread bound and walked round the symbol (specification,
-  Loop filter).
+* At 15 dB the checks of acquisition turn about half the right cuts away
+  (specification, Loop filter).
+* With an echo of 0.3 at 9 to 11 samples one right cut in the model kept
+  11% to 22% of its LLRs at 0 after sync, none of them of the wrong sign,
+  because CHEST's three-tap average across neighbours does not follow
+  the channel's ripple (design review R122-9). Its timing is right.
+* A cut 10 to 16 samples off that acquisition gives the neighbouring
+  quarter bin runs its first passes with `f` 36 to 48 units off, and
+  with an echo of 0.3 about 4% of such streams at 20 dB walked round the
+  symbol before they were found in the review's own model (design review
+  R122-4). The project's model was not run on that case.
 
 ## Layout of the repository
 
@@ -160,7 +184,7 @@ model into `build/ci/cases`, beside the flow from synthesis through
 placement, then the early sign-off on the placed database beside the
 floorplan check, and ends with a line `ci: N passed, N failed` over the
 five jobs; the cases job fails when any case differs from the committed
-one in `tests/cases`. At e660778 it took 17 min 50 s from a fresh clone with an empty HOME and a bare environment, beside a detailed route, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
+one in `tests/cases`. At 1ac9dd6 it took 21 min 50 s from a fresh clone with an empty HOME and a bare environment, beside run29's detailed route, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
 `build/`, which may be a link to a cache folder. `make cases` regenerates
 the test cases from the model. The flow stages run one by one as
 `make place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, and

@@ -1,7 +1,7 @@
 # Release history
 
 This page keeps the status sections that the README gave for releases 1.0
-to 1.2 when each was current, with their figures and open items as
+to 1.2.1 when each was current, with their figures and open items as
 they stood then. The README gives the current release.
 
 ## Status
@@ -295,3 +295,23 @@ the clock stage cuts register leaves wider than 60 um
 Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
 typical-only views and are estimates.
 
+## Status of release 1.2.1 (as it stood after run28)
+
+**Release 1.2.1 is signed off, and every own check passes.** Run28
+built the layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean
+clone of b89f17e, whose synthesis turns 74 registers that SAT proves
+constant or equal to another into constants or one register, so that the
+netlist starts at 56.30% of the fixed core (run27: 56.57%). Its ECO route
+left 81 markers, and the clone was pulled to f378b5b, whose route repair
+stage routes the nets in them again; `make` redid only that stage,
+finish, GDS and views. From this checkout at 8444769, with `build/`
+linked to run28's build and the locked files beside it, `signoff run
+signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS aisle_demod: 28 passed`, and
+`--release -j 7` from a second clone of 8444769, run at the same time
+against run27's recorded figures, read `SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). The own checks
+(`make signoff`'s list) all pass. The release commit is 8444769, the
+checkout that was signed off: its layout inputs are run28's (b89f17e, and
+f378b5b for the route repair), and later commits change records and
+documents only. The route repair stage peaks 0.14 GB above the detailed
+route, so the memory target written for the ECO's route is missed by the
+flow as a whole (`signoff/pending`).
