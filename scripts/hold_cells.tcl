@@ -262,7 +262,7 @@ proc trace_forward {net} {
 # Class of a path from a start element to an end pin
 proc path_class {start end_kind end pin} {
   if {$end_kind eq "macro"} {
-    return {b SRAM}
+    return [list b "[lindex $end 0] [regsub {\[.*} $pin {}]"]
   }
   lassign $start start_name start_unit start_region start_scan
   lassign $end end_name end_unit end_region end_scan
@@ -355,7 +355,7 @@ set failed [catch {
     foreach end $ends {
       lassign $end end_kind end_element pin
       if {$end_kind eq "macro"} {
-        set classes [list {b SRAM}]
+        set classes [list [path_class $start $end_kind $end_element $pin]]
         break
       }
       if {$start_kind eq "logic" || $end_kind eq "logic"} {

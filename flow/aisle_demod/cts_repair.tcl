@@ -207,16 +207,79 @@ for {set round 1} {$round <= 2} {incr round} {
   set stage_delay [expr {max(5.0, $total / [dict size $padded])}]
 }
 
+# Reference time of each SRAM: the earlier of its branch's mean leaf
+# arrival and the mean arrival of the registers that launch its inputs.
+# Hold at an SRAM input (50 ps in the macro model) is met against those
+# registers, not against the branch. Each launcher counts by its offset
+# from its own branch's mean, since the branch padding below lines the
+# branch means up. At this point of run29's clock stage the FFT banks'
+# launchers stood 21 to 23 ps before their branch's mean and the banks 5
+# to 9 ps ahead of it; at the end of the stage the banks were clocked 14
+# to 16 ps after those registers at the slow corner (run28: from 2 ps
+# before to 4 ps after), and the final database held 256 hold cells on
+# the banks' inputs (run28: 163).
+proc macro_launch_offsets {detached means} {
+  set offsets {}
+  foreach entry $detached {
+    set inst [[lindex $entry 0] getInst]
+    if {[dict exists $offsets [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend pins {*}[net_pins [$iterm getNet] [list $iterm]]
+      }
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [get_fanin -to $pins -startpoints_only -flat] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set clock [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set arrival [clock_arrival_of $clock]
+      set branch [branch_of $clock]
+      if {$arrival eq "" || ![dict exists $means $branch]} {
+        continue
+      }
+      set sum [expr {$sum + [lindex $arrival 0] - [dict get $means $branch]}]
+      incr count
+    }
+    dict set offsets [$inst getName] [expr {$count ? $sum / $count : 0.0}]
+    puts [format "macro %s: %d launching registers, %+.1f ps from their branch means" [$inst getName] $count [dict get $offsets [$inst getName]]]
+  }
+  return $offsets
+}
+
+# The launchers may pull the reference at most 10 ps before the branch's
+# mean, so that no SRAM stands more than 40 ps ahead of its branch: with
+# its flops within about 25 ps of their mean at the slow corner, the
+# spread stays inside the 80 ps bound. A trial on run29's tree without
+# that limit set the FFT banks 56 ps ahead of their branch, and the
+# clk_dsp spread read 105 ps at this stage.
+proc macro_reference {iterm region means offsets} {
+  set offset [dict get $offsets [[$iterm getInst] getName]]
+  expr {[dict get $means $region] + max(-10.0, min(0.0, $offset))}
+}
+
 # SRAM clock pins go back on their region's tree above its local gates,
 # after the group padding, on the net within 40 um whose loads are closest
-# in time below the region's mean less the advance and one buffer, or else
+# in time below the reference less the advance and one buffer, or else
 # on the nearest net that is early enough. The BUFx2 padding stages are
 # left out, since the extra wire slows them and the group behind them.
 # Each pin gets a BUFx8 of its own, because a macro clock pin loads 25 fF
 # and slowed every flop on a shared leaf net by about 30 ps. BUFx2 stages
-# then make up the rest.
-set advance 25.0
+# then make up the rest. The advance is 30 ps, the top of the plan's 20
+# to 30 ps, since every picosecond of it comes off the hold repair of
+# the SRAM inputs at both corners.
+set advance 30.0
 set means [branch_means]
+set offsets [macro_launch_offsets $detached $means]
 set candidates {}
 foreach entry $detached {
   lassign $entry iterm old_net region
@@ -239,7 +302,7 @@ foreach entry $detached {
 set macro_count 0
 foreach entry $detached {
   lassign $entry iterm old_net region
-  set target [expr {[dict get $means $region] - $advance - 25.0}]
+  set target [expr {[macro_reference $iterm $region $means $offsets] - $advance - 25.0}]
   lassign [iterm_xy $iterm] macro_x macro_y
   set best $old_net
   set best_cost ""
@@ -267,18 +330,70 @@ foreach entry $detached {
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM clock advance: each macro clock pin is brought to about 25 ps ahead
-# of its branch's mean.
+# SRAM clock advance: each macro clock pin is brought to about 30 ps ahead
+# of its reference. Stages can only delay a pin, so a pin that came out
+# later than that by more than half a stage first moves its BUFx8 one
+# level up the tree (past the group padding stages, never past a clock
+# gate), at most twice. In run29 the BUFx8s of both FFT banks shared one
+# net with four other loads, and the banks stood 5 to 9 ps ahead of their
+# branch where 25 were asked, with no way back.
+proc macro_early {iterm region means offsets advance} {
+  set arrival [lindex [clock_arrival_of $iterm] 0]
+  expr {[macro_reference $iterm $region $means $offsets] - $advance - $arrival}
+}
+
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} {
+      return NULL
+    }
+    set above [[input_iterm $inst A] getNet]
+    set up [$above getFirstOutput]
+    if {$up eq "NULL" || ![string match clk_dsp_group_pad* [[$up getInst] getName]]} {
+      return $above
+    }
+    set driver $up
+  }
+  return NULL
+}
+
+for {set move 1} {$move <= 2} {incr move} {
+  set means [branch_means]
+  set moved 0
+  foreach entry $detached {
+    lassign $entry iterm old_net region
+    set early [macro_early $iterm $region $means $offsets $advance]
+    if {$early >= -$stage_delay / 2.0} {
+      continue
+    }
+    set input [input_iterm [new_driver $iterm] A]
+    set net [$input getNet]
+    set parent [tree_parent $net]
+    if {$parent eq "NULL"} {
+      puts [format "macro %s %s: %.1f ps late, no tree level above %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {-$early}] [$net getName]]
+      continue
+    }
+    $input disconnect
+    $input connect $parent
+    prune_buffers $net
+    puts [format "macro %s %s: %.1f ps late, moved from %s to %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {-$early}] [$net getName] [$parent getName]]
+    incr moved
+  }
+  estimate_parasitics -placement
+  if {!$moved} {
+    break
+  }
+}
+
 set means [branch_means]
 set padding {}
 foreach entry $detached {
   lassign $entry iterm old_net region
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  set arrival [expr {[dict get $arrivals clk_dsp slow] * 1e12}]
-  set early [expr {[dict get $means $region] - $advance - $arrival}]
+  set early [macro_early $iterm $region $means $offsets $advance]
   set stages [expr {int(round($early / $stage_delay))}]
-  puts [format "macro %s %s: %.1f ps ahead of its region, %d stages" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$early + $advance}] [expr {max(0, $stages)}]]
+  puts [format "macro %s %s: %.1f ps ahead of its reference (branch mean %+.1f ps), %d stages" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$early + $advance}] [expr {[macro_reference $iterm $region $means $offsets] - [dict get $means $region]}] [expr {max(0, $stages)}]]
   lappend padding [list $iterm $stages]
 }
 set macro_count 0
