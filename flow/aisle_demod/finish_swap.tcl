@@ -117,6 +117,27 @@ for {set try 1} {$try <= 100 && [worst min] < $hold_margin} {incr try} {
       break
     }
   }
+
+  # A path from an input port has no register to launch it, so the
+  # register that captures it takes the RVT flavour instead. In run30
+  # u_chest.u_update.capture[519] read -0.26 ps at SS on its scan input
+  # from scan_in[2] as LVT, and the worst hold read +6.08 ps with the
+  # flop in RVT. Such a swap is taken back unless hold improves.
+  set capture 0
+  if {$candidate eq ""} {
+    set end_iterm [sta::sta_to_db_pin [lindex [[$path_end path] pins] 0]]
+    if {$end_iterm ne "NULL"} {
+      set inst [$end_iterm getInst]
+      set master [$inst getMaster]
+      if {![dict exists $tried [$inst getName]] && [$master isSequential] && [regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base]} {
+        set twin [$db findMaster ${base}R]
+        if {$twin ne "NULL"} {
+          set candidate [list $inst $master $twin]
+          set capture 1
+        }
+      }
+    }
+  }
   if {$candidate eq ""} {
     puts "no register left to swap on the worst hold path"
     break
@@ -124,11 +145,18 @@ for {set try 1} {$try <= 100 && [worst min] < $hold_margin} {incr try} {
   lassign $candidate inst old new
   dict set tried [$inst getName] 1
   set setup_before [worst max]
+  set hold_before [worst min]
   $inst swapMaster $new
   set setup_now [worst max]
   if {$setup_now < $margin && $setup_now < $setup_before} {
     $inst swapMaster $old
     puts [format "%s to RVT taken back: setup would be %.2f ps" [$inst getName] $setup_now]
+    continue
+  }
+  if {$capture && [worst min] <= $hold_before} {
+    set hold_now [worst min]
+    $inst swapMaster $old
+    puts [format "capturing register %s to RVT taken back: hold would be %.2f ps" [$inst getName] $hold_now]
     continue
   }
   incr held
