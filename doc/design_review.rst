@@ -1169,3 +1169,104 @@ the project's model. R122-9 comes from building the ``echo`` case.
        ``echo`` case uses 0.25 at 10 samples for that draw, and the README
        lists the limit.
      - none
+
+Review of the SRAM clock advance
+--------------------------------
+
+Run29's clock stage set every SRAM clock pin 25 ps before its region's
+mean leaf arrival. The FFT banks' writers stood 21 to 23 ps before that
+mean, so the banks were clocked after the registers that write them and
+hold repair put 256 cells on their inputs. Since run30 each pin is set
+30 ps before the earlier of its region's mean and its writers' mean, at
+most 10 ps before the region's mean, and a pin that comes out late moves
+up its region's tree first (specification, Clock structure, Padding).
+The change was reviewed from the requirements and the changed sections
+with worked cases while run30 was being built, and the resolutions
+quote run30's measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R123-1. With run14's figures an FFT bank 40 ps before FFT's mean,
+       CHEST's latest leaves 37.3 ps after CHEST's mean and 7.7 ps
+       between the region means sum to 85 ps of clk_dsp skew, 94 ps with
+       half a padding stage, over the 80 ps limit. The plan's budget
+       lines now add up to 95 ps.
+     - serious
+     - None in run30's clock stage, whose routed extraction reads
+       66.4 ps at SS and 53.2 ps at FF. A pass after the branch
+       padding that adds stages to any SRAM pin earlier than the
+       block's latest leaf less 70 ps, at both corners, is open for the
+       next change of the clock stage.
+     - own clock report
+   * - R123-2. A move up the tree can put a BUFx8 and a long wire on a
+       regional gate's output. With about 12 fF more on an ICGx2 the
+       whole region would come about 30 ps later, and a DEMAP move
+       could take the insertion delay over 350 ps.
+     - serious
+     - Not met in run30. Three pins moved, each to the net above its
+       own inside its region's register tree (``u_loop_state`` to
+       ``clknet_0_clk_track``, ``u_est_bank0`` and ``u_est_bank1`` to
+       ``clknet_1_1_0_clk_chest_regs``), and none onto a gate's output.
+       A guard that never returns a clock gate's output net is open for
+       the next change of the clock stage.
+     - the clock stage's log; own clock report (insertion)
+   * - R123-3. The advance is set at the slow corner. A pin built mostly
+       of BUFx2 stages keeps it at the fast corner, while CHEST's tail
+       does not shrink there either (run14: 37.3 ps slow, 36.6 ps fast).
+     - moderate
+     - None. Run30's routed extraction reads the SRAM advance of the
+       regions at 27.3 to 35.0 ps at SS and 15.1 to 28.5 ps at FF, and
+       53.2 ps of skew at FF.
+     - own clock report at FF
+   * - R123-4. Writers on another branch count by their offset from
+       their own branch's mean, which branch padding matches to 15 ps
+       only, and a plain mean over every startpoint hides a few early
+       writers among many late ones.
+     - moderate
+     - None. The hold cells that repair places on each SRAM's inputs are
+       counted by macro and pin in every run (run30: 333 in all,
+       against 801 in run29).
+     - own hold-cell report, class (b)
+   * - R123-5. Raising the base advance from 25 to 30 ps saves a cell
+       only where a slack lies within a few picoseconds of a cell
+       boundary, and spends 5 ps of skew on all 11 pins.
+     - moderate
+     - Kept at 30 ps, the top of the plan's 20 to 30 ps. On run29's tree
+       the stage without the 10 ps limit placed 2,368 hold cells and
+       run30's 2,395, against 2,805. The two targets were not compared
+       on one placement.
+     - none
+   * - R123-6. The range of 30 to 40 ps leaves out the rounding to whole
+       stages, a moved pin can stand more than 40 um from its net, and
+       the SRAM timing section's hold sums still counted from the
+       region's mean.
+     - minor
+     - The specification now gives the residual of half a stage, the
+       longer wire of a moved pin and the hold sum against the writers.
+     - none
+   * - R123-7. The SRAM pins are not measured again after their padding
+       stages, and a pin still late after two moves gets no message.
+     - minor
+     - None in the stage. The log gives each pin's advance before its
+       stages, and the own clock report measures every region's SRAM
+       advance on the routed extraction.
+     - own clock report
+   * - R123-8. The writers' search could count clk_fe or clk_ring
+       registers, or a tied macro input.
+     - none
+     - A clk_fe or clk_ring register walks up to its clock port, which
+       has no clk_dsp branch mean, so it is skipped, and a tied input
+       starts at the macro itself, which has no ``CLK`` pin.
+     - none
+   * - R123-9. A first choice of net below a local gate would clock an
+       SRAM only when that gate is open.
+     - none
+     - The candidates come from the clock buffers below the SRAM's
+       former net, and that walk stops at every clock gate.
+     - none

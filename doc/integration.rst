@@ -13,7 +13,10 @@ its own targets listed as missed. Release 1.2.1, its defect release,
 passes sign-off on run28 with every own check (section Release
 1.2.1). Release 1.2.2, which mends an acquisition fault of 1.2.1, passes
 sign-off on run29 (commit 996824d) with its hold-cell count and the ECO
-route's memory over the project's own targets (section Release 1.2.2). Release 1.2's own figures are in the
+route's memory over the project's own targets (section Release 1.2.2).
+Release 1.2.3 is the same RTL laid out again with the SRAM clocks set
+from the registers that write them, and passes sign-off on run30 (commit
+96d22ba) with every own check (section Release 1.2.3). Release 1.2's own figures are in the
 sections named Release 1.2 and in the view sizes; every other figure
 below is release 1.0's or release 1.1's and names the run that made it.
 For release 1.0 that is run14, the ninth
@@ -158,6 +161,26 @@ unchanged. What a top and its software must take from it:
   netlist. The clk_dsp mean that a top balances against is 279.5 ps
   at SS and 189.0 ps at FF (run29, own clock report).
   Run29's arcs were not compared table by table with run28's views.
+
+Release 1.2.3
+-------------
+
+Release 1.2.3 has release 1.2.2's RTL, so ports, registers, the
+loop-state word, the host's procedure and ``sb_data`` are unchanged. Its
+layout comes from a clock stage that sets each SRAM clock pin 30 ps
+before the earlier of its region's mean and the registers that write it
+(specification, Clock structure, Padding), which takes the hold cells on
+the SRAM inputs from 801 to 333 (run record "Release 1.2.2", section
+Run30). What a top must take from it:
+
+* **Views, scan patterns and port arcs** come from run30's database
+  (SIGNOFF PASS, commit 96d22ba), so test patterns and the top's timing
+  must be taken again. The 16 chains hold 19,631 flops in the order and
+  lengths of run30's netlist. The clk_dsp mean that a top balances
+  against is 282.9 ps at SS and 191.8 ps at FF (run30, own clock
+  report). The earliest clk_dsp pins are now the FFT banks' clock
+  pins, at 241.9 ps at SS, 37.1 ps before FFT's mean flop arrival. Run30's arcs were not compared
+  table by table with run29's views.
 
 Release 1.3 (the 1.2 GHz grade)
 -------------------------------

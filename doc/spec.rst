@@ -1228,9 +1228,22 @@ every other branch was padded up to it, and routed, CHEST came last.
    within 40 um whose loads arrive closest before the target, and each
    gets a BUFx8 of its own, because a macro clock pin loads 25 fF, as
    much as about 55 flop clock pins. BUFx2 stages then bring each pin to
-   25 ps before its region's mean leaf arrival. The advance lends time
-   to the SRAM read paths and saves hold repair on the SRAM inputs (see
-   SRAM timing).
+   30 ps before its reference: the earlier of its region's mean leaf
+   arrival and the mean arrival of the registers that launch the SRAM's
+   inputs, each of those taken by its offset from its own branch's
+   mean, and never more than 10 ps before the region's mean. So a pin
+   is aimed at 30 to 40 ps before its region's mean, and whole stages
+   leave up to half a stage (about 9 ps) either way. Stages only delay,
+   so a pin that comes out more than half a stage later than that first
+   moves its BUFx8 one level up its region's tree, past group padding
+   stages but never past a clock gate, at most twice. A moved BUFx8
+   stays beside its macro, so its input wire can be longer than 40 um. The advance lends
+   time to the SRAM read paths and saves hold repair on the SRAM inputs
+   (see SRAM timing). Hold at an SRAM input is met against the
+   registers that write it, and in run29 the FFT banks' writers stood
+   21 to 23 ps before their branch's mean: measured from the branch
+   alone, the banks came out 14 to 16 ps after their writers at the end
+   of the clock stage, and 256 hold cells stood on their inputs.
 3. The branches are matched on their mean leaf arrival. The latest
    branch, and any branch less than 15 ps short of it, gets no padding
    stage, and the centre buffer drives its arm directly. Every other
@@ -1366,11 +1379,11 @@ report gives each region's latest leaf at both corners.
      - 11.8
    * - SRAM clock advance, region's mean flop arrival less its mean
        pin arrival
-     - 25
+     - 25 (since run30: 30 to 40)
      - 3.2 (FFT) to 24.1 (FRONT)
      - 8.8 (FFT) to 16.2 (FRONT)
    * - SRAM clock advance, single pins
-     - 25
+     - 25 (since run30: 30 to 40)
      - -0.9 (FFT, CHEST) to 28.9 (CHEST)
      - -5.7 (CHEST) to 21.5 (CHEST)
    * - margin for padding steps and the wire estimate
@@ -1382,7 +1395,12 @@ report gives each region's latest leaf at both corners.
      - 66.2
      - 58.1
 
-At the slow corner the plan adds up to 25 + 15 + 25 + 15 = 80 ps. In
+At the slow corner the plan adds up to 25 + 15 + 25 + 15 = 80 ps. Since
+run30 an SRAM whose writers are early in their branch may stand up to
+40 ps before its region's mean, and the sum reaches 95 ps where such an
+SRAM's region also holds the latest flop; the limit is then held by the
+measured figure, which the clock report gives on the routed extraction
+at both corners. In
 run14 the whole 66.2 ps lies inside CHEST, from the clock pin of
 ``u_chest.u_est_bank2`` (28.9 ps before CHEST's mean flop arrival) to
 the ``u_chest.u_staging.lane_data`` flops (37.3 ps after it). No gated
@@ -2116,7 +2134,8 @@ estimate.
      - 25 fF
 
 The read path goes from the macro into a capture flop at its pin edge.
-With a 25 ps clock advance the data arrives at -25 + 240 = 215 ps,
+With a 25 ps clock advance the data arrives at -25 + 240 = 215 ps
+(-40 + 240 = 200 ps at the largest advance since run30),
 against 909 - 27 = 882 ps less the flop's setup, so more than 600 ps
 remain for the wire after derate on the tree. The input path from a leaf
 flop has 909 - 25 - 27 - 50 = 807 ps less the 63 ps clock-to-Q, about 700
@@ -2127,10 +2146,13 @@ the input path.
 
 Hold on the SRAM inputs is the real cost. At the fast corner a flop's
 clock-to-Q is about 30 ps (28.5 ps with the early derate), while the
-macro asks for 50 ps of hold plus 8 ps of uncertainty. The advance of 20
-to 30 ps at the slow corner shrinks to about 14 ps at the fast corner, as
-it is one buffer stage. That leaves about 58 - 14 - 28.5 = 15 ps to pad,
-about one delay cell (11 to 17 ps at the fast corner) on each of the
+macro asks for 50 ps of hold plus 8 ps of uncertainty. What counts is
+the advance over the registers that write the SRAM, which the clock
+stage sets to 30 ps at the slow corner where it can (Clock structure,
+Padding). Run14's single pins kept about three quarters of their
+advance at the fast corner, and a 20 ps advance at the fast corner
+leaves about 58 - 20 - 28.5 = 10 ps to pad,
+at most one delay cell (11 to 17 ps at the fast corner) on each of the
 1,909 SRAM inputs that logic drives. The other 132 of the 2,041, on the
 FFT banks, are tied to constants and need none. Without the advance it
 would be about 29 ps, two cells an input. The roughly 1,900 delay cells

@@ -535,3 +535,14 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - sign-off routing and drc clean; no marker after the ECO route
      - 104,230 cells, 3,105 hold cells
+   * - defect2, run30 (``defect2.rst``), release 1.2.3
+     - 3a69ae2 in a clean clone from run29's tree, pulled to 96d22ba
+       after the views; sign-off from 96d22ba
+     - ``signoff run --record``: SIGNOFF PASS (28 passed); ``--release``:
+       SIGNOFF PASS (29 passed); every own check passes
+     - +14.8 (sign-off, extracted)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - sign-off routing and drc clean; no marker after the ECO route
+     - 103,799 cells, 2,694 hold cells

@@ -293,3 +293,12 @@ of an idle machine. The placement read +10.7 ps and 98,322 cells with 8
 threads, as run29's did with 12, and the floorplan check read a starting
 utilization of 56.5% (56.43% to two places in the own utilization
 script).
+
+``.ci/run`` at 3a69ae2 (the clock stage's SRAM reference), in a fresh
+clone with an empty build folder, an empty HOME and a bare environment
+(PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT and CI): 1,087 s (18 min 7 s),
+ending ``ci: 5 passed, 0 failed``. Run30's global and detailed routes
+(12 and 8 threads) ran beside it, so the figure is not one of an idle
+machine. The change lies after placement, so the placement read
++10.7 ps and 98,322 cells with 8 threads, as at 1ac9dd6, and the
+floorplan check read a starting utilization of 56.5%.

@@ -256,3 +256,154 @@ CI at 1ac9dd6 took 21 min 50 s beside the detailed route and ended
 Run time: synthesis 80 s, floorplan 28 s, placement 7.9 min, clock
 stage 10.8 min, global route 6.6 min, detailed route 56.9 min (beside
 CI), ECO 37.0 min, finish and swaps 4.8 min, GDS and views 5.9 min.
+
+Run30: hold cells at their cause
+--------------------------------
+
+Run29 missed the own hold-cell bound by 105 cells, 333 more than run28
+from the clock stage's repair alone. The hold-cell report now names each
+SRAM and pin in class (b), and on both final databases it showed the
+rise on the FFT banks (256 cells on their inputs against 163) and on
+``u_var_table0``'s write data (75 against 2). A script that reads every
+SRAM's clock pin and the registers that launch its inputs at the end of
+the clock stage (placement parasitics, slow corner) gave the cause::
+
+    run28  u_fft.u_fft_bank0  launchers 302.2 ps  wclk 304.6 ps
+    run29  u_fft.u_fft_bank0  launchers 287.8 ps  wclk 301.9 ps
+    run29  u_fft.u_fft_bank1  launchers 289.7 ps  wclk 305.7 ps
+
+The clock stage padded each SRAM pin to 25 ps before its region's mean,
+but the FFT banks' writers stand 21 to 23 ps before that mean, so the
+banks were clocked 14 to 16 ps after the registers that write them. The
+stage had measured them only 4.7 to 8.8 ps ahead of the mean, since their
+four BUFx8s shared one tree net, and padding stages can only delay.
+
+3a69ae2 sets each SRAM pin 30 ps before the earlier of its region's mean
+and its writers' mean (each writer by its offset from its own branch's
+mean, at most 10 ps before the region's mean), and a pin that comes out
+more than half a stage late moves its BUFx8 one level up the tree before
+the stages go in (specification, Clock structure, Padding). A first
+trial on run29's tree without the 10 ps limit placed 2,368 hold cells
+at the clock stage, but set the FFT banks 56 ps ahead of their branch,
+and the clk_dsp spread read 105 ps on placement parasitics. The review
+of the change (design review rows R123-1 to R123-9) was made from the
+requirements and the changed specification while run30 was built.
+
+Run30 is ``make views THREADS=12 ROUTE_THREADS=8`` in a clean clone of
+3a69ae2, with run29's synthesis, floorplan, placement and tree databases
+copied in (their inputs are unchanged, so ``make`` started at the clock
+stage's second step). The stage's log::
+
+    macro u_fft.u_fft_bank0.u_macro: 78 launching registers, -22.7 ps from their branch means
+    macro u_track.u_port.u_loop_state.u_macro clk: 12.1 ps late, moved from clknet_1_0_0_clk_track to clknet_0_clk_track
+    macro u_chest.u_est_bank0.u_macro clk: 12.3 ps late, moved from clknet_2_2_0_clk_chest_regs to clknet_1_1_0_clk_chest_regs
+    macro u_fft.u_fft_bank0.u_macro wclk: 22.7 ps ahead of its reference (branch mean -10.0 ps), 0 stages
+    hold before repair: SI pins below 0 ps 14, below 12.0 ps 283 (worst -40.4 ps); other register and macro inputs below 0 ps 637, below 12.0 ps 1192
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run29
+     - run30
+   * - clock stage, setup / hold (estimates); hold cells
+     - +8.5 / +11.0 ps; 2,805
+     - +8.5 / +12.0 ps; 2,395
+   * - global route, setup (estimate); overflow; hold cells
+     - -0.4 ps; 0; 295
+     - -0.0 ps; 0; 295
+   * - detailed route, markers; peak memory; time
+     - 0; 40.26 GB; 56.9 min
+     - 0; 40.25 GB; 52.0 min
+   * - ECO: cells, threshold swaps, nets rerouted, hold cells
+     - 112,783, 420, 56, 5
+     - 112,351, 422, 41, 4
+   * - ECO route, markers; peak memory; time
+     - 0; 40.40 GB; 32.9 min
+     - 0; 40.22 GB; 38.2 min
+   * - final extraction before the swaps, setup / hold
+     - +6.54 / -0.24 ps
+     - +14.81 / -0.26 ps
+
+Run30's final extraction read hold -0.26 ps at SS from ``scan_in[2]`` to
+the scan input of ``u_chest.u_update.capture[519]``, the head of chain
+2, through one input buffer and 137 ps of slew. A path
+from an input port has no launching register, so the finish stage's hold
+swap found nothing to swap. 96d22ba lets it swap the capturing register
+instead, taken back unless hold improves. On a copy of the final
+database the SLVT flavour of that flop read -9.87 ps and the RVT flavour
++6.08 ps. The clone was pulled to 96d22ba, and ``make views`` redid
+finish, the swaps, GDS and views::
+
+    u_chest.u_update.capture\[519\]$_DFF_P_ SDFHx1_ASAP7_75t_L to RVT: setup 14.81 ps, hold 6.08 ps
+    after the hold swaps: 1 registers to RVT, setup 14.81 ps, hold 6.08 ps
+
+From a checkout of 96d22ba with ``build/`` linked to run30's build and
+the locked files beside it, ``signoff run signoff/aisle_demod.toml
+--record -j 8`` read::
+
+    SIGNOFF PASS aisle_demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``--release -j 7`` from a second checkout of 96d22ba, at the same
+time and against run29's recorded figures, read ``SIGNOFF PASS
+aisle_demod: 29 passed`` (lock 2 of 2, record 21 of 21). Setup is
++14.8, +130.8 and +188.3 ps at SS, TT and FF (shift +6,428.4 ps), hold
++6.4, +7.7 and +6.1 ps in both modes, clock slew 38.9 ps at TT, port
+skew 24.3 ps, wire 762,041 um, cell area 16,598 um2, 103,799 placed
+cells, power 76.92 mW and IR drop 2.10% (both estimates). The bench
+passed 17 of 17, coverage 11 of 11 items, and the mutants 27 of 30 and
+17 of 20 with the same six survivors.
+
+Every own check passes on the same database: scan shift (16 chains,
+19,631 flops), four-state, idle power (6.0%), SLVT share (2.21%),
+utilization, view check, floorplan check, the clock report (clk_dsp
+308.4 / 66.4 ps at SS and 215.5 / 53.2 ps at FF, SRAM advance 27.3 to
+35.0 ps at SS) and the hold cells::
+
+    (b) SRAM inputs                          333      24.28
+    all                                     2694     196.39
+    HOLD_CELLS PASS
+
+.. list-table:: hold cells by class, final databases
+   :header-rows: 1
+
+   * - class
+     - run28
+     - run29
+     - run30
+   * - (a) scan shift inside a region
+     - 342
+     - 336
+     - 342
+   * - (b) SRAM inputs
+     - 657
+     - 801
+     - 333
+   * - (c) buses between regions or units
+     - 1,353
+     - 1,454
+     - 1,509
+   * - (d) other
+     - 474
+     - 514
+     - 510
+   * - all
+     - 2,826
+     - 3,105
+     - 2,694
+
+The FFT banks' inputs hold 85 cells (run29: 256), and ``u_var_table0``'s
+write data none. The buses rose by 55, most of it FRONT to FFT (378
+against 329) and TRACK to FRONT (43 against 7). The clk_dsp spread grew
+from 53.3 to 66.4 ps at SS, since the FFT banks now stand 34.1 ps ahead
+of their region (run29: 4.5 ps), as the review's R123-1 expected. The ECO route peaked 0.03 GB below the detailed route, so
+``signoff/pending`` is empty.
+
+The layout picture was drawn from run30's final database with ``make
+picture STAGE=6_final`` while the sign-off ran. CI at 3a69ae2 took
+18 min 7 s beside run30's routes and ended ``ci: 5 passed, 0 failed``.
+
+Run time: clock stage 11.2 min, global route 5.3 min, detailed route
+52.0 min (beside CI), ECO 42.8 min (route 38.2 min), finish and swaps
+4.4 min, GDS and views 5.6 min; after the pull to 96d22ba, finish and
+swaps 5.0 min and GDS and views 6.4 min.

@@ -11,9 +11,65 @@ macros and five regional clock gates on the clk_dsp trunk, at clk_dsp
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of run29, release 1.2.2 (`runs/defect2.rst`, layout of
-1ac9dd6 with 996824d's finish stage), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
+*Final database of run30, release 1.2.3 (`runs/defect2.rst`, layout of
+3a69ae2 with 96d22ba's finish stage), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
 DEMAP purple, packer magenta, other cells grey, macros dark blue.*
+
+## Release 1.2.3
+
+Release 1.2.3 is release 1.2.2's RTL laid out again. Release 1.2.2's
+layout (run29) placed 3,105 hold cells against the project's bound of
+3,000, because the clock stage set each SRAM clock pin from its
+region's mean while the FFT banks' writers stood 21 to 23 ps before
+that mean, so the banks were clocked after the registers that write
+them. The clock stage now sets each SRAM pin 30 ps before the earlier
+of its region's mean and its writers' mean (at most 10 ps before the
+region's mean) and moves a pin that comes out late up the tree
+(specification, Clock structure, Padding; design review rows R123-1 to
+R123-9). The finish stage also mends a hold miss on a path from an
+input port by the RVT flavour of the capturing register.
+
+**Release 1.2.3 passes sign-off with every own check.** Run30 built the
+layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean clone of
+3a69ae2, with run29's synthesis, floorplan, placement and tree databases
+copied in (same inputs). Its final extraction read hold -0.26 ps at SS
+from `scan_in[2]` to the head of chain 2, and the clone was pulled to
+96d22ba, whose finish stage swapped that flop to RVT; `make` redid only
+finish, GDS and views. From a checkout of 96d22ba with `build/` linked
+to run30's build and the locked files beside it, `signoff run
+signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS aisle_demod:
+28 passed`, and `--release -j 7` from a second such checkout, run at
+the same time against run29's recorded figures, read `SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21).
+The release commit is 96d22ba; later commits change records and
+documents only. Every own check of `make signoff`'s list passes on the
+same database, the hold cells at 2,694, and `signoff/pending` is empty.
+
+| target | limit | release 1.2.2 (run29, 996824d) | release 1.2.3 (run30, 96d22ba) | measured by |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS (28 passed; `--release`: 29 passed) | PASS (28 passed; `--release`: 29 passed) | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +6.5 / +126.7 / +184.5 ps | +14.8 / +130.8 / +188.3 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,426.3 ps | +6,428.4 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +4.1 / +6.4 / +3.1 ps | +6.4 / +7.7 / +6.1 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 301.4 / 53.3; 213.1 / 44.9 ps | 308.4 / 66.4; 215.5 / 53.2 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 235.1 / 37.1, 85.1 / 4.3 ps | 236.6 / 38.6, 84.7 / 3.8 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 41.1; 21.8 ps | 38.9; 24.3 ps | sign-off |
+| `synth_cells` | 100,000 | 91,941 | 91,941 | sign-off |
+| `cell_area_um2` | 16,750 | 16,631 | 16,598 | sign-off goal |
+| placed cells | 106,000 | 104,230 | 103,799 | sign-off goal |
+| `wire_length_um` | 800,000 | 762,560 | 762,041 | sign-off goal |
+| hold-repair cells | 3,000 | **3,105** (clock stage 2,805, global route 295, ECO 5) | 2,694 (clock stage 2,395, global route 295, ECO 4; SRAM inputs 333) | own `scripts/hold_cells.tcl` |
+| starting utilization | 56% | 56.43% | 56.43% (same placement) | own `scripts/utilization.tcl` |
+| `power_mw` (estimate) | 78.0 mW | 76.97 | 76.92 | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.0%; 2.19% | 6.0%; 2.21% | own scripts |
+| static IR drop (estimate) | 3% | 2.11% | 2.10% | sign-off |
+| bench cycles, tracking and scan | 996, 2,560 | 805, 2,336 | 805, 2,336 | sign-off goals |
+| coverage; mutants | 90%; 85% of 30, 70% of 20 | 11 of 11 items; 27 of 30, 17 of 20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
+| scan shift, 16 chains | pass | pass (19,631 flops) | pass (19,631 flops) | own script |
+| fast view early against flat timing | at most 1 ps late | pass | pass | own view check |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.26 / **40.40 GB**; route repair 0.34 GB | 40.25 / 40.22 GB; route repair 0.34 GB | GNU time |
+
+Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
+typical-only views and are estimates.
 
 ## Release 1.2.2
 
@@ -30,50 +86,10 @@ Timing pass, Loop filter); the review of the change is in the design
 review's rows R122-1 to R122-9. Ports, registers and the loop-state word
 are those of release 1.2.1.
 
-**Release 1.2.2 passes sign-off; two own targets are missed.** Run29
-built the layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean
-clone of 1ac9dd6. Its final extraction read hold -0.24 ps at FF on one
-SRAM write-data path, and the clone was pulled to 996824d, whose finish
-stage also mends hold by a threshold swap of the launching register;
-`make` redid only finish, GDS and views. From this checkout at 996824d,
-with `build/` linked to run29's build and the locked files beside it,
-`signoff run signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS
-aisle_demod: 28 passed`, and `--release -j 7` from a second clone of
-996824d, run at the same time against run28's recorded figures, read
-`SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). The release commit is 996824d, the checkout that was signed
-off; later commits change records and documents only. The own checks
-(`make signoff`'s list) pass except the hold-cell bound: the flow placed
-3,105 hold cells against the bound of 3,000 (run28: 2,826), most of the
-rise in the clock stage's repair on SRAM and bus paths
-(`signoff/pending`). The ECO's route peaks 0.14 GB above the detailed
-route, so the memory target is missed too (`signoff/pending`).
-
-| target | limit | release 1.2.1 (run28, 8444769) | release 1.2.2 (run29, 996824d) | measured by |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (28 passed; `--release`: 29 passed) | PASS (28 passed; `--release`: 29 passed) | sign-off |
-| setup WNS func, SS / TT / FF | 0 | +16.5 / +126.5 / +173.7 ps | +6.5 / +126.7 / +184.5 ps | sign-off |
-| setup WNS shift, SS | 0 | +6,441.0 ps | +6,426.3 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +29.3 / +18.0 / +7.2 ps | +4.1 / +6.4 / +3.1 ps | sign-off |
-| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 329.6 / 61.7; 227.3 / 49.6 ps | 301.4 / 53.3; 213.1 / 44.9 ps | own clock report |
-| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 225.0 / 33.5, 85.9 / 4.1 ps | 235.1 / 37.1, 85.1 / 4.3 ps | own clock report |
-| clock slew TT; port skew SS | 60 ps; 45.45 ps | 38.7; 25.8 ps | 41.1; 21.8 ps | sign-off |
-| `synth_cells` | 100,000 | 91,209 | 91,941 | sign-off |
-| `cell_area_um2` | 16,750 | 16,539.7 | 16,631 | sign-off goal |
-| placed cells | 106,000 | 103,244 | 104,230 | sign-off goal |
-| `wire_length_um` | 800,000 | 755,428 | 762,560 | sign-off goal |
-| hold-repair cells | 3,000 | 2,826 (clock stage 2,472, global route 332, ECO 22) | **3,105** (clock stage 2,805, global route 295, ECO 5; pending) | own `scripts/hold_cells.tcl` |
-| starting utilization | 56% | 56.30% | 56.43% | own `scripts/utilization.tcl` |
-| `power_mw` (estimate) | 78.0 mW | 77.04 | 76.97 | sign-off goal |
-| idle share; SLVT share | 15%; 32% | 6.5%; 2.25% | 6.0%; 2.19% | own scripts |
-| static IR drop (estimate) | 3% | 2.14% | 2.11% | sign-off |
-| bench cycles, tracking and scan | 996, 2,560 | 805, 2,336 | 805, 2,336 | sign-off goals |
-| coverage; mutants | 90%; 85% of 30, 70% of 20 | 11 of 11 items; 27 of 30, 17 of 20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
-| scan shift, 16 chains | pass | pass (19,575 flops) | pass (19,631 flops) | own script |
-| fast view early against flat timing | at most 1 ps late | pass (with the fast view's 2 ps guard) | pass | own view check |
-| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 39.85 / 39.84 GB; route repair 39.99 GB | 40.26 / **40.40 GB** (pending); route repair 0.34 GB | GNU time |
-
-Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
-typical-only views and are estimates.
+Release 1.2.2 passes sign-off on run29 (996824d) with two own targets
+missed, the hold-cell bound and the ECO route's memory. Its status
+section, figures and open items as they stood then are on the history
+page (`runs/history.md`).
 
 ## Release 1.2.1
 
@@ -105,6 +121,7 @@ of the change are in the design review's rows R121-1 to R121-16.
 | 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL | `runs/speed1.rst` |
 | 1.2.1 | 8444769 | 1.2 with six port and acquisition faults mended and the timing alias resolved, 1.1 GHz | `git checkout 8444769`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run28: SIGNOFF PASS (layout of b89f17e and f378b5b, same layout inputs), `--release` SIGNOFF PASS (29 passed); run27 at 07f5594: SIGNOFF PASS with the starting utilization missed; run26 at b9256b1: SIGNOFF FAIL | `runs/defect1.rst` |
 | 1.2.2 | 996824d | 1.2.1 with the echo fault of acquisition mended (leakage test), 1.1 GHz | `git checkout 996824d`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run29: SIGNOFF PASS (28 passed; layout of 1ac9dd6 with 996824d's finish stage), `--release` SIGNOFF PASS (29 passed); own hold-cell bound missed (3,105) | `runs/defect2.rst` |
+| 1.2.3 | 96d22ba | 1.2.2's RTL with the SRAM clocks set from the registers that write them, 1.1 GHz | `git checkout 96d22ba`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run30: SIGNOFF PASS (28 passed; layout of 3a69ae2 with 96d22ba's finish stage), `--release` SIGNOFF PASS (29 passed); every own check passes (2,694 hold cells) | `runs/defect2.rst` |
 
 `make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
 and `make views` the hand-off views under `build/aisle_demod/views`. A
@@ -116,17 +133,16 @@ section a release. Earlier status sections are in `runs/history.md`.
 
 ## Open items
 
-* The flow placed 3,105 hold cells in run29 against the own bound of
-  3,000 (run28: 2,826). The clock stage's repair added 2,805 (run28:
-  2,472), 166 more of them on SRAM paths and 98 more on buses, with the
-  new logic's placement; the cause was not traced further
-  (`signoff/pending`).
-* The ECO's detailed route peaks at 40.40 GB, 0.14 GB above the detailed
-  route (40.26 GB in run29), so the memory target written for the ECO's
-  route is missed (`signoff/pending`). In run28 the ECO route was 10 MB
-  below and the route repair stage 0.14 GB above.
+* The clock stage's SRAM padding has no guard on the whole clk_dsp
+  spread, and a pin moved up the tree could land on a regional gate's
+  output (design review R123-1 and R123-2). Run30 met neither case (skew
+  66.4 ps at SS, no pin on a gate's output); both guards wait for the
+  next change of the clock stage.
+* The ECO's route peaked 0.03 GB below the detailed route in run30
+  (40.22 against 40.25 GB), and 0.14 GB above it in run29, so the memory
+  target written for the ECO's route holds by a thin margin.
 * The ECO's route can end with markers when it starts again after a pin
-  without an access point (run28: 81; run29: none); the route repair
+  without an access point (run28: 81; run29 and run30: none); the route repair
   stage then routes their nets again. No stage stops on markers that
   remain: the sign-off command's routing and drc checks are what catch
   them.
@@ -184,7 +200,7 @@ model into `build/ci/cases`, beside the flow from synthesis through
 placement, then the early sign-off on the placed database beside the
 floorplan check, and ends with a line `ci: N passed, N failed` over the
 five jobs; the cases job fails when any case differs from the committed
-one in `tests/cases`. At 1ac9dd6 it took 21 min 50 s from a fresh clone with an empty HOME and a bare environment, beside run29's detailed route, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
+one in `tests/cases`. At 3a69ae2 it took 18 min 7 s from a fresh clone with an empty HOME and a bare environment, beside run30's routes, and ended `ci: 5 passed, 0 failed` (`runs/ci.rst`). `.ci/run` calls it. Build output goes to
 `build/`, which may be a link to a cache folder. `make cases` regenerates
 the test cases from the model. The flow stages run one by one as
 `make place`, `cts`, `route`, `eco`, `finish`, `gds` and `views`, and

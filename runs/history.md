@@ -1,7 +1,7 @@
 # Release history
 
 This page keeps the status sections that the README gave for releases 1.0
-to 1.2.1 when each was current, with their figures and open items as
+to 1.2.2 when each was current, with their figures and open items as
 they stood then. The README gives the current release.
 
 ## Status
@@ -315,3 +315,50 @@ f378b5b for the route repair), and later commits change records and
 documents only. The route repair stage peaks 0.14 GB above the detailed
 route, so the memory target written for the ECO's route is missed by the
 flow as a whole (`signoff/pending`).
+
+## Status of release 1.2.2 (as it stood after run29)
+
+**Release 1.2.2 passes sign-off; two own targets are missed.** Run29
+built the layout with `make views THREADS=12 ROUTE_THREADS=8` in a clean
+clone of 1ac9dd6. Its final extraction read hold -0.24 ps at FF on one
+SRAM write-data path, and the clone was pulled to 996824d, whose finish
+stage also mends hold by a threshold swap of the launching register;
+`make` redid only finish, GDS and views. From this checkout at 996824d,
+with `build/` linked to run29's build and the locked files beside it,
+`signoff run signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS
+aisle_demod: 28 passed`, and `--release -j 7` from a second clone of
+996824d, run at the same time against run28's recorded figures, read
+`SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). The release commit is 996824d, the checkout that was signed
+off; later commits change records and documents only. The own checks
+(`make signoff`'s list) pass except the hold-cell bound: the flow placed
+3,105 hold cells against the bound of 3,000 (run28: 2,826), most of the
+rise in the clock stage's repair on SRAM and bus paths
+(`signoff/pending`). The ECO's route peaks 0.14 GB above the detailed
+route, so the memory target is missed too (`signoff/pending`).
+
+| target | limit | release 1.2.1 (run28, 8444769) | release 1.2.2 (run29, 996824d) | measured by |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS (28 passed; `--release`: 29 passed) | PASS (28 passed; `--release`: 29 passed) | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +16.5 / +126.5 / +173.7 ps | +6.5 / +126.7 / +184.5 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,441.0 ps | +6,426.3 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +29.3 / +18.0 / +7.2 ps | +4.1 / +6.4 / +3.1 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 329.6 / 61.7; 227.3 / 49.6 ps | 301.4 / 53.3; 213.1 / 44.9 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 225.0 / 33.5, 85.9 / 4.1 ps | 235.1 / 37.1, 85.1 / 4.3 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 38.7; 25.8 ps | 41.1; 21.8 ps | sign-off |
+| `synth_cells` | 100,000 | 91,209 | 91,941 | sign-off |
+| `cell_area_um2` | 16,750 | 16,539.7 | 16,631 | sign-off goal |
+| placed cells | 106,000 | 103,244 | 104,230 | sign-off goal |
+| `wire_length_um` | 800,000 | 755,428 | 762,560 | sign-off goal |
+| hold-repair cells | 3,000 | 2,826 (clock stage 2,472, global route 332, ECO 22) | **3,105** (clock stage 2,805, global route 295, ECO 5; pending) | own `scripts/hold_cells.tcl` |
+| starting utilization | 56% | 56.30% | 56.43% | own `scripts/utilization.tcl` |
+| `power_mw` (estimate) | 78.0 mW | 77.04 | 76.97 | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.5%; 2.25% | 6.0%; 2.19% | own scripts |
+| static IR drop (estimate) | 3% | 2.14% | 2.11% | sign-off |
+| bench cycles, tracking and scan | 996, 2,560 | 805, 2,336 | 805, 2,336 | sign-off goals |
+| coverage; mutants | 90%; 85% of 30, 70% of 20 | 11 of 11 items; 27 of 30, 17 of 20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
+| scan shift, 16 chains | pass | pass (19,575 flops) | pass (19,631 flops) | own script |
+| fast view early against flat timing | at most 1 ps late | pass (with the fast view's 2 ps guard) | pass | own view check |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 39.85 / 39.84 GB; route repair 39.99 GB | 40.26 / **40.40 GB** (pending); route repair 0.34 GB | GNU time |
+
+Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
+typical-only views and are estimates.
