@@ -180,7 +180,11 @@ Run30). What a top must take from it:
   against is 282.9 ps at SS and 191.8 ps at FF (run30, own clock
   report). The earliest clk_dsp pins are now the FFT banks' clock
   pins, at 241.9 ps at SS, 37.1 ps before FFT's mean flop arrival. Run30's arcs were not compared
-  table by table with run29's views.
+  table by table with run29's views. A full rebuild at 96d22ba on
+  another machine (run31) gave the same netlist up to global route but
+  a slightly different detailed route, a clk_dsp mean of 283.2 ps at SS
+  and 192.3 ps at FF, and 19,631 flops on the chains as before; a top
+  takes the views, patterns and arcs of the build it integrates.
 
 Release 1.3 (the 1.2 GHz grade)
 -------------------------------

@@ -546,3 +546,16 @@ otherwise. Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - sign-off routing and drc clean; no marker after the ECO route
      - 103,799 cells, 2,694 hold cells
+   * - defect2, run31 (``defect2.rst``), release 1.2.3 rebuilt
+     - 96d22ba in a clean clone with an empty build folder, ``make
+       signoff``; ``--release`` from adba3d7
+     - ``signoff run --record``: SIGNOFF PASS (28 passed); ``--release``:
+       SIGNOFF PASS (29 passed); every own check passes; ECO route peaks 1.50 GB over
+       the detailed route
+     - +14.0 (sign-off, extracted)
+     - 0
+     - +2.5 (SS)
+     - 0
+     - sign-off routing and drc clean; the ECO route left 43 markers,
+       which the route repair stage cleared
+     - 103,801 cells, 2,694 hold cells

@@ -302,3 +302,13 @@ ending ``ci: 5 passed, 0 failed``. Run30's global and detailed routes
 machine. The change lies after placement, so the placement read
 +10.7 ps and 98,322 cells with 8 threads, as at 1ac9dd6, and the
 floorplan check read a starting utilization of 56.5%.
+
+``.ci/run`` at adba3d7 (records of release 1.2.3), on a replaced machine,
+in a fresh clone with an empty build folder, an empty HOME and a bare
+environment (PATH, FLOW_HOME, PDK_ROOT; PYTHON_EXE from the script's
+default): 1,093 s (18 min 13 s), ending ``ci: 5 passed, 0 failed``.
+Run31's detailed route (8 threads) ran beside it, so the figure is not
+one of an idle machine. The placement read +10.7 ps and 98,322 cells
+with 8 threads, as at 3a69ae2, and the floorplan check read a starting
+utilization of 56.5%. The mutants caught all but the same six
+survivors.

@@ -407,3 +407,101 @@ Run time: clock stage 11.2 min, global route 5.3 min, detailed route
 52.0 min (beside CI), ECO 42.8 min (route 38.2 min), finish and swaps
 4.4 min, GDS and views 5.6 min; after the pull to 96d22ba, finish and
 swaps 5.0 min and GDS and views 6.4 min.
+
+Run31: release 1.2.3 rebuilt from its commit
+--------------------------------------------
+
+Run30 reused run29's synthesis, floorplan, placement and tree databases,
+and the machine that held them was replaced before the next run, so
+nothing of run30's build was left. Run31 is the release table's recipe
+for release 1.2.3, run once in full: a clean clone of 96d22ba with the
+locked files beside it and an empty build folder, ``make signoff
+THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``.
+
+Synthesis, floorplan, placement, the clock stage and global route gave
+run30's figures to the cell: the clock stage placed 2,395 hold cells
+and global route 295, with the same three SRAM pins moved up the tree
+and the same SRAM references in the stage's log. The detailed route
+ended with no marker, as run30's did, but its wires differ: it peaked
+at 39.87 GB (run30: 40.25 GB), and the ECO that followed read 112,353
+cells, 421 threshold swaps, 44 nets rerouted and 4 hold cells (run30:
+112,351, 422, 41 and 4). The ECO's route then stopped on a pin without
+an access point (DRT-1231 on the scan input of
+``u_front.u_fifo.g_word[35].value[33]``), cleared that cell's four
+nets and routed again in the same process, as run28's had. It ended
+after 92.5 min with 43 markers and a peak of 41.37 GB, 1.50 GB above
+the detailed route, so the memory target written for the ECO's route
+(ECO below the detailed route, both under 42 GB) is missed. The log
+shows the router's own peak at 38.66 GB in the first attempt and
+38.71 GB in the second, so most of the excess is the second attempt
+in the same process, on top of the first one's heap. The route repair
+stage routed the 32 nets of the 43 markers again in 48.8 min (four passes of the router, no marker left, 39.45 GB).
+
+The finish stage's extraction read setup +13.65 ps and hold +2.28 ps,
+so neither swap pass changed a cell (run30, before its swap: +14.81 and
+-0.26 ps on the same ``scan_in[2]`` path, which now reads +2.5 ps at SS
+in sign-off).
+
+The sign-off command, run by ``make signoff`` with the locked files
+beside the clone, read::
+
+    SIGNOFF PASS aisle_demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run signoff/aisle_demod.toml --release -j 7`` from a clean
+clone of adba3d7 (the same layout inputs, with run30's recorded
+figures), run at the same time on run31's build, read ``SIGNOFF PASS aisle_demod: 29 passed`` (lock 2 of 2, record
+21 of 21).
+
+Every own check of ``make signoff``'s list passed on run31's database:
+scan shift (16 chains, 19,631 flops), four-state, idle power (6.0%),
+SLVT share (2.21%), utilization, clock report, view check, hold cells
+(2,694: clock stage 2,395, global route 295, ECO 4; SRAM inputs 333)
+and the floorplan check (starting utilization 56.5%). The run's figures
+were written to ``runs/signoff.csv``, and the layout picture
+(``runs/layout.png``) was drawn from run31's final database with ``make
+picture STAGE=6_final`` while the sign-off ran.
+
+.. list-table:: run30 and run31, both from 96d22ba's layout inputs
+   :header-rows: 1
+
+   * - figure
+     - run30
+     - run31
+   * - sign-off, ``--record``
+     - 28 passed
+     - 28 passed
+   * - setup func SS / TT / FF (ps)
+     - +14.8 / +130.8 / +188.3
+     - +14.0 / +123.8 / +179.7
+   * - setup shift SS (ps)
+     - +6,428.4
+     - +6,424.4
+   * - hold SS / TT / FF (ps)
+     - +6.4 / +7.7 / +6.1
+     - +2.5 / +4.5 / +3.2
+   * - clock slew TT; port skew SS (ps)
+     - 38.9; 24.3
+     - 41.8; 24.4
+   * - clk_dsp insertion / skew SS; FF (ps), own report
+     - 308.4 / 66.4; 215.5 / 53.2
+     - 308.5 / 64.9; 218.7 / 53.4
+   * - wire (um); cell area (um2); placed cells
+     - 762,041; 16,598; 103,799
+     - 762,101; 16,599; 103,801
+   * - power (mW); IR drop (estimates)
+     - 76.92; 2.10%
+     - 76.92; 2.11%
+   * - hold cells (own)
+     - 2,694
+     - 2,694
+   * - peak memory: route / ECO route / route repair (GB)
+     - 40.25 / 40.22 / 0.34
+     - 39.87 / 41.37 / 39.45
+   * - ECO route markers; nets routed again by the repair stage
+     - 0; none
+     - 43; 32
+
+Run time: synthesis 95 s, floorplan 37 s, placement 6.5 min, clock stage
+11.4 min, global route 6.8 min, detailed route 53.2 min (beside CI), ECO
+extraction and repair 6.2 min, ECO route 92.5 min, route repair
+48.8 min, finish and swaps 7.6 min, GDS and views 9.3 min, sign-off 64 min with the own checks beside it.

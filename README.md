@@ -11,9 +11,10 @@ macros and five regional clock gates on the clk_dsp trunk, at clk_dsp
 
 ![routed layout, flops coloured by unit](runs/layout.png)
 
-*Final database of run30, release 1.2.3 (`runs/defect2.rst`, layout of
-3a69ae2 with 96d22ba's finish stage), fill not drawn: FRONT blue, FFT red, TRACK green, CHEST orange,
-DEMAP purple, packer magenta, other cells grey, macros dark blue.*
+*Final database of run31, release 1.2.3 rebuilt in full from 96d22ba
+(`runs/defect2.rst`), fill not drawn: FRONT blue, FFT red, TRACK green,
+CHEST orange, DEMAP purple, packer magenta, other cells grey, macros
+dark blue.*
 
 ## Release 1.2.3
 
@@ -42,31 +43,46 @@ signoff/aisle_demod.toml --record -j 8` read `SIGNOFF PASS aisle_demod:
 the same time against run29's recorded figures, read `SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21).
 The release commit is 96d22ba; later commits change records and
 documents only. Every own check of `make signoff`'s list passes on the
-same database, the hold cells at 2,694, and `signoff/pending` is empty.
+same database, the hold cells at 2,694.
 
-| target | limit | release 1.2.2 (run29, 996824d) | release 1.2.3 (run30, 96d22ba) | measured by |
+Run31 followed the release table's recipe once in full, on a replaced
+machine: a clean clone of 96d22ba with the locked files beside it and
+an empty build folder, `make signoff THREADS=12 ROUTE_THREADS=8
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`. Synthesis, placement, the clock
+stage and global route gave run30's figures to the cell (2,395 and 295
+hold cells); the detailed route's wires differ a little. The sign-off
+command read `SIGNOFF PASS aisle_demod: 28 passed`, and
+`--release -j 7` from a clean clone of the head, run at the same time
+against run30's recorded figures, read `SIGNOFF PASS aisle_demod: 29 passed` (lock 2 of 2, record 21 of 21). Every own check of `make signoff`'s list
+passes on run31's database too (hold cells 2,694). One target that is no
+check of that list is missed: the ECO's route stopped on a pin without
+an access point (DRT-1231), routed again in the same process and peaked
+at 41.37 GB, 1.50 GB above the detailed route's 39.87 GB
+(`signoff/pending`). The table gives both runs.
+
+| target | limit | release 1.2.3 (run30, 96d22ba) | release 1.2.3 (run31, 96d22ba rebuilt in full) | measured by |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS (28 passed; `--release`: 29 passed) | PASS (28 passed; `--release`: 29 passed) | sign-off |
-| setup WNS func, SS / TT / FF | 0 | +6.5 / +126.7 / +184.5 ps | +14.8 / +130.8 / +188.3 ps | sign-off |
-| setup WNS shift, SS | 0 | +6,426.3 ps | +6,428.4 ps | sign-off |
-| hold WNS, both modes, SS / TT / FF | 0 | +4.1 / +6.4 / +3.1 ps | +6.4 / +7.7 / +6.1 ps | sign-off |
-| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 301.4 / 53.3; 213.1 / 44.9 ps | 308.4 / 66.4; 215.5 / 53.2 ps | own clock report |
-| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 235.1 / 37.1, 85.1 / 4.3 ps | 236.6 / 38.6, 84.7 / 3.8 ps | own clock report |
-| clock slew TT; port skew SS | 60 ps; 45.45 ps | 41.1; 21.8 ps | 38.9; 24.3 ps | sign-off |
+| setup WNS func, SS / TT / FF | 0 | +14.8 / +130.8 / +188.3 ps | +14.0 / +123.8 / +179.7 ps | sign-off |
+| setup WNS shift, SS | 0 | +6,428.4 ps | +6,424.4 ps | sign-off |
+| hold WNS, both modes, SS / TT / FF | 0 | +6.4 / +7.7 / +6.1 ps | +2.5 / +4.5 / +3.2 ps | sign-off |
+| clk_dsp insertion / skew, SS; FF | 350 / 80 ps | 308.4 / 66.4; 215.5 / 53.2 ps | 308.5 / 64.9; 218.7 / 53.4 ps | own clock report |
+| clk_fe, clk_ring insertion / skew, SS | 350 / 80 ps | 236.6 / 38.6, 84.7 / 3.8 ps | 234.9 / 38.5, 85.1 / 4.3 ps | own clock report |
+| clock slew TT; port skew SS | 60 ps; 45.45 ps | 38.9; 24.3 ps | 41.8; 24.4 ps | sign-off |
 | `synth_cells` | 100,000 | 91,941 | 91,941 | sign-off |
-| `cell_area_um2` | 16,750 | 16,631 | 16,598 | sign-off goal |
-| placed cells | 106,000 | 104,230 | 103,799 | sign-off goal |
-| `wire_length_um` | 800,000 | 762,560 | 762,041 | sign-off goal |
-| hold-repair cells | 3,000 | **3,105** (clock stage 2,805, global route 295, ECO 5) | 2,694 (clock stage 2,395, global route 295, ECO 4; SRAM inputs 333) | own `scripts/hold_cells.tcl` |
+| `cell_area_um2` | 16,750 | 16,598 | 16,599 | sign-off goal |
+| placed cells | 106,000 | 103,799 | 103,801 | sign-off goal |
+| `wire_length_um` | 800,000 | 762,041 | 762,101 | sign-off goal |
+| hold-repair cells | 3,000 | 2,694 (clock stage 2,395, global route 295, ECO 4; SRAM inputs 333) | 2,694 (clock stage 2,395, global route 295, ECO 4; SRAM inputs 333) | own `scripts/hold_cells.tcl` |
 | starting utilization | 56% | 56.43% | 56.43% (same placement) | own `scripts/utilization.tcl` |
-| `power_mw` (estimate) | 78.0 mW | 76.97 | 76.92 | sign-off goal |
-| idle share; SLVT share | 15%; 32% | 6.0%; 2.19% | 6.0%; 2.21% | own scripts |
-| static IR drop (estimate) | 3% | 2.11% | 2.10% | sign-off |
+| `power_mw` (estimate) | 78.0 mW | 76.92 | 76.92 | sign-off goal |
+| idle share; SLVT share | 15%; 32% | 6.0%; 2.21% | 6.0%; 2.21% | own scripts |
+| static IR drop (estimate) | 3% | 2.10% | 2.11% | sign-off |
 | bench cycles, tracking and scan | 996, 2,560 | 805, 2,336 | 805, 2,336 | sign-off goals |
 | coverage; mutants | 90%; 85% of 30, 70% of 20 | 11 of 11 items; 27 of 30, 17 of 20 | 11 of 11 items; 27 of 30, 17 of 20 | sign-off |
 | scan shift, 16 chains | pass | pass (19,631 flops) | pass (19,631 flops) | own script |
 | fast view early against flat timing | at most 1 ps late | pass | pass | own view check |
-| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.26 / **40.40 GB**; route repair 0.34 GB | 40.25 / 40.22 GB; route repair 0.34 GB | GNU time |
+| peak memory, detailed route / ECO route | ECO below route, both under 42 GB | 40.25 / 40.22 GB; route repair 0.34 GB | 39.87 / **41.37 GB** (route restarted after DRT-1231); route repair 39.45 GB | GNU time |
 
 Figures on the SRAMs (their timing, power, IR drop) rest on the kit's
 typical-only views and are estimates.
@@ -121,7 +137,7 @@ of the change are in the design review's rows R121-1 to R121-16.
 | 1.3 | 50dedf7 (not a release) | the 1.2 GHz grade of 1.2, same RTL | `git checkout 50dedf7`, then `make signoff THREADS=12 ROUTE_THREADS=8` | run24: SIGNOFF FAIL | `runs/speed1.rst` |
 | 1.2.1 | 8444769 | 1.2 with six port and acquisition faults mended and the timing alias resolved, 1.1 GHz | `git checkout 8444769`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run28: SIGNOFF PASS (layout of b89f17e and f378b5b, same layout inputs), `--release` SIGNOFF PASS (29 passed); run27 at 07f5594: SIGNOFF PASS with the starting utilization missed; run26 at b9256b1: SIGNOFF FAIL | `runs/defect1.rst` |
 | 1.2.2 | 996824d | 1.2.1 with the echo fault of acquisition mended (leakage test), 1.1 GHz | `git checkout 996824d`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run29: SIGNOFF PASS (28 passed; layout of 1ac9dd6 with 996824d's finish stage), `--release` SIGNOFF PASS (29 passed); own hold-cell bound missed (3,105) | `runs/defect2.rst` |
-| 1.2.3 | 96d22ba | 1.2.2's RTL with the SRAM clocks set from the registers that write them, 1.1 GHz | `git checkout 96d22ba`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run30: SIGNOFF PASS (28 passed; layout of 3a69ae2 with 96d22ba's finish stage), `--release` SIGNOFF PASS (29 passed); every own check passes (2,694 hold cells) | `runs/defect2.rst` |
+| 1.2.3 | 96d22ba | 1.2.2's RTL with the SRAM clocks set from the registers that write them, 1.1 GHz | `git checkout 96d22ba`, then `make signoff THREADS=12 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`, then `signoff run signoff/aisle_demod.toml --release` | run30: SIGNOFF PASS (28 passed; layout of 3a69ae2 with 96d22ba's finish stage), `--release` SIGNOFF PASS (29 passed); every own check passes (2,694 hold cells); run31, the recipe in full from an empty build folder: SIGNOFF PASS (28 passed), `--release` SIGNOFF PASS (29 passed), every own check passes, ECO route memory target missed (41.37 GB) | `runs/defect2.rst` |
 
 `make gds THREADS=12 ROUTE_THREADS=8` builds the database and GDS alone,
 and `make views` the hand-off views under `build/aisle_demod/views`. A
@@ -138,11 +154,15 @@ section a release. Earlier status sections are in `runs/history.md`.
   output (design review R123-1 and R123-2). Run30 met neither case (skew
   66.4 ps at SS, no pin on a gate's output); both guards wait for the
   next change of the clock stage.
-* The ECO's route peaked 0.03 GB below the detailed route in run30
-  (40.22 against 40.25 GB), and 0.14 GB above it in run29, so the memory
-  target written for the ECO's route holds by a thin margin.
+* The ECO's route missed its memory target in run31: it stopped on a
+  pin without an access point (DRT-1231), routed again in the same
+  process and peaked at 41.37 GB against the detailed route's 39.87 GB
+  (run30, without the restart: 40.22 against 40.25 GB). The router's own
+  peak was 38.7 GB in each attempt, so the excess is the second attempt
+  on top of the first one's heap; a restart in a fresh process from a
+  saved database is the proposed mend, not tried (`signoff/pending`).
 * The ECO's route can end with markers when it starts again after a pin
-  without an access point (run28: 81; run29 and run30: none); the route repair
+  without an access point (run28: 81; run29 and run30: none; run31: 43); the route repair
   stage then routes their nets again. No stage stops on markers that
   remain: the sign-off command's routing and drc checks are what catch
   them.
